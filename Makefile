@@ -1,0 +1,7 @@
+# Ferret-TMR build and checks
+.DEFAULT_GOAL := test
+BUILD ?= build
+PYTHON ?= python3
+
+-include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
