@@ -259,7 +259,10 @@ Time is counted in ticks, from tick 0 at the end of a main reset. The
 prescaler raises a tick every ``PRESCALE`` cycles of ``clk`` while ``TICK_EN``
 is set. The newest tick that has fallen due is *now*. A tick is *opened* when
 the wheel starts to scan it, and *closed* when every shard and the ring have
-delivered all of its timers to the port queues. Ticks are opened one at a
+delivered all of its timers to the port queues. A shard has *drained the
+ring* for a tick once it has scanned that tick, received its predecessor's
+marker for it (which follows every migration of that tick), and sent its late
+events. Ticks are opened one at a
 time, in order, and the next opens only when the last one has closed. Ticks
 that fall due meanwhile are *owed* (``OWED`` = *now* minus the last opened
 tick), and are opened back to back, so the wheel can fall behind real time
@@ -271,10 +274,14 @@ sees it when the arm reads its slot's status. If the owed ticks plus *d* pass
 slot would alias a slot not yet scanned. Software may retry it once the wheel
 has caught up.
 
-An armed timer's event leaves in the tick of its deadline, that is after the
-tick opens and before the next one opens, unless the timer is cancelled
-first, and at most once. Events of one port leave in order of deadline.
-Within one tick their order is free.
+An armed timer's event is queued for its port in the tick of its deadline,
+that is after the tick opens and before the next one opens, unless the timer
+is cancelled first, and at most once. Events of one port leave in order of
+deadline. Within one tick their order is free. Tick 0 counts as opened and
+closed at the end of a reset, so the first tick to fall due is tick 1. Ticks
+can fall due during the status clear after a reset, and are opened once it
+has finished. When ``OWED`` has saturated at 65,535, ticks that fall due are
+lost (*now* stops advancing) and ``ERROR.OWED_SAT`` is set.
 
 Storage and migration
 ---------------------
@@ -309,15 +316,20 @@ A cancel of a migrated timer is forwarded from the home shard's input register
 onto the ring, ahead of any of the home shard's own migrations that are still
 waiting for the ring. The next shard reads the whole slot. If it holds a live
 migrated timer with the cancel's number, lap and context, that timer is
-cleared. If not, and the timer's deadline is still to be scanned in that
-shard, the cancel is kept as a tombstone (two per slot), and the timer is
-dropped when it arrives. A tombstone that finds no timer by the scan of its
-slot is discarded then. A cancel that finds neither the timer nor a free
-tombstone entry counts a miss and sets ``ERROR.TOMB_FULL``. A cancel that
-arrives after its deadline's scan counts a miss and changes nothing. Every
-forwarded cancel is counted in ``SEARCHES``.
+cleared. If not, and the next shard has not yet drained the ring for the
+timer's deadline (see Time and deadlines), the cancel is kept there as a
+tombstone (two entries per slot), because the timer can still be on the ring
+behind it. A timer that arrives and matches a tombstone is cancelled, also
+when its slot is full, and the entry is freed. A tombstone is void once the
+ring has drained for its tick, and counts nothing. A cancel that finds
+neither the timer nor a free tombstone entry counts a miss and sets
+``ERROR.TOMB_FULL``. A cancel that arrives after the ring has drained for its
+deadline counts a miss and changes nothing. Every forwarded cancel is counted
+in ``SEARCHES``. Migration numbers are spent when they are given out, also for
+a timer that is later dropped, and a cancel never frees one. An arm is checked
+for retry before it is checked for full.
 
-A cancel accepted at a west pin at most 11 cycles before the home shard's
+A cancel accepted at a west pin at least 11 cycles before the home shard's
 status pipeline takes the scan of its slot, without contention, takes effect
 before that scan. For a migrated timer the same holds with the next shard's
 scan. After that the outcome is free: the timer is cancelled or delivered,
@@ -374,8 +386,10 @@ Registers
 ---------
 
 Registers are 32 bits at word addresses. Unused bits read zero and ignore
-writes. An access to an address not listed, or a write of ``PRESCALE`` outside
-64 to 4,096, completes with ``apb_pslverr`` and has no effect. Counters count
+writes, and writes to read-only registers are ignored without an error. An
+access to an address not listed or not word aligned, or a write of
+``PRESCALE`` outside 64 to 4,096, completes with ``apb_pslverr`` and has no
+effect. Counters count
 events since the last main reset and wrap at 2^32.
 
 .. list-table::
@@ -463,8 +477,9 @@ events since the last main reset and wrap at 2^32.
      - 0
      - arms answered retry or full
 
-Each counter is the sum over the four shards (or the sequencer for
-``EXPIRIES``) and may lag the ports by up to 8 cycles.
+Each counter is the sum over the four shards, and may lag the ports by up
+to 8 cycles. ``CANCELS`` counts at the west pins, ``EXPIRIES`` at the east
+pins, and ``LATE`` when the late event is made.
 
 APB accesses take several ``pclk`` cycles, since each one is passed to the
 main domain and back. ``apb_pready`` is low from the setup phase until the

@@ -1,0 +1,4 @@
+# Reference model tests
+.PHONY: model-test
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
