@@ -606,10 +606,9 @@ class FerretModel:
         for home in range(SHARDS):
             self._drain_ring(home, deadline=tick)
 
-        # Tombstones live until the ring has drained for the tick
+        # Tombstones live until the ring has drained for the tick, then lapse uncounted
         for shard in self.shards:
-            for _ in shard.tombstones.pop(slot, []):
-                self.counters["MISSES"] += 1
+            shard.tombstones.pop(slot, None)
 
     def _expire(self, timer, late):
         self.timers.pop(timer.ident, None)

@@ -249,7 +249,7 @@ def test_tombstone_drops_timer_that_arrives_later():
     assert counter(model, "DROPS") == 0
 
 
-def test_unused_tombstone_discarded_at_scan_as_miss():
+def test_unused_tombstone_lapses_uncounted():
     model = FerretModel()
     fill_slot(model, 1, 9)
     model.hold_ring()
@@ -260,7 +260,7 @@ def test_unused_tombstone_discarded_at_scan_as_miss():
     model.advance(9)
     assert (9, context(3, 50)) in delivered(model)
     assert model.shards[2].tombstones.get(9, []) == []
-    assert counter(model, "MISSES") == 1
+    assert counter(model, "MISSES") == 0
 
 
 def test_third_tombstone_sets_tomb_full():
