@@ -63,4 +63,40 @@ package ferret_pkg;
   parameter int STAT_SEARCH = 6;
   parameter int STAT_RETRY = 7;
 
+  // Ring flits
+  parameter int FLIT_BITS = 96;
+  parameter int FLIT_KIND_HI = 95;
+  parameter int FLIT_KIND_LO = 94;
+  parameter logic [1:0] FLIT_MIGRATION = 2'd1;
+  parameter logic [1:0] FLIT_CANCEL = 2'd2;
+  parameter logic [1:0] FLIT_MARKER = 2'd3;
+  parameter int FLIT_DEADLINE_HI = 87;
+  parameter int FLIT_DEADLINE_LO = 64;
+  parameter int FLIT_NUMBER_HI = 43;
+  parameter int FLIT_NUMBER_LO = 40;
+  parameter int FLIT_CONTEXT_HI = 39;
+  parameter int FLIT_CONTEXT_LO = 0;
+
+  // Status word
+  parameter int STATUS_BITS = 32;
+  parameter int COUNT_BITS = 5;
+  parameter int TOMB_ENTRIES = 2;
+  parameter int STATUS_VALID_LO = 0;
+  parameter int STATUS_MIGIN_LO = WAYS;
+  parameter int STATUS_COUNT_LO = 2 * WAYS;
+  parameter int STATUS_TOMB_LO = 2 * WAYS + COUNT_BITS;
+  parameter int STATUS_USED_BITS = STATUS_TOMB_LO + TOMB_ENTRIES;
+  parameter int NUMBER_BITS = 4;
+  parameter int LAP_BITS = 2;
+
+  // Way entry: deadline above the context, with the migration number in
+  // place of the deadline's low byte for a migrated-in timer
+  parameter int ENTRY_BITS = 64;
+  parameter int ENTRY_DEADLINE_LO = 40;
+  parameter int ENTRY_LAP_LO = 48;
+
+  // Tombstone entry
+  parameter int TOMB_BITS = 34;
+  parameter int TOMB_CONTEXT_BITS = 28;
+
 endpackage
