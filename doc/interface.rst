@@ -269,10 +269,13 @@ tick), and are opened back to back, so the wheel can fall behind real time
 but never skips or reorders a tick.
 
 An arm with delay *d* gets deadline *now* + *d*, with *now* as the home shard
-sees it when the arm reads its slot's status. If the owed ticks plus *d* pass
-256, the arm is answered with status retry and nothing is stored, because its
-slot would alias a slot not yet scanned. Software may retry it once the wheel
-has caught up.
+sees it when the arm reads its slot's status. If *now* minus the last tick
+that the home shard has started to scan, plus *d*, passes 256, the arm is
+answered with status retry and nothing is stored, because its slot would
+alias a slot not yet scanned. The shard's view lags the registers by a few
+cycles, so within 8 cycles of a tick falling due or opening the outcome of an
+arm at exactly that limit is free. Software may retry it once the wheel has
+caught up.
 
 An armed timer's event is queued for its port in the tick of its deadline,
 that is after the tick opens and before the next one opens, unless the timer

@@ -1,0 +1,105 @@
+Ferret-TMR design review
+========================
+
+The plan was read against the requirements by working concrete cases through
+it: area and pin counts against the floorplan, budgets across the levels and
+corners, and the design's own hazards. Each row gives a case that failed on
+the plan as it then stood, its severity, the fix now in the plan and in
+*Ferret-TMR interface*, and the test or run that covers it. R1 to R11 came
+from the first reading, and R12 to R17 from a second reading of the revised
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An arm with delay 1 took deadline T from the tick copy T-1, the scan of T read the slot first, and the arm wrote after it. The timer never expired and held its way. With delay 256 the arm and the scan wrote the same slot and one of the writes was lost.
+     - serious
+     - Scan, ring flits and requests share one status pipeline that bypasses pending writes, and an arm takes its deadline at its read phase, above the scan's tick copy.
+     - ``status_pipeline``, ``ticks`` (delay 1 and 256 on every cycle around a tick)
+   * - R2
+     - Cancels matched on the deadline, which the response does not carry and which lags while ticks are owed, so ordinary cancels missed and their timers expired.
+     - serious
+     - A cancel matches on its handle, lap and context. The slot and the lap fix the deadline.
+     - ``owed``
+   * - R3
+     - A timer that migrated three hops had its tombstone written about 22 cycles after acceptance, and a station without the migrated flag stopped the cancel short.
+     - serious
+     - Migration is one hop. The home shard forwards the cancel from its input register, and the next station resolves it by cycle 10.
+     - ``tests/latency``, ``migration`` (cancels just before the tick)
+   * - R4
+     - With a slot full in all four shards, every station injected while its input was empty, and the eight link registers filled with flits that each had to move on.
+     - serious
+     - With one hop a station consumes every flit it receives, and flits do not wait on the station's ring output.
+     - ``ring_protocol``, ``migration`` (one slot full in every shard)
+   * - R5
+     - After a main reset alone the status SRAM still marked ways valid, so timers armed before the reset expired later, and after power-up random ways expired.
+     - serious
+     - Each shard clears its 256 status words after reset, with ``req_ready`` low.
+     - ``reset_*``
+   * - R6
+     - Two migrated timers of one deadline, with contexts that differed outside the tombstone's bits, were both dropped by one cancel.
+     - serious
+     - Each migrated timer gets a migration number unique in its home slot, returned in the handle and matched by the tombstone.
+     - ``migration`` (one of several migrated timers of a slot)
+   * - R7
+     - At the band's middle two 512-bit expiry buses and the links came to about 1,510 nets on 2,187 tracks, and a western bus turning in a 10 um channel beside the north-edge nets filled 95% of it.
+     - serious
+     - Expiry buses are 256 bits in two beats, and north-edge nets cross the north shards on M7. The band carries 1,074 nets (49%) and a channel 264 (41%).
+     - the top's global route record
+   * - R8
+     - A response launched inside an east shard reached the west pins 460 to 565 ps after the top's mean clock arrival, against 433 ps.
+     - serious
+     - West ports are registered in the top at the west edge, and each partition's clock is fed early by its insertion delay, so port registers sit within 30 ps of the top's mean.
+     - the top's port budgets at sign-off, the flat timing run
+   * - R9
+     - ``WAYS`` = 10 makes the macro row 193 um in a 180 um shard.
+     - serious
+     - One row holds at most eight way banks, more ways take two rows and a new outline, and no level passes 110,000 cells.
+     - the first synthesis record
+   * - R10
+     - A request behind one scan and one ring access reads its status at cycle 8 or 9, which the stated request headroom left out.
+     - minor
+     - The plan states the priority (scan, ring, requests) and the rate, one request per shard every 2 cycles with the ring idle and every 4 with it busy.
+     - ``requests_per_kcycle`` of ``workload``
+   * - R11
+     - With 100 events queued for one port and 32 arriving, one event leaves every two cycles, since a single-port queue cannot read while it is written.
+     - minor
+     - The plan states the drain rate, and the figure of 8 per cycle is taken with every queue backlogged.
+     - ``expiries_per_kcycle`` of ``workload``
+   * - R12
+     - A migrated cancel reached the next shard after the scan had expired its timer and still wrote a tombstone. A timer of the next lap with the same home slot and number was then dropped at its insert, although it was not cancelled.
+     - serious
+     - The station reads the whole slot with the status. It clears a live migrated-in way with the same number, lap and context, writes a tombstone only while the deadline is still to be scanned, and otherwise counts a miss. The scan discards the slot's tombstones.
+     - ``migration``
+   * - R13
+     - With tick 100 held open by a full queue and 50 ticks owed, an arm with delay 10 took deadline 110 from the shard's copy and expired a few hundred cycles later instead of about 40,960.
+     - serious
+     - The sequencer broadcasts ``tick_now`` and an arm takes *now* + *d*. An arm whose owed ticks plus delay pass 256 is answered retry.
+     - ``owed``
+   * - R14
+     - In one slot a native timer (low byte 0) and a migrated timer with number 0 both matched the tombstone of the migrated timer's cancel, so the native timer never expired.
+     - serious
+     - A migrated-in bit per way. Tombstones, slot searches and forwarded cancels match only those ways, and direct cancels only the others.
+     - ``migration`` (slot index equal to a cancelled number)
+   * - R15
+     - The home shard kept only a count of migrations. After arm and cancel pairs the count wrapped, and the next timer got number 0 again and met an old tombstone, or shared a handle with a live timer.
+     - serious
+     - A counter per slot (0 to 15) hands out numbers in order and is reset only by the scan of the slot. An arm that finds it exhausted is answered full.
+     - ``migration`` (more than sixteen migrations into one slot in a lap)
+   * - R16
+     - A third migrated cancel found both tombstone entries in use at cycle 8 and only then read the whole slot, writing at cycle 12 against the bound of 11. A cancel sent in time lost to the scan.
+     - serious
+     - Every forwarded cancel issues the full slot read with its status read, and resolves by cycle 10.
+     - ``tests/latency`` (third migrated cancel with both entries in use)
+   * - R17
+     - Timer A expired from slot 0, way 0. Its flow armed B with delay 256 and the same context, which took way 0, then cancelled A, and the cancel cleared B.
+     - serious
+     - The handle carries the lap (deadline bits 9:8), and a direct cancel must match it as well as the context.
+     - ``cancel``

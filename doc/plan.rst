@@ -1,0 +1,468 @@
+Ferret-TMR plan
+===============
+
+Ferret-TMR is the timer wheel subsystem of the DPU. It keeps the timers that
+falls due within the next 256 ticks, in ASAP7 at 1.2 GHz (0.833 ns) at the slow
+corner (SS, 0.63 V, 100 C). It is built as a top, ``ferret_tmr``, with two
+hardened partitions. ``wheel_shard`` is placed four times and stores the
+timers, and ``expiry_sequencer`` delivers them to the east ports. Ports,
+formats, registers and resets are specified in *Ferret-TMR interface*, and this
+plan does not repeat them.
+
+Operation
+---------
+
+**Requests.** Each west port has an input register, a route to its shard and a
+skid buffer in the top. A round-robin arbiter per shard loads the crossbar's
+output register toward that shard. Responses return through a skid buffer per
+shard and a merge into a register at the west edge.
+
+**Status pipeline.** Inside a shard, everything that reads or writes a slot's
+status word goes through one status pipeline, with the tick scan first, then
+ring flits, then requests. An access reads all the SRAMs it needs at its issue
+edge, registers the data a cycle later, decides in the next cycle and writes
+one cycle after that. Accesses issue at least two cycles apart and never on a
+write edge, because the SRAMs have one port. At most one write is then pending
+when an access decides, and it is bypassed from the decision register when both
+touch the same slot.
+
+The status word holds a valid bit and a migrated-in bit per way, the slot's
+migration counter (0 to 16) and a bit per tombstone entry in use, which is 31
+of its 32 bits at ``WAYS`` = 12. A way entry holds the 24-bit deadline and the
+40-bit context. In a migrated-in entry the deadline's low byte, which the slot
+implies, holds the migration number instead.
+
+**Arms.** An arm takes its deadline at its read phase from ``tick_now``, the
+newest tick due as the sequencer broadcasts it. The shard also keeps a copy of
+the tick it is scanning, which advances when the scan of a new tick enters the
+pipeline, and answers retry when *now* minus that copy plus the delay passes
+256. For example, with tick 100 held open by a full queue and *now* at 150, an
+arm with delay 10 gets deadline 160, and one with delay 220 gets retry because
+slot 114 still waits for tick 114. Since the deadline is above the copy, an arm
+cannot land in a slot already scanned for its deadline.
+
+**Migration.** When the slot is full, the home shard takes the slot's next
+migration number from the counter and sends the timer on the ring. The scan of
+the slot resets the counter, so no number is reused within a lap, and the lap
+bits (deadline bits 9:8) tell one lap from the next. The next shard stores the
+timer in the lowest free way of the same slot and sets that way's migrated-in
+bit. Migration is one hop only (*Ferret-TMR interface*, section Storage and
+migration).
+
+**Cancels.** A direct cancel reads the status word and the way that its handle
+names. It clears the way only if it is valid, not migrated-in, and holds the
+cancel's lap and context. A migrated timer's cancel leaves the home shard
+straight from its input register onto the ring, ahead of that shard's waiting
+migrations. The next station reads the status word, all way banks and both
+tombstone entries in one access. It clears a live migrated-in way with the same
+number, lap and context. Failing that, it writes a tombstone if it has not yet
+scanned that deadline, since the cancel may have overtaken its timer, and
+otherwise counts a miss. A ring insert that meets its tombstone is dropped, and
+the scan of a slot discards the slot's tombstones. Tombstones and slot searches
+look only at migrated-in ways, so a native timer whose slot index equals a
+cancelled migration number is safe.
+
+**Ring.** The ring is one-way, 96 bits with a valid and no ready, from shard 0
+(north-west) to 1 (north-east), 2 (south-east), 3 (south-west) and back to 0.
+It carries migrations, forwarded cancels and tick markers. Because migration is
+one hop, a station consumes each flit it receives and does not hold one for its
+ring output, so the ring cannot deadlock. A station sends at most one flit
+every four cycles and queues what it receives (four entries), so the
+successor's pipeline, which serves the ring before requests, keeps up.
+
+**Ticks.** The prescaler pulses ``tick_due`` every ``PRESCALE`` cycles, and the
+sequencer opens tick T in all four shards in the same cycle. Each shard reads
+slot ``T[7:0]`` from its eleven SRAMs at once, compares each valid way against
+T and the slot's tombstones, clears what expires or is dropped, resets the
+migration counter and sends up to ``WAYS`` events in beats of four lanes. It
+then sends a marker for T to its successor behind any migrations. A shard
+reports ``scan_done`` once its beats are taken, and ``ring_drained`` once it
+has scanned T, received its predecessor's marker and sent its late events. The
+sequencer closes T when all four have reported both, and only then opens T+1.
+Ticks that fall due meanwhile are owed and opened back to back.
+
+**Sequencer.** Up to 16 events per cycle arrive on the four buses. Two merge
+and steer stages send each event to the queue of port ``context[39:37]``, a
+128x64 SRAM with a head stage in flops. A queue reads one event per cycle while
+nothing is written to it. When a queue cannot take a beat, the sequencer lowers
+``shard_exp_ready``, the shards hold their beats and the tick stays open.
+
+**Registers and reset.** The APB bridge passes each access to ``clk`` with a
+four-phase handshake. The counters add up the shards' event pulses, and
+``CANCELS`` is counted at the west pins. After a main reset each shard writes
+zero to its 256 status words, then raises ``ready_out``. The other SRAMs need
+no clear, because the status bits qualify them.
+
+**Protocol models.** Two Murphi models, run by ``make model``, check the design
+before the shard's RTL. ``ring_protocol`` covers migrations, forwarded cancels,
+markers and tick closing at two shards, one way and two slots, with both shards
+injecting in one cycle. ``status_pipeline`` follows the scan, the ring station
+and requests cycle by cycle, with the bypass.
+
+**Throughput.** A shard takes a request every two cycles with the ring idle,
+since accesses issue two cycles apart. With the ring at its full rate of one
+flit every four cycles, a shard serves one request and one flit every four
+cycles. Four shards with handles spread evenly thus take 2 or 1
+requests per cycle against the 1 required. The scan costs 1 access in 32 at the
+shortest tick.
+
+At ``WAYS`` = 8 the scans give at most 4 x 8 = 32 events per tick, with late
+events on top. With all queues backlogged, each queue reads one event per
+cycle, so 8 events per cycle leave, but a port that is still being written
+drains at one per cycle less its arrival rate. The workload run measures both
+rates. An uncontended tick closes about 15 cycles after it opens (estimate), so
+owed ticks catch up at about four per tick at a prescale of 64.
+
+Units
+-----
+
+====================  ========================  ===================================================
+Level                 Unit                      Job
+====================  ========================  ===================================================
+``ferret_tmr``        port ingress (8)          input register, route, skid buffer, ``req_ready``
+``ferret_tmr``        request crossbar          round-robin arbiter and output register per shard
+``ferret_tmr``        response return           skid per shard, merge to 8 ports, west output register
+``ferret_tmr``        links                     ring, expiry and tick wires and repeaters, flop to flop
+``ferret_tmr``        APB bridge, registers     crossing, registers, counters, prescaler, resets
+``wheel_shard``       status pipeline           scan, ring and request accesses, bypass, status clear
+``wheel_shard``       request path              deadline, retry, way choice, response, cancel forward
+``wheel_shard``       tick scan                 slot read, deadline and tombstone compare, expiry mask
+``wheel_shard``       expiry stage              holds a slot's events and sends them in beats of four
+``wheel_shard``       ring station              insert, drop, tombstone, slot search, late event, marker
+``expiry_sequencer``  tick control              *now*, owed ticks, opening and closing ticks
+``expiry_sequencer``  merge and steer           16 candidates to 8 queues per cycle, in two stages
+``expiry_sequencer``  port queues               8 queues of 128 events with head and output registers
+====================  ========================  ===================================================
+
+``WAYS`` is set in the common package (8, allowed from 4 to 12), and the
+partitions are instantiated without parameter overrides. The way banks and the
+events per tick follow it. The expiry bus stays at four lanes, so a scan takes
+``WAYS``/4 beats, rounded up.
+
+Partition ports
+---------------
+
+Every partition port except ``clk`` and the scan ports is registered inside.
+``rst`` is active high and synchronous, and is registered once more inside
+before its fanout tree. Pulses are one cycle wide.
+
+============================================  ========  ==========  ==========================================
+``wheel_shard`` ports                         Dir       Width       Function
+============================================  ========  ==========  ==========================================
+``clk``, ``rst``, ``scan_*``                  in, out   1 each      ``scan_out`` driven low in the RTL
+``shard_id``                                  in        2           strap, tied in the top
+``req_valid``, ``req_data``, ``req_port``     in        1, 96, 3    request and the west port it came from
+``req_ready``, ``rsp_ready``                  out, in   1, 1        ready of the request and of the response
+``rsp_valid``, ``rsp_data``, ``rsp_port``     out       1, 24, 3    response, held while ``rsp_ready`` is low
+``ring_in_valid``, ``ring_in_data``           in        1, 96       flit from the predecessor, always taken
+``ring_out_valid``, ``ring_out_data``         out       1, 96       flit to the successor
+``tick_open``, ``tick_value``, ``tick_now``   in        1, 24, 24   tick opened (pulse), newest tick due
+``exp_valid``, ``exp_mask``, ``exp_data``     out       1, 4, 256   beat to ``exp_ready``, lane k in 64k+63:64k
+``scan_done``, ``ring_drained``               out       1, 1        pulses
+``ready_out``                                 out       1           level, status clear finished
+``stat_event``                                out       8           event pulses, bit order of the common package
+``error_event``                               out       1           pulse, tombstone entries full
+============================================  ========  ==========  ==========================================
+
+============================================  ========  ==========  ==========================================
+``expiry_sequencer`` ports                    Dir       Width       Function
+============================================  ========  ==========  ==========================================
+``clk``, ``rst``, ``scan_*``                  in, out   1 each      as for the shard
+``tick_due``                                  in        1           pulse from the prescaler
+``tick_open``, ``tick_value``, ``tick_now``   out       1, 24, 24   to all shards
+``tick_owed``, ``tick_is_open``               out       16, 1       owed ticks (saturating), a tick is open
+``shard_exp_valid``, ``shard_exp_ready``      in, out   4, 4        one per shard
+``shard_exp_mask``, ``shard_exp_data``        in        16, 1024    four lanes per shard
+``shard_scan_done``, ``shard_ring_drained``   in        4, 4        pulses from the shards
+``exp_valid``, ``exp_ready``, ``exp_data``    out, in   8, 8, 512   east ports
+``stat_expired``, ``error_owed_sat``          out       4, 1        events out this cycle, owed count saturated
+============================================  ========  ==========  ==========================================
+
+Memories
+--------
+
+===========  ===================  =========  ============  =====  ====
+Instance     Macro                Count      Size (um)     um2    mW
+===========  ===================  =========  ============  =====  ====
+way bank     ``fakeram_256x64``   8 a shard  16.72 x 42    702.2  3.0
+status       ``fakeram7_256x32``  1 a shard  8.36 x 42     351.1  1.8
+tombstones   ``fakeram7_256x34``  2 a shard  8.93 x 42     375.1  1.8
+port queue   ``fakeram7_128x64``  8          16.72 x 21.6  361.2  2.0
+===========  ===================  =========  ============  =====  ====
+
+That makes 52 single-port SRAMs, each behind a wrapper with a clock gate. They
+have a typical view only (0.218 ns read), so timing derates them by 10% and
+figures resting on them are estimates. All pins are on the west edge on M4, so
+they are placed R0 or MY, and they block M1 to M4 only.
+
+Clocks, resets, modes and scan
+------------------------------
+
+======  ========  ==========  ===========  ==================  =====
+Clock   Pin       ``func``    ``shift``    Setup / hold unc.   Edge
+======  ========  ==========  ===========  ==================  =====
+main    ``clk``   0.833 ns    10 ns        25 ps / 8 ps        north
+APB     ``pclk``  10 ns       10 ns        300 ps / 8 ps       north
+======  ========  ==========  ===========  ==================  =====
+
+The two clocks are asynchronous. Setup is checked at SS with 5% OCV, and hold
+at SS and FF. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en``
+is high and both clocks run at 100 MHz from their own pins. The tick is an
+enable, not a clock.
+
+===========  =======  ===================================================================
+Reset        Minimum  What sets it
+===========  =======  ===================================================================
+``rst_n``    40 ns    the ``pclk`` side seeing the main domain in reset, up to 3 cycles
+``presetn``  40 ns    synchroniser and bridge handshake registers, 3 ``pclk`` cycles
+both         40 ns    the longer of the two
+===========  =======  ===================================================================
+
+These are the minimums of *Ferret-TMR interface*, section Resets. The main
+reset reaches partition logic through a two-stage synchroniser, a register in
+the top and one in the partition (4 cycles, 3.3 ns). Only the two synchronisers
+take the pins asynchronously, because ASAP7 has no scan flop with an
+asynchronous reset.
+
+Scan is full, with seven chains, one per partition and one per clock domain of
+the top (*Ferret-TMR interface*, section Ports). The partitions' chains reach
+the top's north edge. The clock gates take ``scan_en`` on their test enable,
+``scan_en`` gets a buffer tree, and no chain ends on the first stage of a
+synchroniser.
+
+Clock arrival between levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port registers of all levels must lie within 30 ps of the top's mean clock
+arrival in flat timing. The top's tree feeds each partition's ``clk`` pin early
+by that partition's insertion delay, as its timing view gives it. We give 15 ps
+to the spread of a partition's port registers and 15 ps to the top's delivery.
+The top's mean must be at least the largest partition insertion plus about
+80 ps from the ``clk`` pin to the shards' pins. SRAM clock pins hang on the
+register tree at all levels.
+
+====================  =================  ===================  ==============
+Level                 Own insertion      Edge at its ``clk``  Port registers
+====================  =================  ===================  ==============
+``wheel_shard``       about 300 ps       top mean - 300 ps    top mean +-15
+``expiry_sequencer``  about 250 ps       top mean - 250 ps    top mean +-15
+``ferret_tmr``        about 380 ps mean                       top mean +-30
+====================  =================  ===================  ==============
+
+The insertions are estimates until each partition has a tree.
+
+Floorplan
+---------
+
+::
+
+   y=272 +----------------+--+----------------+--+------+
+         | u_shard0  R0   |  | u_shard1  R0   |  |      |
+         | macros north   |  | macros north   |  | u_se |
+   y=166 +----------------+--+----------------+  | quen |
+   west  | band: ingress, crossbar, links, APB  |  | cer  |  east
+   y=106 +----------------+--+----------------+  |      |
+         | macros south   |  | macros south   |  |      |
+         | u_shard3  MX   |  | u_shard2  MX   |  |      |
+     y=0 +----------------+--+----------------+--+------+
+         x=0            180  190            370  380   426
+
+=========  ==========  ==================================================================
+Region     Size (um)   Derivation
+=========  ==========  ==================================================================
+shard      180 x 106   Row of 11 macros 160.0 um wide, plus six pin channels of 3.3 um.
+                       Row keep-out 180 x 44 (42 um of macro, 2 um halo) = 7,920 um2.
+                       Cells 50,000 x 0.14 um2 = 7,000 um2, which at 63% need 11,111 um2,
+                       so 62 um of rows. That gives 62.7%.
+sequencer  46 x 272    Column of 8 queues 172.8 um tall, keep-out 18.72 x 176.8 =
+                       3,310 um2. Cells 40,000 x 0.14 = 5,600 um2, at 63% 8,889 um2.
+                       Width (3,310 + 8,889) / 272 = 44.8, so 46. That gives 61%.
+band       370 x 60    Height from the west pins (below), length of two shards and a
+                       channel.
+channels   10 wide     Between the west and east shards, and before the sequencer.
+die        426 x 272   180 + 10 + 180 + 10 + 46 by 106 + 60 + 106, 115,872 um2, 1.57:1.
+=========  ==========  ==================================================================
+
+Cells are taken at 0.14 um2 each (estimate). The top's 30,000 cells fill 16% of
+the band and channels, whose size is set by pins and wires.
+
+**Shard.** The macros stand in one row along the outer edge, with the compare
+logic right below them. Four pairs of way banks, the tombstone pair and the
+status macro each face one pin channel, and signals turn from M4 onto M5 over
+the macros. North shards are placed R0 and south shards MX, so all four show
+the same edges to the band and to the east. ``WAYS`` = 10 would need a row of
+10 x 16.72 + 26.2 = 193 um, so above 8 ways the row splits in two.
+
+**Sequencer.** The queues stand in one abutted column on the east edge, centred
+on the band, each beside its port's pins, with the merge logic on the west side
+facing the shards. The east output registers sit west of the column and reach
+their pins on M6 over the macros.
+
+**West pins.** The west edge carries 8 x 97 request inputs, 8 ``req_ready`` and
+8 x 25 response outputs, 984 pins. The ASAP7 pitches are 48 nm on M4 and 64 nm
+on M6 (horizontal), and 36, 48 and 64 nm on M3, M5 and M7 (vertical). At every
+other track of M4 and M6 the band's 60 um edge gives 60 / 0.096 + 60 / 0.128 =
+625 + 468 = 1,093 sites, 11% spare. That is 18.2 pins per um, so the pins alone
+need 54 um.
+
+**Band.** At its middle the band has 1,250 tracks of M4 and 937 of M6 (2,187),
+with M2 left to the band's cells. Crossing there are the expiry links of
+``u_shard0`` and ``u_shard3`` (2 x 264 nets, each 256 data, 4 mask, valid,
+ready, ``scan_done`` and ``ring_drained``), ring links 0 to 1 and 2 to 3
+(2 x 97), request links to ``u_shard1`` and ``u_shard2`` (2 x 101), their
+responses (2 x 29), the tick broadcast to the west shards (49) and status and
+counters (43). That is 1,074 nets, 49% of the tracks.
+
+**Channels.** A 10 um channel has 277 tracks of M3, 208 of M5 and 156 of M7,
+641 in all. Each western expiry link turns into the band through its channel,
+264 nets or 41%. The eastern links cross their channel straight into the
+sequencer. APB, scan, clocks and resets enter on the north edge and reach the
+band on M7 over the north shards, so they stay out of the channels.
+
+**Pins.** The top has requests and responses on the band's west edge in port
+order, expiry ports on the east edge beside their queues, and APB, clocks,
+resets and scan on the north edge. A shard has requests and responses at the
+west end of its band edge, the ring at the middle of that edge, and its expiry
+link on its east edge next to the band (15 um at 18 pins per um). The sequencer
+takes the four expiry links on its west edge near the band.
+
+Latency budgets
+---------------
+
+Both bounds are uncontended and are measured from every port to every shard by
+``tests/latency``. Requests count from the edge that loads the input register
+at the west pin (cycle 0).
+
+========================================  ======  ========  ==============
+Request to status update                  Direct  Migrated  Third migrated
+========================================  ======  ========  ==============
+input register at the pin                 0       0         0
+route, skid buffer                        1       1         1
+arbitration, crossbar output register     2       2         2
+shard input register (190 um of band)     3       3         3
+ring output register                              4         4
+next station's input register                     5         5
+slot read issued, up to one cycle late    5       7         7
+read data registered                      6       8         8
+way or match decided and registered       7       9         9
+status written                            8       10        10
+margin to the bound of 11                 3       1         1
+========================================  ======  ========  ==============
+
+The migrated columns are cancels, and the third finds both tombstone entries in
+use. Every access reads all the SRAMs it needs with the status word, so this
+cancel needs no second read and resolves by cycle 10 like the others.
+Expiries count from the edge at which a shard's SRAMs take the slot address.
+
+==============================================  ======  ======
+Slot read to expiry on the east pins            Beat 1  Beat 2
+==============================================  ======  ======
+slot address into all SRAMs                     0       0
+read data registered                            1       1
+compare, expiry mask registered                 2       2
+shard output register                           3       4
+sequencer input register (about 200 um)         4       5
+merge and steer, two stages                     6       7
+queue head register                             7       8
+east output register                            8       9
+margin to the bound of 14                       6       5
+==============================================  ======  ======
+
+At ``WAYS`` = 12 a third beat reaches the pins at cycle 10, 4 inside.
+
+Port budgets
+------------
+
+The top's budgets count from the mean clock arrival at the registers. The
+period less the external delay and the 25 ps uncertainty is left inside.
+
+============================  =======  ======  ==================================
+Ports                         Outside  Inside  Register
+============================  =======  ======  ==================================
+``req_*`` in, west            375 ps   433 ps  top, at the west edge
+``req_ready``, ``rsp_*`` out  375 ps   433 ps  top, at the west edge
+``exp_*`` out, ``exp_ready``  420 ps   388 ps  ``u_sequencer``, at the east edge
+``apb_*``                     4 ns     5.7 ns  top, in the band (110 um of M7)
+============================  =======  ======  ==================================
+
+A flop at the pin needs about 100 ps of clock to output (RVT at SS) and 40 ps
+of buffer and wire, so each keeps over 200 ps after 30 ps of register skew. The
+sequencer's east edge is the die's, so its east ports take these figures. Every
+other path between levels runs from flop to flop through the top's wire, and
+what the wire leaves sets the partition budgets.
+
+=========================================================  ==========
+Flop-to-flop path between levels                           ps
+=========================================================  ==========
+period                                                     833
+setup uncertainty                                          -25
+two port registers, each within 30 ps of the mean          -60
+derate, 5% of a 500 ps data path                           -25
+launch inside the partition, clock to output and to pin    -150
+capture inside the partition, pin to flop and setup        -120
+left for the top's wire and repeaters                      453
+190 um repeated on M5/M6 at 60 to 90 ps per 100 um         115 to 170
+spare on a 190 um link                                     about 280
+=========================================================  ==========
+
+453 ps holds about 500 um of repeated wire. No link passes 300 um (the tick
+broadcast to the west shards), so each link takes one cycle.
+
+=====================  ============  ====================  ===============
+Partition ports        Inside (max)  SDC delay (max, min)  Reference
+=====================  ============  ====================  ===============
+inputs, ``rst``        120 ps        688 ps, 0             mean of ``clk``
+outputs                150 ps        658 ps, 0             mean of ``clk``
+sequencer ``exp_*``    388 ps        420 ps, 0             mean of ``clk``
+``scan_en``            static        10 ns, in ``shift``   ``clk``
+=====================  ============  ====================  ===============
+
+The wire figures and insertion delays are estimates until the first placement,
+after which the budgets are checked against the placed links.
+
+Power
+-----
+
+Partitions route on M1 to M6 and end their grid there with their supply pins.
+The top routes on M1 to M7, joins the partitions from M7, and carries M8 and M9
+for power only, to feed points that stand for the chip's bumps. M9 is thin, so
+the feed points are spread along the straps under each bump. The static drop
+allowed is 2% in the top and 1% in each partition. A cell in a partition sees
+both drops, so the shares add to the specification's 3% per rail. Each macro is
+carried at one access per cycle, and all figures are estimates.
+
+====================  ===================  =====  ======
+Level                 Macros (mW)          mW     mW/mm2
+====================  ===================  =====  ======
+``wheel_shard``       8 x 3.0 + 3 x 1.8    29.4   1,540
+``expiry_sequencer``  8 x 2.0              16.0   1,280
+die                   4 x 29.4 + 16.0      133.6  1,150
+====================  ===================  =====  ======
+
+Logic power comes from the workload run's activity at sign-off and is not
+estimated here.
+
+Sizes
+-----
+
+The estimates are 50,000 cells and 11 SRAMs for each shard, 40,000 cells and 8
+SRAMs for the sequencer, and 30,000 cells of the top's own, which makes 270,000
+cells and 52 SRAMs. The first synthesis counts are recorded in the runs table.
+``WAYS`` is then set, within 4 to 12, to bring the total nearest 270,000 while
+no level passes 110,000 cells. Each partition is sized from 63% utilization at
+RTL freeze, and the outline never grows. Synthesis uses RVT first, and SLVT
+stays at or below 28% of the cells at each level.
+
+Fixed names
+-----------
+
+================  =============================================================
+Item              Names
+================  =============================================================
+levels            ``ferret_tmr``, ``wheel_shard``, ``expiry_sequencer``
+instances         ``u_shard0`` to ``u_shard3`` in ring order, ``u_sequencer``
+clocks and modes  ``clk``, ``pclk``, ``func``, ``shift``
+port prefixes     ``req_``, ``rsp_``, ``exp_``, ``apb_``, ``scan_``
+figures           ``requests_per_kcycle``, ``expiries_per_kcycle`` (workload run)
+models            ``ring_protocol``, ``status_pipeline``
+================  =============================================================
