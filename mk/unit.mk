@@ -5,7 +5,7 @@ UNIT_DIR := $(BUILD)/unit
 SHARD_RTL := rtl/ferret_pkg.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_256x34.sv rtl/sram_256x64.sv \
              $(sort $(wildcard rtl/shard_*.sv)) rtl/wheel_shard.sv
 SHARD_MODELS := tb/sram/fakeram_256x64.sv tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_256x34.sv \
-                tests/unit/icg_model.sv
+                tests/unit/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: unit-shard
 unit-shard:
