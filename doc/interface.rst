@@ -332,6 +332,10 @@ in ``SEARCHES``. Migration numbers are spent when they are given out, also for
 a timer that is later dropped, and a cancel never frees one. An arm is checked
 for retry before it is checked for full.
 
+A handle is cancelled at most once, and a cancel must be issued within 512
+ticks of its timer's deadline. Outside these rules the outcome of a cancel is
+free, and it may clear a newer timer of the same context in the same way.
+
 A cancel accepted at a west pin at least 11 cycles before the home shard's
 status pipeline takes the scan of its slot, without contention, takes effect
 before that scan. For a migrated timer the same holds with the next shard's
