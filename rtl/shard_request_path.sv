@@ -33,7 +33,6 @@ module shard_request_path
   output logic [CONTEXT_BITS-1:0]   pipe_context,
   output logic [2:0]                pipe_port,
   input  logic                      pipe_take,
-  output logic                      cancel_taken,
 
   // Forward to the ring
   input  logic                      send_open,
@@ -94,7 +93,6 @@ module shard_request_path
   assign pipe_valid = head_valid & ~head_forward;
   assign forward = head_valid & head_forward & send_open;
   assign pop = pipe_take | forward;
-  assign cancel_taken = (pipe_take & head_op) | forward;
 
   // Ready is registered, so it promises room for one more request at the next edge
   assign count_next = count + 2'(push) - 2'(pop);

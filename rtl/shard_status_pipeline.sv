@@ -16,6 +16,7 @@ module shard_status_pipeline
   input  logic [TICK_BITS-1:0]      scan_tick,
   output logic                      scan_take,
   output logic [TICK_BITS-1:0]      tick_copy,
+  input  logic                      ring_drained,
 
   // Head of the ring input queue
   input  logic                      ring_valid,
@@ -63,7 +64,6 @@ module shard_status_pipeline
   output logic                      cmp_late,
   output logic [WAYS-1:0]           cmp_expire,
   output logic [WAYS*CONTEXT_BITS-1:0] cmp_expire_context,
-  output logic [TOMB_ENTRIES-1:0]   cmp_discard,
 
   // SRAMs: one address for all, one write data per kind
   output logic [7:0]                sram_addr,
@@ -120,7 +120,10 @@ module shard_status_pipeline
   logic [2:0]              s2_port;
   logic                    s2_retry;
   logic                    s2_late;
-  logic                    s2_unscanned;
+  logic                    s2_undrained;
+  logic                    s2_on_scan_tick;
+  logic [3:0]              s2_live_lap;
+  logic                    s2_tomb_kept;
   logic [WAYS-1:0]         s2_select;
   logic                    s2_hit;
   logic [WAYS-1:0]         s2_way_bypass;
@@ -236,16 +239,38 @@ module shard_status_pipeline
     end
   end
 
-  // Stage 2: read data registered, read-phase checks against the tick copy
+  // Last tick for which this station has drained the ring. Tombstones of that tick and older are void,
+  // and we judge them by lap when read instead of clearing them at the drain.
+  logic [9:0] drained_tick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drained_tick <= '0;
+    end else if (ring_drained) begin
+      drained_tick <= tick_copy[9:0];
+    end
+  end
+
+  // Stage 2: read data registered, read-phase checks against the tick copy and the drained tick
   logic [TICK_BITS-1:0] s1_deadline;
   logic [TICK_BITS-1:0] ahead;
-  logic [9:0]           ahead_lap;
+  logic [3:0]           live_lap;
   logic                 s1_hit;
 
   assign s1_deadline = {s1_key[ENTRY_BITS-1:ENTRY_LAP_LO], s1_slot};
   assign ahead = s1_deadline - tick_copy;
-  assign ahead_lap = s1_deadline[9:0] - tick_copy[9:0];
   assign s1_hit = dec_valid & (s1_slot == dec_slot);
+
+  // A deadline of this slot is still open at the station when it lies 1 to 257 ticks past the drained tick.
+  // The top of that range is an arm of delay 256 taken after the home shard scanned the open tick, while
+  // this station has not yet drained the tick before it.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      logic [9:0] past_drain;
+      past_drain = {2'(l), s1_slot} - drained_tick;
+      live_lap[l] = (past_drain != '0) & (past_drain <= 10'(SLOTS + 1));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -269,7 +294,10 @@ module shard_status_pipeline
     s2_port <= s1_port;
     s2_retry <= ahead > TICK_BITS'(SLOTS);
     s2_late <= (ahead == '0) | ahead[TICK_BITS-1];
-    s2_unscanned <= (ahead_lap != '0) & (ahead_lap <= 10'(SLOTS));
+    s2_undrained <= live_lap[s1_key[ENTRY_LAP_LO +: LAP_BITS]];
+    s2_on_scan_tick <= s1_deadline[9:0] == tick_copy[9:0];
+    s2_live_lap <= live_lap;
+    s2_tomb_kept <= s1_arm | s1_dcancel;
     s2_hit <= s1_hit;
     s2_way_bypass <= {WAYS{s1_hit}} & dec_way_we;
     s2_tomb_bypass <= {TOMB_ENTRIES{s1_hit}} & dec_tomb_we;
@@ -326,6 +354,25 @@ module shard_status_pipeline
   assign clear = valid & equal & wanted;
   assign found = |clear;
 
+  // Migrated-in ways that the last scan expired. Their entries stay in the way banks until the way is
+  // set again, so a forwarded cancel that comes after the scan can tell a delivered timer, which counts a
+  // miss, from one still on the ring, which waits as a tombstone.
+  logic [WAYS-1:0] scan_expired;
+  logic [WAYS-1:0] set;
+  logic            delivered;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_expired <= '0;
+    end else if (s2_valid && s2_scan) begin
+      scan_expired <= clear & migin;
+    end else if (s2_valid && s2_slot == tick_copy[7:0]) begin
+      scan_expired <= scan_expired & ~set;
+    end
+  end
+
+  assign delivered = s2_fcancel & s2_on_scan_tick & (|(equal & scan_expired));
+
   // Lowest free way
   logic [WAYS-1:0]        free_way;
   logic [WAYS-1:0]        lower_free;
@@ -347,22 +394,23 @@ module shard_status_pipeline
     end
   end
 
-  // Tombstones
+  // Tombstones. Arms and direct cancels don't read the tombstone banks, so they keep the used bits as
+  // they are. Every other write drops the entries that have gone void.
   logic [TOMB_BITS-1:0]    tomb_key;
+  logic [TOMB_ENTRIES-1:0] tomb_live;
   logic [TOMB_ENTRIES-1:0] tomb_match;
   logic [TOMB_ENTRIES-1:0] tomb_free;
-  logic [TOMB_ENTRIES-1:0] discard;
 
   assign tomb_key = {s2_key[ENTRY_DEADLINE_LO +: NUMBER_BITS], s2_key[ENTRY_LAP_LO +: LAP_BITS],
                      s2_key[TOMB_CONTEXT_BITS-1:0]};
 
   always_comb begin
     for (int j = 0; j < TOMB_ENTRIES; j++) begin
-      tomb_match[j] = tomb_used[j] & (tomb[j] == tomb_key);
-      discard[j] = tomb_used[j] & (tomb[j][TOMB_CONTEXT_BITS +: LAP_BITS] == s2_key[ENTRY_LAP_LO +: LAP_BITS]);
+      tomb_live[j] = tomb_used[j] & (s2_tomb_kept | s2_live_lap[tomb[j][TOMB_CONTEXT_BITS +: LAP_BITS]]);
+      tomb_match[j] = tomb_live[j] & (tomb[j] == tomb_key);
     end
-    tomb_free[0] = ~tomb_used[0];
-    tomb_free[1] = tomb_used[0] & ~tomb_used[1];
+    tomb_free[0] = ~tomb_live[0];
+    tomb_free[1] = tomb_live[0] & ~tomb_live[1];
   end
 
   // Outcome of each kind
@@ -373,15 +421,14 @@ module shard_status_pipeline
   logic insert_consume;
   logic insert_store;
   logic tomb_write;
-  logic [WAYS-1:0] set;
 
   assign arm_go = s2_arm & ~s2_retry;
   assign arm_store = arm_go & any_free;
   assign arm_migrate = arm_go & ~any_free & ~count[COUNT_BITS-1];
-  assign insert_go = s2_insert & ~s2_late;
-  assign insert_consume = insert_go & (|tomb_match);
-  assign insert_store = insert_go & ~(|tomb_match) & any_free;
-  assign tomb_write = s2_fcancel & ~found & s2_unscanned & (|tomb_free);
+  assign insert_go = s2_insert & ~(|tomb_match);
+  assign insert_consume = s2_insert & (|tomb_match);
+  assign insert_store = insert_go & ~s2_late & any_free;
+  assign tomb_write = s2_fcancel & ~found & ~delivered & s2_undrained & (|tomb_free);
   assign set = {WAYS{arm_store | insert_store}} & free_way;
 
   // New status word
@@ -390,13 +437,11 @@ module shard_status_pipeline
   logic [COUNT_BITS-1:0]   next_count;
 
   always_comb begin
-    next_tomb_used = tomb_used;
-    if (s2_scan) begin
-      next_tomb_used = tomb_used & ~discard;
-    end else if (tomb_write) begin
-      next_tomb_used = tomb_used | tomb_free;
+    next_tomb_used = tomb_live;
+    if (tomb_write) begin
+      next_tomb_used = tomb_live | tomb_free;
     end else if (insert_consume) begin
-      next_tomb_used = tomb_used & ~tomb_match;
+      next_tomb_used = tomb_live & ~tomb_match;
     end
     next_count = s2_scan ? '0 : count + COUNT_BITS'(arm_migrate);
     next_status = '0;
@@ -444,11 +489,10 @@ module shard_status_pipeline
     cmp_arm_retry = s2_retry;
     cmp_arm_refused = cmp_arm & ~arm_store & ~arm_migrate;
     cmp_miss = s2_valid & ((s2_dcancel & ~found) | (s2_fcancel & ~found & ~tomb_write));
-    cmp_tomb_full = cmp_fcancel & ~found & s2_unscanned & ~(|tomb_free);
-    cmp_insert_drop = s2_valid & s2_insert & ~s2_late & ~(|tomb_match) & ~any_free;
-    cmp_late = s2_valid & s2_insert & s2_late;
+    cmp_tomb_full = cmp_fcancel & ~found & ~delivered & s2_undrained & ~(|tomb_free);
+    cmp_insert_drop = s2_valid & insert_go & ~s2_late & ~any_free;
+    cmp_late = s2_valid & insert_go & s2_late;
     cmp_expire = {WAYS{cmp_scan}} & clear;
-    cmp_discard = {TOMB_ENTRIES{cmp_scan}} & discard;
     for (int k = 0; k < WAYS; k++) begin
       cmp_expire_context[k*CONTEXT_BITS +: CONTEXT_BITS] =
         s2_way_bypass[k] ? dec_entry[CONTEXT_BITS-1:0] : s2_ways[k*ENTRY_BITS +: CONTEXT_BITS];

@@ -84,7 +84,6 @@ module wheel_shard
   logic [CONTEXT_BITS-1:0] pipe_context;
   logic [2:0]              pipe_port;
   logic                    pipe_take;
-  logic                    cancel_taken;
   logic                    send_open;
   logic                    forward;
   logic                    rsp_free1;
@@ -110,7 +109,6 @@ module wheel_shard
   logic                          cmp_late;
   logic [WAYS-1:0]               cmp_expire;
   logic [WAYS*CONTEXT_BITS-1:0]  cmp_expire_context;
-  logic [TOMB_ENTRIES-1:0]       cmp_discard;
 
   shard_request_path u_request_path (
     .clk(clk),
@@ -135,7 +133,6 @@ module wheel_shard
     .pipe_context(pipe_context),
     .pipe_port(pipe_port),
     .pipe_take(pipe_take),
-    .cancel_taken(cancel_taken),
     .send_open(send_open),
     .forward(forward),
     .arm_decided(cmp_arm),
@@ -214,6 +211,7 @@ module wheel_shard
     .scan_tick(scan_tick),
     .scan_take(scan_take),
     .tick_copy(tick_copy),
+    .ring_drained(ring_drained),
     .ring_valid(ring_valid),
     .ring_kind(ring_kind),
     .ring_deadline(ring_deadline),
@@ -253,7 +251,6 @@ module wheel_shard
     .cmp_late(cmp_late),
     .cmp_expire(cmp_expire),
     .cmp_expire_context(cmp_expire_context),
-    .cmp_discard(cmp_discard),
     .sram_addr(sram_addr),
     .sram_we(sram_we),
     .status_ce(status_ce),
@@ -322,27 +319,27 @@ module wheel_shard
     .scan_done(scan_done)
   );
 
-  // Event strobes. A scan that discards both tombstones of a slot owes a second miss, which goes out in the
-  // next cycle, where no decision can fall.
-  logic miss_owed;
+  // Event strobes. Cancels are counted at the west pins, so the cancel strobe stays low.
+  logic [STAT_MIGRATION:STAT_ARMED] stat_low;
+  logic [STAT_RETRY:STAT_MISS]      stat_high;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      stat_event <= '0;
+      stat_low <= '0;
+      stat_high <= '0;
       error_event <= 1'b0;
-      miss_owed <= 1'b0;
     end else begin
-      stat_event[STAT_ARMED] <= cmp_arm_stored | cmp_arm_migrated;
-      stat_event[STAT_MIGRATION] <= cmp_arm_migrated;
-      stat_event[STAT_CANCEL] <= cancel_taken;
-      stat_event[STAT_MISS] <= cmp_miss | (|cmp_discard) | miss_owed;
-      stat_event[STAT_DROP] <= cmp_insert_drop;
-      stat_event[STAT_LATE] <= cmp_late;
-      stat_event[STAT_SEARCH] <= cmp_fcancel;
-      stat_event[STAT_RETRY] <= cmp_arm_refused;
+      stat_low[STAT_ARMED] <= cmp_arm_stored | cmp_arm_migrated;
+      stat_low[STAT_MIGRATION] <= cmp_arm_migrated;
+      stat_high[STAT_MISS] <= cmp_miss;
+      stat_high[STAT_DROP] <= cmp_insert_drop;
+      stat_high[STAT_LATE] <= cmp_late;
+      stat_high[STAT_SEARCH] <= cmp_fcancel;
+      stat_high[STAT_RETRY] <= cmp_arm_refused;
       error_event <= cmp_tomb_full;
-      miss_owed <= &cmp_discard;
     end
   end
+
+  assign stat_event = {stat_high, 1'b0, stat_low};
 
 endmodule

@@ -31,6 +31,8 @@ module wheel_shard_tb;
   logic [7:0]              stat_event [N];
   logic [N-1:0]            error_event;
   logic [N-1:0]            scan_out;
+  logic                    link_valid;
+  logic [FLIT_BITS-1:0]    link_data;
 
   wheel_shard u_shard0 (
     .clk(clk), .rst(rst), .scan_en(1'b0), .scan_in(1'b0), .scan_out(scan_out[0]), .shard_id(2'd0),
@@ -48,13 +50,43 @@ module wheel_shard_tb;
     .clk(clk), .rst(rst), .scan_en(1'b0), .scan_in(1'b0), .scan_out(scan_out[1]), .shard_id(2'd1),
     .req_valid(req_valid[1]), .req_ready(req_ready[1]), .req_data(req_data[1]), .req_port(3'd6),
     .rsp_valid(rsp_valid[1]), .rsp_ready(rsp_ready[1]), .rsp_data(rsp_data[1]), .rsp_port(rsp_port[1]),
-    .ring_in_valid(ring_valid[0]), .ring_in_data(ring_data[0]),
+    .ring_in_valid(link_valid), .ring_in_data(link_data),
     .ring_out_valid(ring_valid[1]), .ring_out_data(ring_data[1]),
     .tick_open(tick_open), .tick_value(tick_value), .tick_now(tick_now),
     .exp_valid(exp_valid[1]), .exp_ready(exp_ready[1]), .exp_mask(exp_mask[1]), .exp_data(exp_data[1]),
     .scan_done(scan_done[1]), .ring_drained(ring_drained[1]), .ready_out(ready_out[1]),
     .stat_event(stat_event[1]), .error_event(error_event[1])
   );
+
+  // Link from shard 0 to shard 1. While held it keeps migrations and markers back in order, and lets
+  // cancels pass as if they had overtaken them in shard 0's injection queue. Held flits leave one in four
+  // cycles, the rate of a station's output.
+  bit                   hold_ring = 1'b0;
+  logic [FLIT_BITS-1:0] held [16];
+  int                   held_write = 0;
+  int                   held_read = 0;
+  int                   link_gap = 0;
+  logic                 link_pass;
+  logic                 link_release;
+
+  always_comb begin
+    link_pass = ring_valid[0] && (ring_data[0][FLIT_KIND_HI:FLIT_KIND_LO] == FLIT_CANCEL
+                                  || (!hold_ring && held_write == held_read));
+    link_release = !ring_valid[0] && !hold_ring && held_write != held_read && link_gap == 0;
+    link_valid = link_pass || link_release;
+    link_data = link_pass ? ring_data[0] : held[held_read % 16];
+  end
+
+  always @(posedge clk) begin
+    if (ring_valid[0] && !link_pass) begin
+      held[held_write % 16] <= ring_data[0];
+      held_write <= held_write + 1;
+    end
+    if (link_release) begin
+      held_read <= held_read + 1;
+    end
+    link_gap <= link_valid ? 3 : (link_gap > 0 ? link_gap - 1 : 0);
+  end
 
   // Bookkeeping
   int errors = 0;
@@ -395,6 +427,8 @@ module wheel_shard_tb;
   int base_next [8];
   int target;
   int saved_handle;
+  int tomb_errors_base;
+  int guard;
   int ready_seen;
 
   initial begin
@@ -463,7 +497,8 @@ module wheel_shard_tb;
     advance(6);
     cancel_handle(handle_of[c[1]], c[1]);
     wait_responses();
-    expect_count(0, STAT_CANCEL, base[STAT_CANCEL], 2, "cancels");
+    // Cancels are counted at the west pins, not by the shard
+    expect_count(0, STAT_CANCEL, base[STAT_CANCEL], 0, "cancel strobes");
     expect_count(0, STAT_MISS, base[STAT_MISS], 1, "late direct cancel");
 
     // A late cancel of an expired timer must not clear the next timer of its context in the same way
@@ -556,7 +591,7 @@ module wheel_shard_tb;
       fail("no tombstone-full error");
     end
     advance(40);
-    expect_count(1, STAT_MISS, base[STAT_MISS], 3, "discarded tombstones");
+    expect_count(1, STAT_MISS, base[STAT_MISS], 1, "unused tombstones lapse uncounted");
 
     // A cancel that arrives after its timer expired leaves no tombstone for the next lap
     base = stats[1];
@@ -578,7 +613,7 @@ module wheel_shard_tb;
     wait_responses();
     expect_count(1, STAT_MISS, base[STAT_MISS], 0, "tombstones after the scan freed them");
     if (tomb_errors[1] != 1) begin
-      fail("tombstones not freed by the scan");
+      fail("void tombstones still held after the drain");
     end
 
     // A cancel that overtakes its timer on the ring waits as a tombstone and drops it on arrival
@@ -594,6 +629,66 @@ module wheel_shard_tb;
     advance(2);
     if (consumed == 0) begin
       fail("overtaking cancel was not kept as a tombstone");
+    end
+
+    // Migrations held on the ring reach shard 1 after its scan. A cancel taken before the scan and one
+    // taken between the scan and the drain both wait as tombstones and cancel their timers on arrival,
+    // while the fourth migrant leaves as a late event. A cancel between the scan and the drain of a
+    // migrant that was stored and delivered counts a miss and takes no tombstone.
+    settle();
+    base = stats[1];
+    tomb_errors_base = tomb_errors[1];
+    target = consumed;
+    for (int i = 0; i < 9; i++) begin
+      c[i] = new_context();
+      arm(0, 1, c[i]);
+    end
+    wait_responses();
+    hold_ring = 1'b1;
+    for (int i = 9; i < 12; i++) begin
+      c[i] = new_context();
+      arm(0, 1, c[i]);
+    end
+    wait_responses();
+    for (int i = 8; i < 12; i++) begin
+      expect_status(c[i], 0, 1, "held migration");
+    end
+    cancel(c[9]);
+    wait_responses();
+    now = now + 1;
+    guard = 0;
+    while (!(is_open && opened == now && scanned[1]) && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 2000) begin
+      fail("shard 1 never scanned the held tick");
+    end
+    cancel_handle(handle_of[c[8]], c[8]);
+    cancel(c[10]);
+    wait_responses();
+    if (drained[1] || !is_open) begin
+      fail("shard 1 drained the tick with its migrations held");
+    end
+    hold_ring = 1'b0;
+    settle();
+    if (consumed - target != 2) begin
+      fail($sformatf("%0d of two held timers met their tombstones", consumed - target));
+    end
+    expect_count(1, STAT_LATE, base[STAT_LATE], 1, "late events beside tombstones");
+    expect_count(1, STAT_MISS, base[STAT_MISS], 1, "cancels of held and delivered timers");
+    expect_count(1, STAT_SEARCH, base[STAT_SEARCH], 3, "searches for held timers");
+    if (tomb_errors[1] != tomb_errors_base) begin
+      fail("tombstone full beside the held timers");
+    end
+
+    // After the drain a cancel of the delivered late timer only counts a miss
+    base = stats[1];
+    cancel_handle(handle_of[c[11]], c[11]);
+    wait_responses();
+    expect_count(1, STAT_MISS, base[STAT_MISS], 1, "cancel after the drain");
+    if (tomb_errors[1] != tomb_errors_base) begin
+      fail("tombstone full after the drain");
     end
 
     // Owed ticks: an arm past the window is answered retry
