@@ -46,8 +46,17 @@ module shard_input_queue #(
   assign head_valid = count != '0;
   assign head = entry[read_pointer];
 
+  // Checks wait for a first reset, since any state is legal before it
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(push && !pop && count == ($clog2(DEPTH+1))'(DEPTH)));
     end
   end

@@ -49,8 +49,17 @@ module shard_queue #(
 
   assign head = entry[0];
 
+  // Checks wait for a first reset, since any state is legal before it
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(push && !pop && used[DEPTH-1]));
     end
   end

@@ -154,9 +154,18 @@ module shard_ring_station
     end
   end
 
+  // Checks wait for a first reset, since any state is legal before it
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The marker always finds the entry that arms leave free for it
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(marker && !inject_pop && inject_used[INJECT_DEPTH-1]));
     end
   end

@@ -519,9 +519,18 @@ module shard_status_pipeline
     end
   end
 
+  // Checks wait for a first reset, since any state is legal before it
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A migrated timer can arrive late only for the tick this shard has just scanned
   always_ff @(posedge clk) begin
-    if (!rst && s2_valid && s2_insert && s2_late) begin
+    if (!rst && checks_on && s2_valid && s2_insert && s2_late) begin
       assert (cmp_deadline == tick_copy);
     end
   end
