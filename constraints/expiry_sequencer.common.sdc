@@ -1,0 +1,52 @@
+# Expiry sequencer: derates, ports and budgets of both modes
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their delays take 10% either way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# Port budgets
+# Every port is registered inside the sequencer. The input budget covers the sender's clock-to-output and
+# the top's wire, and the output budget the top's wire and the receiver's setup.
+set main [at_mean_arrival clk]
+set input_budget 450
+set output_budget 400
+
+# Expiry buses and tick reports from the shards, ready back to them
+set shard_inputs [get_ports {shard_exp_valid* shard_exp_mask* shard_exp_data* shard_scan_done* shard_ring_drained*}]
+set shard_outputs [get_ports {shard_exp_ready*}]
+set_input_delay {*}$main -max $input_budget $shard_inputs
+set_input_delay {*}$main -min 0 $shard_inputs
+set_output_delay {*}$main -max $output_budget $shard_outputs
+set_output_delay {*}$main -min 0 $shard_outputs
+
+# Tick broadcast to the shards
+set tick_outputs [get_ports {tick_open tick_value* tick_now*}]
+set_output_delay {*}$main -max $output_budget $tick_outputs
+set_output_delay {*}$main -min 0 $tick_outputs
+
+# Reset, tick due, shard readiness and counters, from and to the top
+set control_inputs [get_ports {rst tick_due shards_ready}]
+set control_outputs [get_ports {tick_owed* tick_is_open stat_expired* error_owed_sat}]
+set_input_delay {*}$main -max $input_budget $control_inputs
+set_input_delay {*}$main -min 0 $control_inputs
+set_output_delay {*}$main -max $output_budget $control_outputs
+set_output_delay {*}$main -min 0 $control_outputs
+
+# East ports
+# They lie on the die's east edge, so the top's 420 ps budget gains only the short stub to the die pin
+# and the 30 ps by which the sequencer's port registers may stand from the top's mean clock arrival.
+set east_budget 450
+set_input_delay {*}$main -max $east_budget [get_ports {exp_ready*}]
+set_input_delay {*}$main -min 0 [get_ports {exp_ready*}]
+set_output_delay {*}$main -max $east_budget [get_ports {exp_valid* exp_data*}]
+set_output_delay {*}$main -min 0 [get_ports {exp_valid* exp_data*}]
+
+# Scan
+set_input_delay {*}$main -max $input_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$main -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$main -max $output_budget [get_ports scan_out]
+set_output_delay {*}$main -min 0 [get_ports scan_out]

@@ -1,0 +1,16 @@
+# Wheel shard partition, functional mode
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift is off in functional mode, so the clock gates' test enables and the scan muxes see a low scan_en.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source constraints/wheel_shard.common.sdc
