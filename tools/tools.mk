@@ -23,3 +23,7 @@ SYNTH_SUMMARY = grep -E '^(cells|registers|area|worst slack|total negative slack
 # $(call EQUIV_RUN,top,file list,netlist,stages folder,work folder,vts,black boxes,clocks,wall seconds)
 EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(ASAP7_LIB_DIR) \
   "$(6)" "$(7)" "$(8)" $(9) $(THREADS)
+
+# Four-state simulation of a file list from the current folder
+# $(call FOUR_STATE_RUN,file list,top,seed)
+FOUR_STATE_RUN = $(SIM) sim -f $(1) --top $(2) --seed $(3)
