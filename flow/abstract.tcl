@@ -1,0 +1,21 @@
+# Partition views for the top: abstract LEF and the timing view of one corner
+
+source [file join [file dirname [info script]] common.tcl]
+set out $::env(STAGE_DIR)
+
+read_db $::env(PLACE_DIR)/placed.odb
+
+# The views are written from the SDC without set_driving_cell, because the
+# clock port's driver would otherwise count into every arc. The command is
+# made a no-op, so that files the SDC sources lose it too.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC)
+
+set_wire_estimates
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}

@@ -1,0 +1,49 @@
+# Technology, cell views and timing libraries of one level at one corner
+
+set level $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set partitions {wheel_shard expiry_sequencer}
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeram7_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+if {$level eq "ferret_tmr"} {
+  foreach part $partitions {
+    read_lef $::env(BUILD_ROOT)/$part/abstract/$part.lef
+  }
+}
+
+# Timing views. The SRAMs have a typical view only, which every corner reads.
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set lib_dir $platform/lib/NLDM
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_2*.lib*]] 0]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner_tag}_nldm_220123.lib
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeram7_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+if {$level eq "ferret_tmr"} {
+  foreach part $partitions {
+    read_liberty $::env(BUILD_ROOT)/$part/abstract/${part}_$corner.lib
+  }
+}
+
+# Cells kept out of every step. DFFHQx4 has no scan twin, and the x1p and xp
+# cells crowd the pins.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *ASRHQN*}
+
+# Wire estimates of the platform; clock nets use M5, as the tree will
+proc set_wire_estimates {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}

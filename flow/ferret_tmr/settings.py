@@ -1,0 +1,102 @@
+# Top level layout settings
+
+# Floorplan
+CORE_MARGIN = (0.0, 0.0)
+MACRO_HALO = (2.0, 2.0)
+PARTITION_HALO = (1.08, 1.08)
+
+LAYERS = {"signal": "M2-M7", "clock": "M4-M7", "pins": ["M4", "M6", "M7"], "supply_pins": "M9"}
+
+# Power grid: rails joined straight to M7, M7 over the partitions meets their
+# M6 supply pins, M8 and M9 carry the current to the bump points.
+PDN = {
+    "rail_width": 0.018,
+    "rail_pitch": 0.54,
+    "m7_width": 0.544,
+    "m7_pitch": 10.8,
+    "m7_offset": 2.0,
+    "m8_width": 1.6,
+    "m8_pitch": 21.6,
+    "m8_offset": 5.0,
+    "m9_width": 1.6,
+    "m9_pitch": 21.6,
+    "m9_offset": 5.0,
+    "pin_layer": "M9",
+}
+
+TAP_DISTANCE = 25
+PLACE_DENSITY = 0.40
+
+
+def CHANNEL_BLOCKAGES(plan):
+    """Channels outside the band take no cells. A repair buffer there would be
+    wired to pins over the partitions, where only M7 runs, by a long detour."""
+    band = plan["band"]
+    boxes = []
+    for x0, y0, x1, y1 in plan["channels"]:
+        boxes.append([x0, y0, x1, band[1]])
+        boxes.append([x0, band[3], x1, y1])
+    return boxes
+UTILIZATION_MAX = 0.40
+
+
+def west_groups():
+    """Eight request ports down the band, port 0 at the north."""
+    import floorplan
+    band = floorplan.chip_plan()["band"]
+    groups = []
+    top, bottom = band[3] - 0.02, band[1] + 0.02
+    step = (top - bottom) / 8
+    for port in range(8):
+        hi = round(top - port * step, 3)
+        lo = round(hi - step, 3)
+        ports = [("req_valid", port), ("req_ready", port), ("req_data", 96 * port, 96 * port + 95),
+                 ("rsp_valid", port), ("rsp_data", 24 * port, 24 * port + 23)]
+        groups.append((ports, lo, hi))
+    return groups
+
+
+PIN_EDGES = {
+    "left": {"layers": ["M4", "M6"], "groups": west_groups()},
+    # Each chain's pins stand straight above the partition pins that they
+    # meet (a shard's scan pins lie 132 um from its west end), so that the
+    # scan ports keep the west edge's budget. The other groups spread over
+    # the north-west shard, so that their wires drop into the band between
+    # that shard's own band-edge pin groups.
+    "top": {
+        "layers": ["M7"],
+        "groups": [
+            (["scan_en", ("scan_in", 5), ("scan_out", 5)], 30.0, 36.0),
+            (["rst_n", "clk", "pclk", "presetn"], 88.0, 92.0),
+            (["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
+              "apb_prdata", "apb_pready", "apb_pslverr"], 94.0, 116.0),
+            ([("scan_in", 6), ("scan_out", 6)], 117.0, 119.0),
+            ([("scan_in", 3), ("scan_out", 3)], 124.0, 127.0),
+            ([("scan_in", 0), ("scan_out", 0)], 131.0, 134.0),
+            ([("scan_in", 2), ("scan_out", 2)], 316.0, 319.0),
+            ([("scan_in", 1), ("scan_out", 1)], 321.0, 324.0),
+            ([("scan_in", 4), ("scan_out", 4)], 372.0, 378.0),
+        ],
+    },
+}
+
+# exp_* stand on the sequencer's own east pins, found in the floorplan stage
+PINS_FROM_PARTITIONS = ["exp_"]
+
+# Chains 0 to 4 run through the partitions, 5 and 6 through the top's own
+# registers of each clock.
+SCAN = {
+    "chains": [
+        {"scan_in": "scan_in[0]", "scan_out": "scan_out[0]", "partition": "u_shard0"},
+        {"scan_in": "scan_in[1]", "scan_out": "scan_out[1]", "partition": "u_shard1"},
+        {"scan_in": "scan_in[2]", "scan_out": "scan_out[2]", "partition": "u_shard2"},
+        {"scan_in": "scan_in[3]", "scan_out": "scan_out[3]", "partition": "u_shard3"},
+        {"scan_in": "scan_in[4]", "scan_out": "scan_out[4]", "partition": "u_sequencer"},
+        {"scan_in": "scan_in[5]", "scan_out": "scan_out[5]", "domain": "clk"},
+        {"scan_in": "scan_in[6]", "scan_out": "scan_out[6]", "domain": "pclk"},
+    ],
+    "sync_first_stage": "*stage1*",
+    # The reset synchronisers keep their asynchronous flops, which have no scan twin
+    "keep_plain": ["DFFASRHQN*"],
+    "column_width": 12.0,
+}

@@ -1,0 +1,298 @@
+#!/usr/bin/env python3
+"""Chip plan and the floorplan geometry of each level.
+
+    floorplan.py LEVEL GEOMETRY.tcl GEOMETRY.json    what the floorplan stage sources
+    floorplan.py --table                             the derived sizes
+
+Sizes are snapped to the ASAP7 site (0.054 um) and row (0.27 um), so that
+partition origins stay on the top's grid.
+"""
+
+import argparse
+import importlib.util
+import json
+import math
+import sys
+from pathlib import Path
+
+FLOW = Path(__file__).resolve().parent
+
+SITE = 0.054
+ROW = 0.27
+DBU = 1000
+
+# Plan figures, before snapping
+SHARD_WIDTH = 180.0
+SHARD_HEIGHT = 106.0
+BAND_HEIGHT = 60.0
+CHANNEL = 10.0
+SEQUENCER_WIDTH = 46.0
+
+MACROS = {
+    "fakeram_256x64": (16.72, 42.0),
+    "fakeram7_256x32": (8.36, 42.0),
+    "fakeram7_256x34": (8.93, 42.0),
+    "fakeram7_128x64": (16.72, 21.6),
+}
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-6) * grid, 4)
+
+
+def snap_up(value, grid):
+    return round(math.ceil(value / grid - 1e-6) * grid, 4)
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def chip_plan():
+    """Outlines of the partitions in the top and the regions between them."""
+    shard_w = snap(SHARD_WIDTH, SITE)
+    shard_h = snap_down(SHARD_HEIGHT, ROW)
+    band_h = snap_up(BAND_HEIGHT, ROW)
+    channel = snap(CHANNEL, SITE)
+    seq_w = snap(SEQUENCER_WIDTH, SITE)
+    die_w = round(2 * shard_w + 2 * channel + seq_w, 4)
+    die_h = round(2 * shard_h + band_h, 4)
+    north_y = round(shard_h + band_h, 4)
+    east_x = round(shard_w + channel, 4)
+    seq_x = round(2 * shard_w + 2 * channel, 4)
+    return {
+        "die": [0.0, 0.0, die_w, die_h],
+        "shard": [shard_w, shard_h],
+        "sequencer": [seq_w, die_h],
+        "band": [0.0, shard_h, round(2 * shard_w + channel, 4), north_y],
+        "channel": channel,
+        "channels": [
+            [shard_w, 0.0, east_x, die_h],
+            [round(2 * shard_w + channel, 4), 0.0, seq_x, die_h],
+        ],
+        "partitions": {
+            "u_shard0": {"master": "wheel_shard", "origin": [0.0, north_y], "orient": "R0"},
+            "u_shard1": {"master": "wheel_shard", "origin": [east_x, north_y], "orient": "R0"},
+            "u_shard2": {"master": "wheel_shard", "origin": [east_x, 0.0], "orient": "MX"},
+            "u_shard3": {"master": "wheel_shard", "origin": [0.0, 0.0], "orient": "MX"},
+            "u_sequencer": {"master": "expiry_sequencer", "origin": [seq_x, 0.0], "orient": "R0"},
+        },
+    }
+
+
+def load_settings(level):
+    path = FLOW / level / "settings.py"
+    spec = importlib.util.spec_from_file_location(f"{level}_settings", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def partition_core(width, height, margin):
+    mx, my = margin
+    return [mx, my, round(width - mx, 4), round(height - my, 4)]
+
+
+def shard_macros(settings, core):
+    """One row along the top of the core, groups facing shared pin channels."""
+    groups = settings.MACRO_GROUPS
+    widths = [sum(MACROS[m][0] for m, _ in group) for group in groups]
+    channels = sum(1 for group in groups if len(group) in (1, 2))
+    spare = (core[2] - core[0]) - sum(widths)
+    channel = snap_down(spare / channels, SITE)
+    top = core[3]
+    y = snap_down(top - MACROS["fakeram_256x64"][1], 0.048)
+    slots = []
+    x = core[0]
+    for group in groups:
+        if len(group) == 2:
+            (left, left_orient), (right, right_orient) = group
+            slots.append({"master": left, "x": round(x, 4), "y": y, "orient": left_orient})
+            x += MACROS[left][0]
+            pin_channel = [round(x, 4), y, round(x + channel, 4), top]
+            x += channel
+            slots.append({"master": right, "x": round(x, 4), "y": y, "orient": right_orient})
+            x += MACROS[right][0]
+        else:
+            (single, orient), = group
+            pin_channel = [round(x, 4), y, round(x + channel, 4), top]
+            x += channel
+            slots.append({"master": single, "x": round(x, 4), "y": y, "orient": orient})
+            x += MACROS[single][0]
+        slots[-1]["channel"] = pin_channel
+    pin_channels = [s.pop("channel") for s in slots if "channel" in s]
+    return slots, pin_channels, channel
+
+
+def sequencer_macros(settings, core, band_centre):
+    """Abutted column on the east edge, centred on the band."""
+    width, height = MACROS["fakeram7_128x64"]
+    count = settings.QUEUES
+    x = snap_down(core[2] - width, 0.001)
+    bottom = snap_down(band_centre - count * height / 2, 0.048)
+    slots = []
+    for index in range(count):
+        # queue 0 at the north end, beside exp port 0
+        y = round(bottom + (count - 1 - index) * height, 4)
+        slots.append({"master": "fakeram7_128x64", "x": x, "y": y, "orient": "R0"})
+    return slots, []
+
+
+def keepout(slot, halo):
+    width, height = MACROS[slot["master"]]
+    return [round(slot["x"] - halo[0], 4), round(slot["y"] - halo[1], 4),
+            round(slot["x"] + width + halo[0], 4), round(slot["y"] + height + halo[1], 4)]
+
+
+def geometry(level):
+    plan = chip_plan()
+    settings = load_settings(level)
+    geo = {"level": level, "plan": plan}
+    if level == "wheel_shard":
+        width, height = plan["shard"]
+        core = partition_core(width, height, settings.CORE_MARGIN)
+        slots, pin_channels, channel = shard_macros(settings, core)
+        geo["pin_channel_width"] = channel
+    elif level == "expiry_sequencer":
+        width, height = plan["sequencer"]
+        core = partition_core(width, height, settings.CORE_MARGIN)
+        band = plan["band"]
+        slots, pin_channels = sequencer_macros(settings, core, (band[1] + band[3]) / 2)
+    else:
+        width, height = plan["die"][2], plan["die"][3]
+        core = partition_core(width, height, settings.CORE_MARGIN)
+        slots, pin_channels = [], []
+    geo["die"] = [0.0, 0.0, width, height]
+    geo["core"] = core
+    geo["macros"] = slots
+    geo["macro_halo"] = settings.MACRO_HALO
+    geo["keepouts"] = [keepout(s, settings.MACRO_HALO) for s in slots]
+    geo["blockages"] = pin_channels
+    geo["channel_blockages"] = settings.CHANNEL_BLOCKAGES(plan) if hasattr(settings, "CHANNEL_BLOCKAGES") else []
+    geo["layers"] = settings.LAYERS
+    geo["pdn"] = settings.PDN
+    geo["place_density"] = settings.PLACE_DENSITY
+    geo["utilization_max"] = settings.UTILIZATION_MAX
+    geo["tap_distance"] = settings.TAP_DISTANCE
+    geo["scan"] = settings.SCAN
+    if level == "ferret_tmr":
+        geo["partitions"] = plan["partitions"]
+        geo["partition_halo"] = settings.PARTITION_HALO
+    geo["free_area"] = free_area(geo)
+    return geo
+
+
+def union_area(boxes):
+    """Area of a union of rectangles, by coordinate compression."""
+    xs = sorted({b[0] for b in boxes} | {b[2] for b in boxes})
+    ys = sorted({b[1] for b in boxes} | {b[3] for b in boxes})
+    area = 0.0
+    for i in range(len(xs) - 1):
+        for j in range(len(ys) - 1):
+            cx, cy = (xs[i] + xs[i + 1]) / 2, (ys[j] + ys[j + 1]) / 2
+            if any(b[0] <= cx <= b[2] and b[1] <= cy <= b[3] for b in boxes):
+                area += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+    return area
+
+
+def clip(box, core):
+    x0, y0 = max(box[0], core[0]), max(box[1], core[1])
+    x1, y1 = min(box[2], core[2]), min(box[3], core[3])
+    return [x0, y0, x1, y1] if x1 > x0 and y1 > y0 else None
+
+
+def free_area(geo):
+    """Core area left by macros and halos, the base of the utilization figure."""
+    core = geo["core"]
+    boxes = geo["keepouts"] + geo["blockages"]
+    if geo["level"] == "ferret_tmr":
+        hx, hy = geo["partition_halo"]
+        for part in geo["partitions"].values():
+            width, height = geo["plan"]["shard" if part["master"] == "wheel_shard" else "sequencer"]
+            x, y = part["origin"]
+            boxes.append([x - hx, y - hy, x + width + hx, y + height + hy])
+    boxes = [b for b in (clip(b, core) for b in boxes) if b]
+    area = (core[2] - core[0]) * (core[3] - core[1]) - union_area(boxes)
+    return round(area, 1)
+
+
+def tcl_list(values):
+    return "{" + " ".join(f"{v}" for v in values) + "}"
+
+
+def write_tcl(geo, path):
+    lines = [f"# Floorplan geometry of {geo['level']}, written by flow/floorplan.py"]
+    lines.append(f"set fp_die {tcl_list(geo['die'])}")
+    lines.append(f"set fp_core {tcl_list(geo['core'])}")
+    lines.append(f"set fp_macro_halo {tcl_list(geo['macro_halo'])}")
+    lines.append(f"set fp_signal_layers {geo['layers']['signal']}")
+    lines.append(f"set fp_clock_layers {geo['layers']['clock']}")
+    lines.append(f"set fp_place_density {geo['place_density']}")
+    lines.append(f"set fp_tap_distance {geo['tap_distance']}")
+    masters = sorted({s["master"] for s in geo["macros"]})
+    lines.append("set fp_macro_slots [dict create]")
+    for master in masters:
+        slots = [f"{{{s['x']} {s['y']} {s['orient']}}}" for s in geo["macros"] if s["master"] == master]
+        lines.append(f"dict set fp_macro_slots {master} [list {' '.join(slots)}]")
+    lines.append("set fp_blockages [list " + " ".join(tcl_list(b) for b in geo["blockages"]) + "]")
+    lines.append("set fp_channel_blockages [list " + " ".join(tcl_list(b) for b in geo["channel_blockages"]) + "]")
+    if geo["level"] == "ferret_tmr":
+        lines.append("set fp_partitions [dict create]")
+        for name, part in geo["partitions"].items():
+            x, y = part["origin"]
+            lines.append(f"dict set fp_partitions {name} {{{part['master']} {x} {y} {part['orient']}}}")
+        lines.append(f"set fp_partition_halo {tcl_list(geo['partition_halo'])}")
+    scan = geo["scan"]
+    chains = []
+    for chain in scan["chains"]:
+        kind = f"partition {chain['partition']}" if "partition" in chain else f"domain {chain['domain']}"
+        chains.append(f"{{{chain['scan_in']} {chain['scan_out']} {kind}}}")
+    lines.append("set scan_chains [list " + " ".join(chains) + "]")
+    lines.append(f"set scan_sync_first_stage {{{scan['sync_first_stage']}}}")
+    lines.append(f"set scan_column_width {scan['column_width']}")
+    lines.append("set scan_keep_plain {" + " ".join(scan.get("keep_plain", [])) + "}")
+    pdn = geo["pdn"]
+    for key, value in pdn.items():
+        if isinstance(value, (list, tuple)):
+            lines.append(f"set pdn_{key} {tcl_list(value)}")
+        else:
+            lines.append(f"set pdn_{key} {value}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def table():
+    plan = chip_plan()
+    rows = [("die", plan["die"][2], plan["die"][3])]
+    rows.append(("shard", *plan["shard"]))
+    rows.append(("band", plan["band"][2] - plan["band"][0], plan["band"][3] - plan["band"][1]))
+    rows.append(("sequencer", *plan["sequencer"]))
+    rows.append(("channel", plan["channel"], plan["die"][3]))
+    for name, width, height in rows:
+        print(f"{name:12s} {width:9.3f} x {height:8.3f}")
+    for level in ("wheel_shard", "expiry_sequencer", "ferret_tmr"):
+        geo = geometry(level)
+        print(f"{level:18s} core {geo['core']}  free area {geo['free_area']} um2")
+        if "pin_channel_width" in geo:
+            print(f"{'':18s} pin channels {geo['pin_channel_width']} um")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", nargs="?")
+    parser.add_argument("tcl", nargs="?")
+    parser.add_argument("json", nargs="?")
+    parser.add_argument("--table", action="store_true")
+    args = parser.parse_args()
+    if args.table:
+        table()
+        return 0
+    if not (args.level and args.tcl and args.json):
+        parser.error("LEVEL TCL JSON needed")
+    geo = geometry(args.level)
+    write_tcl(geo, args.tcl)
+    Path(args.json).write_text(json.dumps(geo, indent=1) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,123 @@
+# Floorplan: outline, macros, pins, taps, power grid and scan flops
+
+source [file join [file dirname [info script]] common.tcl]
+set out $::env(STAGE_DIR)
+
+read_verilog $::env(NETLIST)
+link_design $level
+source $out/geometry.tcl
+
+# Outline and rows
+initialize_floorplan -die_area $fp_die -core_area $fp_core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Macros by master, in name order, onto the slots that the geometry gives
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+dict for {master slots} $fp_macro_slots {
+  set names [instances_of $master]
+  if {[llength $names] != [llength $slots]} {
+    error "floorplan: [llength $names] instances of $master for [llength $slots] slots"
+  }
+  foreach name $names slot $slots {
+    lassign $slot x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  }
+}
+
+if {$level eq "ferret_tmr"} {
+  dict for {name part} $fp_partitions {
+    lassign $part master x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  }
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Pin channels between facing macros, and the top's channels outside the
+# band, take no cells
+foreach box [concat $fp_blockages $fp_channel_blockages] {
+  create_blockage -region $box
+}
+
+# Pins
+source $out/pins.tcl
+
+# The top's expiry ports stand on the sequencer's own east pins, so the two
+# meet edge to edge with no wire between them.
+if {$level eq "ferret_tmr"} {
+  set block [ord::get_db_block]
+  set die_right [expr {[lindex $fp_die 2]}]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match exp_* $name]} {
+      continue
+    }
+    set target ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getInst] getName] eq "u_sequencer"} {
+        set target $iterm
+      }
+    }
+    if {$target eq ""} {
+      error "floorplan: $name does not reach u_sequencer"
+    }
+    set shape [lindex [[$target getMTerm] getMPins] 0]
+    set layer [[[lindex [$shape getGeometry] 0] getTechLayer] getName]
+    set box [$target getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    place_pin -pin_name $name -layer $layer -location [list $die_right $y] -force_to_die_boundary -placed_status
+  }
+}
+
+# Taps; rows are cut around macros with the halo kept free
+tapcell -distance $fp_tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x [lindex $fp_macro_halo 0] \
+  -halo_width_y [lindex $fp_macro_halo 1]
+
+# Channel rows of the top outside the band go, with their taps, so that the
+# blockages there hold no fixed cells
+proc inside {box bbox} {
+  lassign $box x0 y0 x1 y1
+  expr {[$bbox xMin] >= $x0 * 1000 - 1 && [$bbox yMin] >= $y0 * 1000 - 1 &&
+        [$bbox xMax] <= $x1 * 1000 + 1 && [$bbox yMax] <= $y1 * 1000 + 1}
+}
+set block [ord::get_db_block]
+foreach box $fp_channel_blockages {
+  foreach row [$block getRows] {
+    if {[inside $box [$row getBBox]]} {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [inside $box [$inst getBBox]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Power grid
+source $flow_dir/pdn.tcl
+pdngen
+global_connect
+
+# Scan flops replace the plain ones now, so that placement and timing see them
+source $flow_dir/scan_swap.tcl
+
+report_design_area
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

@@ -1,0 +1,42 @@
+# Power grid of the level; straps and pitches come from the geometry file
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set macro_cells {fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeram7_128x64}
+
+if {$level ne "ferret_tmr"} {
+  # Partition: rails, M5 and M6 straps, supply pins on M6
+  define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
+  add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing 0.072 -pitch $pdn_m5_pitch -offset $pdn_m5_offset
+  add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing 0.096 -pitch $pdn_m6_pitch -offset $pdn_m6_offset
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # SRAM supply pins run along M4 under the M5 straps
+  define_pdn_grid -name sram -macro -cells $macro_cells -halo $fp_macro_halo -voltage_domains CORE
+  add_pdn_connect -grid sram -layers {M4 M5}
+} else {
+  # Top: rails straight to M7, then M8 and M9 to the bump points
+  define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
+  add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing 0.096 -pitch $pdn_m7_pitch -offset $pdn_m7_offset
+  add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing 0.4 -pitch $pdn_m8_pitch -offset $pdn_m8_offset
+  add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 0.4 -pitch $pdn_m9_pitch -offset $pdn_m9_offset
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M7}
+  add_pdn_connect -grid core -layers {M7 M8}
+  # Default via arrays here break the V8 spacing rule
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Partitions meet the M7 straps with their M6 supply pins. Default V6
+  # arrays stand 34 nm apart against the 45 nm rule.
+  define_pdn_grid -name partitions -macro -cells {wheel_shard expiry_sequencer} -halo 0 -voltage_domains CORE
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+}

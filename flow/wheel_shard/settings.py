@@ -1,0 +1,67 @@
+# Wheel shard layout settings
+
+# Floorplan
+CORE_MARGIN = (0.27, 0.54)
+
+# Macro row along the outer edge, west to east. A pair stands pin edge to pin
+# edge (MY then R0) around one shared channel, and the status macro has a
+# channel of its own on its west side.
+MACRO_GROUPS = [
+    [("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")],
+    [("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")],
+    [("fakeram7_256x32", "R0")],
+    [("fakeram7_256x34", "MY"), ("fakeram7_256x34", "R0")],
+    [("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")],
+    [("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")],
+]
+MACRO_HALO = (2.0, 2.0)
+
+LAYERS = {"signal": "M2-M6", "clock": "M4-M6", "pins": ["M4", "M5"], "supply_pins": "M6"}
+
+# Power grid, supply pins on M6
+PDN = {
+    "rail_width": 0.018,
+    "rail_pitch": 0.54,
+    "m5_width": 0.12,
+    "m5_pitch": 5.4,
+    "m5_offset": 0.3,
+    "m6_width": 0.288,
+    "m6_pitch": 5.4,
+    "m6_offset": 0.513,
+    "pin_layer": "M6",
+}
+
+TAP_DISTANCE = 25
+PLACE_DENSITY = 0.72
+UTILIZATION_MAX = 0.72
+
+# Pins, in the shard's own frame (band edge at the bottom). Spans are in um
+# along the edge.
+PIN_EDGES = {
+    "bottom": {
+        "layers": ["M5"],
+        "groups": [
+            (["req_valid", "req_ready", "req_port", "req_data"], 2.0, 26.0),
+            (["rsp_valid", "rsp_ready", "rsp_port", "rsp_data"], 26.0, 36.0),
+            (["shard_id", "rst"], 36.0, 40.0),
+            (["ring_in_valid", "ring_in_data"], 56.0, 86.0),
+            (["clk"], 89.5, 90.5),
+            (["ring_out_valid", "ring_out_data"], 94.0, 124.0),
+            (["ready_out", "stat_event", "error_event", "scan_done", "ring_drained"], 126.0, 132.0),
+            (["scan_en", "scan_in", "scan_out"], 132.0, 135.0),
+            (["tick_open", "tick_value", "tick_now"], 138.0, 176.0),
+        ],
+    },
+    "right": {
+        "layers": ["M4"],
+        "groups": [
+            (["exp_valid", "exp_ready", "exp_mask", "exp_data"], 2.0, 30.0),
+        ],
+    },
+}
+
+SCAN = {
+    "chains": [{"scan_in": "scan_in", "scan_out": "scan_out", "domain": "clk"}],
+    "sync_first_stage": "",
+    "column_width": 6.0,
+}
