@@ -19,10 +19,13 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl top $(1) files $(2) sdc $(3) out $(4) libdi
 SYNTH_SUMMARY = grep -E '^(cells|registers|area|worst slack|total negative slack|cpu)' $(1)/results.txt; \
   grep -h 'FLOW-040' $(1)/synth.log | sed 's/^Note: //'
 
-# Equivalence of a synthesized netlist with its RTL
-# $(call EQUIV_RUN,top,file list,netlist,stages folder,work folder,vts,black boxes,clocks,wall seconds)
-EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(ASAP7_LIB_DIR) \
-  "$(6)" "$(7)" "$(8)" $(9) $(THREADS)
+# Equivalence of a synthesized or placed netlist with its RTL, the outputs in the last word taken off both
+# $(call EQUIV_RUN,top,file list,netlist,stages folder,work folder,vts,black boxes,clocks,wall seconds,removed ports)
+EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) PYTHON=$(PYTHON) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(ASAP7_LIB_DIR) \
+  "$(6)" "$(7)" "$(8)" $(9) $(THREADS) "$(10)"
+
+# Files whose change calls for a new proof
+EQUIV_SCRIPTS = tools/equiv.sh tools/equiv_job.yaml
 
 # Four-state simulation of a file list from the current folder
 # $(call FOUR_STATE_RUN,file list,top,seed)
