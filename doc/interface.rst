@@ -289,7 +289,7 @@ lost (*now* stops advancing) and ``ERROR.OWED_SAT`` is set.
 Storage and migration
 ---------------------
 
-Each shard has 256 slots of ``WAYS`` ways (8 in this design). A slot holds the
+Each shard has 256 slots of ``WAYS`` ways (12 in this design). A slot holds the
 timers of one deadline. An arm takes the lowest free way of slot
 ``deadline[7:0]`` in its home shard and is answered armed, with ``migrated`` =
 0 and the way as index.

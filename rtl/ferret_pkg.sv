@@ -1,7 +1,7 @@
 package ferret_pkg;
 
   // Sizes
-  parameter int WAYS = 8;
+  parameter int WAYS = 12;
   parameter int SLOTS = 256;
   parameter int PORTS = 8;
   parameter int SHARDS = 4;

@@ -1,4 +1,7 @@
-// Expiry stage: holds the scanned slot's expiries and sends them four to a beat, then any late expiries
+// Expiry stage: holds the scanned slot's expiries and sends them four to a beat, then any late expiries.
+// A beat leaves the holding register or the late queue when the skid register is empty, and goes to the
+// output register if the sequencer takes the current beat, else to the skid register. So exp_ready only
+// steers the output and skid registers, and the holding register and late queue see a registered ready.
 module shard_expiry_stage
   import ferret_pkg::*;
 #(
@@ -37,9 +40,17 @@ module shard_expiry_stage
   logic [TICK_BITS-1:0]         held_tick;
   logic                         scan_active;
 
-  // Output register
+  // Output and skid registers
   logic                         out_late;
   logic                         load;
+  logic                         take;
+  logic                         offer;
+  logic                         skid_valid;
+  logic                         skid_late;
+  logic [3:0]                   skid_mask;
+  logic [4*EVENT_BITS-1:0]      skid_data;
+  logic [3:0]                   next_mask;
+  logic [4*EVENT_BITS-1:0]      next_data;
   logic [BEATS-1:0]             beat_ready;
   logic [BEATS-1:0]             beat_first;
   logic                         beat_any;
@@ -87,7 +98,21 @@ module shard_expiry_stage
   end
 
   assign load = ~exp_valid | exp_ready;
-  assign late_pop = load & ~beat_any & late_used[0];
+  assign take = ~skid_valid;
+  assign offer = beat_any | late_used[0];
+  assign late_pop = take & ~beat_any & late_used[0];
+
+  always_comb begin
+    if (beat_any) begin
+      next_mask = beat_mask;
+      for (int l = 0; l < LANES; l++) begin
+        next_data[l*EVENT_BITS +: EVENT_BITS] = {held_tick, beat_context[l]};
+      end
+    end else begin
+      next_mask = 4'b0001;
+      next_data = {{(3*EVENT_BITS){1'b0}}, tick_copy, late_head};
+    end
+  end
 
   // Holding register
   always_ff @(posedge clk) begin
@@ -101,14 +126,14 @@ module shard_expiry_stage
         remaining <= SPAN'(expire);
         scan_active <= 1'b1;
       end else begin
-        if (load) begin
+        if (take) begin
           for (int b = 0; b < BEATS; b++) begin
             if (beat_first[b]) begin
               remaining[b*LANES +: LANES] <= '0;
             end
           end
         end
-        if (scan_active && !beat_any && !(exp_valid && !out_late)) begin
+        if (scan_active && !beat_any && !(exp_valid && !out_late) && !(skid_valid && !skid_late)) begin
           scan_active <= 1'b0;
           scan_done <= 1'b1;
         end
@@ -131,25 +156,36 @@ module shard_expiry_stage
       exp_valid <= 1'b0;
       out_late <= 1'b0;
     end else if (load) begin
-      exp_valid <= beat_any | late_used[0];
-      out_late <= ~beat_any;
+      exp_valid <= skid_valid | offer;
+      out_late <= skid_valid ? skid_late : ~beat_any;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      if (beat_any) begin
-        exp_mask <= beat_mask;
-        for (int l = 0; l < LANES; l++) begin
-          exp_data[l*EVENT_BITS +: EVENT_BITS] <= {held_tick, beat_context[l]};
-        end
-      end else begin
-        exp_mask <= 4'b0001;
-        exp_data <= {{(3*EVENT_BITS){1'b0}}, tick_copy, late_head};
-      end
+      exp_mask <= skid_valid ? skid_mask : next_mask;
+      exp_data <= skid_valid ? skid_data : next_data;
     end
   end
 
-  assign late_idle = ~late_used[0] & ~(exp_valid & out_late);
+  // Skid register, filled only while the output register is held
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= ~load & (skid_valid | offer);
+    end
+  end
+
+  // The skid data follows the offer while the skid register is empty, to keep exp_ready off its enables
+  always_ff @(posedge clk) begin
+    if (take) begin
+      skid_late <= ~beat_any;
+      skid_mask <= next_mask;
+      skid_data <= next_data;
+    end
+  end
+
+  assign late_idle = ~late_used[0] & ~(exp_valid & out_late) & ~(skid_valid & skid_late);
 
 endmodule

@@ -11,7 +11,7 @@ module shard_status_pipeline
   output logic                      clear_done,
 
   // Time
-  input  logic [TICK_BITS-1:0]      tick_now,
+  input  logic [TICK_BITS-1:0]      tick_next,
   input  logic                      scan_pending,
   input  logic [TICK_BITS-1:0]      scan_tick,
   output logic                      scan_take,
@@ -177,8 +177,9 @@ module shard_status_pipeline
   assign ring_op = ring_take & (ring_kind != FLIT_MARKER);
   assign issue_read = scan_take | ring_op | req_take;
 
-  assign arm_deadline = tick_now + TICK_BITS'(req_delay_m1) + 1'b1;
-  assign arm_slot = tick_now[7:0] + req_delay_m1 + 1'b1;
+  // The tick after now comes registered, which keeps the carry-in off the address path
+  assign arm_deadline = tick_next + TICK_BITS'(req_delay_m1);
+  assign arm_slot = tick_next[7:0] + req_delay_m1;
 
   always_comb begin
     issue_slot = req_cancel ? req_slot : arm_slot;

@@ -10,7 +10,8 @@ module shard_tick_scan
   input  logic                 scan_take,
   output logic                 scan_pending,
   output logic [TICK_BITS-1:0] scan_tick,
-  output logic [TICK_BITS-1:0] now
+  output logic [TICK_BITS-1:0] now,
+  output logic [TICK_BITS-1:0] now_next
 );
 
   logic                 open_q;
@@ -22,10 +23,12 @@ module shard_tick_scan
       open_q <= 1'b0;
       value_q <= '0;
       now <= '0;
+      now_next <= 1'b1;
     end else begin
       open_q <= tick_open;
       value_q <= tick_value;
       now <= tick_now;
+      now_next <= tick_now + 1'b1;
     end
   end
 

@@ -57,6 +57,7 @@ module wheel_shard
   logic                 scan_pending;
   logic [TICK_BITS-1:0] scan_tick;
   logic [TICK_BITS-1:0] now;
+  logic [TICK_BITS-1:0] now_next;
   logic                 scan_take;
   logic [TICK_BITS-1:0] tick_copy;
 
@@ -69,7 +70,8 @@ module wheel_shard
     .scan_take(scan_take),
     .scan_pending(scan_pending),
     .scan_tick(scan_tick),
-    .now(now)
+    .now(now),
+    .now_next(now_next)
   );
 
   // Request path
@@ -206,7 +208,7 @@ module wheel_shard
     .clk(clk),
     .rst(rst_q),
     .clear_done(clear_done),
-    .tick_now(now),
+    .tick_next(now_next),
     .scan_pending(scan_pending),
     .scan_tick(scan_tick),
     .scan_take(scan_take),

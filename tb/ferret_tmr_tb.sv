@@ -32,6 +32,8 @@ module ferret_tmr_tb;
   // The specification's bound from the west pin to the status update
   localparam int CANCEL_BOUND = 11;
   localparam int NEVER = 32'h3fff_ffff;
+  // Events that one port queue holds
+  localparam int QUEUE_EVENTS = 128;
 
   // Pins
   logic clk = 1'b0;
@@ -1135,6 +1137,11 @@ module ferret_tmr_tb;
     end
   endtask
 
+  // Ticks ahead that a deadline must lie for a run of arm_at calls to reach it, at about 20 cycles each
+  function automatic int arm_lead(int arms);
+    return 2 + (arms * 20 + tick_period - 1) / tick_period;
+  endfunction
+
   // Arm a timer to fall due at tick deadline, with the delay taken from the current time
   task automatic arm_at(input int port, input int shard, input int deadline, input bit [39:0] event_context,
                         output result_t result);
@@ -1563,6 +1570,7 @@ module ferret_tmr_tb;
   task automatic test_owed();
     result_t result;
     result_t owed_timers[$];
+    int closed = QUEUE_EVENTS / (SHARDS * WAYS);
     int first;
     int stuck_tick;
     bit [31:0] owed;
@@ -1572,21 +1580,26 @@ module ferret_tmr_tb;
     bring_up(64);
     prompt_check = 1'b0;
 
-    // Six ticks of 32 timers each for port 0, with port 0 held
+    // Full slots in every shard for port 0, with port 0 held. Ticks first to first+closed-1 fit into its
+    // queue, and two more ticks of timers stand behind them.
     exp_mode[0] = 1;
     first = now_high(cycle + 64) + 4;
-    for (int d = 0; d < 6; d++) begin
+    for (int d = 0; d < closed + 2; d++) begin
       for (int i = 0; i < SHARDS * WAYS; i++) begin
         int delay;
         wait_clear_of_ticks(32);
         delay = first + d - now_low(cycle);
+        if (delay < 1) begin
+          fail($sformatf("bench: tick %0d passed before its timers were sent", first + d));
+          delay = 1;
+        end
         send(i % PORTS, make_arm(i % PORTS, i % SHARDS, delay, new_context(0), 1'b0));
         @(negedge clk);
       end
     end
 
     // Timers on the other ports in ticks that will be owed
-    for (int d = 7; d < 31; d += 3) begin
+    for (int d = closed + 3; d < closed + 27; d += 3) begin
       for (int s = 0; s < SHARDS; s++) begin
         arm_at(1 + (s + d) % 7, s, first + d, new_context(1 + (s + d) % 7), result);
         owed_timers.push_back(result);
@@ -1594,18 +1607,18 @@ module ferret_tmr_tb;
     end
     wait_requests_idle();
 
-    // The queue of port 0 fills with tick first+3, so tick first+4 or first+5 stays open
+    // The queue of port 0 fills with tick first+closed-1, so tick first+closed or the next stays open
     wheel_prompt = 1'b0;
-    while (now_low(cycle) < first + 12) begin
+    while (now_low(cycle) < first + closed + 8) begin
       @(negedge clk);
     end
-    stuck_tick = first + 5;
-    opened_floor = first + 3;
+    stuck_tick = first + closed + 1;
+    opened_floor = first + closed - 1;
     opened_ceiling = stuck_tick;
     apb_read(REG_TICK, tick);
     apb_read(REG_OWED, owed);
-    if (int'(tick) < first + 3 || int'(tick) > stuck_tick) begin
-      fail($sformatf("TICK reads %0d while port 0 is held, expected %0d..%0d", tick, first + 3, stuck_tick));
+    if (int'(tick) < opened_floor || int'(tick) > stuck_tick) begin
+      fail($sformatf("TICK reads %0d while port 0 is held, expected %0d..%0d", tick, opened_floor, stuck_tick));
     end
     if (int'(owed) + int'(tick) < now_low(cycle) - 2 || int'(owed) + int'(tick) > now_high(cycle)) begin
       fail($sformatf("TICK %0d plus OWED %0d is not the current tick %0d", tick, owed, now_low(cycle)));
@@ -1634,12 +1647,12 @@ module ferret_tmr_tb;
     // Release port 0: the owed ticks open back to back
     opened_ceiling = -1;
     exp_mode[0] = 0;
-    while (now_low(cycle) < first + 34) begin
+    while (now_low(cycle) < first + closed + 30) begin
       @(negedge clk);
     end
     wheel_prompt = 1'b1;
     apb_expect_range(REG_OWED, 0, 1, "OWED after the queue drained");
-    settle(first + 40);
+    settle(first + closed + 36);
     check_counters();
   endtask
 
@@ -1649,6 +1662,8 @@ module ferret_tmr_tb;
     result_t natives[$];
     result_t migrants[$];
     result_t guests[$];
+    int dropped = MIG_NUMBERS - (WAYS - 3);
+    int live = min2(3, WAYS - 4);
     int target;
     int previous;
     bit [31:0] value;
@@ -1658,8 +1673,8 @@ module ferret_tmr_tb;
     exact_ways = 1'b1;
 
     // Slot 15 of shard 0 full, then sixteen migrants and a refusal. Shard 1 holds three natives of its own,
-    // so only migrants 0 to 4 find room there. Migration number 15 equals the slot, so a tombstone for it
-    // must leave shard 1's natives alone.
+    // so only migrants 0 to WAYS-4 find room there. Migration number 15 equals the slot, so a tombstone for
+    // it must leave shard 1's natives alone.
     target = 15;
     for (int i = 0; i < 3; i++) begin
       arm_at(i, 1, target, new_context(i), result);
@@ -1697,18 +1712,18 @@ module ferret_tmr_tb;
     wait_cycles(24);
 
     // A live migrant cancelled with both tombstones in use, and a forwarded cancel naming a native
-    cancel_send(3, migrants[3].handle, migrants[3].user_context);
+    cancel_send(3, migrants[live].handle, migrants[live].user_context);
     wait_cycles(24);
     send(4, make_cancel(migrants[15].handle, guests[0].user_context));
     wait_requests_idle();
     settle();
-    apb_expect(REG_DROPS, 11, "DROPS after eleven migrants met a full slot");
+    apb_expect(REG_DROPS, dropped, $sformatf("DROPS after %0d migrants met a full slot", dropped));
     apb_expect(REG_MISSES, 2, "MISSES after the tombstone cases");
     check_counters();
     clear_errors();
 
     // One slot full in every shard, then two more arms each: every migrant meets a full slot
-    target = now_high(cycle) + 12;
+    target = now_high(cycle) + arm_lead(SHARDS * WAYS);
     for (int s = 0; s < SHARDS; s++) begin
       for (int i = 0; i < WAYS; i++) begin
         arm_at((s + i) % PORTS, s, target, new_context((s * 3 + i) % PORTS), result);
@@ -1722,12 +1737,12 @@ module ferret_tmr_tb;
     end
     wait_requests_idle();
     settle();
-    apb_expect(REG_DROPS, 19, "DROPS after a slot full in every shard");
+    apb_expect(REG_DROPS, dropped + 2 * SHARDS, "DROPS after a slot full in every shard");
     check_counters();
     clear_errors();
 
     // Several migrants of one slot, one cancelled; their contexts differ only in the top bits
-    target = now_high(cycle) + 6;
+    target = now_high(cycle) + arm_lead(WAYS + 3);
     previous = target;
     migrants.delete();
     for (int i = 0; i < WAYS; i++) begin
@@ -1740,7 +1755,7 @@ module ferret_tmr_tb;
     cancel_send(6, migrants[1].handle, migrants[1].user_context);
 
     // Migrated and native cancels just before their tick: early ones must act, later ones are free
-    target = max2(now_high(cycle) + 6, previous + 2);
+    target = max2(now_high(cycle) + arm_lead(WAYS + 6), previous + 2);
     natives.delete();
     migrants.delete();
     for (int i = 0; i < WAYS; i++) begin

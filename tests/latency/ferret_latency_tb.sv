@@ -219,6 +219,10 @@ module ferret_latency_tb;
     return -1;
   endfunction
 
+  function automatic int max_of(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
   function automatic void report(string kind, int port, int shard, int cycles);
     if (cycles < 0) begin
       $display("LATENCY %s %0d %0d none", kind, port, shard);
@@ -230,13 +234,14 @@ module ferret_latency_tb;
   initial begin
     int accepted;
     bit [16:0] handle;
-    bit [16:0] natives[8];
+    bit [16:0] natives[WAYS];
     bit [16:0] migrants[3];
-    bit [39:0] contexts[8];
+    bit [39:0] contexts[WAYS];
     bit [39:0] migrant_contexts[3];
     bit [39:0] event_context;
     bit [31:0] status;
     int deadline_of[int];
+    int full_slot_of[int];
 
     #100.0;
     presetn = 1'b1;
@@ -314,9 +319,22 @@ module ferret_latency_tb;
         deadline_of[delay] = shard;
       end
     end
+
+    // A full slot per shard and port, so the shard sends every beat. Way w goes to port port+w, so beats
+    // that share a port arrive two cycles apart and never wait in its queue.
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        automatic int delay = 2 + SHARDS * PORTS + shard * PORTS + port;
+        for (int w = 0; w < WAYS; w++) begin
+          arm((port + w) % PORTS, shard, delay, new_context((port + w) % PORTS), accepted, handle);
+        end
+        full_slot_of[delay] = shard;
+      end
+    end
+
     events.delete();
     apb_write(12'h000, 32'h3);
-    repeat (40 * 64) @(negedge clk);
+    repeat ((2 * SHARDS * PORTS + 8) * 64) @(negedge clk);
     foreach (deadline_of[deadline]) begin
       automatic int shard = deadline_of[deadline];
       automatic int port = (deadline - 2) % PORTS;
@@ -336,6 +354,31 @@ module ferret_latency_tb;
         end
       end
       report("expiry", port, shard, latency);
+    end
+
+    foreach (full_slot_of[deadline]) begin
+      automatic int shard = full_slot_of[deadline];
+      automatic int port = (deadline - 2) % PORTS;
+      automatic int seen = 0;
+      automatic int last_cycle = -1;
+      automatic int read_cycle = -1;
+      foreach (events[i]) begin
+        if (events[i].deadline == deadline) begin
+          seen++;
+          last_cycle = max_of(last_cycle, events[i].cycle);
+        end
+      end
+      foreach (accesses[j]) begin
+        if (accesses[j].shard == shard && !accesses[j].write && accesses[j].address == deadline % 256 &&
+            accesses[j].cycle < last_cycle && accesses[j].cycle > last_cycle - 64 && read_cycle < 0) begin
+          read_cycle = accesses[j].cycle;
+        end
+      end
+      if (seen != WAYS) begin
+        $error("full slot of shard %0d for tick %0d gave %0d events, expected %0d", shard, deadline, seen, WAYS);
+        errors++;
+      end
+      report("expiry_last", port, shard, (seen == WAYS && read_cycle >= 0) ? last_cycle - 1 - read_cycle : -1);
     end
 
     if (errors == 0) begin

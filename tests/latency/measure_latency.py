@@ -19,6 +19,7 @@ KIND_TITLES = {
     "migrated_cancel": "Migrated cancel, west pin to status write in the next shard",
     "third_cancel": "Third migrated cancel, both tombstones in use",
     "expiry": "Slot read in the shard to event on the east pins",
+    "expiry_last": "Slot read in the shard to the last event of a full slot on the east pins",
 }
 LINE = re.compile(r"^LATENCY (\w+) (\d+) (\d+) (\d+|none)$")
 
@@ -124,7 +125,8 @@ def main():
     table, problems = parse(log_path)
     for kind in REQUEST_KINDS:
         problems += print_table(kind, table, args.request_bound)
-    problems += print_table("expiry", table, args.expiry_bound)
+    for kind in ["expiry", "expiry_last"]:
+        problems += print_table(kind, table, args.expiry_bound)
     if problems:
         print("\nLATENCY FAIL")
         for problem in problems:

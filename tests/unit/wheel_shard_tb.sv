@@ -366,8 +366,8 @@ module wheel_shard_tb;
   for (genvar k = 0; k < WAYS; k++) begin : g_stale
     initial begin
       for (int i = 0; i < SLOTS; i++) begin
-        u_shard0.g_way[k].u_way_bank.u_macro.mem[i] = {24'(i % 4 + 1), 40'(i * 8 + k)};
-        u_shard1.g_way[k].u_way_bank.u_macro.mem[i] = {24'(i % 4 + 1), 40'(i * 8 + k)};
+        u_shard0.g_way[k].u_way_bank.u_macro.mem[i] = {24'(i % 4 + 1), 40'(i * WAYS + k)};
+        u_shard1.g_way[k].u_way_bank.u_macro.mem[i] = {24'(i % 4 + 1), 40'(i * WAYS + k)};
       end
     end
   end
@@ -517,24 +517,24 @@ module wheel_shard_tb;
 
     // A full slot migrates to the next shard, and a forwarded cancel follows
     base = stats[0];
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < WAYS + 3; i++) begin
       c[i] = new_context();
       arm(0, 20, c[i]);
     end
     wait_responses();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < WAYS; i++) begin
       expect_status(c[i], 0, 0, "way arm");
     end
-    for (int i = 8; i < 11; i++) begin
+    for (int i = WAYS; i < WAYS + 3; i++) begin
       expect_status(c[i], 0, 1, "migrated arm");
-      if ((handle_of[c[i]] & 15) != i - 8) begin
-        fail($sformatf("migration number %0d for the %0dth migration", handle_of[c[i]] & 15, i - 8));
+      if ((handle_of[c[i]] & 15) != i - WAYS) begin
+        fail($sformatf("migration number %0d for the %0dth migration", handle_of[c[i]] & 15, i - WAYS));
       end
     end
     expect_count(0, STAT_MIGRATION, base[STAT_MIGRATION], 3, "migrations");
     base = stats[1];
-    probe_slot[1] = (handle_of[c[9]] >> HANDLE_SLOT_LO) & 8'hff;
-    cancel(c[9]);
+    probe_slot[1] = (handle_of[c[WAYS + 1]] >> HANDLE_SLOT_LO) & 8'hff;
+    cancel(c[WAYS + 1]);
     wait_responses();
     $display("forwarded cancel: status written %0d cycles after the home input register", write_cycle[1] - accept_cycle[0]);
     if (write_cycle[1] - accept_cycle[0] > 7) begin
@@ -550,7 +550,7 @@ module wheel_shard_tb;
     c[20] = new_context();
     arm(1, target - now, c[20]);
     wait_responses();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < WAYS; i++) begin
       c[i] = new_context();
       arm(0, target - now, c[i]);
     end
@@ -567,23 +567,23 @@ module wheel_shard_tb;
     base = stats[1];
     c[30] = new_context();
     c[31] = new_context();
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < WAYS + 2; i++) begin
       c[i] = new_context();
       arm(0, 40, c[i]);
     end
     wait_responses();
-    cancel_handle(handle_of[c[9]] + 5, c[30]);
-    cancel_handle(handle_of[c[9]] + 6, c[31]);
+    cancel_handle(handle_of[c[WAYS + 1]] + 5, c[30]);
+    cancel_handle(handle_of[c[WAYS + 1]] + 6, c[31]);
     wait_responses();
-    probe_slot[1] = (handle_of[c[9]] >> HANDLE_SLOT_LO) & 8'hff;
-    cancel(c[9]);
+    probe_slot[1] = (handle_of[c[WAYS + 1]] >> HANDLE_SLOT_LO) & 8'hff;
+    cancel(c[WAYS + 1]);
     wait_responses();
     $display("third forwarded cancel: status written %0d cycles after the home input register", write_cycle[1] - accept_cycle[0]);
     if (write_cycle[1] - accept_cycle[0] > 7) begin
       fail($sformatf("third forwarded cancel written %0d cycles after the home input register", write_cycle[1] - accept_cycle[0]));
     end
     probe_slot[1] = -1;
-    cancel_handle(handle_of[c[9]] + 7, c[31]);
+    cancel_handle(handle_of[c[WAYS + 1]] + 7, c[31]);
     wait_responses();
     expect_count(1, STAT_SEARCH, base[STAT_SEARCH], 4, "tombstone searches");
     expect_count(1, STAT_MISS, base[STAT_MISS], 1, "tombstone full");
@@ -595,21 +595,21 @@ module wheel_shard_tb;
 
     // A cancel that arrives after its timer expired leaves no tombstone for the next lap
     base = stats[1];
-    cancel_handle(handle_of[c[8]], c[8]);
+    cancel_handle(handle_of[c[WAYS]], c[WAYS]);
     wait_responses();
     expect_count(1, STAT_MISS, base[STAT_MISS], 1, "late forwarded cancel");
-    for (int i = 10; i < 19; i++) begin
+    for (int i = 32; i < 33 + WAYS; i++) begin
       c[i] = new_context();
       arm(0, 256, c[i]);
     end
     wait_responses();
-    if ((handle_of[c[18]] >> HANDLE_SLOT_LO & 8'hff) != (handle_of[c[8]] >> HANDLE_SLOT_LO & 8'hff)
-        || (handle_of[c[18]] & 15) != 0) begin
+    if ((handle_of[c[32 + WAYS]] >> HANDLE_SLOT_LO & 8'hff) != (handle_of[c[WAYS]] >> HANDLE_SLOT_LO & 8'hff)
+        || (handle_of[c[32 + WAYS]] & 15) != 0) begin
       fail("next-lap migration did not reuse slot and number");
     end
     base = stats[1];
-    cancel_handle(handle_of[c[18]] + 5, c[30]);
-    cancel_handle(handle_of[c[18]] + 6, c[31]);
+    cancel_handle(handle_of[c[32 + WAYS]] + 5, c[30]);
+    cancel_handle(handle_of[c[32 + WAYS]] + 6, c[31]);
     wait_responses();
     expect_count(1, STAT_MISS, base[STAT_MISS], 0, "tombstones after the scan freed them");
     if (tomb_errors[1] != 1) begin
@@ -617,14 +617,14 @@ module wheel_shard_tb;
     end
 
     // A cancel that overtakes its timer on the ring waits as a tombstone and drops it on arrival
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < WAYS + 6; i++) begin
       c[i] = new_context();
       arm(0, 60, c[i]);
     end
-    while (!status_of.exists(c[13])) begin
+    while (!status_of.exists(c[WAYS + 5])) begin
       @(posedge clk);
     end
-    cancel(c[13]);
+    cancel(c[WAYS + 5]);
     wait_responses();
     advance(2);
     if (consumed == 0) begin
@@ -639,21 +639,21 @@ module wheel_shard_tb;
     base = stats[1];
     tomb_errors_base = tomb_errors[1];
     target = consumed;
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < WAYS + 1; i++) begin
       c[i] = new_context();
       arm(0, 1, c[i]);
     end
     wait_responses();
     hold_ring = 1'b1;
-    for (int i = 9; i < 12; i++) begin
+    for (int i = WAYS + 1; i < WAYS + 4; i++) begin
       c[i] = new_context();
       arm(0, 1, c[i]);
     end
     wait_responses();
-    for (int i = 8; i < 12; i++) begin
+    for (int i = WAYS; i < WAYS + 4; i++) begin
       expect_status(c[i], 0, 1, "held migration");
     end
-    cancel(c[9]);
+    cancel(c[WAYS + 1]);
     wait_responses();
     now = now + 1;
     guard = 0;
@@ -664,8 +664,8 @@ module wheel_shard_tb;
     if (guard >= 2000) begin
       fail("shard 1 never scanned the held tick");
     end
-    cancel_handle(handle_of[c[8]], c[8]);
-    cancel(c[10]);
+    cancel_handle(handle_of[c[WAYS]], c[WAYS]);
+    cancel(c[WAYS + 2]);
     wait_responses();
     if (drained[1] || !is_open) begin
       fail("shard 1 drained the tick with its migrations held");
@@ -684,7 +684,7 @@ module wheel_shard_tb;
 
     // After the drain a cancel of the delivered late timer only counts a miss
     base = stats[1];
-    cancel_handle(handle_of[c[11]], c[11]);
+    cancel_handle(handle_of[c[WAYS + 3]], c[WAYS + 3]);
     wait_responses();
     expect_count(1, STAT_MISS, base[STAT_MISS], 1, "cancel after the drain");
     if (tomb_errors[1] != tomb_errors_base) begin
@@ -707,30 +707,30 @@ module wheel_shard_tb;
     auto_open = 1'b1;
     settle();
 
-    // Full: 16 migration numbers per slot, the next shard keeps only 8 of them
+    // Full: 16 migration numbers per slot, the next shard keeps WAYS of them and drops the rest
     base = stats[0];
     base_next = stats[1];
-    for (int i = 0; i < 25; i++) begin
+    for (int i = 0; i < WAYS + MIG_NUMBERS + 1; i++) begin
       c[i] = new_context();
       arm(0, 100, c[i]);
     end
     wait_responses();
-    expect_status(c[24], 2, 0, "full");
-    for (int i = 16; i < 24; i++) begin
+    expect_status(c[WAYS + MIG_NUMBERS], 2, 0, "full");
+    for (int i = 2 * WAYS; i < WAYS + MIG_NUMBERS; i++) begin
       expected.delete(c[i]);
     end
     expect_count(0, STAT_RETRY, base[STAT_RETRY], 1, "full");
     wait_cycles(100);
-    expect_count(1, STAT_DROP, base_next[STAT_DROP], 8, "drops");
+    expect_count(1, STAT_DROP, base_next[STAT_DROP], MIG_NUMBERS - WAYS, "drops");
 
     // Late expiry: migrations still queued when the next shard scans their tick
     settle();
     base = stats[1];
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < WAYS + 6; i++) begin
       c[i] = new_context();
       arm(0, 1, c[i]);
     end
-    while (!status_of.exists(c[10])) begin
+    while (!status_of.exists(c[WAYS + 2])) begin
       @(posedge clk);
     end
     now = now + 1;
