@@ -22,7 +22,7 @@ plan.
      - An arm with delay 1 took deadline T from the tick copy T-1, the scan of T read the slot first, and the arm wrote after it. The timer never expired and held its way. With delay 256 the arm and the scan wrote the same slot and one of the writes was lost.
      - serious
      - Scan, ring flits and requests share one status pipeline that bypasses pending writes, and an arm takes its deadline at its read phase, above the scan's tick copy.
-     - ``status_pipeline``, ``ticks`` (delay 1 and 256 on every cycle around a tick)
+     - ``status_pipeline``, ``laps`` (delay 1 and 256 on every cycle around a tick)
    * - R2
      - Cancels matched on the deadline, which the response does not carry and which lags while ticks are owed, so ordinary cancels missed and their timers expired.
      - serious
@@ -51,7 +51,7 @@ plan.
    * - R7
      - At the band's middle two 512-bit expiry buses and the links came to about 1,510 nets on 2,187 tracks, and a western bus turning in a 10 um channel beside the north-edge nets filled 95% of it.
      - serious
-     - Expiry buses are 256 bits in two beats, and north-edge nets cross the north shards on M7. The band carries 1,074 nets (49%) and a channel 264 (41%).
+     - Expiry buses are 256 bits, four events a beat, and north-edge nets cross the north shards on M7. The band carries 1,074 nets (49%) and a channel 264 (41%).
      - the top's global route record
    * - R8
      - A response launched inside an east shard reached the west pins 460 to 565 ps after the top's mean clock arrival, against 433 ps.
@@ -61,8 +61,8 @@ plan.
    * - R9
      - ``WAYS`` = 10 makes the macro row 193 um in a 180 um shard.
      - serious
-     - One row holds at most eight way banks, more ways take two rows and a new outline, and no level passes 110,000 cells.
-     - the first synthesis record
+     - Taken at ``WAYS`` = 12. The way banks stand in two macro rows within the same 180 x 106 um outline, because the shard's logic is about 13,000 cells. No level passes 110,000 cells.
+     - *First synthesis and the choice of WAYS*
    * - R10
      - A request behind one scan and one ring access reads its status at cycle 8 or 9, which the stated request headroom left out.
      - minor
@@ -71,8 +71,8 @@ plan.
    * - R11
      - With 100 events queued for one port and 32 arriving, one event leaves every two cycles, since a single-port queue cannot read while it is written.
      - minor
-     - The plan states the drain rate, and the figure of 8 per cycle is taken with every queue backlogged.
-     - ``expiries_per_kcycle`` of ``workload``
+     - The plan states the drain rate. The workload measures 5,093 events per 1,000 cycles against 8,000, because a queue of 128 events can't stay backlogged for 200 cycles. The goal is open.
+     - ``expiries_per_kcycle`` of ``workload`` (``make bench``)
    * - R12
      - A migrated cancel reached the next shard after the scan had expired its timer and still wrote a tombstone. A timer of the next lap with the same home slot and number was then dropped at its insert, although it was not cancelled.
      - serious
@@ -102,4 +102,4 @@ plan.
      - Timer A expired from slot 0, way 0. Its flow armed B with delay 256 and the same context, which took way 0, then cancelled A, and the cancel cleared B.
      - serious
      - The handle carries the lap (deadline bits 9:8), and a direct cancel must match it as well as the context.
-     - ``cancel``
+     - ``laps`` (late cancel of the first lap)

@@ -2,7 +2,7 @@ Ferret-TMR plan
 ===============
 
 Ferret-TMR is the timer wheel subsystem of the DPU. It keeps the timers that
-falls due within the next 256 ticks, in ASAP7 at 1.2 GHz (0.833 ns) at the slow
+fall due within the next 256 ticks, in ASAP7 at 1.2 GHz (0.833 ns) at the slow
 corner (SS, 0.63 V, 100 C). It is built as a top, ``ferret_tmr``, with two
 hardened partitions. ``wheel_shard`` is placed four times and stores the
 timers, and ``expiry_sequencer`` delivers them to the east ports. Ports,
@@ -56,9 +56,11 @@ straight from its input register onto the ring, ahead of that shard's waiting
 migrations. The next station reads the status word, all way banks and both
 tombstone entries in one access. It clears a live migrated-in way with the same
 number, lap and context. Failing that, it writes a tombstone if it has not yet
-scanned that deadline, since the cancel may have overtaken its timer, and
-otherwise counts a miss. A ring insert that meets its tombstone is dropped, and
-the scan of a slot discards the slot's tombstones. Tombstones and slot searches
+drained the ring for that deadline, since the cancel may have overtaken its
+timer, and otherwise counts a miss. A ring insert that meets its tombstone is
+dropped. A tombstone is void once its station has drained the ring for its
+tick, because a migrated timer can still be on the ring behind the next
+shard's scan. Tombstones and slot searches
 look only at migrated-in ways, so a native timer whose slot index equals a
 cancelled migration number is safe.
 
@@ -67,25 +69,29 @@ cancelled migration number is safe.
 It carries migrations, forwarded cancels and tick markers. Because migration is
 one hop, a station consumes each flit it receives and does not hold one for its
 ring output, so the ring cannot deadlock. A station sends at most one flit
-every four cycles and queues what it receives (four entries), so the
-successor's pipeline, which serves the ring before requests, keeps up.
+every four cycles. The successor's pipeline serves the ring before requests,
+so its four-entry input queue never holds more than two flits and the ring
+needs no ready.
 
 **Ticks.** The prescaler pulses ``tick_due`` every ``PRESCALE`` cycles, and the
 sequencer opens tick T in all four shards in the same cycle. Each shard reads
-slot ``T[7:0]`` from its eleven SRAMs at once, compares each valid way against
+slot ``T[7:0]`` from its fifteen SRAMs at once, compares each valid way against
 T and the slot's tombstones, clears what expires or is dropped, resets the
 migration counter and sends up to ``WAYS`` events in beats of four lanes. It
 then sends a marker for T to its successor behind any migrations. A shard
 reports ``scan_done`` once its beats are taken, and ``ring_drained`` once it
 has scanned T, received its predecessor's marker and sent its late events. The
 sequencer closes T when all four have reported both, and only then opens T+1.
-Ticks that fall due meanwhile are owed and opened back to back.
+Ticks that fall due meanwhile are owed and opened back to back. No tick is
+opened before every shard has finished its status clear (``shards_ready``),
+so ticks that fall due during the clear stay owed.
 
 **Sequencer.** Up to 16 events per cycle arrive on the four buses. Two merge
 and steer stages send each event to the queue of port ``context[39:37]``, a
-128x64 SRAM with a head stage in flops. A queue reads one event per cycle while
-nothing is written to it. When a queue cannot take a beat, the sequencer lowers
-``shard_exp_ready``, the shards hold their beats and the tick stays open.
+128x64 SRAM with a four-entry head stage in flops. A queue reads one event per
+cycle while nothing is written to it. When a queue cannot take a beat, the
+sequencer lowers ``shard_exp_ready``, the shards hold their beats and the tick
+stays open.
 
 **Registers and reset.** The APB bridge passes each access to ``clk`` with a
 four-phase handshake. The counters add up the shards' event pulses, and
@@ -106,12 +112,27 @@ cycles. Four shards with handles spread evenly thus take 2 or 1
 requests per cycle against the 1 required. The scan costs 1 access in 32 at the
 shortest tick.
 
-At ``WAYS`` = 8 the scans give at most 4 x 8 = 32 events per tick, with late
-events on top. With all queues backlogged, each queue reads one event per
-cycle, so 8 events per cycle leave, but a port that is still being written
-drains at one per cycle less its arrival rate. The workload run measures both
-rates. An uncontended tick closes about 15 cycles after it opens (estimate), so
-owed ticks catch up at about four per tick at a prescale of 64.
+At ``WAYS`` = 12 the scans give at most 4 x 12 = 48 events per tick, with
+late events on top. Each port queue is one single-port SRAM, so every event
+written into it costs the queue a read cycle. A backlogged queue with nothing
+arriving reads one event per cycle, and 8 events per cycle leave the east
+pins. A port that is still being written drains at one per cycle less its
+arrival rate. The workload measures the expiry rate over at least 200
+backlogged cycles (256 in the bench), and to send one event per cycle that
+long a port must start with at least 200 events. The queue holds 128 in the
+SRAM and four in the head stage, so the specification's 8,000 expiries per
+1,000 cycles can't be met with this queue, and the goal is open.
+
+==========================  ========  ================================
+Workload figure             Goal      ``make bench``, ``WAYS`` = 12
+==========================  ========  ================================
+``requests_per_kcycle``     1,000     1,618
+``expiries_per_kcycle``     8,000     5,093
+==========================  ========  ================================
+
+Both come from the run ``test=workload,seed=1``. An uncontended tick closes
+about 15 cycles after it opens (estimate), so owed ticks catch up at about four
+per tick at a prescale of 64.
 
 Units
 -----
@@ -131,13 +152,14 @@ Level                 Unit                      Job
 ``wheel_shard``       ring station              insert, drop, tombstone, slot search, late event, marker
 ``expiry_sequencer``  tick control              *now*, owed ticks, opening and closing ticks
 ``expiry_sequencer``  merge and steer           16 candidates to 8 queues per cycle, in two stages
-``expiry_sequencer``  port queues               8 queues of 128 events with head and output registers
+``expiry_sequencer``  port queues               8 queues of 128 events, four-entry head, output register
 ====================  ========================  ===================================================
 
-``WAYS`` is set in the common package (8, allowed from 4 to 12), and the
-partitions are instantiated without parameter overrides. The way banks and the
-events per tick follow it. The expiry bus stays at four lanes, so a scan takes
-``WAYS``/4 beats, rounded up.
+``WAYS`` is 12, set in the common package from the first synthesis (see
+Sizes). The RTL allows 4 to 12, and the partitions are instantiated without
+parameter overrides. The way banks and the events per tick follow it. The
+expiry bus stays at 256 bits, four events a beat, so a scan takes ``WAYS``/4
+beats, rounded up, which is three at 12 ways.
 
 Partition ports
 ---------------
@@ -169,6 +191,7 @@ before its fanout tree. Pulses are one cycle wide.
 ============================================  ========  ==========  ==========================================
 ``clk``, ``rst``, ``scan_*``                  in, out   1 each      as for the shard
 ``tick_due``                                  in        1           pulse from the prescaler
+``shards_ready``                              in        1           level, every shard finished its status clear
 ``tick_open``, ``tick_value``, ``tick_now``   out       1, 24, 24   to all shards
 ``tick_owed``, ``tick_is_open``               out       16, 1       owed ticks (saturating), a tick is open
 ``shard_exp_valid``, ``shard_exp_ready``      in, out   4, 4        one per shard
@@ -181,19 +204,20 @@ before its fanout tree. Pulses are one cycle wide.
 Memories
 --------
 
-===========  ===================  =========  ============  =====  ====
-Instance     Macro                Count      Size (um)     um2    mW
-===========  ===================  =========  ============  =====  ====
-way bank     ``fakeram_256x64``   8 a shard  16.72 x 42    702.2  3.0
-status       ``fakeram7_256x32``  1 a shard  8.36 x 42     351.1  1.8
-tombstones   ``fakeram7_256x34``  2 a shard  8.93 x 42     375.1  1.8
-port queue   ``fakeram7_128x64``  8          16.72 x 21.6  361.2  2.0
-===========  ===================  =========  ============  =====  ====
+===========  ===================  ==========  ============  =====  ====
+Instance     Macro                Count       Size (um)     um2    mW
+===========  ===================  ==========  ============  =====  ====
+way bank     ``fakeram_256x64``   12 a shard  16.72 x 42    702.2  3.0
+status       ``fakeram7_256x32``  1 a shard   8.36 x 42     351.1  1.8
+tombstones   ``fakeram7_256x34``  2 a shard   8.93 x 42     375.1  1.8
+port queue   ``fakeram7_128x64``  8           16.72 x 21.6  361.2  2.0
+===========  ===================  ==========  ============  =====  ====
 
-That makes 52 single-port SRAMs, each behind a wrapper with a clock gate. They
-have a typical view only (0.218 ns read), so timing derates them by 10% and
-figures resting on them are estimates. All pins are on the west edge on M4, so
-they are placed R0 or MY, and they block M1 to M4 only.
+That makes 68 single-port SRAMs, 15 in each shard and 8 in the sequencer, each
+behind a wrapper with a clock gate. They have a typical view only (0.218 ns
+read), so timing derates them by 10% and figures resting on them are estimates.
+All pins are on the west edge on M4, so they are placed R0 or MY, and they
+block M1 to M4 only.
 
 Clocks, resets, modes and scan
 ------------------------------
@@ -270,10 +294,13 @@ Floorplan
 =========  ==========  ==================================================================
 Region     Size (um)   Derivation
 =========  ==========  ==================================================================
-shard      180 x 106   Row of 11 macros 160.0 um wide, plus six pin channels of 3.3 um.
-                       Row keep-out 180 x 44 (42 um of macro, 2 um halo) = 7,920 um2.
-                       Cells 50,000 x 0.14 um2 = 7,000 um2, which at 63% need 11,111 um2,
-                       so 62 um of rows. That gives 62.7%.
+shard      180 x 106   Two macro rows along the outer edge, each 42 um of macro and a
+                       2 um halo, 88 um of height. The 15 macros are 12 x 16.72 + 26.2 =
+                       226.9 um wide in all, so two rows average 113 um, well under
+                       180 um with their pin channels. The first synthesis gives about
+                       13,000 cells and 1,900 um2 of cell area, which at 63% need
+                       3,016 um2. The 18 um of full-width rows below the macros give
+                       3,240 um2 (59%), with the row ends to spare.
 sequencer  46 x 272    Column of 8 queues 172.8 um tall, keep-out 18.72 x 176.8 =
                        3,310 um2. Cells 40,000 x 0.14 = 5,600 um2, at 63% 8,889 um2.
                        Width (3,310 + 8,889) / 272 = 44.8, so 46. That gives 61%.
@@ -283,15 +310,22 @@ channels   10 wide     Between the west and east shards, and before the sequence
 die        426 x 272   180 + 10 + 180 + 10 + 46 by 106 + 60 + 106, 115,872 um2, 1.57:1.
 =========  ==========  ==================================================================
 
-Cells are taken at 0.14 um2 each (estimate). The top's 30,000 cells fill 16% of
-the band and channels, whose size is set by pins and wires.
+The sequencer and the top are derived from the estimates, at 0.14 um2 a cell.
+The top's 30,000 cells fill 16% of the band and channels, whose size is set by
+pins and wires.
 
-**Shard.** The macros stand in one row along the outer edge, with the compare
-logic right below them. Four pairs of way banks, the tombstone pair and the
-status macro each face one pin channel, and signals turn from M4 onto M5 over
-the macros. North shards are placed R0 and south shards MX, so all four show
-the same edges to the band and to the east. ``WAYS`` = 10 would need a row of
-10 x 16.72 + 26.2 = 193 um, so above 8 ways the row splits in two.
+**Shard.** At 12 ways the macros stand in two rows along the outer edge, with
+the compare logic right below them. Way banks stand in mirrored pairs, each
+pair facing one pin channel, and signals turn from M4 onto M5 over the macros.
+One row holds at most eight way banks and the three narrow macros (8 x 16.72 +
+26.2 = 160 um), and ``WAYS`` = 10 would already need 193 um, so above 8 ways
+the row splits in two. The plan first sized the shard for 50,000 cells, and
+its logic came out at about 13,000, so two rows fit in the same 180 x 106
+outline. The exact rows, their channels and the placed figures are recorded
+in the run record *Placement at 12 ways*.
+
+North shards are placed R0 and south shards MX, so all four show the same
+edges to the band and to the east.
 
 **Sequencer.** The queues stand in one abutted column on the east edge, centred
 on the band, each beside its port's pins, with the merge logic on the west side
@@ -330,8 +364,9 @@ Latency budgets
 ---------------
 
 Both bounds are uncontended and are measured from every port to every shard by
-``tests/latency``. Requests count from the edge that loads the input register
-at the west pin (cycle 0).
+``make latency`` (``tests/latency``), which fails above either bound.
+Requests count from the edge that loads the input register at the west pin
+(cycle 0).
 
 ========================================  ======  ========  ==============
 Request to status update                  Direct  Migrated  Third migrated
@@ -342,33 +377,39 @@ arbitration, crossbar output register     2       2         2
 shard input register (190 um of band)     3       3         3
 ring output register                              4         4
 next station's input register                     5         5
-slot read issued, up to one cycle late    5       7         7
-read data registered                      6       8         8
-way or match decided and registered       7       9         9
-status written                            8       10        10
-margin to the bound of 11                 3       1         1
+slot read issued                          4       6         6
+read data registered                      5       7         7
+way or match decided and registered       6       8         8
+status written                            7       9         9
+margin to the bound of 11                 4       2         2
 ========================================  ======  ========  ==============
 
-The migrated columns are cancels, and the third finds both tombstone entries in
-use. Every access reads all the SRAMs it needs with the status word, so this
-cancel needs no second read and resolves by cycle 10 like the others.
+The measurement at ``WAYS`` = 12 agrees with the table: 7 cycles for a
+direct arm and a direct cancel, 9 for a migrated cancel, and 9 for a third
+migrated cancel that finds both tombstone entries in use. Every access reads
+all the SRAMs it needs with the status word, so the third cancel needs no
+second read. A request that finds a scan and a ring flit ahead of it issues up
+to two cycles later, which the uncontended bound leaves out.
+
 Expiries count from the edge at which a shard's SRAMs take the slot address.
 
-==============================================  ======  ======
-Slot read to expiry on the east pins            Beat 1  Beat 2
-==============================================  ======  ======
-slot address into all SRAMs                     0       0
-read data registered                            1       1
-compare, expiry mask registered                 2       2
-shard output register                           3       4
-sequencer input register (about 200 um)         4       5
-merge and steer, two stages                     6       7
-queue head register                             7       8
-east output register                            8       9
-margin to the bound of 14                       6       5
-==============================================  ======  ======
+==============================================  ======
+Slot read to the first event on the east pins   Cycle
+==============================================  ======
+slot address into all SRAMs                     0
+read data registered                            1
+compare, expiry mask registered                 2
+shard output register                           3
+sequencer input register (about 200 um)         4
+merge and steer, two stages                     6
+queue head register                             7
+east output register                            8
+margin to the bound of 14                       6
+==============================================  ======
 
-At ``WAYS`` = 12 a third beat reaches the pins at cycle 10, 4 inside.
+``make latency`` measures 8 cycles to the first event and 11 to the last
+event of a full slot, which at 12 ways takes three beats. That leaves 3 cycles
+inside the bound.
 
 Port budgets
 ------------
@@ -385,40 +426,58 @@ Ports                         Outside  Inside  Register
 ``apb_*``                     4 ns     5.7 ns  top, in the band (110 um of M7)
 ============================  =======  ======  ==================================
 
-A flop at the pin needs about 100 ps of clock to output (RVT at SS) and 40 ps
-of buffer and wire, so each keeps over 200 ps after 30 ps of register skew. The
-sequencer's east edge is the die's, so its east ports take these figures. Every
-other path between levels runs from flop to flop through the top's wire, and
-what the wire leaves sets the partition budgets.
+A flop at the pin needs about 90 ps from clock to output (figures below) and
+about 40 ps of buffer and wire, so each of these keeps over 200 ps after 30 ps
+of register skew. Every other path between levels runs from flop to flop
+through the top's wire, and the partition budgets split such a path as follows.
 
-=========================================================  ==========
+=========================================================  ======
 Flop-to-flop path between levels                           ps
-=========================================================  ==========
-period                                                     833
-setup uncertainty                                          -25
-two port registers, each within 30 ps of the mean          -60
-derate, 5% of a 500 ps data path                           -25
-launch inside the partition, clock to output and to pin    -150
-capture inside the partition, pin to flop and setup        -120
-left for the top's wire and repeaters                      453
-190 um repeated on M5/M6 at 60 to 90 ps per 100 um         115 to 170
-spare on a 190 um link                                     about 280
-=========================================================  ==========
+=========================================================  ======
+sender's clock to output and port buffer                   150
+top wire, up to 190 um with 2 or 3 repeaters               250
+port register's offset from the top's mean clock arrival   30
+margin                                                     20
+receiver's input buffer and setup                          100
+setup uncertainty                                          25
+total, of the 833 ps period                                575
+=========================================================  ======
 
-453 ps holds about 500 um of repeated wire. No link passes 300 um (the tick
-broadcast to the west shards), so each link takes one cycle.
+A partition input's delay is the sender, the wire, the offset and the margin,
+450 ps, which leaves 833 - 450 - 25 = 358 ps inside for the 100 ps that the
+receiver needs. An output's delay is the wire, the offset, the margin and the
+receiver, 400 ps, which leaves 408 ps inside for the sender's 150 ps. The
+spare on each side absorbs the 5% derate and the spread of the placed links.
+The sequencer's east ports are the die's, so they take the top's 420 ps plus
+the 30 ps offset of its port registers, 450 ps in and out.
 
-=====================  ============  ====================  ===============
-Partition ports        Inside (max)  SDC delay (max, min)  Reference
-=====================  ============  ====================  ===============
-inputs, ``rst``        120 ps        688 ps, 0             mean of ``clk``
-outputs                150 ps        658 ps, 0             mean of ``clk``
-sequencer ``exp_*``    388 ps        420 ps, 0             mean of ``clk``
-``scan_en``            static        10 ns, in ``shift``   ``clk``
-=====================  ============  ====================  ===============
+=====================  ==================  ======  ================
+Partition ports        SDC delay (max)     Inside  Needed inside
+=====================  ==================  ======  ================
+inputs, ``rst``        450 ps              358 ps  100 ps
+outputs                400 ps              408 ps  150 ps
+sequencer ``exp_*``    450 ps, in and out  358 ps  100 ps or 150 ps
+=====================  ==================  ======  ================
 
-The wire figures and insertion delays are estimates until the first placement,
-after which the budgets are checked against the placed links.
+The partition SDCs set these delays for both modes, from the mean arrival of
+``clk`` (``at_mean_arrival``) and with a minimum of 0. The scan ports take the
+same budgets, and ``scan_en`` is held by case analysis (low in ``func``, high
+in ``shift``). The top's SDC sets the outside figures of the first table, the
+APB ports from the mean arrival of ``pclk``.
+
+The cell figures were measured with OpenSTA at the slow corner on RVT cells.
+A ``DFFHQNx2`` takes 84 to 92 ps from clock to output, a ``BUFx4`` drives a
+95 um segment in about 75 ps, and setup is 22 ps. Two segments cover 190 um in
+150 ps, which leaves room in the 250 ps for a third repeater.
+
+Every input of every level is driven by ``BUFx4_ASAP7_75t_R`` (drive 4), which
+stands for the repeater at the end of a top wire or the chip's own driver.
+Every output is loaded with 5 fF, one ``BUFx4`` input (0.51 fF) and about
+25 um of wire at 0.17 fF/um. The SDC of each mode sets both, and the sign-off
+configurations repeat them as port entries because the lock leaves them out.
+
+The wire figures and insertion delays are estimates until the placed links
+are timed at the top.
 
 Power
 -----
@@ -434,9 +493,9 @@ carried at one access per cycle, and all figures are estimates.
 ====================  ===================  =====  ======
 Level                 Macros (mW)          mW     mW/mm2
 ====================  ===================  =====  ======
-``wheel_shard``       8 x 3.0 + 3 x 1.8    29.4   1,540
+``wheel_shard``       12 x 3.0 + 3 x 1.8   41.4   2,170
 ``expiry_sequencer``  8 x 2.0              16.0   1,280
-die                   4 x 29.4 + 16.0      133.6  1,150
+die                   4 x 41.4 + 16.0      181.6  1,570
 ====================  ===================  =====  ======
 
 Logic power comes from the workload run's activity at sign-off and is not
@@ -445,13 +504,29 @@ estimated here.
 Sizes
 -----
 
-The estimates are 50,000 cells and 11 SRAMs for each shard, 40,000 cells and 8
-SRAMs for the sequencer, and 30,000 cells of the top's own, which makes 270,000
-cells and 52 SRAMs. The first synthesis counts are recorded in the runs table.
-``WAYS`` is then set, within 4 to 12, to bring the total nearest 270,000 while
-no level passes 110,000 cells. Each partition is sized from 63% utilization at
-RTL freeze, and the outline never grows. Synthesis uses RVT first, and SLVT
-stays at or below 28% of the cells at each level.
+The plan was sized on estimates. The first synthesis (``make synth-LEVEL``,
+RVT only, registers kept) counted far fewer cells, as the run record *First
+synthesis and the choice of WAYS* gives them. The top's count is its own logic
+with the partitions as black boxes.
+
+====================  ========  ======  ==============  ===============  ======
+Level                 Estimate  SRAMs   Cells, 8 ways   Cells, 12 ways   SRAMs
+                      (cells)   (plan)  (synthesized)   (synthesized)    at 12
+====================  ========  ======  ==============  ===============  ======
+``wheel_shard``       50,000    11      10,932          12,797           15
+``expiry_sequencer``  40,000    8       27,537          27,537           8
+``ferret_tmr`` own    30,000            20,206          20,206
+total                 270,000   52      91,471          98,931           68
+====================  ========  ======  ==============  ===============  ======
+
+The total counts four shards. ``WAYS`` is set, within 4 to 12, to bring the
+total nearest 270,000 while no level passes 110,000 cells, which gives 12. The
+total is then still about a third of the estimate, because the shard's state
+lives in its SRAMs and the logic around them is a few wide compares, queues
+and one pipeline. Each partition is sized from 63% utilization at RTL freeze,
+and the outline never grows. The shard keeps its 180 x 106 um outline at 12
+ways (see Floorplan). Synthesis uses RVT first, and SLVT stays at or below 28%
+of the cells at each level.
 
 Fixed names
 -----------

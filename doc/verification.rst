@@ -1,0 +1,129 @@
+Ferret-TMR verification
+=======================
+
+Ferret-TMR is checked against *Ferret-TMR interface* in simulation by
+self-checking testbenches, at the top and at each partition. A Python
+reference model pins down the transaction-level rules, and two Murphi models
+cover the ring and the status pipeline, where the hard cases are races that
+random traffic seldom reaches. Netlists are then proved equal to the RTL. All
+targets run from the repository root, and tools/ says which tool runs each
+step.
+
+Reference model
+---------------
+
+``model/ferret_model.py`` is a transaction-level model of the whole
+subsystem: the wheel, migration, forwarded cancels and tombstones, owed ticks,
+the port queues, the registers and the resets. ``model/ferret_check.py``
+replays the requests of an observed trace into the model and reports every
+event, response or counter that differs. ``make model-test`` runs the 71 tests
+of ``tests/test_model.py`` with pytest. They take the design review's cases
+that apply at transaction level, and they check that the trace checker accepts
+``tests/cases/trace_migrated_cancel.txt`` and rejects
+``tests/cases/trace_cancelled_but_delivered.txt``.
+
+Note that the model runs at its default of 8 ways, and its tests have not been
+run at 12. The top-level testbench keeps its own scoreboard, written from the
+specification, and does not call the model.
+
+Protocol models
+---------------
+
+``make model`` checks ``ring_protocol`` and ``status_pipeline`` with Rumur and
+then runs three variants that must fail, as *Protocol models* describes. It
+runs outside CI. Each counterexample that changed the design is written up in
+``tests/cases/`` as a directed case (``model_*.txt``).
+
+Unit testbenches
+----------------
+
+``make unit-shard`` runs two shards in a ring with a small sequencer model
+and a scoreboard, with assertions on. ``make unit-seq`` drives the expiry
+sequencer from four behavioural shards and checks each east port against a
+scoreboard. Both take ``WAYS`` from the common package and end in
+``BENCH PASS``.
+
+Top-level testbench
+-------------------
+
+``tb/ferret_tmr_tb.sv`` drives the pins only and never reaches inside the
+design. It is built with Verilator (``--binary --timing``), and every run has a
+watchdog and ends in ``BENCH PASS``. The nine runs of ``design.json`` take
+under 40 s together, and ``make bench`` runs them as the sign-off does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What it covers
+   * - ``test=smoke``
+     - Register values after reset, unlisted addresses and out-of-range writes (``pslverr``), arms of several delays from every port to every shard and expiry port, direct cancels, misses on a wrong context or lap, ``REQ_EN`` and ``TICK_EN`` cleared, a ``PRESCALE`` write inside a tick
+   * - ``test=workload,seed=1``
+     - All eight ports offer a request every cycle for 4,096 cycles, then every queue is backlogged and released for 256 cycles. Prints both workload figures and gives the activity for power.
+   * - ``test=owed``
+     - A held port keeps a tick open while later ticks fall due, cancels of timers in owed ticks, arms while ticks are owed (newest tick or retry), owed ticks opened back to back (R2, R13)
+   * - ``test=migration``
+     - A full slot, sixteen migrants and a refusal (R15), a migration number equal to the slot (R14), both tombstone entries in use and a third cancel, one slot full in every shard (R4), one of several migrants cancelled (R6), cancels just before their tick (R3)
+   * - ``test=laps``
+     - Arms with delay 1 and 256 in every cycle around three ticks (R1), late cancels of migrants and of a native timer, the next lap of the same slot, numbers and way (R12, R17)
+   * - ``test=reset_main,seed=3``
+     - Main reset in mid-traffic with an APB write during it, from a random start state, and a request offered in the first cycle after reset held (R5)
+   * - ``test=reset_apb,seed=4``
+     - APB reset alone in mid-traffic and in the middle of an access, then an access in the first ``pclk`` cycle after it
+   * - ``test=reset_min,seed=5`` and ``seed=6``
+     - Both resets at their 40 ns minimum, alone and together, at every offset of an APB access, from a random start state, and the wheel working afterwards
+
+The workload run at ``WAYS`` = 12 prints ``requests_per_kcycle`` 1,618 and
+``expiries_per_kcycle`` 5,093 (``make bench``). The first meets its goal of
+1,000. The second misses its goal of 8,000 for the reason given in
+*Ferret-TMR plan*, section Operation (Throughput), and stays open.
+
+Latency and four-state check
+----------------------------
+
+``make latency`` builds a probe bench around the top, measures both bounds
+from every port to every shard, prints a table and fails above 11 or 14
+cycles. At 12 ways it gives 7 cycles for direct arms and cancels, 9 for
+migrated cancels and for a third migrated cancel with both tombstone entries
+in use, 8 from the slot read to the first event on the east pins and 11 to the
+last event of a full slot.
+
+``make xprop`` runs a short simulation of the top in the four-state simulator
+and fails if any control output is unknown once the resets have acted.
+
+Equivalence
+-----------
+
+``make equiv`` proves each level's synthesized netlist equal to its RTL.
+``make equiv-placed`` does the same for the placed netlists, which carry the
+scan chains, with ``scan_en`` held low and ``scan_out`` taken off both sides.
+``make equiv-placed-case`` changes one gate in a copy of a placed netlist and
+fails unless the proof finds the difference.
+
+Sign-off checks and CI
+----------------------
+
+For each level, ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,mutants`` runs the lock, design, bench and mutant checks of
+the sign-off. The partitions have no benches of their own there. Their design
+files run the nine runs of the top-level testbench with the partition as the
+instance under test (``dut.u_shard0``, ``dut.u_sequencer``). The mutant check
+runs in CI, and its misses are listed in ``signoff/pending``.
+
+``.ci/run`` installs what the checks use and runs ``make ci``, which stops at
+the first failure. Its steps, in order:
+
+- ``model-test``, ``unit-shard``, ``unit-seq``, ``latency``, ``xprop``
+- the cases that the SLVT and floorplan checks must fail on
+- the sign-off function checks above, at every level
+- ``synth``, ``equiv``, ``layout`` up to placement, the floorplan check of
+  every placed level, and ``signoff run --early`` on each placed DEF
+- ``equiv-placed`` and ``equiv-placed-case``
+
+Not yet done
+------------
+
+- No simulation shifts a pattern through the scan chains in ``shift`` mode.
+- Coverage has not been measured.
+- ``make model`` runs outside CI only.
