@@ -1,5 +1,5 @@
 # Ferret-TMR build and checks
-.DEFAULT_GOAL := test
+.DEFAULT_GOAL := ci
 BUILD ?= build
 PYTHON ?= python3
 
