@@ -3,5 +3,5 @@
 BUILD ?= build
 PYTHON ?= python3
 
--include tools/tools.mk
+include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,103 @@
+Latency measurement
+===================
+
+Both latency bounds of the specification, measured by ``make latency`` at
+commit 188e66e (12 ways) from every west port to every shard. The probe bench
+(tests/latency) arms and cancels one request at a time with no other traffic
+and counts cycles from the edge that accepts the request at the west pin, and
+from the edge at which the shard's SRAMs take the slot address. The tables
+below are the script's own output, copied as printed.
+
+::
+
+   Direct arm, west pin to status write (bound 11 cycles)
+
+   | port | shard 0 | shard 1 | shard 2 | shard 3 |
+   |---|---|---|---|---|
+   | 0 | 7 | 7 | 7 | 7 |
+   | 1 | 7 | 7 | 7 | 7 |
+   | 2 | 7 | 7 | 7 | 7 |
+   | 3 | 7 | 7 | 7 | 7 |
+   | 4 | 7 | 7 | 7 | 7 |
+   | 5 | 7 | 7 | 7 | 7 |
+   | 6 | 7 | 7 | 7 | 7 |
+   | 7 | 7 | 7 | 7 | 7 |
+
+   worst 7
+
+   Direct cancel, west pin to status write (bound 11 cycles)
+
+   | port | shard 0 | shard 1 | shard 2 | shard 3 |
+   |---|---|---|---|---|
+   | 0 | 7 | 7 | 7 | 7 |
+   | 1 | 7 | 7 | 7 | 7 |
+   | 2 | 7 | 7 | 7 | 7 |
+   | 3 | 7 | 7 | 7 | 7 |
+   | 4 | 7 | 7 | 7 | 7 |
+   | 5 | 7 | 7 | 7 | 7 |
+   | 6 | 7 | 7 | 7 | 7 |
+   | 7 | 7 | 7 | 7 | 7 |
+
+   worst 7
+
+   Migrated cancel, west pin to status write in the next shard (bound 11 cycles)
+
+   | port | shard 0 | shard 1 | shard 2 | shard 3 |
+   |---|---|---|---|---|
+   | 0 | 9 | 9 | 9 | 9 |
+   | 1 | 9 | 9 | 9 | 9 |
+   | 2 | 9 | 9 | 9 | 9 |
+   | 3 | 9 | 9 | 9 | 9 |
+   | 4 | 9 | 9 | 9 | 9 |
+   | 5 | 9 | 9 | 9 | 9 |
+   | 6 | 9 | 9 | 9 | 9 |
+   | 7 | 9 | 9 | 9 | 9 |
+
+   worst 9
+
+   Third migrated cancel, both tombstones in use (bound 11 cycles)
+
+   | port | shard 0 | shard 1 | shard 2 | shard 3 |
+   |---|---|---|---|---|
+   | 0 | 9 | 9 | 9 | 9 |
+   | 1 | 9 | 9 | 9 | 9 |
+   | 2 | 9 | 9 | 9 | 9 |
+   | 3 | 9 | 9 | 9 | 9 |
+   | 4 | 9 | 9 | 9 | 9 |
+   | 5 | 9 | 9 | 9 | 9 |
+   | 6 | 9 | 9 | 9 | 9 |
+   | 7 | 9 | 9 | 9 | 9 |
+
+   worst 9
+
+   Slot read in the shard to event on the east pins (bound 14 cycles)
+
+   | port | shard 0 | shard 1 | shard 2 | shard 3 |
+   |---|---|---|---|---|
+   | 0 | 8 | 8 | 8 | 8 |
+   | 1 | 8 | 8 | 8 | 8 |
+   | 2 | 8 | 8 | 8 | 8 |
+   | 3 | 8 | 8 | 8 | 8 |
+   | 4 | 8 | 8 | 8 | 8 |
+   | 5 | 8 | 8 | 8 | 8 |
+   | 6 | 8 | 8 | 8 | 8 |
+   | 7 | 8 | 8 | 8 | 8 |
+
+   worst 8
+
+   Slot read in the shard to the last event of a full slot on the east pins (bound 14 cycles)
+
+   | port | shard 0 | shard 1 | shard 2 | shard 3 |
+   |---|---|---|---|---|
+   | 0 | 11 | 11 | 11 | 11 |
+   | 1 | 11 | 11 | 11 | 11 |
+   | 2 | 11 | 11 | 11 | 11 |
+   | 3 | 11 | 11 | 11 | 11 |
+   | 4 | 11 | 11 | 11 | 11 |
+   | 5 | 11 | 11 | 11 | 11 |
+   | 6 | 11 | 11 | 11 | 11 |
+   | 7 | 11 | 11 | 11 | 11 |
+
+   worst 11
+
+   LATENCY PASS
