@@ -5,7 +5,7 @@
 
 Each guide segment adds one track of demand to every gcell that it crosses on
 its layer. A gcell's colour is its demand over its track capacity, summed over
-the routing layers, with the platform's layer adjustments taken off and the
+the routing layers, with the global route's layer adjustment taken off and the
 layers below M7 removed over the hardened partitions. It shows where the
 router crowded wires; the overflow figure itself comes from the router's log.
 """
@@ -19,9 +19,9 @@ import zlib
 from pathlib import Path
 
 PITCH = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
-ADJUST = {"M2": 0.5, "M3": 0.25, "M4": 0.25, "M5": 0.25, "M6": 0.25, "M7": 0.25}
+ADJUST = {"M2": 0.2, "M3": 0.2, "M4": 0.2, "M5": 0.2, "M6": 0.2, "M7": 0.2}
 UNDER_PARTITION = {"M2", "M3", "M4", "M5", "M6"}
-SCALE = 2
+SCALE = 1
 
 
 def read_guides(path):

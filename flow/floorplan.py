@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Chip plan and the floorplan geometry of each level.
 
-    floorplan.py LEVEL GEOMETRY.tcl GEOMETRY.json    what the floorplan stage sources
-    floorplan.py --table                             the derived sizes
+    floorplan.py LEVEL GEOMETRY.tcl GEOMETRY.json --netlist NETLIST    what the floorplan stage sources
+    floorplan.py --table [--ways N]                                   the derived sizes
 
 Sizes are snapped to the ASAP7 site (0.054 um) and row (0.27 um), so that
 partition origins stay on the top's grid.
@@ -12,6 +12,7 @@ import argparse
 import importlib.util
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -93,48 +94,110 @@ def partition_core(width, height, margin):
     return [mx, my, round(width - mx, 4), round(height - my, 4)]
 
 
-def shard_macros(settings, core):
-    """One row along the top of the core, groups facing shared pin channels."""
-    groups = settings.MACRO_GROUPS
-    widths = [sum(MACROS[m][0] for m, _ in group) for group in groups]
-    channels = sum(1 for group in groups if len(group) in (1, 2))
-    spare = (core[2] - core[0]) - sum(widths)
-    channel = snap_down(spare / channels, SITE)
+def macro_counts(path):
+    """Instances of each macro master, from a Verilog netlist or a DEF."""
+    text = Path(path).read_text()
+    counts = {}
+    if re.search(r"^COMPONENTS \d+ ;", text, re.M):
+        masters = re.findall(r"^\s*- \S+ (\S+) ", text, re.M)
+    else:
+        masters = re.findall(r"^\s*(\S+)\s+\\?\S+\s*\(", text, re.M)
+    for master in masters:
+        if master in MACROS:
+            counts[master] = counts.get(master, 0) + 1
+    return counts
+
+
+def nominal_counts(ways):
+    """Macros of one shard and of the sequencer at a given WAYS, for the table."""
+    return {"fakeram_256x64": ways, "fakeram7_256x32": 1, "fakeram7_256x34": 2, "fakeram7_128x64": 8}
+
+
+def pair_groups(master, count):
+    """Pairs facing one channel (MY then R0), and a last single R0 if the count is odd."""
+    groups = [[(master, "MY"), (master, "R0")] for _ in range(count // 2)]
+    if count % 2:
+        groups.append([(master, "R0")])
+    return groups
+
+
+def shard_columns(settings, counts):
+    """Macro columns west to east, each a list of groups from the outer row inwards.
+
+    One row holds at most WAYS_PER_ROW way banks. In one row the status and
+    tombstone groups stand between the two halves of the way banks. In two
+    rows they share one column, tombstones outside and status inside, and the
+    way pairs stack two to a column.
+    """
+    ways = counts.get(settings.WAY_MACRO, 0)
+    if ways == 0:
+        raise SystemExit(f"floorplan: no {settings.WAY_MACRO} in the netlist")
+    way_groups = pair_groups(settings.WAY_MACRO, ways)
+    small = pair_groups(settings.STATUS_MACRO, counts.get(settings.STATUS_MACRO, 0))
+    small += pair_groups(settings.TOMB_MACRO, counts.get(settings.TOMB_MACRO, 0))
+    rows = math.ceil(ways / settings.WAYS_PER_ROW)
+    if rows == 1:
+        half = len(way_groups) // 2
+        return [[g] for g in way_groups[:half]] + [[g] for g in small] + [[g] for g in way_groups[half:]], 1
+    if rows > 2:
+        raise SystemExit(f"floorplan: {ways} way banks need {rows} macro rows, the shard has room for two")
+    stacked = [way_groups[i:i + 2] for i in range(0, len(way_groups), 2)]
+    half = len(stacked) // 2
+    return stacked[:half] + [list(reversed(small))] + stacked[half:], 2
+
+
+def shard_macros(settings, core, counts):
+    """Macro rows along the top of the core. Each column has one pin channel
+    that runs through all its rows, with the pin edges of its macros facing it.
+    The room that the channels do not take is left east of the macros for
+    logic."""
+    columns, rows = shard_columns(settings, counts)
+    height = MACROS[settings.WAY_MACRO][1]
+    lefts = [max((MACROS[g[0][0]][0] if len(g) == 2 else 0.0) for g in column) for column in columns]
+    rights = [max(MACROS[g[-1][0]][0] for g in column) for column in columns]
+    spare = (core[2] - core[0]) - sum(lefts) - sum(rights)
+    channel = min(snap_down(spare / len(columns), SITE), settings.PIN_CHANNEL_MAX)
+    if channel < settings.PIN_CHANNEL_MIN:
+        raise SystemExit(f"floorplan: pin channels of {channel} um, at least {settings.PIN_CHANNEL_MIN} needed")
     top = core[3]
-    y = snap_down(top - MACROS["fakeram_256x64"][1], 0.048)
-    slots = []
+    row_y = [snap_down(top - height, 0.048)]
+    for _ in range(1, rows):
+        row_y.append(round(row_y[-1] - height, 4))
+    slots, pin_channels, empty = [], [], []
     x = core[0]
-    for group in groups:
-        if len(group) == 2:
-            (left, left_orient), (right, right_orient) = group
-            slots.append({"master": left, "x": round(x, 4), "y": y, "orient": left_orient})
-            x += MACROS[left][0]
-            pin_channel = [round(x, 4), y, round(x + channel, 4), top]
-            x += channel
-            slots.append({"master": right, "x": round(x, 4), "y": y, "orient": right_orient})
-            x += MACROS[right][0]
-        else:
-            (single, orient), = group
-            pin_channel = [round(x, 4), y, round(x + channel, 4), top]
-            x += channel
-            slots.append({"master": single, "x": round(x, 4), "y": y, "orient": orient})
-            x += MACROS[single][0]
-        slots[-1]["channel"] = pin_channel
-    pin_channels = [s.pop("channel") for s in slots if "channel" in s]
-    return slots, pin_channels, channel
+    for column, left, right in zip(columns, lefts, rights):
+        channel_x = round(x + left, 4)
+        for row, group in enumerate(column):
+            # A single macro in a column of pairs leaves its partner's place
+            # empty. That place is blocked too, because rows left there would
+            # run into the pin channel.
+            if len(group) == 1 and left > 0:
+                empty.append([round(channel_x - left, 4), row_y[row], round(channel_x + channel, 4),
+                              round(row_y[row] + height, 4)])
+            if len(group) == 2:
+                (master, orient), = group[:1]
+                slots.append({"master": master, "x": round(channel_x - MACROS[master][0], 4),
+                              "y": row_y[row], "orient": orient})
+            master, orient = group[-1]
+            slots.append({"master": master, "x": round(channel_x + channel, 4), "y": row_y[row], "orient": orient})
+        pin_channels.append([channel_x, row_y[len(column) - 1], round(channel_x + channel, 4), top])
+        x = channel_x + channel + right
+    return slots, pin_channels, empty, channel, rows
 
 
-def sequencer_macros(settings, core, band_centre):
+def sequencer_macros(settings, core, band_centre, counts):
     """Abutted column on the east edge, centred on the band."""
-    width, height = MACROS["fakeram7_128x64"]
-    count = settings.QUEUES
+    width, height = MACROS[settings.QUEUE_MACRO]
+    count = counts.get(settings.QUEUE_MACRO, 0)
+    if count == 0:
+        raise SystemExit(f"floorplan: no {settings.QUEUE_MACRO} in the netlist")
     x = snap_down(core[2] - width, 0.001)
     bottom = snap_down(band_centre - count * height / 2, 0.048)
     slots = []
     for index in range(count):
         # queue 0 at the north end, beside exp port 0
         y = round(bottom + (count - 1 - index) * height, 4)
-        slots.append({"master": "fakeram7_128x64", "x": x, "y": y, "orient": "R0"})
+        slots.append({"master": settings.QUEUE_MACRO, "x": x, "y": y, "orient": "R0"})
     return slots, []
 
 
@@ -144,20 +207,23 @@ def keepout(slot, halo):
             round(slot["x"] + width + halo[0], 4), round(slot["y"] + height + halo[1], 4)]
 
 
-def geometry(level):
+def geometry(level, counts):
     plan = chip_plan()
     settings = load_settings(level)
-    geo = {"level": level, "plan": plan}
+    geo = {"level": level, "plan": plan, "macro_counts": counts}
     if level == "wheel_shard":
         width, height = plan["shard"]
         core = partition_core(width, height, settings.CORE_MARGIN)
-        slots, pin_channels, channel = shard_macros(settings, core)
+        slots, pin_channels, empty, channel, rows = shard_macros(settings, core, counts)
+        geo["empty_slots"] = empty
         geo["pin_channel_width"] = channel
+        geo["pin_channel_limits"] = [settings.PIN_CHANNEL_MIN, settings.PIN_CHANNEL_MAX]
+        geo["macro_rows"] = rows
     elif level == "expiry_sequencer":
         width, height = plan["sequencer"]
         core = partition_core(width, height, settings.CORE_MARGIN)
         band = plan["band"]
-        slots, pin_channels = sequencer_macros(settings, core, (band[1] + band[3]) / 2)
+        slots, pin_channels = sequencer_macros(settings, core, (band[1] + band[3]) / 2, counts)
     else:
         width, height = plan["die"][2], plan["die"][3]
         core = partition_core(width, height, settings.CORE_MARGIN)
@@ -204,7 +270,7 @@ def clip(box, core):
 def free_area(geo):
     """Core area left by macros and halos, the base of the utilization figure."""
     core = geo["core"]
-    boxes = geo["keepouts"] + geo["blockages"]
+    boxes = geo["keepouts"] + geo["blockages"] + geo.get("empty_slots", [])
     if geo["level"] == "ferret_tmr":
         hx, hy = geo["partition_halo"]
         for part in geo["partitions"].values():
@@ -234,7 +300,7 @@ def write_tcl(geo, path):
     for master in masters:
         slots = [f"{{{s['x']} {s['y']} {s['orient']}}}" for s in geo["macros"] if s["master"] == master]
         lines.append(f"dict set fp_macro_slots {master} [list {' '.join(slots)}]")
-    lines.append("set fp_blockages [list " + " ".join(tcl_list(b) for b in geo["blockages"]) + "]")
+    lines.append("set fp_blockages [list " + " ".join(tcl_list(b) for b in geo["blockages"] + geo.get("empty_slots", [])) + "]")
     lines.append("set fp_channel_blockages [list " + " ".join(tcl_list(b) for b in geo["channel_blockages"]) + "]")
     if geo["level"] == "ferret_tmr":
         lines.append("set fp_partitions [dict create]")
@@ -260,7 +326,7 @@ def write_tcl(geo, path):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def table():
+def table(ways):
     plan = chip_plan()
     rows = [("die", plan["die"][2], plan["die"][3])]
     rows.append(("shard", *plan["shard"]))
@@ -270,10 +336,12 @@ def table():
     for name, width, height in rows:
         print(f"{name:12s} {width:9.3f} x {height:8.3f}")
     for level in ("wheel_shard", "expiry_sequencer", "ferret_tmr"):
-        geo = geometry(level)
+        geo = geometry(level, nominal_counts(ways))
         print(f"{level:18s} core {geo['core']}  free area {geo['free_area']} um2")
         if "pin_channel_width" in geo:
-            print(f"{'':18s} pin channels {geo['pin_channel_width']} um")
+            east = max(s["x"] + MACROS[s["master"]][0] for s in geo["macros"]) + geo["macro_halo"][0]
+            print(f"{'':18s} {ways} ways, {len(geo['macros'])} macros in {geo['macro_rows']} rows, "
+                  f"pin channels {geo['pin_channel_width']} um, macros end at x = {east:.2f}")
 
 
 def main():
@@ -281,14 +349,19 @@ def main():
     parser.add_argument("level", nargs="?")
     parser.add_argument("tcl", nargs="?")
     parser.add_argument("json", nargs="?")
+    parser.add_argument("--netlist", help="netlist or DEF whose macros are placed")
     parser.add_argument("--table", action="store_true")
+    parser.add_argument("--ways", type=int, default=8, help="way banks per shard, for --table")
     args = parser.parse_args()
     if args.table:
-        table()
+        table(args.ways)
         return 0
     if not (args.level and args.tcl and args.json):
         parser.error("LEVEL TCL JSON needed")
-    geo = geometry(args.level)
+    counts = macro_counts(args.netlist) if args.netlist else {}
+    if args.level != "ferret_tmr" and not counts:
+        parser.error(f"--netlist with the macros of {args.level} needed")
+    geo = geometry(args.level, counts)
     write_tcl(geo, args.tcl)
     Path(args.json).write_text(json.dumps(geo, indent=1) + "\n")
     return 0

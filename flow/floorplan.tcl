@@ -89,22 +89,28 @@ tapcell -distance $fp_tap_distance \
   -halo_width_x [lindex $fp_macro_halo 0] \
   -halo_width_y [lindex $fp_macro_halo 1]
 
-# Channel rows of the top outside the band go, with their taps, so that the
-# blockages there hold no fixed cells
-proc inside {box bbox} {
+# Rows that a blockage spans in x go, with their taps, so that no fixed cell
+# stands under a blockage: the top's channels outside the band, and beside a
+# lone macro the row stubs that reach into its pin channel.
+proc spans {box bbox} {
   lassign $box x0 y0 x1 y1
-  expr {[$bbox xMin] >= $x0 * 1000 - 1 && [$bbox yMin] >= $y0 * 1000 - 1 &&
-        [$bbox xMax] <= $x1 * 1000 + 1 && [$bbox yMax] <= $y1 * 1000 + 1}
+  expr {[$bbox xMin] >= $x0 * 1000 - 1 && [$bbox xMax] <= $x1 * 1000 + 1 &&
+        [$bbox yMin] < $y1 * 1000 && [$bbox yMax] > $y0 * 1000}
+}
+proc overlaps {box bbox} {
+  lassign $box x0 y0 x1 y1
+  expr {[$bbox xMin] < $x1 * 1000 && [$bbox xMax] > $x0 * 1000 &&
+        [$bbox yMin] < $y1 * 1000 && [$bbox yMax] > $y0 * 1000}
 }
 set block [ord::get_db_block]
-foreach box $fp_channel_blockages {
+foreach box [concat $fp_blockages $fp_channel_blockages] {
   foreach row [$block getRows] {
-    if {[inside $box [$row getBBox]]} {
+    if {[spans $box [$row getBBox]]} {
       odb::dbRow_destroy $row
     }
   }
   foreach inst [$block getInsts] {
-    if {[string match TAPCELL* [[$inst getMaster] getName]] && [inside $box [$inst getBBox]]} {
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [overlaps $box [$inst getBBox]]} {
       odb::dbInst_destroy $inst
     }
   }

@@ -9,8 +9,10 @@ read_sdc $::env(SDC)
 set_wire_estimates
 set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
 
-# A quarter of every layer is kept back for detailed routing
-set_global_routing_layer_adjustment M2-M7 0.25
+# A fifth of every layer is kept back for detailed routing. With a quarter,
+# the only overflow lay in the band under the M7 strap pairs, whose via stacks
+# to the rails already take their tracks out of the router's capacity.
+set_global_routing_layer_adjustment M2-M7 0.20
 
 # Congestion is reported, not fatal, so that the map shows where it lies
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose

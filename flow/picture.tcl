@@ -35,10 +35,19 @@ if {[info exists ::env(PICTURE_HEATMAP)]} {
   lappend options -display_option [list "Heat Maps/$::env(PICTURE_HEATMAP)" true]
 }
 
-# The longer side is 2400 pixels, enough to show single cells in the top
-set die [[ord::get_db_block] getDieArea]
-set width 2400
-if {[$die dy] > [$die dx]} {
-  set width [expr {int(2400.0 * [$die dx] / [$die dy])}]
+# 900 pixels across the longer side, or PICTURE_WIDTH, keeps each picture
+# under about 250 KB
+proc save_picture {path longest options} {
+  set die [[ord::get_db_block] getDieArea]
+  set width $longest
+  if {[$die dy] > [$die dx]} {
+    set width [expr {int($longest * double([$die dx]) / [$die dy])}]
+  }
+  save_image -width $width {*}$options $path
 }
-save_image -width $width {*}$options $::env(PICTURE)
+
+set longest [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
+save_picture $::env(PICTURE) $longest $options
+if {[info exists ::env(PICTURE_SMALL)]} {
+  save_picture $::env(PICTURE_SMALL) 600 $options
+}

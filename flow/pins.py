@@ -7,6 +7,7 @@ straps of that layer.
 """
 
 import argparse
+import itertools
 import json
 import re
 import sys
@@ -67,31 +68,45 @@ def select(ports, item):
     return [p for p in ports if p[0] == base and p[1] is not None and lo <= p[1] <= hi]
 
 
-def strap_keepout(layer, pdn):
+def group_ports(ports, items):
+    """Ports of one group in pin order. An item that is a list of lanes
+    interleaves them bit by bit, so that bit k of each lane stand side by side."""
+    chosen = []
+    for item in items:
+        if isinstance(item, list):
+            lanes = [[p for sub in lane for p in select(ports, sub)] for lane in item]
+            for row in itertools.zip_longest(*lanes):
+                chosen.extend(p for p in row if p is not None)
+        else:
+            chosen.extend(select(ports, item))
+    return chosen
+
+
+def strap_keepout(layer, pdn, clearance=0.0):
     """Centre, pitch and half width of the band that a layer's straps block."""
     key = layer.lower()
     if f"{key}_pitch" not in pdn:
         return None
-    half = pdn[f"{key}_width"] / 2 + 2 * SPACING.get(layer, 0.032)
+    half = pdn[f"{key}_width"] / 2 + 2 * SPACING.get(layer, 0.032) + clearance
     return pdn[f"{key}_offset"] + pdn[f"{key}_width"] / 2, pdn[f"{key}_pitch"], half
 
 
-def slots(edge, layers, start, end, tracks, pdn, core):
-    """Every other track of each layer inside [start, end] along the edge."""
+def slots(edge, layers, start, end, tracks, pdn, core, stride=2, clearance=0.0):
+    """Every stride-th track of each layer inside [start, end] along the edge."""
     found = []
     for layer in layers:
         axis = "y" if edge in ("left", "right") else "x"
         if (axis == "y") != (layer in HORIZONTAL):
             raise SystemExit(f"pins: layer {layer} does not run across the {edge} edge")
         offset, pitch = tracks[layer][axis]
-        keepout = strap_keepout(layer, pdn)
+        keepout = strap_keepout(layer, pdn, clearance)
         index = max(0, int((start - offset) / pitch) + 1)
-        index += index % 2
+        index += -index % stride
         while True:
             position = round(offset + index * pitch, 4)
             if position > end:
                 break
-            index += 2
+            index += stride
             if keepout:
                 centre, strap_pitch, half = keepout
                 low = core[1] if axis == "y" else core[0]
@@ -105,10 +120,11 @@ def slots(edge, layers, start, end, tracks, pdn, core):
 def place_edge(edge, spec, ports, die, tracks, pdn, core):
     commands = []
     for items, start, end in spec["groups"]:
-        chosen = [p for item in items for p in select(ports, item)]
+        chosen = group_ports(ports, items)
         if not chosen:
             raise SystemExit(f"pins: no port matches {items}")
-        available = slots(edge, spec["layers"], start, end, tracks, pdn, core)
+        available = slots(edge, spec["layers"], start, end, tracks, pdn, core,
+                          spec.get("stride", 2), spec.get("strap_clearance", 0.0))
         if len(available) < len(chosen):
             raise SystemExit(f"pins: {len(chosen)} pins but {len(available)} tracks on the {edge} edge {start}-{end}")
         step = len(available) / len(chosen)

@@ -43,7 +43,8 @@ floorplan-%:
 	  $(FLOW_COMMON) flow/pins.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	  $(call layout_netlist,$*) $(FLOORPLAN_EXTRA_$*),\
 	  $(BUILD)/$*/floorplan/floorplan.odb,\
-	  $(PYTHON) flow/floorplan.py $* $(BUILD)/$*/floorplan/geometry.tcl $(BUILD)/$*/floorplan/geometry.json && \
+	  $(PYTHON) flow/floorplan.py $* $(BUILD)/$*/floorplan/geometry.tcl $(BUILD)/$*/floorplan/geometry.json \
+	    --netlist $(call layout_netlist,$*) && \
 	  $(PYTHON) flow/pins.py $* $(call layout_netlist,$*) $(BUILD)/$*/floorplan/geometry.json \
 	    $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(BUILD)/$*/floorplan/pins.tcl && \
 	  env LEVEL=$* $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/floorplan NETLIST=$(call layout_netlist,$*) \
@@ -79,12 +80,17 @@ groute-ferret_tmr: place-ferret_tmr
 	  $(PYTHON) flow/congestion_map.py $(BUILD)/ferret_tmr/groute/groute.def $(BUILD)/ferret_tmr/groute/groute.guide \
 	    $(BUILD)/ferret_tmr/floorplan/geometry.json runs/ferret_tmr_congestion.png)
 
+# The top also gets the README's small picture. The shard's cells are dense
+# enough that 900 pixels makes a picture of 400 KB.
+PICTURE_SMALL_ferret_tmr = PICTURE_SMALL=runs/ferret_tmr_small.png
+PICTURE_WIDTH_wheel_shard = PICTURE_WIDTH=700
+
 picture-%: place-%
 	$(call run_stage,$(BUILD)/$*/picture/stage.hash,\
 	  flow/picture.tcl $(BUILD)/$*/place/stage.hash,\
 	  runs/$*_placed.png,\
 	  mkdir -p runs && env LEVEL=$* $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/place/placed.def \
-	    PICTURE=runs/$*_placed.png \
+	    PICTURE=runs/$*_placed.png $(PICTURE_SMALL_$*) $(PICTURE_WIDTH_$*) \
 	    $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/$*/picture/picture.log flow/picture.tcl > /dev/null)
 
 # Floorplan and scan targets of the placed design, in CI
@@ -92,15 +98,21 @@ check-floorplan-%: place-%
 	$(PYTHON) scripts/check_floorplan.py $* $(BUILD)/$*/place/placed.def $(BUILD)/$*/floorplan/geometry.json \
 	  --lef-dir $(PLATFORM_DIR)/lef --build $(BUILD)
 
-# The check must fail on a layout with planted faults, each named in expected.txt
+# The check must fail on each layout with planted faults, with every line of
+# its .expected file. The geometry is made from the case's own macros.
+FLOORPLAN_CASES := $(basename $(wildcard tests/cases/floorplan/*.def))
+
 check-floorplan-case:
 	@mkdir -p $(BUILD)/check_floorplan_case
-	@$(PYTHON) flow/floorplan.py wheel_shard $(BUILD)/check_floorplan_case/geometry.tcl $(BUILD)/check_floorplan_case/geometry.json
-	@if $(PYTHON) scripts/check_floorplan.py wheel_shard tests/cases/floorplan/bad_shard.def \
-	    $(BUILD)/check_floorplan_case/geometry.json --lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/check_floorplan_case/report.txt; then \
-	  echo "check_floorplan passed a layout with planted faults"; exit 1; \
-	fi
-	@while read -r line; do \
-	  grep -qxF "$$line" $(BUILD)/check_floorplan_case/report.txt || { echo "check_floorplan missed: $$line"; exit 1; }; \
-	done < tests/cases/floorplan/expected.txt
-	@echo "check_floorplan failed on tests/cases/floorplan/bad_shard.def as expected"
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case); out=$(BUILD)/check_floorplan_case/$$name; \
+	  $(PYTHON) flow/floorplan.py wheel_shard $$out.tcl $$out.json --netlist $$case.def || exit 1; \
+	  if $(PYTHON) scripts/check_floorplan.py wheel_shard $$case.def $$out.json \
+	      --lef-dir $(PLATFORM_DIR)/lef > $$out.report; then \
+	    echo "check_floorplan passed $$case.def, which has planted faults"; exit 1; \
+	  fi; \
+	  while read -r line; do \
+	    grep -qxF "$$line" $$out.report || { echo "check_floorplan missed on $$name: $$line"; exit 1; }; \
+	  done < $$case.expected; \
+	  echo "check_floorplan failed on $$case.def as expected"; \
+	done

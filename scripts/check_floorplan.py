@@ -133,7 +133,9 @@ def check_outline(check, design, geo):
 
 def check_macros(check, design, geo, sizes, west_pins):
     comps = design["components"]
-    for master in sorted({s["master"] for s in geo["macros"]}):
+    placed = []
+    for master in sorted({s["master"] for s in geo["macros"]} | {c["master"] for c in comps.values()
+                                                              if c["master"] in floorplan.MACROS}):
         slots = [s for s in geo["macros"] if s["master"] == master]
         names = sorted((n for n, c in comps.items() if c["master"] == master), key=natural)
         if len(names) != len(slots):
@@ -144,17 +146,39 @@ def check_macros(check, design, geo, sizes, west_pins):
             if comp["status"] not in ("FIXED", "FIRM"):
                 check.fail(f"macros: {name} is not fixed")
                 continue
+            # pins lie on one vertical edge on M4, so only R0 and MY keep them reachable
+            if comp["orient"] not in ("N", "FN"):
+                check.fail(f"macros: {name} is {comp['orient']}, only N (R0) and FN (MY) are allowed")
+                continue
+            box = box_of(comp, sizes)
+            placed.append((name, box))
             if abs(comp["x"] - slot["x"]) > 0.1 or abs(comp["y"] - slot["y"]) > 0.1:
                 check.fail(f"macros: {name} at ({comp['x']}, {comp['y']}), planned ({slot['x']}, {slot['y']})")
             if comp["orient"] != DEF_ORIENT[slot["orient"]]:
                 check.fail(f"macros: {name} is {comp['orient']}, planned {DEF_ORIENT[slot['orient']]} ({slot['orient']})")
                 continue
-            # the pin edge must face a pin channel or the core's open side
+            # the pin edge must face a pin channel that runs the macro's full height
             if west_pins.get(master) and geo["blockages"]:
-                box = box_of(comp, sizes)
                 edge_x = box[0] if comp["orient"] == "N" else box[2]
-                if not any(abs(b[2] - edge_x) < 0.1 or abs(b[0] - edge_x) < 0.1 for b in geo["blockages"]):
+                facing = [b for b in geo["blockages"] if abs(b[2] - edge_x) < 0.1 or abs(b[0] - edge_x) < 0.1]
+                if not facing:
                     check.fail(f"macros: pin edge of {name} at x={edge_x:.3f} faces no pin channel")
+                elif not any(b[1] <= box[1] + 0.1 and b[3] >= box[3] - 0.1 for b in facing):
+                    check.fail(f"macros: pin channel beside {name} does not run its full height")
+    core = geo["core"]
+    for index, (name, box) in enumerate(placed):
+        if box[0] < core[0] - TOLERANCE or box[1] < core[1] - TOLERANCE or box[2] > core[2] + TOLERANCE \
+                or box[3] > core[3] + TOLERANCE:
+            check.fail(f"macros: {name} lies outside the core")
+        for other, other_box in placed[index + 1:]:
+            if overlap(box, other_box):
+                check.fail(f"macros: {name} overlaps {other}")
+    if "pin_channel_width" in geo:
+        low, high = geo["pin_channel_limits"]
+        for box in geo["blockages"]:
+            width = box[2] - box[0]
+            if not low - TOLERANCE <= width <= high + TOLERANCE:
+                check.fail(f"keep-outs: pin channel at x={box[0]:.3f} is {width:.2f} um wide, allowed {low} to {high}")
     for name, part in geo.get("partitions", {}).items():
         comp = comps.get(name)
         if not comp or comp["status"] not in ("FIXED", "FIRM"):
@@ -172,8 +196,8 @@ def natural(name):
 
 def check_keepouts_and_utilization(check, design, geo, sizes):
     comps = design["components"]
-    keepouts = [k for k in geo["keepouts"]] + [b for b in geo["blockages"]]
-    planned = [b for b in geo["blockages"]]
+    keepouts = geo["keepouts"] + geo["blockages"] + geo.get("empty_slots", [])
+    planned = geo["blockages"] + geo.get("empty_slots", [])
     for box in planned + geo.get("channel_blockages", []):
         if not any(all(abs(a - b) < 0.01 for a, b in zip(box, got)) for got in design["blockages"]):
             check.fail(f"keep-outs: pin channel blockage {box} is missing from the layout")
@@ -221,7 +245,7 @@ def check_pins(check, level, design, geo, settings, netlist_ports):
         if spec.get("queues"):
             groups = pins.queue_groups(geo)
         for items, start, end in groups:
-            for port in (p for item in items for p in pins.select(netlist_ports, item)):
+            for port in pins.group_ports(netlist_ports, items):
                 expected[pins.port_name(port)] = (edge, spec["layers"], start, end)
     if level == "ferret_tmr":
         for port in netlist_ports:
@@ -307,7 +331,7 @@ def check_scan(check, level, design, settings):
                 if inst == "PIN":
                     if design["ports"].get(pin, {}).get("direction") == "OUTPUT":
                         found.append((inst, pin))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", comps.get(inst, {}).get("master", "")):
+                elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", comps.get(inst, {}).get("master", "")):
                     frontier.append(pin_net.get((inst, "Y")))
                 elif pin not in OUTPUT_PINS:
                     found.append((inst, pin))
@@ -392,7 +416,7 @@ def check_scan(check, level, design, settings):
         for inst, pin in net_loads:
             if pin == "SE":
                 reached.add((inst, pin))
-            elif re.match(r"(BUF|INV|HB)", comps.get(inst, {}).get("master", "")) and pin == "A":
+            elif re.match(r"(BUF|INV|HB|CKINV)", comps.get(inst, {}).get("master", "")) and pin == "A":
                 frontier.append(pin_net.get((inst, "Y")))
     if se_pins - reached:
         check.fail(f"scan: {len(se_pins - reached)} SE pins not fed from scan_en by buffers")

@@ -2,7 +2,7 @@
 
 # Floorplan
 CORE_MARGIN = (0.27, 0.54)
-QUEUES = 8
+QUEUE_MACRO = "fakeram7_128x64"
 MACRO_HALO = (2.0, 2.0)
 
 LAYERS = {"signal": "M2-M6", "clock": "M4-M6", "pins": ["M4", "M6"], "supply_pins": "M6"}

@@ -28,15 +28,36 @@ TAP_DISTANCE = 25
 PLACE_DENSITY = 0.40
 
 
+
 def CHANNEL_BLOCKAGES(plan):
     """Channels outside the band take no cells. A repair buffer there would be
-    wired to pins over the partitions, where only M7 runs, by a long detour."""
+    wired to pins over the partitions, where only M7 runs, by a long detour.
+    The east channel keeps its rows where the expiry links of u_shard1 and
+    u_shard2 cross it, so that their repeaters stand in line with the link
+    instead of in the band's corner."""
     band = plan["band"]
+    shard_h = plan["shard"][1]
+    die_h = plan["die"][3]
+    east = plan["channels"][1]
     boxes = []
     for x0, y0, x1, y1 in plan["channels"]:
-        boxes.append([x0, y0, x1, band[1]])
-        boxes.append([x0, band[3], x1, y1])
+        if [x0, y0, x1, y1] == east:
+            south_link, north_link = EAST_LINK_WINDOWS
+            boxes.append([x0, y0, x1, round(shard_h - south_link[1], 4)])
+            boxes.append([x0, round(shard_h - south_link[0], 4), x1, band[1]])
+            boxes.append([x0, band[3], x1, round(band[3] + north_link[0], 4)])
+            boxes.append([x0, round(band[3] + north_link[1], 4), x1, die_h])
+        else:
+            boxes.append([x0, y0, x1, band[1]])
+            boxes.append([x0, band[3], x1, y1])
     return boxes
+
+
+# Span of each east shard's expiry link from the shard's band edge, in um:
+# the shard's right-edge exp pins, which lie 2 to 30 um from its band edge.
+EAST_LINK_WINDOWS = [(1.0, 31.0), (1.0, 31.0)]
+
+
 UTILIZATION_MAX = 0.40
 
 
@@ -62,17 +83,22 @@ PIN_EDGES = {
     # meet (a shard's scan pins lie 132 um from its west end), so that the
     # scan ports keep the west edge's budget. The other groups spread over
     # the north-west shard, so that their wires drop into the band between
-    # that shard's own band-edge pin groups.
+    # that shard's own band-edge pin groups. Over a partition these nets have
+    # M7 alone, with no horizontal layer to step aside on. So the pins take
+    # every fourth M7 track, keep 1 um clear of the M7 straps, whose routing
+    # cells have fewer tracks, and APB has the span east of the scan pins.
     "top": {
         "layers": ["M7"],
+        "stride": 4,
+        "strap_clearance": 1.0,
         "groups": [
             (["scan_en", ("scan_in", 5), ("scan_out", 5)], 30.0, 36.0),
             (["rst_n", "clk", "pclk", "presetn"], 88.0, 92.0),
-            (["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
-              "apb_prdata", "apb_pready", "apb_pslverr"], 94.0, 116.0),
             ([("scan_in", 6), ("scan_out", 6)], 117.0, 119.0),
             ([("scan_in", 3), ("scan_out", 3)], 124.0, 127.0),
             ([("scan_in", 0), ("scan_out", 0)], 131.0, 134.0),
+            (["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
+              "apb_prdata", "apb_pready", "apb_pslverr"], 137.0, 178.0),
             ([("scan_in", 2), ("scan_out", 2)], 316.0, 319.0),
             ([("scan_in", 1), ("scan_out", 1)], 321.0, 324.0),
             ([("scan_in", 4), ("scan_out", 4)], 372.0, 378.0),

@@ -3,17 +3,18 @@
 # Floorplan
 CORE_MARGIN = (0.27, 0.54)
 
-# Macro row along the outer edge, west to east. A pair stands pin edge to pin
-# edge (MY then R0) around one shared channel, and the status macro has a
-# channel of its own on its west side.
-MACRO_GROUPS = [
-    [("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")],
-    [("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")],
-    [("fakeram7_256x32", "R0")],
-    [("fakeram7_256x34", "MY"), ("fakeram7_256x34", "R0")],
-    [("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")],
-    [("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")],
-]
+# Macros by role; how many of each stand in the shard comes from its netlist.
+# A row along the outer edge holds at most eight way banks, so more take a
+# second row below the first.
+WAY_MACRO = "fakeram_256x64"
+STATUS_MACRO = "fakeram7_256x32"
+TOMB_MACRO = "fakeram7_256x34"
+WAYS_PER_ROW = 8
+
+# Pin channels between facing pin edges. Width left over past the upper
+# limit goes to logic east of the macros rather than into wider channels.
+PIN_CHANNEL_MIN = 3.0
+PIN_CHANNEL_MAX = 4.0
 MACRO_HALO = (2.0, 2.0)
 
 LAYERS = {"signal": "M2-M6", "clock": "M4-M6", "pins": ["M4", "M5"], "supply_pins": "M6"}
@@ -44,9 +45,11 @@ PIN_EDGES = {
             (["req_valid", "req_ready", "req_port", "req_data"], 2.0, 26.0),
             (["rsp_valid", "rsp_ready", "rsp_port", "rsp_data"], 26.0, 36.0),
             (["shard_id", "rst"], 36.0, 40.0),
-            (["ring_in_valid", "ring_in_data"], 56.0, 86.0),
+            # Ring input and output bits alternate, so that a link between a
+            # north and a south shard crosses the band straight, with no
+            # sideways run past the clock pin.
+            ([[["ring_in_valid", "ring_in_data"], ["ring_out_valid", "ring_out_data"]]], 56.0, 86.0),
             (["clk"], 89.5, 90.5),
-            (["ring_out_valid", "ring_out_data"], 94.0, 124.0),
             (["ready_out", "stat_event", "error_event", "scan_done", "ring_drained"], 126.0, 132.0),
             (["scan_en", "scan_in", "scan_out"], 132.0, 135.0),
             (["tick_open", "tick_value", "tick_now"], 138.0, 176.0),

@@ -1,0 +1,72 @@
+# A wheel_shard layout at 12 ways, two macro rows, cut down to its macros,
+# a few cells and ports, with four faults planted for scripts/check_floorplan.py:
+# u_way11 mirrored away from its pin channel, u_way6 turned a quarter, the
+# pin channel of the east column stopped at the upper row, and a flop in the
+# empty place beside the status macro.
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN wheel_shard ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 179982 105840 ) ;
+COMPONENTS 19 ;
+    - u_way0.u_macro fakeram_256x64 + FIXED ( 270 63264 ) FN ;
+    - u_way1.u_macro fakeram_256x64 + FIXED ( 20990 63264 ) N ;
+    - u_way2.u_macro fakeram_256x64 + FIXED ( 270 21264 ) FN ;
+    - u_way3.u_macro fakeram_256x64 + FIXED ( 20990 21264 ) N ;
+    - u_tomb0.u_macro fakeram7_256x34 + FIXED ( 37710 63264 ) FN ;
+    - u_tomb1.u_macro fakeram7_256x34 + FIXED ( 50640 63264 ) N ;
+    - u_status.u_macro fakeram7_256x32 + FIXED ( 50640 21264 ) N ;
+    - u_way4.u_macro fakeram_256x64 + FIXED ( 59570 63264 ) FN ;
+    - u_way5.u_macro fakeram_256x64 + FIXED ( 80290 63264 ) N ;
+    - u_way6.u_macro fakeram_256x64 + FIXED ( 59570 21264 ) E ;
+    - u_way7.u_macro fakeram_256x64 + FIXED ( 80290 21264 ) N ;
+    - u_way8.u_macro fakeram_256x64 + FIXED ( 97010 63264 ) FN ;
+    - u_way9.u_macro fakeram_256x64 + FIXED ( 117730 63264 ) N ;
+    - u_way10.u_macro fakeram_256x64 + FIXED ( 97010 21264 ) FN ;
+    - u_way11.u_macro fakeram_256x64 + FIXED ( 117730 21264 ) FN ;
+    - first_flop SDFHx1_ASAP7_75t_R + PLACED ( 40000 10260 ) N ;
+    - second_flop SDFHx1_ASAP7_75t_R + PLACED ( 41350 10260 ) N ;
+    - hole_flop SDFHx1_ASAP7_75t_R + PLACED ( 42000 40230 ) N ;
+    - exp_flop SDFHx1_ASAP7_75t_R + PLACED ( 170000 10260 ) N ;
+END COMPONENTS
+PINS 8 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 89964 24 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 132012 24 ) N ;
+    - scan_in + NET scan_in + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 133452 24 ) N ;
+    - scan_out + NET scan_out + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 134412 24 ) N ;
+    - exp_valid + NET exp_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( 0 -12 ) ( 48 12 ) + PLACED ( 179934 2112 ) N ;
+    - req_valid + NET req_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 2028 24 ) N ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT + LAYER M6 ( -89721 -144 ) ( 89721 144 ) + FIXED ( 89991 104037 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT + LAYER M6 ( -89721 -144 ) ( 89721 144 ) + FIXED ( 89991 101337 ) N ;
+END PINS
+BLOCKAGES 5 ;
+    - PLACEMENT RECT ( 16990 21264 ) ( 20990 105300 ) ;
+    - PLACEMENT RECT ( 46640 21264 ) ( 50640 105300 ) ;
+    - PLACEMENT RECT ( 76290 21264 ) ( 80290 105300 ) ;
+    - PLACEMENT RECT ( 113730 63264 ) ( 117730 105300 ) ;
+    - PLACEMENT RECT ( 37710 21264 ) ( 50640 63264 ) ;
+END BLOCKAGES
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + ROUTED M6 288 + SHAPE STRIPE ( 270 104037 ) ( 179712 104037 ) + USE POWER ;
+    - VSS ( * VSS ) + ROUTED M6 288 + SHAPE STRIPE ( 270 101337 ) ( 179712 101337 ) + USE GROUND ;
+END SPECIALNETS
+NETS 9 ;
+    - clk ( PIN clk ) ( first_flop CLK ) ( second_flop CLK ) ( hole_flop CLK ) ( exp_flop CLK ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( first_flop SE ) ( second_flop SE ) ( hole_flop SE ) ( exp_flop SE ) + USE SIGNAL ;
+    - scan_in ( PIN scan_in ) ( first_flop SI ) + USE SIGNAL ;
+    - chain_1 ( first_flop QN ) ( second_flop SI ) ( second_flop D ) + USE SIGNAL ;
+    - chain_2 ( second_flop QN ) ( hole_flop SI ) ( hole_flop D ) + USE SIGNAL ;
+    - chain_3 ( hole_flop QN ) ( exp_flop SI ) ( exp_flop D ) + USE SIGNAL ;
+    - exp_valid ( exp_flop QN ) ( PIN exp_valid ) ( PIN scan_out ) + USE SIGNAL ;
+    - req_valid ( PIN req_valid ) ( first_flop D ) + USE SIGNAL ;
+END NETS
+END DESIGN
