@@ -16,14 +16,16 @@ Reference model
 subsystem: the wheel, migration, forwarded cancels and tombstones, owed ticks,
 the port queues, the registers and the resets. ``model/ferret_check.py``
 replays the requests of an observed trace into the model and reports every
-event, response or counter that differs. ``make model-test`` runs the 71 tests
+event, response or counter that differs. ``make model-test`` runs the 91 tests
 of ``tests/test_model.py`` with pytest. They take the design review's cases
 that apply at transaction level, and they check that the trace checker accepts
 ``tests/cases/trace_migrated_cancel.txt`` and rejects
-``tests/cases/trace_cancelled_but_delivered.txt``.
+``tests/cases/trace_cancelled_but_delivered.txt``, which
+``model/make_trace_cases.py`` generates.
 
-Note that the model runs at its default of 8 ways, and its tests have not been
-run at 12. The top-level testbench keeps its own scoreboard, written from the
+The model runs at 12 ways by default, as the design does, and a test holds that
+default to the RTL's package. Seven tests run at 8 and 4 ways as well. The
+top-level testbench keeps its own scoreboard, written from the
 specification, and does not call the model.
 
 Protocol models

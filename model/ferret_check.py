@@ -316,8 +316,10 @@ def check_trace(records, ways=WAYS):
 
 # Text form: one record a line, "TICK KIND [port=P] [data=HEX] [edge] [NAME=VALUE ...]"
 
-def dump_trace(records, path):
+def dump_trace(records, path, header=()):
     with open(path, "w") as out:
+        for line in header:
+            out.write(f"# {line}\n")
         for record in records:
             words = [str(record.tick), record.kind]
             if record.port is not None:

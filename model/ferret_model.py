@@ -3,7 +3,7 @@
 from collections import deque
 from dataclasses import dataclass, field
 
-WAYS = 8
+WAYS = 12
 SLOTS = 256
 SHARDS = 4
 PORTS = 8

@@ -2,6 +2,7 @@
 
 import copy
 import random
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -23,6 +24,7 @@ from ferret_model import (  # noqa: E402
     ERROR_TOMB_FULL,
     OWED,
     PRESCALE,
+    SHARDS,
     STATUS,
     STATUS_ARMED,
     STATUS_FULL,
@@ -41,6 +43,7 @@ from ferret_model import (  # noqa: E402
     decode_request,
     flow_hash,
 )
+from make_trace_cases import migrated_cancel  # noqa: E402
 
 
 def flow_for(shard, serial=0):
@@ -52,7 +55,9 @@ def context(port, serial):
     return (port << 37) | serial
 
 
-def fill_slot(model, shard, delay, count=WAYS, port=0, first=0):
+def fill_slot(model, shard, delay, count=None, port=0, first=0):
+    if count is None:
+        count = model.ways
     handles = []
     for serial in range(first, first + count):
         response = model.arm(port, flow_for(shard, serial), delay, context(port, serial))
@@ -67,6 +72,14 @@ def counter(model, name):
 
 def delivered(model):
     return [(item.deadline, item.context) for item in model.delivered]
+
+
+def test_default_ways_follow_design_package():
+    text = (ROOT / "rtl" / "ferret_pkg.sv").read_text()
+    match = re.search(r"parameter\s+int\s+WAYS\s*=\s*(\d+)\s*;", text)
+    assert match, "WAYS not found in rtl/ferret_pkg.sv"
+    assert WAYS == int(match.group(1)) == 12
+    assert FerretModel().ways == WAYS
 
 
 # Formats
@@ -143,9 +156,10 @@ def test_deadline_is_now_plus_delay():
     assert [item.tick for item in model.delivered] == [301, 556]
 
 
-def test_full_slot_migrates_to_next_shard():
+@pytest.mark.parametrize("ways", [12, 8, 4])
+def test_full_slot_migrates_to_next_shard(ways):
     for home in range(4):
-        model = FerretModel()
+        model = FerretModel(ways)
         fill_slot(model, home, 20)
         response = model.arm(0, flow_for(home, 50), 20, context(1, 50))
         handle = Handle.decode(response.handle)
@@ -155,16 +169,17 @@ def test_full_slot_migrates_to_next_shard():
         stored = station.ways[20][0]
         assert stored.migrated and stored.number == 0 and stored.context == context(1, 50)
         assert counter(model, "MIGRATIONS") == 1
-        assert counter(model, "ARMS") == WAYS + 1
+        assert counter(model, "ARMS") == ways + 1
 
         model.advance(20)
         assert (20, context(1, 50)) in delivered(model)
-        assert counter(model, "EXPIRIES") == WAYS + 1
+        assert counter(model, "EXPIRIES") == ways + 1
         assert counter(model, "LATE") == 0
 
 
-def test_migration_dropped_when_next_slot_full():
-    model = FerretModel()
+@pytest.mark.parametrize("ways", [12, 8, 4])
+def test_migration_dropped_when_next_slot_full(ways):
+    model = FerretModel(ways)
     fill_slot(model, 1, 30, first=100)
     fill_slot(model, 0, 30)
     response = model.arm(0, flow_for(0, 50), 30, context(2, 50))
@@ -174,12 +189,13 @@ def test_migration_dropped_when_next_slot_full():
 
     model.advance(30)
     assert (30, context(2, 50)) not in delivered(model)
-    assert counter(model, "EXPIRIES") == 2 * WAYS
+    assert counter(model, "EXPIRIES") == 2 * ways
 
 
-def test_two_migrations_into_one_slot():
-    model = FerretModel()
-    fill_slot(model, 2, 40, count=WAYS - 1, first=100)
+@pytest.mark.parametrize("ways", [12, 8, 4])
+def test_two_migrations_into_one_slot(ways):
+    model = FerretModel(ways)
+    fill_slot(model, 2, 40, count=ways - 1, first=100)
     fill_slot(model, 1, 40)
     first = Handle.decode(model.arm(0, flow_for(1, 60), 40, context(0, 60)).handle)
     second = Handle.decode(model.arm(0, flow_for(1, 61), 40, context(0, 61)).handle)
@@ -214,7 +230,7 @@ def test_direct_cancel_misses(change):
     if change == "lap":
         handle = Handle(handle.lap + 1, False, handle.shard, handle.slot, handle.index)
     if change == "way":
-        handle = Handle(handle.lap, False, handle.shard, handle.slot, 12)
+        handle = Handle(handle.lap, False, handle.shard, handle.slot, model.ways)
     if change == "shard":
         handle = Handle(handle.lap, False, 2, handle.slot, handle.index)
     model.cancel(0, handle, wrong_context)
@@ -316,34 +332,44 @@ def test_ticks_open_in_order():
     assert model.apb_read(STATUS)[0] == STATUS_READY
 
 
-def hold_tick_open(model, port=0, first_deadline=96, ticks=5):
-    """Fills a held port's queue so that the last of the ticks stays open."""
+def hold_tick_open(model, port=0, first_deadline=96):
+    """Fills whole slots for a held port, tick by tick, until its queue overflows in the last tick,
+    which stays open. Returns that tick and the number of timers armed."""
+    per_tick = SHARDS * model.ways
+    ticks = model.queue_depth // per_tick + 1
     model.set_ready(port, False)
     for deadline in range(first_deadline, first_deadline + ticks):
-        for shard in range(4):
-            for serial in range(WAYS):
+        for shard in range(SHARDS):
+            for serial in range(model.ways):
                 flow = flow_for(shard, 1000 * deadline + serial)
-                model.arm(port, flow, deadline - model.now, context(port, deadline * 100 + shard * 10 + serial))
-    model.advance(first_deadline + ticks - 1 - model.now)
+                value = context(port, (deadline << 8) | (shard << 4) | serial)
+                assert model.arm(port, flow, deadline - model.now, value).status == STATUS_ARMED
+    held = first_deadline + ticks - 1
+    model.advance(held - model.now)
+    assert (model.opened, model.is_open, model.owed) == (held, True, 0)
+    return held, ticks * per_tick
 
 
-def test_full_queue_keeps_tick_open_and_owes_ticks():
-    model = FerretModel()
-    hold_tick_open(model)
-    assert model.apb_read(TICK)[0] == 100
+@pytest.mark.parametrize("ways", [12, 8, 4])
+def test_full_queue_keeps_tick_open_and_owes_ticks(ways):
+    model = FerretModel(ways)
+    held, armed = hold_tick_open(model)
+    assert armed > 128
+    assert model.apb_read(TICK)[0] == held
     assert model.apb_read(STATUS)[0] == STATUS_READY | STATUS_OPEN
     assert len(model.queues[0]) == 128
 
     model.advance(50)
     assert model.apb_read(OWED)[0] == 50
-    assert model.apb_read(TICK)[0] == 100
+    assert model.apb_read(TICK)[0] == held
 
-    taken = model.deliver(0, 200)
+    taken = model.deliver(0, armed + 1)
+    assert len(taken) == armed
     assert [item.deadline for item in taken] == sorted(item.deadline for item in taken)
     assert model.apb_read(OWED)[0] == 0
-    assert model.apb_read(TICK)[0] == 150
-    assert counter(model, "EXPIRIES") == 160
-    assert all(item.tick == 150 for item in taken)
+    assert model.apb_read(TICK)[0] == held + 50
+    assert counter(model, "EXPIRIES") == armed
+    assert all(item.tick == held + 50 for item in taken)
 
 
 def test_single_port_backlog_drains_in_deadline_order():
@@ -361,29 +387,30 @@ def test_single_port_backlog_drains_in_deadline_order():
 
 def test_owed_saturates():
     model = FerretModel()
-    model.set_ready(0, False)
-    hold_tick_open(model, first_deadline=2, ticks=5)
+    hold_tick_open(model, first_deadline=2)
     model.advance(0xFFFF + 10)
     assert model.apb_read(OWED)[0] == 0xFFFF
     assert model.apb_read(ERROR)[0] & ERROR_OWED_SAT
 
 
-def test_tick_enable_cleared_holds_time_but_opens_owed():
-    model = FerretModel()
-    hold_tick_open(model, first_deadline=2, ticks=5)
+@pytest.mark.parametrize("ways", [12, 8, 4])
+def test_tick_enable_cleared_holds_time_but_opens_owed(ways):
+    model = FerretModel(ways)
+    held, armed = hold_tick_open(model, first_deadline=2)
     model.advance(3)
     assert model.apb_read(OWED)[0] == 3
     model.apb_write(CTRL, CTRL_REQ_EN)
     model.advance(10)
-    assert model.now == 9
+    assert model.now == held + 3
     model.set_ready(0, True)
-    assert model.apb_read(TICK)[0] == 9
+    assert model.apb_read(TICK)[0] == held + 3
     assert model.apb_read(OWED)[0] == 0
+    assert counter(model, "EXPIRIES") == armed
 
 
 def test_arm_retried_when_owed_plus_delay_passes_window():
     model = FerretModel()
-    hold_tick_open(model, first_deadline=2, ticks=5)
+    hold_tick_open(model, first_deadline=2)
     model.advance(6)
     assert model.owed == 6
     assert model.arm(1, flow_for(0), 250, context(1, 1)).status == STATUS_ARMED
@@ -505,14 +532,17 @@ def test_r1_delay_1_and_256_around_every_tick():
 
 def test_r2_cancels_match_while_ticks_owed():
     model = FerretModel()
-    hold_tick_open(model, first_deadline=2, ticks=5)
+    hold_tick_open(model, first_deadline=2)
     model.advance(20)
+    deadline = model.now + 30
     handle = Handle.decode(model.arm(1, flow_for(2), 30, context(1, 7)).handle)
+    assert handle.slot == deadline % 256
     model.advance(3)
     model.cancel(1, handle, context(1, 7))
     model.set_ready(0, True)
     model.advance(40)
-    assert (56, context(1, 7)) not in delivered(model)
+    assert model.opened > deadline
+    assert (deadline, context(1, 7)) not in delivered(model)
     assert counter(model, "MISSES") == 0
 
 
@@ -530,8 +560,9 @@ def test_r3_migrated_cancel_just_before_its_tick():
         assert counter(model, "MISSES") == 0
 
 
-def test_r4_one_slot_full_in_every_shard():
-    model = FerretModel()
+@pytest.mark.parametrize("ways", [12, 8, 4])
+def test_r4_one_slot_full_in_every_shard(ways):
+    model = FerretModel(ways)
     for shard in range(4):
         fill_slot(model, shard, 50, first=shard * 100)
     for shard in range(4):
@@ -539,7 +570,7 @@ def test_r4_one_slot_full_in_every_shard():
         assert Handle.decode(response.handle).migrated
     assert counter(model, "DROPS") == 4
     model.advance(50)
-    assert len(model.delivered) == 4 * WAYS
+    assert len(model.delivered) == 4 * ways
 
 
 def test_r5_no_unarmed_expiry_after_reset_in_traffic():
@@ -601,20 +632,22 @@ def test_case2_owed_ticks_count_toward_deadline():
     model.advance(50)
     assert model.apb_read(OWED)[0] == 50
 
+    deadline = model.now + 10
     handle = Handle.decode(model.arm(2, flow_for(1), 10, context(2, 1)).handle)
-    assert (handle.lap, handle.slot) == (0, 160)
+    assert (handle.lap, handle.slot) == ((deadline >> 8) & 3, deadline % 256)
     assert model.arm(2, flow_for(1), 207, context(2, 2)).status == STATUS_RETRY
     assert model.arm(2, flow_for(1), 206, context(2, 3)).status == STATUS_ARMED
 
     model.set_ready(0, True)
     assert all(entry[1] != context(2, 1) for entry in delivered(model))
     model.advance(10)
-    assert [item.tick for item in model.delivered if item.context == context(2, 1)] == [160]
+    assert [item.tick for item in model.delivered if item.context == context(2, 1)] == [deadline]
 
 
-def test_case3_tombstone_spares_native_timer():
+@pytest.mark.parametrize("ways", [12, 8, 4])
+def test_case3_tombstone_spares_native_timer(ways):
     for held in (False, True):
-        model = FerretModel()
+        model = FerretModel(ways)
         native = Handle.decode(model.arm(0, flow_for(1, 500), 256, context(3, 500)).handle)
         assert (native.shard, native.slot, native.index) == (1, 0, 0)
         fill_slot(model, 0, 256)
@@ -634,7 +667,7 @@ def test_case3_tombstone_spares_native_timer():
         model.release_ring()
         assert (256, context(3, 500)) in delivered(model)
         assert all(entry[1] != context(3, 0) for entry in delivered(model))
-        assert len(model.delivered) == WAYS + 1
+        assert len(model.delivered) == ways + 1
         assert counter(model, "MISSES") == int(not held)
 
 
@@ -696,8 +729,8 @@ def test_case6_late_direct_cancel_spares_next_lap():
 
 # Trace checker
 
-def workload(seed, hold=True):
-    model = FerretModel()
+def workload(seed, hold=True, ways=WAYS):
+    model = FerretModel(ways)
     generator = random.Random(seed)
     live = []
     for step in range(1500):
@@ -730,11 +763,20 @@ def workload(seed, hold=True):
     return model
 
 
-def test_checker_accepts_model_traces():
+@pytest.mark.parametrize("ways", [12, 8, 4])
+def test_checker_accepts_model_traces(ways):
     for seed, hold in ((1, False), (2, True), (3, True)):
-        model = workload(seed, hold)
+        model = workload(seed, hold, ways)
         assert model.delivered
-        assert check_trace(model.trace) == []
+        assert check_trace(model.trace, ways) == []
+
+
+@pytest.mark.parametrize("ways", [12, 8, 4])
+def test_checker_follows_ways(ways):
+    trace, _ = migrated_cancel(ways)
+    assert check_trace(trace, ways) == []
+    for other in sorted({12, 8, 4} - {ways}):
+        assert check_trace(trace, other) != []
 
 
 def test_checker_accepts_caught_up_trace_without_opens():
@@ -903,8 +945,8 @@ def test_checker_allows_ways_in_response_order():
 
 # Trace files
 
-def run_checker(path):
-    return subprocess.run([sys.executable, str(ROOT / "model" / "ferret_check.py"), str(path)],
+def run_checker(path, *options):
+    return subprocess.run([sys.executable, str(ROOT / "model" / "ferret_check.py"), *options, str(path)],
                           capture_output=True, text=True)
 
 
@@ -917,12 +959,22 @@ def test_trace_file_round_trip(tmp_path):
     assert result.returncode == 0 and "TRACE PASS" in result.stdout
 
 
-def test_trace_cases():
+def test_trace_cases(tmp_path):
     cases = ROOT / "tests" / "cases"
     good = run_checker(cases / "trace_migrated_cancel.txt")
     assert good.returncode == 0, good.stdout
+    assert "TRACE PASS" in good.stdout
     bad = run_checker(cases / "trace_cancelled_but_delivered.txt")
     assert bad.returncode == 1 and "unexpected event" in bad.stdout
+
+    # The committed cases must be what the generator writes at the default WAYS
+    subprocess.run([sys.executable, str(ROOT / "model" / "make_trace_cases.py"), "--out", str(tmp_path)],
+                   check=True)
+    for name in ("trace_migrated_cancel.txt", "trace_cancelled_but_delivered.txt"):
+        assert (tmp_path / name).read_text() == (cases / name).read_text(), name
+
+    fewer = run_checker(cases / "trace_migrated_cancel.txt", "--ways", "8")
+    assert fewer.returncode == 1 and "TRACE FAIL" in fewer.stdout
 
 
 def test_checker_fails_on_unparsed_or_empty_trace(tmp_path):
