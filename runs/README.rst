@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner with
+the 5% derates, the setup uncertainty and the SRAMs' 10% derate, with ideal
+clocks (no tree has been built yet). Area is the design area that the placer
+reports, SRAMs included; at the top it includes the partitions. Hold, DRC and
+detailed routing have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - First synthesis, 8 ways
+     - b2e0137
+     - shard / sequencer / top
+     - synthesis
+     - +3 / +7 / +22 (estimate)
+     - 
+     - not run
+     - 
+     - 
+     - 8,203 / 6,743 / 3,118
+   * - First synthesis, 12 ways
+     - b2e0137
+     - shard / sequencer / top
+     - synthesis
+     - -6 / +7 / +22 (estimate)
+     - 
+     - not run
+     - 
+     - 
+     - 11,231 / 6,743 / 3,118
+   * - Placement, 8 ways
+     - dee3597
+     - shard / sequencer / top
+     - placement, top global route
+     - +49.9 / +55.7 / +77.3
+     - 0 / 0 / 0
+     - not run
+     - 12 (top)
+     - not run
+     - 
+   * - Placement, 12 ways
+     - 8339afa
+     - shard / sequencer / top
+     - placement, top global route
+     - +72.5 / +55.7 / +53.2 (top after global route +25.7)
+     - 0 / 0 / 0
+     - not run
+     - 2 (top)
+     - not run
+     - 11,963 / 7,656 / 93,005
+
+Records:
+
+- *First synthesis and the choice of WAYS*
+- *Placement at 12 ways*
+- *Latency measurement*
+
+Pictures of the placed levels are ``wheel_shard_placed.png``,
+``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, and the top's
+congestion after global route is ``ferret_tmr_congestion.png``.

@@ -1,0 +1,66 @@
+# Ferret-TMR
+
+Ferret-TMR is the timer wheel subsystem of an eight-pipeline DPU. It holds every
+timer due within the next 256 ticks. Eight request ports on the west edge arm and
+cancel timers, four wheel shards keep them in SRAM (256 slots of 12 ways each), a
+one-way ring between the shards takes timers that overflow a full slot, and an
+expiry sequencer on the east edge delivers each timer to one of eight expiry ports
+in the tick of its deadline. It is built in ASAP7 for 1.2 GHz at the slow corner,
+as a top (`ferret_tmr`) with two hardened partitions: `wheel_shard`, placed four
+times, and `expiry_sequencer`.
+
+![Placed top: four shards around the band, the sequencer on the east edge](runs/ferret_tmr_small.png)
+
+**Status: not signed off.** Every level is synthesized, proved equal to its RTL and
+placed on its designed floorplan. Clock trees, routing, GDS and the full sign-off
+run are the next work.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Request accepted to status update, uncontended | at most 11 cycles | 7 direct, 9 migrated cancel, 9 third migrated cancel | `make latency`, commit 958a47a, run record *Latency measurement* |
+| Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | same |
+| Requests sustained | 1,000 per 1,000 cycles | 1,618 | `make bench`, run `test=workload,seed=1`, commit 188e66e |
+| Expiries with every queue backlogged | 8,000 per 1,000 cycles | 5,093, **open** | same |
+| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | placed, no clock tree: +72.5 ps shard, +55.7 ps sequencer, +53.2 ps top | `make layout`, commit 8339afa, run record *Placement at 12 ways* |
+| Hold at the fast corner | slack at least 0 | not run | |
+| SLVT share at each level | at most 28% | 8.2% shard, 3.8% sequencer, 2.3% top, placed | `make layout` and `scripts/slvt_share.py`, commit 8339afa |
+| Static IR drop | 3% per rail (2% top, 1% partition) | not run | |
+| Top global route (R7) | no overflow | 2 overflows, under M7 power straps, **open** | `make groute-ferret_tmr`, commit 8339afa |
+| Size | about 270,000 cells, 52 SRAMs | 98,931 synthesized cells, 68 SRAMs at 12 ways | run record *First synthesis and the choice of WAYS* |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design and bench pass at every level; mutants and the rest in progress | `make ci` |
+
+What is still open stands in the sign-off's list of open items (`signoff/pending`) with its figure.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `tests/` | top-level testbench, SRAM models, unit benches, latency and four-state checks, test inputs in `tests/cases/` |
+| `model/`, `murphi/` | transaction-level reference model, protocol models |
+| `constraints/` | SDC of each level by mode (`func`, `shift`) |
+| `flow/` | floorplan, pins, power grid, scan, placement and route stages |
+| `signoff/` | sign-off configuration and locked limits of each level, open items |
+| `doc/` | *Ferret-TMR plan*, *Ferret-TMR interface*, *Ferret-TMR verification*, *Protocol models*, *Ferret-TMR design review* |
+| `runs/` | run records, layout pictures |
+| `tools/` | tool commands and scripts, with their versions and the step each one runs |
+
+## Building and testing
+
+The project needs the installed `signoff` command, which is its sign-off, the ASAP7
+platform under `$FLOW_HOME`, Verilator, OpenROAD and Yosys, and the synthesis,
+layout, simulation and equivalence tools named in `tools/` (see its README).
+Make `build/` a link to a folder with room (it is not committed).
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the model tests, the unit benches, the latency and four-state checks, the
+sign-off checks `lock`, `design`, `bench` and `mutants` at every level, synthesis
+and its equivalence proof, the layout to placement and the top's global route,
+the floorplan checks, the early sign-off of every placed level, and the
+equivalence proof of every placed netlist. `make model` runs the protocol models
+(outside CI).
