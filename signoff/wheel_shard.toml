@@ -43,3 +43,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; scan_en is low in functional mode"
+
+# Unit bench: two shards in a ring with a sequencer model, from several random starts
+[[extra_bench]]
+top = "wheel_shard_tb"
+files = ["tb/sram/fakeram_256x64.sv", "tb/sram/fakeram7_256x32.sv", "tb/sram/fakeram7_256x34.sv", "tests/unit/wheel_shard_tb.sv"]
+plusargs = ["+verilator+seed+1", "+verilator+seed+2", "+verilator+seed+3", "+verilator+seed+4"]

@@ -145,11 +145,20 @@ module ferret_tmr_tb;
     return flow;
   endfunction
 
-  bit [36:0] context_serial = 37'd1;
+  // Contexts come from a generator of their own, so that the other draws of a run stay as they were
+  bit [63:0] context_state = 64'h2545_f491_4f6c_dd1d;
+  bit        contexts_used [bit [36:0]];
 
   function automatic bit [39:0] new_context(int port);
-    context_serial++;
-    return {3'(port), context_serial};
+    bit [36:0] value;
+    do begin
+      context_state ^= context_state << 13;
+      context_state ^= context_state >> 7;
+      context_state ^= context_state << 17;
+      value = context_state[36:0];
+    end while (contexts_used.exists(value));
+    contexts_used[value] = 1'b1;
+    return {3'(port), value};
   endfunction
 
   function automatic int shard_key(int shard, int deadline);
@@ -367,6 +376,7 @@ module ferret_tmr_tb;
   int tomb_full_low;
   int tomb_full_high;
   int accepted_requests;
+  int port_accepts[PORTS];
   int port_events[PORTS];
   int last_deadline[PORTS];
   bit prompt_check = 1'b1;
@@ -911,6 +921,7 @@ module ferret_tmr_tb;
       if (presenting[p] && req_valid[p] && req_ready[p] && rst_n && judging) begin
         automatic request_t r = presented[p];
         accepted_requests++;
+        port_accepts[p]++;
         if (verbose) begin
           $display("cycle %0d: port %0d took %s %024h", cycle, p, r.cancel ? "cancel" : "arm", r.data);
         end
@@ -963,6 +974,7 @@ module ferret_tmr_tb;
       case (exp_mode[q])
         0: next_ready[q] = 1'b1;
         1: next_ready[q] = 1'b0;
+        3: next_ready[q] = rand32() [1:0] == 2'b00;
         default: next_ready[q] = rand32() [0];
       endcase
     end
@@ -1865,6 +1877,116 @@ module ferret_tmr_tb;
     check_counters();
   endtask
 
+  // Fairness: seven ports send to one shard while the eighth stays idle, and round-robin keeps their counts
+  // of taken requests within two of each other while every one of them still has a request to offer
+  task automatic test_fairness();
+    int per_port = 16;
+    int spread;
+    int sent = 0;
+    bit all_busy;
+
+    power_on();
+    bring_up(64);
+    contention_slack = 200;
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int idle = 0; idle < PORTS; idle++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          port_accepts[p] = 0;
+          if (p != idle) begin
+            for (int i = 0; i < per_port; i++) begin
+              send(p, make_arm(p, s, 8 + sent % 240, new_context(rand_range(0, PORTS - 1)), 1'b0));
+              sent++;
+            end
+          end
+        end
+        do begin
+          @(negedge clk);
+          all_busy = 1'b1;
+          spread = 0;
+          for (int p = 0; p < PORTS; p++) begin
+            if (p != idle) begin
+              all_busy &= presenting[p];
+              for (int q = 0; q < PORTS; q++) begin
+                if (q != idle) begin
+                  spread = max2(spread, port_accepts[p] - port_accepts[q]);
+                end
+              end
+            end
+          end
+          if (all_busy && spread > 2) begin
+            fail($sformatf("shard %0d, port %0d idle: counts of taken requests differ by %0d: %p", s, idle, spread,
+                           port_accepts));
+            break;
+          end
+        end while (all_busy || port_accepts[(idle + 1) % PORTS] == 0);
+        wait_requests_idle();
+      end
+    end
+    settle();
+    check_counters();
+  endtask
+
+  // Port queues: every port held through two ticks of events, then released at a different offset to the
+  // third tick's events in each round, so that new events meet the last reads out of the queue SRAM
+  task automatic test_queues();
+    int rounds = 40;
+    int first;
+    int tick;
+
+    power_on();
+    bring_up(64);
+    contention_slack = 96;
+    prompt_check = 1'b0;
+    wheel_prompt = 1'b0;
+    first = now_high(cycle + 64) + 6;
+    fork
+      begin
+        for (int r = 0; r < rounds; r++) begin
+          for (int d = 0; d < 3; d++) begin
+            for (int p = 0; p < PORTS; p++) begin
+              for (int i = 0; i < 4 + (p + r + d) % 3; i++) begin
+                int delay;
+                wait_clear_of_ticks(24);
+                delay = first + 3 * r + d - now_low(cycle);
+                if (delay < 1) begin
+                  fail($sformatf("bench: tick %0d passed before its timers were sent", first + 3 * r + d));
+                  delay = 1;
+                end
+                send(p, make_arm(p, (p + i) % SHARDS, delay, new_context(p), 1'b0));
+              end
+            end
+            while (port_queue[0].size() > 8) begin
+              @(negedge clk);
+            end
+          end
+        end
+      end
+      begin
+        for (int r = 0; r < rounds; r++) begin
+          tick = first + 3 * r;
+          while (cycle < start_low(tick) - 16) begin
+            @(negedge clk);
+          end
+          for (int q = 0; q < PORTS; q++) begin
+            exp_mode[q] = 1;
+          end
+          while (cycle < start_high(tick + 2) - 36 + (r * 7) % 40) begin
+            @(negedge clk);
+          end
+          for (int q = 0; q < PORTS; q++) begin
+            exp_mode[q] = (r % 4 == 0) ? 0 : 3;
+          end
+        end
+      end
+    join
+    for (int q = 0; q < PORTS; q++) begin
+      exp_mode[q] = 0;
+    end
+    wheel_prompt = 1'b1;
+    settle();
+    check_counters();
+  endtask
+
   // Main reset in mid-traffic and from a random start
   task automatic test_reset_main();
     bit [31:0] value;
@@ -2034,6 +2156,7 @@ module ferret_tmr_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     rng_state = 32'h9e37_79b9 ^ (seed * 32'h0100_0193);
+    context_state = context_state ^ (64'(seed) << 32);
     for (int q = 0; q < PORTS; q++) begin
       exp_mode[q] = 0;
     end
@@ -2044,6 +2167,8 @@ module ferret_tmr_tb;
       "owed": test_owed();
       "migration": test_migration();
       "laps": test_laps();
+      "fairness": test_fairness();
+      "queues": test_queues();
       "reset_main": test_reset_main();
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();

@@ -62,7 +62,7 @@ module wheel_shard_tb;
   // cancels pass as if they had overtaken them in shard 0's injection queue. Held flits leave one in four
   // cycles, the rate of a station's output.
   bit                   hold_ring = 1'b0;
-  logic [FLIT_BITS-1:0] held [16];
+  logic [FLIT_BITS-1:0] held [32];
   int                   held_write = 0;
   int                   held_read = 0;
   int                   link_gap = 0;
@@ -74,12 +74,12 @@ module wheel_shard_tb;
                                   || (!hold_ring && held_write == held_read));
     link_release = !ring_valid[0] && !hold_ring && held_write != held_read && link_gap == 0;
     link_valid = link_pass || link_release;
-    link_data = link_pass ? ring_data[0] : held[held_read % 16];
+    link_data = link_pass ? ring_data[0] : held[held_read % 32];
   end
 
   always @(posedge clk) begin
     if (ring_valid[0] && !link_pass) begin
-      held[held_write % 16] <= ring_data[0];
+      held[held_write % 32] <= ring_data[0];
       held_write <= held_write + 1;
     end
     if (link_release) begin
@@ -94,8 +94,7 @@ module wheel_shard_tb;
   int stats [N][8];
   int tomb_errors [N];
   int expiries = 0;
-  int consumed = 0;
-  int ring_peak = 0;
+  int ring_flits = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -111,12 +110,27 @@ module wheel_shard_tb;
   int  opened = 0;
   bit  is_open = 1'b0;
   bit  auto_open = 1'b1;
+  int  open_limit = 1 << 30;
   bit  [N-1:0] scanned;
   bit  [N-1:0] drained;
+  bit  judging = 1'b0;
 
   always @(posedge clk) begin
     tick_open <= 1'b0;
     tick_now <= TICK_BITS'(now);
+    if (judging) begin
+      for (int s = 0; s < N; s++) begin
+        if (scan_done[s] && (!is_open || scanned[s])) begin
+          fail($sformatf("shard %0d scan_done with no tick open or twice in tick %0d", s, opened));
+        end
+        if (ring_drained[s] && (!is_open || drained[s])) begin
+          fail($sformatf("shard %0d ring_drained with no tick open or twice in tick %0d", s, opened));
+        end
+        if (ring_drained[s] && is_open && !scanned[s]) begin
+          fail($sformatf("shard %0d ring_drained before scan_done in tick %0d", s, opened));
+        end
+      end
+    end
     if (rst) begin
       is_open = 1'b0;
       opened = 0;
@@ -127,7 +141,7 @@ module wheel_shard_tb;
         if (&scanned && &drained) begin
           is_open = 1'b0;
         end
-      end else if (auto_open && opened < now && &ready_out) begin
+      end else if (auto_open && opened < now && opened < open_limit && &ready_out) begin
         opened = opened + 1;
         is_open = 1'b1;
         scanned = '0;
@@ -143,7 +157,10 @@ module wheel_shard_tb;
   int deadline_of [longint];
   int handle_of [longint];
   int status_of [longint];
-  longint next_context = 40'h1000;
+  bit pending_arms [longint];
+  int repeats [longint];
+  int early_expiry [longint];
+  bit     contexts_used [longint];
 
   // Expiry monitor
   always @(posedge clk) begin
@@ -159,6 +176,17 @@ module wheel_shard_tb;
             if (!is_open || deadline != opened) begin
               fail($sformatf("shard %0d expiry of %h for tick %0d while tick %0d open=%0d", s, context_bits, deadline,
                              opened, is_open));
+            end else if (repeats.exists(context_bits)) begin
+              if (expected[context_bits] != deadline) begin
+                fail($sformatf("shard %0d expiry of %h at tick %0d, due at %0d", s, context_bits, deadline,
+                               expected[context_bits]));
+              end
+              repeats[context_bits]--;
+              if (repeats[context_bits] == 0) begin
+                repeats.delete(context_bits);
+              end
+            end else if (!expected.exists(context_bits) && pending_arms.exists(context_bits)) begin
+              early_expiry[context_bits] = deadline;
             end else if (!expected.exists(context_bits)) begin
               fail($sformatf("shard %0d unexpected expiry of %h at tick %0d", s, context_bits, deadline));
             end else if (expected[context_bits] != deadline) begin
@@ -183,10 +211,9 @@ module wheel_shard_tb;
         tomb_errors[s] += int'(error_event[s]);
       end
     end
-    ring_peak = int'(u_shard0.u_ring_station.ring_count) > ring_peak ? int'(u_shard0.u_ring_station.ring_count) : ring_peak;
-    ring_peak = int'(u_shard1.u_ring_station.ring_count) > ring_peak ? int'(u_shard1.u_ring_station.ring_count) : ring_peak;
-    consumed += int'(u_shard0.u_status_pipeline.s2_valid && u_shard0.u_status_pipeline.insert_consume);
-    consumed += int'(u_shard1.u_status_pipeline.s2_valid && u_shard1.u_status_pipeline.insert_consume);
+    if (!rst) begin
+      ring_flits += int'(ring_valid[0]) + int'(ring_valid[1]);
+    end
   end
 
   // Request drivers: a queue per shard, one request offered at a time
@@ -206,6 +233,9 @@ module wheel_shard_tb;
   bit   [N-1:0]        sent;
   int                  tag_count = 0;
   bit                  random_ready = 1'b0;
+  bit                  hold_responses = 1'b0;
+  bit   [N-1:0]        hold_expiries = '0;
+  bit                  slow_ready = 1'b0;
 
   always @(posedge clk) begin
     for (int s = 0; s < N; s++) begin
@@ -225,8 +255,9 @@ module wheel_shard_tb;
         req_data[s] = request_queue[s].pop_front();
         req_valid[s] = 1'b1;
       end
-      rsp_ready[s] = random_ready ? ($urandom_range(3) != 0) : 1'b1;
-      exp_ready[s] = random_ready ? ($urandom_range(3) != 0) : 1'b1;
+      rsp_ready[s] = hold_responses ? 1'b0 : random_ready ? ($urandom_range(3) != 0) : 1'b1;
+      exp_ready[s] = hold_expiries[s] ? 1'b0 : slow_ready ? ($urandom_range(3) == 0)
+                     : random_ready ? ($urandom_range(3) != 0) : 1'b1;
     end
   end
 
@@ -263,6 +294,14 @@ module wheel_shard_tb;
             end
             if (deadline < 0 || (handle >> HANDLE_SHARD_LO & 3) != s) begin
               fail($sformatf("shard %0d handle %h does not fit delay %0d", s, handle, arm.delay));
+            end else if (early_expiry.exists(arm.context_bits)) begin
+              // A held response can let a delay-1 timer expire before its arm is answered
+              if (early_expiry[arm.context_bits] != deadline) begin
+                fail($sformatf("shard %0d expiry of %h at tick %0d, due at %0d", s, arm.context_bits,
+                               early_expiry[arm.context_bits], deadline));
+              end
+              early_expiry.delete(arm.context_bits);
+              deadline_of[arm.context_bits] = deadline;
             end else begin
               expected[arm.context_bits] = deadline;
               deadline_of[arm.context_bits] = deadline;
@@ -270,6 +309,10 @@ module wheel_shard_tb;
           end else if (handle != 0) begin
             fail("refused arm with a handle");
           end
+          if (status != 0 && early_expiry.exists(arm.context_bits)) begin
+            fail($sformatf("shard %0d expiry of refused arm %h", s, arm.context_bits));
+          end
+          pending_arms.delete(arm.context_bits);
         end
       end
     end
@@ -277,8 +320,12 @@ module wheel_shard_tb;
 
   // Request helpers
   function automatic longint new_context();
-    next_context = next_context + 1;
-    return {3'(next_context[2:0]), 37'(next_context)};
+    longint value;
+    do begin
+      value = {$urandom, $urandom} & 64'hff_ffff_ffff;
+    end while (value == 0 || contexts_used.exists(value));
+    contexts_used[value] = 1'b1;
+    return value;
   endfunction
 
   task automatic arm(int shard, int delay, longint context_bits);
@@ -296,6 +343,7 @@ module wheel_shard_tb;
     record.earliest = now;
     tag_count++;
     arm_queue[shard].push_back(record);
+    pending_arms[context_bits] = 1'b1;
     request_queue[shard].push_back(data);
   endtask
 
@@ -362,27 +410,11 @@ module wheel_shard_tb;
     end
   endtask
 
-  // Stale state base reset: every status word full and every entry due at an early tick
-  for (genvar k = 0; k < WAYS; k++) begin : g_stale
-    initial begin
-      for (int i = 0; i < SLOTS; i++) begin
-        u_shard0.g_way[k].u_way_bank.u_macro.mem[i] = {24'(i % 4 + 1), 40'(i * WAYS + k)};
-        u_shard1.g_way[k].u_way_bank.u_macro.mem[i] = {24'(i % 4 + 1), 40'(i * WAYS + k)};
-      end
-    end
-  end
-
-  initial begin
-    for (int i = 0; i < SLOTS; i++) begin
-      u_shard0.u_status_ram.u_macro.mem[i] = '1;
-      u_shard1.u_status_ram.u_macro.mem[i] = '1;
-    end
-  end
-
-  // Latency probes
+  // Acceptance and tick probes
   int accept_cycle [N];
-  int write_cycle [N];
-  int probe_slot [N];
+  int open_cycle;
+  int first_beat_cycle;
+  bit beat_seen;
 
   always @(posedge clk) begin
     for (int s = 0; s < N; s++) begin
@@ -390,22 +422,8 @@ module wheel_shard_tb;
         accept_cycle[s] = cycle;
       end
     end
-    if (u_shard0.status_ce && u_shard0.sram_we && int'(u_shard0.sram_addr) == probe_slot[0]) begin
-      write_cycle[0] = cycle;
-    end
-    if (u_shard1.status_ce && u_shard1.sram_we && int'(u_shard1.sram_addr) == probe_slot[1]) begin
-      write_cycle[1] = cycle;
-    end
-  end
-
-  // Slot read to first beat
-  int scan_issue_cycle;
-  int first_beat_cycle;
-  bit beat_seen;
-
-  always @(posedge clk) begin
-    if (u_shard0.scan_take) begin
-      scan_issue_cycle = cycle;
+    if (tick_open) begin
+      open_cycle = cycle;
       beat_seen = 1'b0;
     end
     if (exp_valid[0] && !beat_seen) begin
@@ -413,6 +431,82 @@ module wheel_shard_tb;
       beat_seen = 1'b1;
     end
   end
+
+  // Open the held tick a set number of edges after the shard takes the queued request. The status pipeline
+  // reads the slot two edges after the open pulse, so a lead of 2 leaves a direct cancel four cycles to write
+  // the status word, and a lead of 5 leaves a forwarded one seven.
+  task automatic open_after_accept(int shard, int lead);
+    int guard;
+    guard = 0;
+    @(posedge clk);
+    while (!(req_valid[shard] && req_ready[shard]) && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 2000) begin
+      fail($sformatf("shard %0d never took the request before the held tick", shard));
+    end
+    repeat (lead) @(posedge clk);
+    @(negedge clk);
+    open_limit = 1 << 30;
+  endtask
+
+  // Reset with every output quiet from the first reset edge until the status clear has finished
+  task automatic reset_shards();
+    int ready_seen;
+    @(negedge clk);
+    rst = 1'b1;
+    req_valid = '0;
+    sent = '0;
+    for (int s = 0; s < N; s++) begin
+      request_queue[s].delete();
+      arm_queue[s].delete();
+    end
+    expected.delete();
+    repeats.delete();
+    pending_arms.delete();
+    early_expiry.delete();
+    now = 0;
+    hold_ring = 1'b0;
+    held_read = held_write;
+    @(posedge clk);
+    for (int i = 0; i < 10; i++) begin
+      @(negedge clk);
+      if (i > 0) begin
+        check_quiet("in reset");
+      end
+    end
+    rst = 1'b0;
+    judging = 1'b1;
+    ready_seen = 0;
+    for (int i = 0; i < 400; i++) begin
+      @(posedge clk);
+      if (|req_ready && !(&ready_out)) begin
+        fail("req_ready high before the status clear has finished");
+      end
+      if (&ready_out && ready_seen == 0) begin
+        ready_seen = i;
+      end
+      @(negedge clk);
+      if (!(&ready_out)) begin
+        check_quiet("in the status clear");
+      end
+    end
+    if (ready_seen < 256 || ready_seen > 270) begin
+      fail($sformatf("ready_out after %0d cycles", ready_seen));
+    end
+    if (!(&req_ready)) begin
+      fail("req_ready low after the clear");
+    end
+  endtask
+
+  task automatic check_quiet(string when);
+    if (rsp_valid != '0 || exp_valid != '0 || ring_valid != '0 || scan_done != '0 || ring_drained != '0
+        || error_event != '0 || stat_event[0] != '0 || stat_event[1] != '0) begin
+      fail($sformatf("outputs active %s: rsp %b exp %b ring %b scan %b drained %b error %b", when, rsp_valid, exp_valid,
+                     ring_valid, scan_done, ring_drained, error_event));
+    end
+  endtask
 
   // Watchdog
   initial begin
@@ -429,7 +523,6 @@ module wheel_shard_tb;
   int saved_handle;
   int tomb_errors_base;
   int guard;
-  int ready_seen;
 
   initial begin
     req_valid = '0;
@@ -438,30 +531,30 @@ module wheel_shard_tb;
     sent = '0;
     tick_open = 1'b0;
     tick_value = '0;
-    probe_slot = '{-1, -1};
+    rst = 1'b1;
 
     // Reset and status clear
-    rst = 1'b1;
-    wait_cycles(10);
-    rst = 1'b0;
-    ready_seen = 0;
-    for (int i = 0; i < 400; i++) begin
-      @(posedge clk);
-      if (|req_ready && !(&ready_out)) begin
-        fail("req_ready high before the status clear has finished");
-      end
-      if (&ready_out && ready_seen == 0) begin
-        ready_seen = i;
-      end
+    reset_shards();
+    advance(2);
+
+    // Stale state for a second reset: full slots, migrations, a tombstone and beats held back by exp_ready
+    for (int i = 0; i < WAYS + 4; i++) begin
+      c[i] = new_context();
+      arm(0, 3, c[i]);
     end
-    if (ready_seen < 256 || ready_seen > 270) begin
-      fail($sformatf("ready_out after %0d cycles", ready_seen));
+    for (int i = 0; i < 20; i++) begin
+      arm(i % 2, 2 + i % 5, new_context());
     end
-    if (!(&req_ready)) begin
-      fail("req_ready low after the clear");
-    end
-    advance(6);
-    if (expiries != 0) begin
+    wait_responses();
+    cancel_handle(handle_of[c[WAYS]] + 7, c[0]);
+    hold_expiries = '1;
+    now = now + 3;
+    wait_cycles(40);
+    reset_shards();
+    hold_expiries = '0;
+    target = expiries;
+    advance(10);
+    if (expiries != target) begin
       fail("stale entries expired after reset");
     end
 
@@ -483,18 +576,14 @@ module wheel_shard_tb;
     base = stats[0];
     c[0] = new_context();
     c[1] = new_context();
-    arm(0, 5, c[0]);
-    arm(0, 5, c[1]);
+    arm(0, 1, c[0]);
+    arm(0, 1, c[1]);
     wait_responses();
-    probe_slot[0] = (handle_of[c[0]] >> HANDLE_SLOT_LO) & 8'hff;
+    open_limit = now;
+    now = now + 1;
     cancel(c[0]);
-    wait_responses();
-    $display("direct cancel: status written %0d cycles after the shard input register", write_cycle[0] - accept_cycle[0]);
-    if (write_cycle[0] - accept_cycle[0] > 4) begin
-      fail($sformatf("direct cancel written %0d cycles after the shard input register", write_cycle[0] - accept_cycle[0]));
-    end
-    probe_slot[0] = -1;
-    advance(6);
+    open_after_accept(0, 2);
+    settle();
     cancel_handle(handle_of[c[1]], c[1]);
     wait_responses();
     // Cancels are counted at the west pins, not by the shard
@@ -519,7 +608,7 @@ module wheel_shard_tb;
     base = stats[0];
     for (int i = 0; i < WAYS + 3; i++) begin
       c[i] = new_context();
-      arm(0, 20, c[i]);
+      arm(0, 1, c[i]);
     end
     wait_responses();
     for (int i = 0; i < WAYS; i++) begin
@@ -533,14 +622,11 @@ module wheel_shard_tb;
     end
     expect_count(0, STAT_MIGRATION, base[STAT_MIGRATION], 3, "migrations");
     base = stats[1];
-    probe_slot[1] = (handle_of[c[WAYS + 1]] >> HANDLE_SLOT_LO) & 8'hff;
+    open_limit = now;
+    now = now + 1;
     cancel(c[WAYS + 1]);
-    wait_responses();
-    $display("forwarded cancel: status written %0d cycles after the home input register", write_cycle[1] - accept_cycle[0]);
-    if (write_cycle[1] - accept_cycle[0] > 7) begin
-      fail($sformatf("forwarded cancel written %0d cycles after the home input register", write_cycle[1] - accept_cycle[0]));
-    end
-    probe_slot[1] = -1;
+    open_after_accept(0, 5);
+    settle();
     expect_count(1, STAT_SEARCH, base[STAT_SEARCH], 1, "searches");
     expect_count(1, STAT_MISS, base[STAT_MISS], 0, "forwarded cancel");
     advance(20);
@@ -569,28 +655,23 @@ module wheel_shard_tb;
     c[31] = new_context();
     for (int i = 0; i < WAYS + 2; i++) begin
       c[i] = new_context();
-      arm(0, 40, c[i]);
+      arm(0, 1, c[i]);
     end
     wait_responses();
+    open_limit = now;
+    now = now + 1;
     cancel_handle(handle_of[c[WAYS + 1]] + 5, c[30]);
     cancel_handle(handle_of[c[WAYS + 1]] + 6, c[31]);
-    wait_responses();
-    probe_slot[1] = (handle_of[c[WAYS + 1]] >> HANDLE_SLOT_LO) & 8'hff;
-    cancel(c[WAYS + 1]);
-    wait_responses();
-    $display("third forwarded cancel: status written %0d cycles after the home input register", write_cycle[1] - accept_cycle[0]);
-    if (write_cycle[1] - accept_cycle[0] > 7) begin
-      fail($sformatf("third forwarded cancel written %0d cycles after the home input register", write_cycle[1] - accept_cycle[0]));
-    end
-    probe_slot[1] = -1;
     cancel_handle(handle_of[c[WAYS + 1]] + 7, c[31]);
     wait_responses();
+    cancel(c[WAYS + 1]);
+    open_after_accept(0, 5);
+    settle();
     expect_count(1, STAT_SEARCH, base[STAT_SEARCH], 4, "tombstone searches");
     expect_count(1, STAT_MISS, base[STAT_MISS], 1, "tombstone full");
     if (tomb_errors[1] != 1) begin
       fail("no tombstone-full error");
     end
-    advance(40);
     expect_count(1, STAT_MISS, base[STAT_MISS], 1, "unused tombstones lapse uncounted");
 
     // A cancel that arrives after its timer expired leaves no tombstone for the next lap
@@ -617,19 +698,19 @@ module wheel_shard_tb;
     end
 
     // A cancel that overtakes its timer on the ring waits as a tombstone and drops it on arrival
+    base = stats[1];
+    hold_ring = 1'b1;
     for (int i = 0; i < WAYS + 6; i++) begin
       c[i] = new_context();
       arm(0, 60, c[i]);
     end
-    while (!status_of.exists(c[WAYS + 5])) begin
-      @(posedge clk);
-    end
+    wait_responses();
     cancel(c[WAYS + 5]);
     wait_responses();
+    hold_ring = 1'b0;
     advance(2);
-    if (consumed == 0) begin
-      fail("overtaking cancel was not kept as a tombstone");
-    end
+    expect_count(1, STAT_SEARCH, base[STAT_SEARCH], 1, "overtaking cancel");
+    expect_count(1, STAT_MISS, base[STAT_MISS], 0, "overtaking cancel kept as a tombstone");
 
     // Migrations held on the ring reach shard 1 after its scan. A cancel taken before the scan and one
     // taken between the scan and the drain both wait as tombstones and cancel their timers on arrival,
@@ -638,7 +719,6 @@ module wheel_shard_tb;
     settle();
     base = stats[1];
     tomb_errors_base = tomb_errors[1];
-    target = consumed;
     for (int i = 0; i < WAYS + 1; i++) begin
       c[i] = new_context();
       arm(0, 1, c[i]);
@@ -672,9 +752,6 @@ module wheel_shard_tb;
     end
     hold_ring = 1'b0;
     settle();
-    if (consumed - target != 2) begin
-      fail($sformatf("%0d of two held timers met their tombstones", consumed - target));
-    end
     expect_count(1, STAT_LATE, base[STAT_LATE], 1, "late events beside tombstones");
     expect_count(1, STAT_MISS, base[STAT_MISS], 1, "cancels of held and delivered timers");
     expect_count(1, STAT_SEARCH, base[STAT_SEARCH], 3, "searches for held timers");
@@ -722,6 +799,7 @@ module wheel_shard_tb;
     expect_count(0, STAT_RETRY, base[STAT_RETRY], 1, "full");
     wait_cycles(100);
     expect_count(1, STAT_DROP, base_next[STAT_DROP], MIG_NUMBERS - WAYS, "drops");
+    advance(100);
 
     // Late expiry: migrations still queued when the next shard scans their tick
     settle();
@@ -739,6 +817,38 @@ module wheel_shard_tb;
     if (stats[1][STAT_LATE] == base[STAT_LATE]) begin
       fail("no late expiry");
     end
+
+    // Late expiries queued at shard 1 while its expiry port is held, then let out at random
+    settle();
+    base = stats[1];
+    hold_ring = 1'b1;
+    // Every migration number of the slot is spent, so the late queue must take all of them
+    for (int i = 0; i < WAYS + MIG_NUMBERS + 2; i++) begin
+      c[i] = new_context();
+      arm(0, 1, c[i]);
+    end
+    wait_responses();
+    hold_expiries[1] = 1'b1;
+    now = now + 1;
+    guard = 0;
+    while (!(is_open && opened == now && scanned[1]) && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    hold_ring = 1'b0;
+    wait_cycles(100);
+    if (drained[1] || !is_open) begin
+      fail("shard 1 drained the tick with its late expiries held");
+    end
+    slow_ready = 1'b1;
+    hold_expiries[1] = 1'b0;
+    settle();
+    slow_ready = 1'b0;
+    target = 0;
+    for (int i = 0; i < WAYS + MIG_NUMBERS + 2; i++) begin
+      target += (handle_of[c[i]] >> HANDLE_MIGRATED) & 1;
+    end
+    expect_count(1, STAT_LATE, base[STAT_LATE], target, "late expiries queued behind a held port");
 
     // Delay 1 and 256 arms on every cycle around ticks, with the ready inputs dropping at random
     random_ready = 1'b1;
@@ -768,19 +878,180 @@ module wheel_shard_tb;
         end
       end
       now = now + $urandom_range(3);
+      slow_ready = round % 2 == 1;
       wait_cycles($urandom_range(20));
     end
     wait_responses();
+    slow_ready = 1'b0;
 
-    // Slot read to first beat
-    c[0] = new_context();
+    // A direct cancel after a forwarded one has read the whole slot: the other ways still show their
+    // entries on the bank outputs, and the natives of the same context in other ways must stay armed.
+    // Slot A cancels its first native of the context and slot B its second.
+    settle();
+    open_limit = now;
+    for (int k = 0; k < 2; k++) begin
+      c[44 + k] = 0;
+      for (int i = 0; i < WAYS + 1; i++) begin
+        c[k * 16 + i] = new_context();
+        arm(0, 20 + k, c[k * 16 + i]);
+      end
+      wait_responses();
+      for (int i = 0; i < WAYS + 1; i++) begin
+        if ((handle_of[c[k * 16 + i]] >> HANDLE_MIGRATED & 1) != 0) begin
+          c[46 + k] = c[k * 16 + i];
+          c[44 + k]++;
+        end
+      end
+      wait_cycles(20);
+      // Arms of the context that find the slot full migrate into the full slot of shard 0 and are dropped
+      c[40 + k] = new_context();
+      c[42 + k] = -1;
+      target = 0;
+      for (int i = 0; i < WAYS - c[44 + k]; i++) begin
+        arm(1, 20 + k, c[40 + k]);
+        wait_responses();
+        if ((handle_of[c[40 + k]] >> HANDLE_MIGRATED & 1) == 0) begin
+          if (target == k) begin
+            c[42 + k] = handle_of[c[40 + k]];
+          end
+          target++;
+        end
+      end
+      if (target > 2) begin
+        repeats[c[40 + k]] = target - 2;
+      end
+    end
+    base = stats[1];
+    for (int k = 0; k < 2; k++) begin
+      cancel(c[46 + k]);
+      wait_responses();
+      if (c[42 + k] < 0) begin
+        fail("no native way for a repeated context");
+      end
+      cancel_handle(int'(c[42 + k]), c[40 + k]);
+      wait_responses();
+    end
+    expect_count(1, STAT_MISS, base[STAT_MISS], 0, "direct cancels after forwarded ones");
+    open_limit = 1 << 30;
+    advance(22);
+    if (expected.exists(c[40]) || expected.exists(c[41]) || repeats.size() != 0) begin
+      fail("a direct cancel cleared another way of its context");
+      repeats.delete();
+    end
+
+    // A slot full of one context, twice: a cancel clears only the way that its handle names
+    settle();
+    base = stats[0];
+    for (int k = 0; k < 2; k++) begin
+      c[k] = new_context();
+      c[2 + k] = -1;
+      for (int i = 0; i < WAYS; i++) begin
+        arm(0, 30 + k, c[k]);
+        wait_responses();
+        // Slot A cancels its highest native way and slot B its lowest
+        if ((handle_of[c[k]] >> HANDLE_MIGRATED & 1) == 0 && (k == 0 || i == 0)) begin
+          c[2 + k] = handle_of[c[k]];
+        end
+      end
+      repeats[c[k]] = WAYS - 2;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (c[2 + k] < 0) begin
+        fail("no native way for a repeated context");
+      end
+      cancel_handle(int'(c[2 + k]), c[k]);
+    end
+    wait_responses();
+    expect_count(0, STAT_MISS, base[STAT_MISS], 0, "cancels of one of many timers of a context");
+    advance(32);
+    if (expected.exists(c[0]) || expected.exists(c[1]) || repeats.size() != 0) begin
+      fail("a cancel of one timer of a context cleared another way");
+      repeats.delete();
+    end
+
+    // Tombstones in every lap and in slots that differ in one address bit: two cancels overtake their
+    // migrants in each of two slots, and all four migrants must meet them
+    for (int lap = 0; lap < 5; lap++) begin
+      base = stats[1];
+      hold_ring = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < WAYS + 2; i++) begin
+          c[k * 16 + i] = new_context();
+          arm(0, 40 + 32 * k, c[k * 16 + i]);
+        end
+      end
+      wait_responses();
+      for (int k = 0; k < 2; k++) begin
+        cancel(c[k * 16 + WAYS]);
+        cancel(c[k * 16 + WAYS + 1]);
+      end
+      wait_responses();
+      hold_ring = 1'b0;
+      advance(2);
+      expect_count(1, STAT_SEARCH, base[STAT_SEARCH], 4, "cancels ahead of their migrants");
+      expect_count(1, STAT_MISS, base[STAT_MISS], 0, "cancels ahead of their migrants");
+      advance(200);
+    end
+
+    // Responses held back until the response queue and then the input stop taking arms
     random_ready = 1'b0;
+    settle();
+    hold_responses = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      arm(i % 2, $urandom_range(200, 100), new_context());
+    end
+    wait_cycles(200);
+    if (req_ready != '0) begin
+      fail("req_ready still high with every response held");
+    end
+    hold_responses = 1'b0;
+    wait_responses();
+
+    // Cancels that differ from their timer in one context bit or in the lap count a miss and clear nothing
+    base = stats[0];
+    base_next = stats[1];
+    target = 0;
+    for (int i = 0; i < 4; i++) begin
+      c[i] = new_context();
+      arm(0, 150 + i, c[i]);
+    end
+    wait_responses();
+    for (int i = 0; i < 4; i++) begin
+      if ((handle_of[c[i]] >> HANDLE_MIGRATED & 1) == 0) begin
+        for (int b = i; b < CONTEXT_BITS; b += 4) begin
+          cancel_handle(handle_of[c[i]], c[i] ^ (64'd1 << b));
+          target++;
+        end
+        cancel_handle(handle_of[c[i]] ^ (1 << HANDLE_LAP_LO), c[i]);
+        target++;
+      end
+    end
+    wait_responses();
+    expect_count(0, STAT_MISS, base[STAT_MISS], target, "cancels with another context or lap");
+
+    // Forwarded cancels with another context wait as tombstones and leave the timer due
+    for (int i = 0; i < WAYS + 4; i++) begin
+      c[i] = new_context();
+      arm(0, 170, c[i]);
+    end
+    wait_responses();
+    base_next = stats[1];
+    for (int i = WAYS; i < WAYS + 4; i++) begin
+      cancel_handle(handle_of[c[i]], c[i] ^ (64'd1 << $urandom_range(TOMB_CONTEXT_BITS - 1)));
+    end
+    wait_responses();
+    expect_count(1, STAT_SEARCH, base_next[STAT_SEARCH], 4, "forwarded cancels with another context");
+    expect_count(1, STAT_MISS, base_next[STAT_MISS], 2, "forwarded cancels beyond the two tombstones");
+
+    // Tick open to first beat: the slot is read two edges after the open pulse and its register loaded at
+    // edge 3 is seen one edge later here
+    settle();
+    c[0] = new_context();
     arm(0, 2, c[0]);
     wait_responses();
     advance(2);
-    // The register loaded at edge 3 is seen one edge later here
-    if (first_beat_cycle - scan_issue_cycle != 4) begin
-      fail($sformatf("first beat %0d cycles after the slot read", first_beat_cycle - scan_issue_cycle));
+    if (first_beat_cycle - open_cycle != 6) begin
+      fail($sformatf("first beat %0d cycles after the tick opened", first_beat_cycle - open_cycle));
     end
 
     // Flush the wheel
@@ -793,7 +1064,7 @@ module wheel_shard_tb;
 
     $display("shard 0 events: %p", stats[0]);
     $display("shard 1 events: %p", stats[1]);
-    $display("expiries %0d, tombstones consumed %0d, ring queue peak %0d, cycles %0d", expiries, consumed, ring_peak, cycle);
+    $display("expiries %0d, ring flits %0d, cycles %0d", expiries, ring_flits, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
