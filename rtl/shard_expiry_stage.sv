@@ -5,7 +5,9 @@
 module shard_expiry_stage
   import ferret_pkg::*;
 #(
-  parameter int LATE_DEPTH = 8
+  // Ring flits are never held back, so the queue must take every late migrant of one tick, at most one
+  // for each migration number of the slot
+  parameter int LATE_DEPTH = MIG_NUMBERS
 ) (
   input  logic                          clk,
   input  logic                          rst,
