@@ -69,7 +69,9 @@
       "+test=reset_main +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_apb +seed=4",
       "+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=fairness",
+      "+test=queues +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

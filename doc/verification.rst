@@ -50,7 +50,7 @@ Top-level testbench
 
 ``tb/ferret_tmr_tb.sv`` drives the pins only and never reaches inside the
 design. It is built with Verilator (``--binary --timing``), and every run has a
-watchdog and ends in ``BENCH PASS``. The nine runs of ``design.json`` take
+watchdog and ends in ``BENCH PASS``. The eleven runs of ``design.json`` take
 under 40 s together, and ``make bench`` runs them as the sign-off does.
 
 .. list-table::
@@ -75,6 +75,10 @@ under 40 s together, and ``make bench`` runs them as the sign-off does.
      - APB reset alone in mid-traffic and in the middle of an access, then an access in the first ``pclk`` cycle after it
    * - ``test=reset_min,seed=5`` and ``seed=6``
      - Both resets at their 40 ns minimum, alone and together, at every offset of an APB access, from a random start state, and the wheel working afterwards
+   * - ``test=fairness``
+     - Seven ports keep one shard saturated while the eighth is idle, and the counts of requests taken per port stay within 2 of each other
+   * - ``test=queues,seed=2``
+     - Every port held through two ticks, then released at a different offset in each round with a slow ready, so that queue writes and reads meet
 
 The workload run at ``WAYS`` = 12 prints ``requests_per_kcycle`` 1,618 and
 ``expiries_per_kcycle`` 5,093 (``make bench``). The first meets its goal of
@@ -108,10 +112,24 @@ Sign-off checks and CI
 
 For each level, ``signoff run signoff/LEVEL.toml --only
 lock,design,bench,mutants`` runs the lock, design, bench and mutant checks of
-the sign-off. The partitions have no benches of their own there. Their design
-files run the nine runs of the top-level testbench with the partition as the
-instance under test (``dut.u_shard0``, ``dut.u_sequencer``). The mutant check
-runs in CI, and its misses are listed in ``signoff/pending``.
+the sign-off. The partitions' design files run the eleven runs of the
+top-level testbench with the partition as the instance under test
+(``dut.u_shard0``, ``dut.u_sequencer``). The shard's own bench
+(``tests/unit/wheel_shard_tb.sv``, two shards in a ring with a model of the
+sequencer) is an extra bench of the wheel shard, so it counts for mutants.
+Note that an extra bench does not count at a release, and without it the
+shard's mutant figure is lower.
+
+Caught of the 30 mutants drawn over all modules and of the 20 in control
+logic (``signoff run --only lock,design,bench,mutants`` at each level, at the
+commit that sized the late-event queue): wheel shard 26 and 19, expiry
+sequencer 29 and 17, both passing, and top 24 and 17, which misses the bar of
+26 for all modules and is listed in ``signoff/pending``. The late-event queue
+entered the top's draw when it grew to sixteen entries, and no run of the top
+makes late migrants yet. The other survivors are a late migrant racing a tick
+close while the next tick is owed (``ring_drained`` stuck at 1, the reset
+value of ``scan_pending``), a back-to-back read of one tombstone bank, and a
+few bits of the merge and steer that only cost throughput.
 
 ``.ci/run`` installs what the checks use and runs ``make ci``, which stops at
 the first failure. Its steps, in order:
