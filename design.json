@@ -81,7 +81,8 @@
       "+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=fairness",
-      "+test=queues +seed=2"
+      "+test=queues +seed=2",
+      "+test=late +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

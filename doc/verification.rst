@@ -50,7 +50,7 @@ Top-level testbench
 
 ``tb/ferret_tmr_tb.sv`` drives the pins only and never reaches inside the
 design. It is built with Verilator (``--binary --timing``), and every run has a
-watchdog and ends in ``BENCH PASS``. The eleven runs of ``design.json`` take
+watchdog and ends in ``BENCH PASS``. The twelve runs of ``design.json`` take
 under 40 s together, and ``make bench`` runs them as the sign-off does.
 
 .. list-table::
@@ -79,6 +79,8 @@ under 40 s together, and ``make bench`` runs them as the sign-off does.
      - Seven ports keep one shard saturated while the eighth is idle, and the counts of requests taken per port stay within 2 of each other
    * - ``test=queues,seed=2``
      - Every port held through two ticks, then released at a different offset in each round with a slow ready, so that queue writes and reads meet
+   * - ``test=late,seed=7``
+     - Full slots in two home shards and arms of delay 1 sent just before their tick is due, so that they migrate and reach the next shard after its scan, with random contexts and one port held across the tick; every late event once, on its port, with its deadline, and ``LATE`` above zero
 
 The workload run at ``WAYS`` = 12 prints ``requests_per_kcycle`` 1,618 and
 ``expiries_per_kcycle`` 5,093 (``make bench``). The first meets its goal of
@@ -112,7 +114,7 @@ Sign-off checks and CI
 
 For each level, ``signoff run signoff/LEVEL.toml --only
 lock,design,bench,mutants`` runs the lock, design, bench and mutant checks of
-the sign-off. The partitions' design files run the eleven runs of the
+the sign-off. The partitions' design files run the twelve runs of the
 top-level testbench with the partition as the instance under test
 (``dut.u_shard0``, ``dut.u_sequencer``). The shard's own bench
 (``tests/unit/wheel_shard_tb.sv``, two shards in a ring with a model of the
@@ -123,10 +125,12 @@ shard's mutant figure is lower.
 Caught of the 30 mutants drawn over all modules and of the 20 in control
 logic (``signoff run --only lock,design,bench,mutants`` at each level, at the
 commit that sized the late-event queue): wheel shard 26 and 19, expiry
-sequencer 29 and 17, both passing, and top 24 and 17, which misses the bar of
-26 for all modules and is listed in ``signoff/pending``. The late-event queue
-entered the top's draw when it grew to sixteen entries, and no run of the top
-makes late migrants yet. The other survivors are a late migrant racing a tick
+sequencer 29 and 17, both passing, and top 25 and 17 with the late run,
+which misses the bar of 26 for all modules and is listed in
+``signoff/pending``. The late-event queue entered the top's draw when it grew
+to sixteen entries. The late run catches a lost pop in that queue, but not a
+stuck data bit, because the held port's 128-entry queue takes the late events
+before a second one waits in the shard. The other survivors are a late migrant racing a tick
 close while the next tick is owed (``ring_drained`` stuck at 1, the reset
 value of ``scan_pending``), a back-to-back read of one tombstone bank, and a
 few bits of the merge and steer that only cost throughput.

@@ -1926,6 +1926,77 @@ module ferret_tmr_tb;
     check_counters();
   endtask
 
+  // Late migrants: a full slot in two home shards, then arms of its deadline in the last cycles before the
+  // tick, so that their migrants reach the next shard after it has scanned the slot
+  task automatic test_late();
+    int rounds = 8;
+    int per_home = 6;
+    int target;
+    int held;
+    int homes[2];
+    int late_ids[$];
+    int late_migrants = 0;
+    bit [31:0] late_count;
+    result_t result;
+
+    power_on();
+    bring_up(64);
+
+    for (int r = 0; r < rounds; r++) begin
+      homes[0] = r % 2;
+      homes[1] = r % 2 + 2;
+      held = rand_range(0, PORTS - 1);
+      target = now_high(cycle) + arm_lead(2 * WAYS + 6);
+
+      // Home slots full, a few natives in the next shards
+      foreach (homes[h]) begin
+        for (int i = 0; i < WAYS; i++) begin
+          arm_at((h + i) % PORTS, homes[h], target, new_context(rand_range(0, PORTS - 1)), result);
+        end
+        for (int i = 0; i < 3; i++) begin
+          arm_at(i, (homes[h] + 1) % SHARDS, target, new_context(rand_range(0, PORTS - 1)), result);
+        end
+      end
+      wait_requests_idle();
+
+      // Hold the port of the late events so that they stack up in the late queues. The hold starts only
+      // now because events of the tick before must still leave within the specification's bound.
+      while (cycle < start_low(target) - 12) begin
+        @(negedge clk);
+      end
+      exp_mode[held] = 1;
+      for (int i = 0; i < per_home; i++) begin
+        foreach (homes[h]) begin
+          request_t request = make_arm((2 * i + h) % PORTS, homes[h], 1, new_context(held), 1'b0);
+          late_ids.push_back(request.id);
+          send((2 * i + h) % PORTS, request);
+        end
+        @(negedge clk);
+      end
+      wait_requests_idle();
+      while (cycle < start_high(target) + 48) begin
+        @(negedge clk);
+      end
+      exp_mode[held] = 0;
+    end
+
+    // Arms that reached their tick's slot went on the ring
+    foreach (late_ids[i]) begin
+      if (results.exists(late_ids[i]) && results[late_ids[i]].status == 0 && results[late_ids[i]].handle[14]) begin
+        late_migrants++;
+      end
+    end
+    settle();
+    check_counters();
+    apb_read(REG_LATE, late_count);
+    $display("late run: %0d of %0d arms migrated, LATE %0d, at most %0d", late_migrants, late_ids.size(),
+             late_count, late_high);
+    if (late_migrants < rounds || late_count == 0) begin
+      fail($sformatf("late run: %0d migrants near the tick and LATE %0d, expected late events", late_migrants,
+                     late_count));
+    end
+  endtask
+
   // Port queues: every port held through two ticks of events, then released at a different offset to the
   // third tick's events in each round, so that new events meet the last reads out of the queue SRAM
   task automatic test_queues();
@@ -2169,6 +2240,7 @@ module ferret_tmr_tb;
       "laps": test_laps();
       "fairness": test_fairness();
       "queues": test_queues();
+      "late": test_late();
       "reset_main": test_reset_main();
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
