@@ -29,7 +29,7 @@ run are the next work.
 | Static IR drop | 3% per rail (2% top, 1% partition) | not run | |
 | Top global route (R7) | no overflow | 2 overflows, under M7 power straps, **open** | `make groute-ferret_tmr`, commit 8339afa |
 | Size | about 270,000 cells, 52 SRAMs | 98,931 synthesized cells, 68 SRAMs at 12 ways | run record *First synthesis and the choice of WAYS* |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design and bench pass at every level; mutants pass at the shard (26/30, 19/20) and the sequencer (29/30, 17/20) and miss at the top (25/30, 26 needed; 17/20 passes), **open**; the layout checks are not run yet | `signoff run --only lock,design,bench,mutants`, commits 15e4113 and the late run after it |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design and bench pass at every level; mutants pass at the shard (26/30, 19/20) and the sequencer (29/30, 17/20) and miss at the top (25/30, 26 needed; 17/20 passes), **open**; the layout checks are not run yet | `signoff run --only lock,design,bench,mutants`, commits 15e4113 (partitions) and 1769927 (top) |
 
 What is still open stands in the sign-off's list of open items (`signoff/pending`) with its figure.
 
