@@ -30,3 +30,7 @@ EQUIV_SCRIPTS = tools/equiv.sh tools/equiv_job.yaml
 # Four-state simulation of a file list from the current folder
 # $(call FOUR_STATE_RUN,file list,top,seed)
 FOUR_STATE_RUN = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# Simulation of gate netlists with the kit's cell models, paths and timing checks off, from the current folder
+# $(call GATE_SIM_RUN,file list,top,seed)
+GATE_SIM_RUN = $(SIM) sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
