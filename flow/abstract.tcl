@@ -3,17 +3,18 @@
 source [file join [file dirname [info script]] common.tcl]
 set out $::env(STAGE_DIR)
 
-read_db $::env(PLACE_DIR)/placed.odb
+read_db $::env(FINAL_DIR)/final.odb
+read_spef $::env(FINAL_DIR)/$level.spef
 
 # The views are written from the SDC without set_driving_cell, because the
 # clock port's driver would otherwise count into every arc. The command is
 # made a no-op, so that files the SDC sources lose it too.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
-set_wire_estimates
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
 if {$corner eq "slow"} {

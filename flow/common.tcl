@@ -20,21 +20,29 @@ if {$level eq "ferret_tmr"} {
   }
 }
 
-# Timing views. The SRAMs have a typical view only, which every corner reads.
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+# Timing views of each corner that the stage loads (CORNERS, else CORNER).
+# The SRAMs have a typical view only, which every corner reads.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set lib_dir $platform/lib/NLDM
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_2*.lib*]] 0]
+foreach view_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  set corner_tag [dict get {slow SS typical TT fast FF} $view_corner]
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_2*.lib*]] 0]
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner_tag}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner_tag}_nldm_220123.lib
-}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeram7_128x64} {
-  read_liberty $lib_dir/$macro.lib
-}
-if {$level eq "ferret_tmr"} {
-  foreach part $partitions {
-    read_liberty $::env(BUILD_ROOT)/$part/abstract/${part}_$corner.lib
+  foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeram7_128x64} {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  if {$level eq "ferret_tmr"} {
+    foreach part $partitions {
+      read_liberty {*}$corner_option $::env(BUILD_ROOT)/$part/abstract/${part}_$view_corner.lib
+    }
   }
 }
 

@@ -19,7 +19,7 @@ import zlib
 from pathlib import Path
 
 PITCH = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
-ADJUST = {"M2": 0.2, "M3": 0.2, "M4": 0.2, "M5": 0.2, "M6": 0.2, "M7": 0.2}
+ADJUST = {"M2": 0.1, "M3": 0.1, "M4": 0.1, "M5": 0.1, "M6": 0.1, "M7": 0.1}
 UNDER_PARTITION = {"M2", "M3", "M4", "M5", "M6"}
 SCALE = 1
 

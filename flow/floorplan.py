@@ -29,6 +29,10 @@ BAND_HEIGHT = 60.0
 CHANNEL = 10.0
 SEQUENCER_WIDTH = 46.0
 
+# Stacked SRAMs stand this far apart. Abutted, the wire to the lowest read
+# data pin of the upper macro broke the M4 spacing to the macro below it.
+MACRO_STACK_GAP = 0.576
+
 MACROS = {
     "fakeram_256x64": (16.72, 42.0),
     "fakeram7_256x32": (8.36, 42.0),
@@ -162,7 +166,7 @@ def shard_macros(settings, core, counts):
     top = core[3]
     row_y = [snap_down(top - height, 0.048)]
     for _ in range(1, rows):
-        row_y.append(round(row_y[-1] - height, 4))
+        row_y.append(round(row_y[-1] - height - MACRO_STACK_GAP, 4))
     slots, pin_channels, empty = [], [], []
     x = core[0]
     for column, left, right in zip(columns, lefts, rights):
@@ -186,17 +190,18 @@ def shard_macros(settings, core, counts):
 
 
 def sequencer_macros(settings, core, band_centre, counts):
-    """Abutted column on the east edge, centred on the band."""
+    """Column on the east edge, centred on the band."""
     width, height = MACROS[settings.QUEUE_MACRO]
     count = counts.get(settings.QUEUE_MACRO, 0)
     if count == 0:
         raise SystemExit(f"floorplan: no {settings.QUEUE_MACRO} in the netlist")
     x = snap_down(core[2] - width, 0.001)
-    bottom = snap_down(band_centre - count * height / 2, 0.048)
+    pitch = height + MACRO_STACK_GAP
+    bottom = snap_down(band_centre - (count * pitch - MACRO_STACK_GAP) / 2, 0.048)
     slots = []
     for index in range(count):
         # queue 0 at the north end, beside exp port 0
-        y = round(bottom + (count - 1 - index) * height, 4)
+        y = round(bottom + (count - 1 - index) * pitch, 4)
         slots.append({"master": settings.QUEUE_MACRO, "x": x, "y": y, "orient": "R0"})
     return slots, []
 

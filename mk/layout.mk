@@ -30,15 +30,16 @@ endef
 
 .PHONY: layout layout-partitions check-floorplan-case
 
-layout-partitions: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix picture-,$(LAYOUT_PARTITIONS))
+layout-partitions: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix gds-,$(LAYOUT_PARTITIONS)) \
+  $(addprefix picture-routed-,$(LAYOUT_PARTITIONS))
 
-layout: layout-partitions picture-ferret_tmr groute-ferret_tmr
+layout: layout-partitions gds-ferret_tmr picture-routed-ferret_tmr
 
 # The top needs its partitions' views before its floorplan
 floorplan-ferret_tmr: $(addprefix abstract-,$(LAYOUT_PARTITIONS))
 FLOORPLAN_EXTRA_ferret_tmr = $(foreach p,$(LAYOUT_PARTITIONS),$(BUILD)/$(p)/abstract/stage.hash)
 
-floorplan-%:
+floorplan-%: synth-%
 	$(call run_stage,$(BUILD)/$*/floorplan/stage.hash,\
 	  $(FLOW_COMMON) flow/pins.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	  $(call layout_netlist,$*) $(FLOORPLAN_EXTRA_$*),\
@@ -58,30 +59,71 @@ place-%: floorplan-%
 	    SDC=$(call layout_sdc,$*) \
 	    $(PNR_RUN) -log $(BUILD)/$*/place/place.log flow/place.tcl > /dev/null)
 
-# One session for each corner, so that no view takes another corner's arcs
-abstract-%: place-%
+# Clock tree and repair at both corners
+cts-%: place-%
+	$(call run_stage,$(BUILD)/$*/cts/stage.hash,\
+	  $(FLOW_COMMON) flow/cts.tcl $(call layout_sdc,$*) $(BUILD)/$*/place/stage.hash,\
+	  $(BUILD)/$*/cts/cts.odb,\
+	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/cts PLACE_DIR=$(BUILD)/$*/place \
+	    FLOORPLAN_DIR=$(BUILD)/$*/floorplan SDC=$(call layout_sdc,$*) \
+	    $(PNR_RUN) -log $(BUILD)/$*/cts/cts.log flow/cts.tcl > /dev/null)
+
+# Global and detailed route, fillers
+route-%: cts-%
+	$(call run_stage,$(BUILD)/$*/route/stage.hash,\
+	  $(FLOW_COMMON) flow/route.tcl $(call layout_sdc,$*) $(BUILD)/$*/cts/stage.hash,\
+	  $(BUILD)/$*/route/routed.odb,\
+	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/route CTS_DIR=$(BUILD)/$*/cts \
+	    FLOORPLAN_DIR=$(BUILD)/$*/floorplan SDC=$(call layout_sdc,$*) \
+	    $(PNR_RUN) -log $(BUILD)/$*/route/route.log flow/route.tcl > /dev/null)
+
+# Extraction, timing at both corners, final DEF, netlist and SPEF
+final-%: route-%
+	$(call run_stage,$(BUILD)/$*/final/stage.hash,\
+	  $(FLOW_COMMON) flow/final.tcl $(call layout_sdc,$*) $(BUILD)/$*/route/stage.hash,\
+	  $(BUILD)/$*/final/$*.def,\
+	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/final ROUTE_DIR=$(BUILD)/$*/route \
+	    SDC=$(call layout_sdc,$*) \
+	    $(PNR_RUN) -log $(BUILD)/$*/final/final.log flow/final.tcl > /dev/null)
+
+# GDS: the routed DEF with the cells' layouts, and at the top the partitions'.
+# The SRAMs have no layout in the platform and stay empty cells.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+  $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
+GDS_CELLS = $(foreach f,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+GDS_EXTRA_ferret_tmr = $(foreach p,$(LAYOUT_PARTITIONS),$(BUILD)/$(p)/final/$(p).gds)
+GDS_LEFS_ferret_tmr = $(foreach p,$(LAYOUT_PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)
+gds-ferret_tmr: $(addprefix gds-,$(LAYOUT_PARTITIONS))
+
+gds-%: final-%
+	$(call run_stage,$(BUILD)/$*/gds/stage.hash,\
+	  flow/gds_merge.py $(BUILD)/$*/final/stage.hash $(GDS_EXTRA_$*),\
+	  $(BUILD)/$*/final/$*.gds,\
+	  $(KLAYOUT_PYTHON) flow/gds_merge.py $(BUILD)/$*/final/$*.def $(BUILD)/$*/final/$*.gds \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) $(GDS_LEFS_$*) \
+	    --gds $(GDS_CELLS) $(GDS_EXTRA_$*) --empty 'fakeram*' > $(BUILD)/$*/final/gds.log)
+
+# Partition views from the routed layout, one session for each corner, so
+# that no view takes another corner's arcs
+abstract-%: final-%
 	$(call run_stage,$(BUILD)/$*/abstract/stage.hash,\
-	  $(FLOW_COMMON) flow/abstract.tcl $(call layout_sdc,$*) $(BUILD)/$*/place/stage.hash,\
+	  $(FLOW_COMMON) flow/abstract.tcl $(call layout_sdc,$*) $(BUILD)/$*/final/stage.hash,\
 	  $(BUILD)/$*/abstract/$*.lef,\
 	  for corner in slow typical fast; do \
-	    env LEVEL=$* CORNER=$$corner $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/abstract PLACE_DIR=$(BUILD)/$*/place \
+	    env LEVEL=$* CORNER=$$corner $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/abstract FINAL_DIR=$(BUILD)/$*/final \
 	      SDC=$(call layout_sdc,$*) \
 	      $(PNR_RUN) -log $(BUILD)/$*/abstract/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	  done)
 
-groute-ferret_tmr: place-ferret_tmr
-	$(call run_stage,$(BUILD)/ferret_tmr/groute/stage.hash,\
-	  flow/common.tcl flow/global_route.tcl flow/congestion_map.py flow/ferret_tmr/settings.py $(BUILD)/ferret_tmr/place/stage.hash,\
-	  $(BUILD)/ferret_tmr/groute/groute.odb,\
-	  env LEVEL=ferret_tmr $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/ferret_tmr/groute PLACE_DIR=$(BUILD)/ferret_tmr/place \
-	    FLOORPLAN_DIR=$(BUILD)/ferret_tmr/floorplan SDC=$(call layout_sdc,ferret_tmr) \
-	    $(PNR_RUN) -log $(BUILD)/ferret_tmr/groute/groute.log flow/global_route.tcl > /dev/null && \
-	  mkdir -p runs && \
-	  $(PYTHON) flow/congestion_map.py $(BUILD)/ferret_tmr/groute/groute.def $(BUILD)/ferret_tmr/groute/groute.guide \
-	    $(BUILD)/ferret_tmr/floorplan/geometry.json runs/ferret_tmr_congestion.png)
+# Congestion map of the top's global route
+congestion-map-ferret_tmr: route-ferret_tmr
+	$(PYTHON) flow/congestion_map.py $(BUILD)/ferret_tmr/route/routed.def $(BUILD)/ferret_tmr/route/groute.guide \
+	  $(BUILD)/ferret_tmr/floorplan/geometry.json runs/ferret_tmr_congestion.png
 
-# The top also gets the README's small picture. The shard's cells are dense
-# enough that 900 pixels makes a picture of 400 KB.
+# The top's routed picture is also the README's small one. The shard's cells
+# are dense enough that 900 pixels makes a picture of 400 KB.
 PICTURE_SMALL_ferret_tmr = PICTURE_SMALL=runs/ferret_tmr_small.png
 PICTURE_WIDTH_wheel_shard = PICTURE_WIDTH=700
 
@@ -90,8 +132,16 @@ picture-%: place-%
 	  flow/picture.tcl $(BUILD)/$*/place/stage.hash,\
 	  runs/$*_placed.png,\
 	  mkdir -p runs && env LEVEL=$* $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/place/placed.def \
-	    PICTURE=runs/$*_placed.png $(PICTURE_SMALL_$*) $(PICTURE_WIDTH_$*) \
+	    PICTURE=runs/$*_placed.png $(PICTURE_WIDTH_$*) \
 	    $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/$*/picture/picture.log flow/picture.tcl > /dev/null)
+
+picture-routed-%: final-%
+	$(call run_stage,$(BUILD)/$*/picture_routed/stage.hash,\
+	  flow/picture.tcl $(BUILD)/$*/final/stage.hash,\
+	  runs/$*_routed.png,\
+	  mkdir -p runs && env LEVEL=$* $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/final/$*.def \
+	    PICTURE=runs/$*_routed.png $(PICTURE_SMALL_$*) $(PICTURE_WIDTH_$*) \
+	    $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/$*/picture_routed/picture.log flow/picture.tcl > /dev/null)
 
 # Floorplan and scan targets of the placed design, in CI
 check-floorplan-%: place-%

@@ -7,6 +7,12 @@ synth = "build/expiry_sequencer/synth/synth.v"
 def = "build/expiry_sequencer/final/expiry_sequencer.def"
 gds = "build/expiry_sequencer/final/expiry_sequencer.gds"
 
+# SRAM power for IR analysis: the specification's per-access figures at one
+# access per cycle. The SRAMs' Liberty gives 1.345 fJ a clock edge, 3 uW at
+# 1.2 GHz, under a thousandth of these, so the figures are added in full.
+[power]
+macro_mw.fakeram7_128x64 = 2.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/expiry_sequencer.func.sdc"]

@@ -7,6 +7,14 @@ synth = "build/wheel_shard/synth/synth.v"
 def = "build/wheel_shard/final/wheel_shard.def"
 gds = "build/wheel_shard/final/wheel_shard.gds"
 
+# SRAM power for IR analysis: the specification's per-access figures at one
+# access per cycle. The SRAMs' Liberty gives 1.345 fJ a clock edge, 3 uW at
+# 1.2 GHz, under a thousandth of these, so the figures are added in full.
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_256x32 = 1.8
+macro_mw.fakeram7_256x34 = 1.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wheel_shard.func.sdc"]
@@ -36,6 +44,33 @@ input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Request and flit bits that the shard never reads, and the flit's reserved
+# bits, which it drives low
+[[allow]]
+what = "unread_input"
+names = ["req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]",
+  "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]", "req_data[51]",
+  "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]", "req_data[57]",
+  "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]",
+  "req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]",
+  "req_data[70]", "req_data[71]", "ring_in_data[44]", "ring_in_data[45]", "ring_in_data[46]",
+  "ring_in_data[47]", "ring_in_data[48]", "ring_in_data[49]", "ring_in_data[50]", "ring_in_data[51]",
+  "ring_in_data[52]", "ring_in_data[53]", "ring_in_data[54]", "ring_in_data[55]", "ring_in_data[56]",
+  "ring_in_data[57]", "ring_in_data[58]", "ring_in_data[59]", "ring_in_data[60]", "ring_in_data[61]",
+  "ring_in_data[62]", "ring_in_data[63]", "ring_in_data[88]", "ring_in_data[89]", "ring_in_data[90]",
+  "ring_in_data[91]", "ring_in_data[92]", "ring_in_data[93]"]
+reason = "req_data[71:40] is the flow number, which only the crossbar reads to pick the home shard (Ferret-TMR interface, Requests). A ring flit carries its kind in bits 95:94, the deadline in 87:64, the migration number in 43:40 and the context in 39:0, and its other bits are reserved"
+
+[[allow]]
+what = "constant_output"
+names = ["ring_out_data[44]", "ring_out_data[45]", "ring_out_data[46]", "ring_out_data[47]",
+  "ring_out_data[48]", "ring_out_data[49]", "ring_out_data[50]", "ring_out_data[51]", "ring_out_data[52]",
+  "ring_out_data[53]", "ring_out_data[54]", "ring_out_data[55]", "ring_out_data[56]", "ring_out_data[57]",
+  "ring_out_data[58]", "ring_out_data[59]", "ring_out_data[60]", "ring_out_data[61]", "ring_out_data[62]",
+  "ring_out_data[63]", "ring_out_data[88]", "ring_out_data[89]", "ring_out_data[90]", "ring_out_data[91]",
+  "ring_out_data[92]", "ring_out_data[93]"]
+reason = "reserved bits of a ring flit, outside its kind, deadline, migration number and context, driven low"
 
 # Scan
 [[inserted]]

@@ -13,8 +13,11 @@ WAYS_PER_ROW = 8
 
 # Pin channels between facing pin edges. Width left over past the upper
 # limit goes to logic east of the macros rather than into wider channels.
-PIN_CHANNEL_MIN = 3.0
-PIN_CHANNEL_MAX = 4.0
+# A channel serves about 280 pins of two macros. At 3 to 4 um its vertical
+# tracks fell short, nets ran over the macros on M6, and 28 edges along the
+# macro block's east side overflowed in global routing; at 8 um none did.
+PIN_CHANNEL_MIN = 6.0
+PIN_CHANNEL_MAX = 8.0
 MACRO_HALO = (2.0, 2.0)
 
 LAYERS = {"signal": "M2-M6", "clock": "M4-M6", "pins": ["M4", "M5"], "supply_pins": "M6"}

@@ -1,0 +1,93 @@
+# Global route, repair on routed estimates, detailed route, fillers
+
+source [file join [file dirname [info script]] common.tcl]
+set out $::env(STAGE_DIR)
+source $::env(FLOORPLAN_DIR)/geometry.tcl
+
+read_db $::env(CTS_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_wire_estimates
+set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
+
+# A tenth of each layer is kept back for detailed routing. The shard needs
+# it so: its SRAM control pins lie at the far ends of the pin channels, and
+# nets from the logic east of the macro block reach them on M6 over the
+# macros. Keeping back a fifth of M2 to M5 overflowed one to 18 edges along
+# that block's east side, however little of M6 was kept.
+set_global_routing_layer_adjustment $fp_signal_layers 0.10
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
+write_guides $out/groute.guide
+
+# Detailed routing starts only from a global route within the level's
+# overflow allowance, which is a known miss of the first floorplans: 2 edges
+# at the east side of the shard's macro block, 34 in the sequencer's logic
+# west of its SRAM column, and 2 in the top's band. Each edge lacks one or
+# two tracks.
+set overflow_allowed [dict get {wheel_shard 2 expiry_sequencer 34 ferret_tmr 2} $level]
+set overflow 0
+if {[file exists $out/congestion.rpt]} {
+  set report [open $out/congestion.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation*" [string tolower [string trim $line]]]} {
+      incr overflow
+    }
+  }
+  close $report
+}
+puts "route: $overflow global route overflows, $overflow_allowed allowed"
+set overflow_file [open $out/overflow.txt w]
+puts $overflow_file $overflow
+close $overflow_file
+if {$overflow > $overflow_allowed} {
+  write_db $out/groute_overflow.odb
+  write_def $out/groute_overflow.def
+  error "route: $overflow global route overflows, see $out/congestion.rpt"
+}
+
+# Timing repair on the routed estimates, rerouting what it changes. No
+# electrical repair here: at the top it buffered 8,862 nets into or over the
+# partitions against crosstalk, which no limit asks for, and the incremental
+# global route then overflowed on 1,724 edges. The limits were repaired after
+# the tree.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8 -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Antennas. The ASAP7 technology LEF states no antenna rules and the kit has
+# no diode cell, so there is nothing to repair. The check stays in, in case
+# the LEF gains rules.
+check_antennas -report_file $out/antenna_global.rpt
+
+# Fillers and decaps go in before detailed routing, so that the router keeps
+# its wires clear of them. Each flavour has its own, so that implants stay whole.
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+
+# Detailed route
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# Last checks
+check_placement
+check_antennas -report_file $out/antenna.rpt
+
+write_db $out/routed.odb
+write_def $out/routed.def
