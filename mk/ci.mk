@@ -3,10 +3,10 @@ SIGNOFF ?= signoff
 CI_LEVELS := wheel_shard expiry_sequencer ferret_tmr
 CI_OUT := $(BUILD)/ci
 
-CI_STEPS := model-test unit-shard unit-seq latency xprop check-slvt-cases check-floorplan-case \
+CI_STEPS := model-test unit-shard unit-seq latency xprop check-slvt-cases check-floorplan-case check-route-case \
   $(addprefix ci-function-,$(CI_LEVELS)) \
-  synth equiv layout $(addprefix check-floorplan-,$(CI_LEVELS)) \
-  $(addprefix ci-early-,$(CI_LEVELS)) equiv-placed equiv-placed-case
+  synth equiv layout $(addprefix check-floorplan-,$(CI_LEVELS)) $(addprefix check-route-,$(CI_LEVELS)) \
+  $(addprefix ci-early-,$(CI_LEVELS)) equiv-final equiv-placed-case scan-shift scan-shift-case
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
 
@@ -25,10 +25,10 @@ ci:
 	done; \
 	echo "$$passed passed, 0 failed"
 
-# Function checks of the sign-off: lock, design, bench and mutants. OPEN (misses listed in
-# signoff/pending) exits 0, FAIL does not.
+# Function checks of the sign-off: lock, design, bench, mutants and coverage. OPEN (misses
+# listed in signoff/pending) exits 0, FAIL does not.
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff_$*
 
 # Constraints and taps of each placed level
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: place-%

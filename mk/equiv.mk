@@ -1,10 +1,11 @@
-# Equivalence of each level's synthesized and placed netlists with its RTL
+# Equivalence of each level's synthesized, placed and final netlists with its RTL
 
 EQUIV_LEVELS := wheel_shard expiry_sequencer ferret_tmr
 EQUIV_WALL_S ?= 3600
 EQUIV_CLOCKS_ferret_tmr := clk pclk
 
-.PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) equiv-placed $(addprefix equiv-placed-,$(EQUIV_LEVELS)) equiv-placed-case
+.PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) equiv-placed $(addprefix equiv-placed-,$(EQUIV_LEVELS)) equiv-placed-case \
+  equiv-final $(addprefix equiv-final-,$(EQUIV_LEVELS))
 
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
@@ -44,6 +45,25 @@ $(addprefix equiv-placed-,$(EQUIV_LEVELS)): equiv-placed-%: place-%
 	  touch $$out/passed && \
 	  $(SYNTH_HASH) write $$out/stage.hash --value '$(call equiv_placed_settings,$*)' $(call equiv_placed_inputs,$*) && \
 	  echo "equiv-placed-$*: equivalent in $$(cat $$out/runtime.txt)"; \
+	fi
+
+# The last netlist of the flow, after the tree, repair and routing, proved the same way
+equiv_final_inputs = $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/synth/files.txt $(EQUIV_SCRIPTS) scripts/drop_ports.py
+
+equiv-final: $(addprefix equiv-final-,$(EQUIV_LEVELS))
+
+$(addprefix equiv-final-,$(EQUIV_LEVELS)): equiv-final-%: final-%
+	@out=$(BUILD)/$*/equiv_final; \
+	if [ -f $$out/passed ] && \
+	    $(SYNTH_HASH) check $$out/stage.hash --value '$(call equiv_placed_settings,$*)' $(call equiv_final_inputs,$*); then \
+	  echo "equiv-final-$*: netlist unchanged, proved before"; \
+	else \
+	  start=$$(date +%s); \
+	  $(call equiv_placed_run,$*,$(BUILD)/$*/final/$*.v,$$out) && \
+	  echo "$$(( $$(date +%s) - start )) s" > $$out/runtime.txt && \
+	  touch $$out/passed && \
+	  $(SYNTH_HASH) write $$out/stage.hash --value '$(call equiv_placed_settings,$*)' $(call equiv_final_inputs,$*) && \
+	  echo "equiv-final-$*: equivalent in $$(cat $$out/runtime.txt)"; \
 	fi
 
 # The proof must find the gate that the case changes in a copy of a placed netlist. A run that

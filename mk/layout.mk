@@ -166,3 +166,18 @@ check-floorplan-case:
 	  done < $$case.expected; \
 	  echo "check_floorplan failed on $$case.def as expected"; \
 	done
+
+# Router markers and final slack of each level, against the pending list (CI)
+check-route-%: final-%
+	$(PYTHON) scripts/check_route.py $* $(BUILD)/$*/route/route_drc.rpt $(BUILD)/$*/final/final.log
+
+# Each case of tests/cases/check_route must fail, and the clean pair must pass
+check-route-case:
+	@cd tests/cases/check_route && \
+	$(PYTHON) $(CURDIR)/scripts/check_route.py case clean.rpt met.log --pending pending_empty > /dev/null || \
+	  { echo "check_route failed on the clean case"; exit 1; }; \
+	grep -v '^#' cases.txt | while read -r report log; do \
+	  if $(PYTHON) $(CURDIR)/scripts/check_route.py case $$report $$log --pending pending_empty; then \
+	    echo "check_route passed $$report with $$log, which it must fail"; exit 1; \
+	  fi; \
+	done; echo "check_route failed on every bad case as expected"
