@@ -80,7 +80,7 @@ under 40 s together, and ``make bench`` runs them as the sign-off does.
    * - ``test=queues,seed=2``
      - Every port held through two ticks, then released at a different offset in each round with a slow ready, so that queue writes and reads meet
    * - ``test=late,seed=7``
-     - Full slots in two home shards and arms of delay 1 sent just before their tick is due, so that they migrate and reach the next shard after its scan, with random contexts and one port held across the tick; every late event once, on its port, with its deadline, and ``LATE`` above zero
+     - First, migrants of one tick held in shard 2 behind a stream of forwarded cancels, one of them overtaken by its own cancel, with ``TICK`` and ``OWED`` read to show that the tick stays open after the next one falls due. Then full slots in two home shards and arms of delay 1 sent just before their tick is due, so that they migrate and reach the next shard after its scan, with random contexts and one port held across the tick; every late event once, on its port, with its deadline, and ``LATE`` above zero
 
 The workload run at ``WAYS`` = 12 prints ``requests_per_kcycle`` 1,618 and
 ``expiries_per_kcycle`` 5,093 (``make bench``). The first meets its goal of
@@ -113,27 +113,14 @@ Sign-off checks and CI
 ----------------------
 
 For each level, ``signoff run signoff/LEVEL.toml --only
-lock,design,bench,mutants`` runs the lock, design, bench and mutant checks of
-the sign-off. The partitions' design files run the twelve runs of the
-top-level testbench with the partition as the instance under test
+lock,design,bench,coverage,mutants`` runs the lock, design, bench, coverage and
+mutant checks of the sign-off. The partitions' design files run the twelve
+runs of the top-level testbench with the partition as the instance under test
 (``dut.u_shard0``, ``dut.u_sequencer``). The shard's own bench
 (``tests/unit/wheel_shard_tb.sv``, two shards in a ring with a model of the
-sequencer) is an extra bench of the wheel shard, so it counts for mutants.
-Note that an extra bench does not count at a release, and without it the
-shard's mutant figure is lower.
-
-Caught of the 30 mutants drawn over all modules and of the 20 in control
-logic (``signoff run --only lock,design,bench,mutants`` at each level, at the
-commit that sized the late-event queue): wheel shard 26 and 19, expiry
-sequencer 29 and 17, both passing, and top 25 and 17 with the late run,
-which misses the bar of 26 for all modules and is listed in
-``signoff/pending``. The late-event queue entered the top's draw when it grew
-to sixteen entries. The late run catches a lost pop in that queue, but not a
-stuck data bit, because the held port's 128-entry queue takes the late events
-before a second one waits in the shard. The other survivors are a late migrant racing a tick
-close while the next tick is owed (``ring_drained`` stuck at 1, the reset
-value of ``scan_pending``), a back-to-back read of one tombstone bank, and a
-few bits of the merge and steer that only cost throughput.
+sequencer) is an extra bench of the wheel shard, so it counts for coverage and
+mutants. Note that an extra bench does not count at a release, and without it
+the shard's mutant figure is lower.
 
 ``.ci/run`` installs what the checks use and runs ``make ci``, which stops at
 the first failure. Its steps, in order:
@@ -145,9 +132,85 @@ the first failure. Its steps, in order:
   every placed level, and ``signoff run --early`` on each placed DEF
 - ``equiv-placed`` and ``equiv-placed-case``
 
+Coverage
+~~~~~~~~
+
+All runs together must reach 90% of the RTL's lines and of its branches at
+every level. No line or branch is excluded. The figures below come from
+``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``
+on the working tree at 3854740 with the held-migrant phase of the late run,
+which was not yet committed. The times are those of the coverage check on a
+loaded machine, and most of each is the coverage build. The whole command took
+215 s at the shard, 217 s at the sequencer and 432 s at the top, where the
+mutant check takes most of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Time
+   * - ``wheel_shard``
+     - 417 of 417
+     - 147 of 147
+     - 135 s
+   * - ``expiry_sequencer``
+     - 203 of 203
+     - 69 of 69
+     - 116 s
+   * - ``ferret_tmr``
+     - 954 of 954
+     - 321 of 321
+     - 99 s
+
+At the shard the top-level testbench alone also reaches every line and branch.
+The last branch to be reached was a migrant that meets its own tombstone. At
+the top it needs a cancel that overtakes its timer on the ring, which the
+held-migrant phase of the late run makes.
+
+Mutants
+~~~~~~~
+
+Caught of the 30 mutants drawn over all modules and of the 20 in control
+logic, from the same runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (26 needed)
+     - Control logic (14 needed)
+   * - ``wheel_shard``
+     - 27
+     - 19
+   * - ``expiry_sequencer``
+     - 29
+     - 17
+   * - ``ferret_tmr``
+     - 27
+     - 17
+
+At the top the held-migrant phase catches ``ring_drained`` stuck at 1 in
+``u_shard3`` and a wrong reset value of ``scan_pending`` in ``u_shard2``. With
+either, tick T closes before the held migrants reach shard 3, and they leave
+as late events of the next tick. Three survivors remain at the top:
+
+- A stuck data bit in the sixteenth entry of shard 1's late-event queue. Only
+  a tick with sixteen late migrants fills that entry. At the top every late
+  migrant of a tick was armed before the tick fell due, so it is still in the
+  home shard's four-entry injection queue, the ring output register or the
+  next station's input queue when the tick opens, and a tick gets far fewer
+  than sixteen. The shard's unit bench fills the queue by holding its link.
+- A scan beat taken for a late one in the skid register of the expiry stage.
+  It moves ``scan_done`` a cycle or two earlier, but ``ring_drained`` still
+  waits for the beat, so the ports see nothing.
+- A term of the ready of the merge and steer. It stops a shard bus a cycle
+  earlier when its second beat slot is in use, which costs throughput and
+  changes no event or order.
+
 Not yet done
 ------------
 
 - No simulation shifts a pattern through the scan chains in ``shift`` mode.
-- Coverage has not been measured.
 - ``make model`` runs outside CI only.

@@ -1196,7 +1196,7 @@ module ferret_tmr_tb;
   endtask
 
   // Set PRESCALE and the enables after a main reset, then find the tick phase
-  task automatic bring_up(int prescale);
+  task automatic bring_up(int prescale, int probe_shards = SHARDS);
     int setup_cycle;
     wait_ready_status();
     apb_write(REG_PRESCALE, prescale);
@@ -1206,11 +1206,11 @@ module ferret_tmr_tb;
     requests_off_from = NEVER;
     apb_write(REG_CTRL, 32'h3);
     tick_rebase(1, prescale, setup_cycle + prescale - 8, apb_done_cycle + prescale + 24);
-    calibrate();
+    calibrate(probe_shards);
   endtask
 
   // Send one uncontended probe arm per cycle across the phase window of the next tick
-  task automatic calibrate();
+  task automatic calibrate(int probe_shards = SHARDS);
     int k = now_high(cycle) + 1;
     int from = start_low(k) - 6;
     int last_cycle = start_high(k) + 6;
@@ -1220,7 +1220,7 @@ module ferret_tmr_tb;
     end
     while (cycle < last_cycle) begin
       int delay = 1 + (i % 8);
-      send(i % PORTS, make_arm(i % PORTS, i % SHARDS, delay, new_context(rand_range(0, PORTS - 1)), 1'b1));
+      send(i % PORTS, make_arm(i % PORTS, i % probe_shards, delay, new_context(rand_range(0, PORTS - 1)), 1'b1));
       i++;
       @(negedge clk);
     end
@@ -1926,6 +1926,82 @@ module ferret_tmr_tb;
     check_counters();
   endtask
 
+  // Migrants held back by forwarded cancels. Shard 2 sends a migrated cancel whenever its ring output is
+  // free, ahead of its own migrations, so a steady stream of them keeps the migrants of tick T and the marker
+  // behind them in its injection queue. Tick T must stay open until they reach shard 3, while T+1 falls due.
+  task automatic held_migrants();
+    // Shard 2 forwards one cancel in four cycles, and the stream must outlast the reads of TICK and OWED
+    int cancels = (2 * tick_period + 64) / 4;
+    int slots = (cancels + WAYS - 1) / WAYS;
+    int target;
+    result_t result;
+    result_t pool[$];
+    request_t migrants[$];
+    bit [31:0] tick;
+    bit [31:0] owed;
+
+    target = now_high(cycle) + arm_lead((2 * slots + 1) * WAYS);
+
+    // Migrated timers of shard 2 in later slots, for the cancels
+    for (int k = 0; k < slots; k++) begin
+      for (int i = 0; i < 2 * WAYS; i++) begin
+        arm_at(i % PORTS, 2, target + 4 + k, new_context(rand_range(0, PORTS - 1)), result);
+        if (result.status == 0 && result.handle[14]) begin
+          pool.push_back(result);
+        end
+      end
+    end
+
+    // Slot of tick T full in shard 2
+    for (int i = 0; i < WAYS; i++) begin
+      arm_at(i % PORTS, 2, target, new_context(rand_range(0, PORTS - 1)), result);
+    end
+    wait_requests_idle();
+
+    // Three migrants of tick T and then the cancels, all from port 0, so that shard 2 takes them in this order
+    while (cycle < start_low(target) - 40) begin
+      @(negedge clk);
+    end
+    prompt_check = 1'b0;
+    wheel_prompt = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      request_t request = make_arm(0, 2, target - now_low(cycle), new_context(rand_range(0, PORTS - 1)), 1'b0);
+      migrants.push_back(request);
+      send(0, request);
+    end
+    foreach (pool[i]) begin
+      send(0, make_cancel(pool[i].handle, pool[i].user_context));
+    end
+
+    // The last migrant is cancelled from port 1 once it is answered. The cancel overtakes it on the ring
+    // and waits in shard 3 as a tombstone, which drops the migrant when it arrives.
+    while (!results.exists(migrants[2].id)) begin
+      @(negedge clk);
+    end
+    result = results[migrants[2].id];
+    if (result.status != 0 || !result.handle[14]) begin
+      fail($sformatf("held migrant answered %0d with handle %05h, expected a migration", result.status,
+                     result.handle));
+    end else begin
+      send(1, make_cancel(result.handle, result.user_context));
+    end
+
+    // Tick T is still open after T+1 has fallen due
+    while (cycle < start_high(target + 1) + 4) begin
+      @(negedge clk);
+    end
+    apb_read(REG_TICK, tick);
+    apb_read(REG_OWED, owed);
+    if (int'(tick) != target || owed == 0) begin
+      fail($sformatf("TICK %0d and OWED %0d while the migrants of tick %0d are held, expected tick %0d open",
+                     tick, owed, target, target));
+    end
+    wait_requests_idle();
+    settle();
+    prompt_check = 1'b1;
+    wheel_prompt = 1'b1;
+  endtask
+
   // Late migrants: a full slot in two home shards, then arms of its deadline in the last cycles before the
   // tick, so that their migrants reach the next shard after it has scanned the slot
   task automatic test_late();
@@ -1939,8 +2015,10 @@ module ferret_tmr_tb;
     bit [31:0] late_count;
     result_t result;
 
+    // The probes leave shard 3 alone, so that it expires nothing before the held migrants
     power_on();
-    bring_up(64);
+    bring_up(64, SHARDS - 1);
+    held_migrants();
 
     for (int r = 0; r < rounds; r++) begin
       homes[0] = r % 2;
