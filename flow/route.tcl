@@ -66,6 +66,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# A level that has not yet routed in detail stops here when asked (the top,
+# whose partition pins the detailed router cannot reach yet)
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
+  write_db $out/groute.odb
+  write_def $out/groute.def
+  exit
+}
+
 # Antennas. The ASAP7 technology LEF states no antenna rules and the kit has
 # no diode cell, so there is nothing to repair. The check stays in, in case
 # the LEF gains rules.

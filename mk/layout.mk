@@ -117,9 +117,20 @@ abstract-%: final-%
 	      $(PNR_RUN) -log $(BUILD)/$*/abstract/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	  done)
 
+# The top through global routing and its repair only, as far as its flow goes
+# in CI until its partition pins are on the detailed router's tracks
+groute-ferret_tmr: cts-ferret_tmr
+	$(call run_stage,$(BUILD)/ferret_tmr/groute/stage.hash,\
+	  flow/common.tcl flow/floorplan.py flow/ferret_tmr/settings.py flow/route.tcl $(call layout_sdc,ferret_tmr) \
+	  $(BUILD)/ferret_tmr/cts/stage.hash,\
+	  $(BUILD)/ferret_tmr/groute/groute.def,\
+	  env LEVEL=ferret_tmr CORNERS="slow fast" ROUTE_GLOBAL_ONLY=1 $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/ferret_tmr/groute \
+	    CTS_DIR=$(BUILD)/ferret_tmr/cts FLOORPLAN_DIR=$(BUILD)/ferret_tmr/floorplan SDC=$(call layout_sdc,ferret_tmr) \
+	    $(PNR_RUN) -log $(BUILD)/ferret_tmr/groute/groute.log flow/route.tcl > /dev/null)
+
 # Congestion map of the top's global route
-congestion-map-ferret_tmr: route-ferret_tmr
-	$(PYTHON) flow/congestion_map.py $(BUILD)/ferret_tmr/route/routed.def $(BUILD)/ferret_tmr/route/groute.guide \
+congestion-map-ferret_tmr: groute-ferret_tmr
+	$(PYTHON) flow/congestion_map.py $(BUILD)/ferret_tmr/groute/groute.def $(BUILD)/ferret_tmr/groute/groute.guide \
 	  $(BUILD)/ferret_tmr/floorplan/geometry.json runs/ferret_tmr_congestion.png
 
 # The top's routed picture is also the README's small one. The shard's cells

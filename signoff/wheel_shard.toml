@@ -72,6 +72,11 @@ names = ["ring_out_data[44]", "ring_out_data[45]", "ring_out_data[46]", "ring_ou
   "ring_out_data[92]", "ring_out_data[93]"]
 reason = "reserved bits of a ring flit, outside its kind, deadline, migration number and context, driven low"
 
+[[allow]]
+what = "constant_output"
+names = ["stat_event[2]"]
+reason = "the cancel bit of the shard's event counts; the shard counts no cancels and drives it low"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

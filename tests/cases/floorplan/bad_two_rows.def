@@ -11,20 +11,20 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 179982 105840 ) ;
 COMPONENTS 19 ;
     - u_way0.u_macro fakeram_256x64 + FIXED ( 270 63264 ) FN ;
-    - u_way1.u_macro fakeram_256x64 + FIXED ( 20990 63264 ) N ;
-    - u_way2.u_macro fakeram_256x64 + FIXED ( 270 21264 ) FN ;
-    - u_way3.u_macro fakeram_256x64 + FIXED ( 20990 21264 ) N ;
-    - u_tomb0.u_macro fakeram7_256x34 + FIXED ( 37710 63264 ) FN ;
-    - u_tomb1.u_macro fakeram7_256x34 + FIXED ( 50640 63264 ) N ;
-    - u_status.u_macro fakeram7_256x32 + FIXED ( 50640 21264 ) N ;
-    - u_way4.u_macro fakeram_256x64 + FIXED ( 59570 63264 ) FN ;
-    - u_way5.u_macro fakeram_256x64 + FIXED ( 80290 63264 ) N ;
-    - u_way6.u_macro fakeram_256x64 + FIXED ( 59570 21264 ) E ;
-    - u_way7.u_macro fakeram_256x64 + FIXED ( 80290 21264 ) N ;
-    - u_way8.u_macro fakeram_256x64 + FIXED ( 97010 63264 ) FN ;
-    - u_way9.u_macro fakeram_256x64 + FIXED ( 117730 63264 ) N ;
-    - u_way10.u_macro fakeram_256x64 + FIXED ( 97010 21264 ) FN ;
-    - u_way11.u_macro fakeram_256x64 + FIXED ( 117730 21264 ) FN ;
+    - u_way1.u_macro fakeram_256x64 + FIXED ( 24990 63264 ) N ;
+    - u_way2.u_macro fakeram_256x64 + FIXED ( 270 20688 ) FN ;
+    - u_way3.u_macro fakeram_256x64 + FIXED ( 24990 20688 ) N ;
+    - u_tomb0.u_macro fakeram7_256x34 + FIXED ( 41710 63264 ) FN ;
+    - u_tomb1.u_macro fakeram7_256x34 + FIXED ( 58640 63264 ) N ;
+    - u_status.u_macro fakeram7_256x32 + FIXED ( 58640 20688 ) N ;
+    - u_way4.u_macro fakeram_256x64 + FIXED ( 67570 63264 ) FN ;
+    - u_way5.u_macro fakeram_256x64 + FIXED ( 92290 63264 ) N ;
+    - u_way6.u_macro fakeram_256x64 + FIXED ( 67570 20688 ) E ;
+    - u_way7.u_macro fakeram_256x64 + FIXED ( 92290 20688 ) N ;
+    - u_way8.u_macro fakeram_256x64 + FIXED ( 109010 63264 ) FN ;
+    - u_way9.u_macro fakeram_256x64 + FIXED ( 133730 63264 ) N ;
+    - u_way10.u_macro fakeram_256x64 + FIXED ( 109010 20688 ) FN ;
+    - u_way11.u_macro fakeram_256x64 + FIXED ( 133730 20688 ) FN ;
     - first_flop SDFHx1_ASAP7_75t_R + PLACED ( 40000 10260 ) N ;
     - second_flop SDFHx1_ASAP7_75t_R + PLACED ( 41350 10260 ) N ;
     - hole_flop SDFHx1_ASAP7_75t_R + PLACED ( 42000 40230 ) N ;
@@ -49,11 +49,11 @@ PINS 8 ;
       + PORT + LAYER M6 ( -89721 -144 ) ( 89721 144 ) + FIXED ( 89991 101337 ) N ;
 END PINS
 BLOCKAGES 5 ;
-    - PLACEMENT RECT ( 16990 21264 ) ( 20990 105300 ) ;
-    - PLACEMENT RECT ( 46640 21264 ) ( 50640 105300 ) ;
-    - PLACEMENT RECT ( 76290 21264 ) ( 80290 105300 ) ;
-    - PLACEMENT RECT ( 113730 63264 ) ( 117730 105300 ) ;
-    - PLACEMENT RECT ( 37710 21264 ) ( 50640 63264 ) ;
+    - PLACEMENT RECT ( 16990 20688 ) ( 24990 105300 ) ;
+    - PLACEMENT RECT ( 50640 20688 ) ( 58640 105300 ) ;
+    - PLACEMENT RECT ( 84290 20688 ) ( 92290 105300 ) ;
+    - PLACEMENT RECT ( 125730 63264 ) ( 133730 105300 ) ;
+    - PLACEMENT RECT ( 41710 20688 ) ( 58640 62688 ) ;
 END BLOCKAGES
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + ROUTED M6 288 + SHAPE STRIPE ( 270 104037 ) ( 179712 104037 ) + USE POWER ;
