@@ -2,10 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner with
-the 5% derates, the setup uncertainty and the SRAMs' 10% derate, with ideal
-clocks (no tree has been built yet). Area is the design area that the placer
-reports, SRAMs included; at the top it includes the partitions. Hold, DRC and
-detailed routing have not been run yet.
+the 5% derates, the setup uncertainty and the SRAMs' 10% derate; up to
+placement with ideal clocks, from the first routing on with the built tree and
+extracted parasitics. Hold is at the fast corner. Area is the design area that
+the placer reports, SRAMs included; at the top it includes the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -60,13 +60,26 @@ detailed routing have not been run yet.
      - 2 (top)
      - not run
      - 11,963 / 7,656 / 93,005
+   * - First routing, 12 ways (*First routing and sign-off at 12 ways*)
+     - 63cd197
+     - shard / sequencer / top
+     - GDS / GDS / global route
+     - +18.2 / +13.5 / -391.2 (global-route estimate)
+     - 0 / 0 / -344,000
+     - +7.8 / +7.7 / -13.6
+     - 0 / 34 / 7
+     - 0 / 0 / not routed
+     - 12,335 / 8,080 / not routed
 
 Records:
 
 - *First synthesis and the choice of WAYS*
 - *Placement at 12 ways*
 - *Latency measurement*
+- *First routing and sign-off at 12 ways*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
-``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, and the top's
-congestion after global route is ``ferret_tmr_congestion.png``.
+``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
+partitions ``wheel_shard_routed.png`` and ``expiry_sequencer_routed.png``, and
+the top's congestion after its placement-stage global route is
+``ferret_tmr_congestion.png``.

@@ -11,9 +11,12 @@ times, and `expiry_sequencer`.
 
 ![Placed top: four shards around the band, the sequencer on the east edge](runs/ferret_tmr_small.png)
 
-**Status: not signed off.** Every level is synthesized, proved equal to its RTL and
-placed on its designed floorplan. Clock trees, routing, GDS and the full sign-off
-run are the next work.
+**Status: not signed off.** Both partitions are routed to GDS with clean router
+checks, meet setup and hold on extracted parasitics and pass nearly every
+sign-off check. The top reaches global routing only: the detailed router cannot
+reach its partition pins yet, and its timing after the clock tree misses (see
+`signoff/pending`). The RTL is not frozen yet, and the die outline from 63%
+partition utilization is still to be laid out.
 
 ## Targets and results
 
@@ -23,13 +26,14 @@ run are the next work.
 | Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | same |
 | Requests sustained | 1,000 per 1,000 cycles | 1,618 | `make bench`, run `test=workload,seed=1`, commit 188e66e |
 | Expiries with every queue backlogged | 8,000 per 1,000 cycles | 5,093, **open** | same |
-| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | placed, no clock tree: +72.5 ps shard, +55.7 ps sequencer, +53.2 ps top | `make layout`, commit 8339afa, run record *Placement at 12 ways* |
-| Hold at the fast corner | slack at least 0 | not run | |
+| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | routed, extracted: +18.2 ps shard (sign-off +20.0), +13.5 ps sequencer; top after global route -391.2 ps, **open** | `make layout`, commit 63cd197, run record *First routing and sign-off at 12 ways* |
+| Hold at the fast corner | slack at least 0 | +7.8 ps shard (sign-off +9.4), +7.7 ps sequencer; top -13.6 ps after global route, **open** | same |
 | SLVT share at each level | at most 28% | 8.2% shard, 3.8% sequencer, 2.3% top, placed | `make layout` and `scripts/slvt_share.py`, commit 8339afa |
-| Static IR drop | 3% per rail (2% top, 1% partition) | not run | |
-| Top global route (R7) | no overflow | 2 overflows, under M7 power straps, **open** | `make groute-ferret_tmr`, commit 8339afa |
+| Static IR drop | 3% per rail (2% top, 1% partition) | shard and sequencer pass sign-off's IR check at 1%; top not run | `signoff run`, commit 63cd197 |
+| Global route | no overflow | shard 0, sequencer 34, top 7, **open** | `make layout`, `make groute-ferret_tmr`, commit 63cd197 |
 | Size | about 270,000 cells, 52 SRAMs | 98,931 synthesized cells, 68 SRAMs at 12 ways | run record *First synthesis and the choice of WAYS* |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design and bench pass at every level; mutants pass at the shard (26/30, 19/20) and the sequencer (29/30, 17/20) and miss at the top (25/30, 26 needed; 17/20 passes), **open**; the layout checks are not run yet | `signoff run --only lock,design,bench,mutants`, commits 15e4113 (partitions) and 1769927 (top) |
+| Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level | `signoff run --only coverage`, bench of 55aad3c |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard: every check passes but structure, whose unread and constant bits are listed since (`--only structure` passes); sequencer: every check run passes; top: function checks pass (mutants 27/30), layout checks not run, **open** | `signoff run`, commit 63cd197 (partitions); `--only lock,design,bench,coverage,mutants` with the bench of 55aad3c (top) |
 
 What is still open stands in the sign-off's list of open items (`signoff/pending`) with its figure.
 
