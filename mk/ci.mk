@@ -5,6 +5,7 @@ CI_PARTITIONS := wheel_shard expiry_sequencer
 CI_OUT := $(BUILD)/ci
 
 CI_STEPS := model-test unit-shard unit-seq latency xprop check-slvt-cases check-floorplan-case check-route-case \
+  check-targets-cases \
   $(addprefix ci-function-,$(CI_LEVELS)) \
   synth equiv layout-partitions groute-ferret_tmr $(addprefix check-floorplan-,$(CI_LEVELS)) \
   $(addprefix check-route-,$(CI_PARTITIONS)) $(addprefix ci-early-,$(CI_LEVELS)) \

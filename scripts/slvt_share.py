@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Threshold-voltage mix of a gate netlist: cells, flops and the SLVT share.
+"""Threshold-voltage mix of a gate netlist or a DEF: cells, flops and the SLVT share.
 
-    slvt_share.py NETLIST.v [--max PERCENT]
+    slvt_share.py NETLIST.v|LAYOUT.def [--max PERCENT]
 
 Fails (exit 1) when SLVT cells pass PERCENT (28 by default) of the standard cells, and (exit 2) when the
 netlist can't be read or holds no standard cell. Taps, fillers and decaps are not counted, since they
@@ -13,6 +13,8 @@ import re
 import sys
 from collections import Counter
 
+COMPONENTS = re.compile(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", re.S | re.M)
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(", re.M)
 STANDARD = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -32,17 +34,19 @@ def main(argv):
     except (OSError, UnicodeDecodeError) as error:
         print(f"slvt_share: cannot read {args.netlist}: {error}", file=sys.stderr)
         return 2
-    if "module" not in text or "endmodule" not in text:
-        print(f"slvt_share: {args.netlist} holds no module", file=sys.stderr)
+    section = COMPONENTS.search(text)
+    if section:
+        cells = [match.group(2) for match in COMPONENT.finditer(section.group(1))]
+    elif "module" in text and "endmodule" in text:
+        cells = [match.group(1) for match in INSTANCE.finditer(text) if match.group(1) not in KEYWORDS]
+    else:
+        print(f"slvt_share: {args.netlist} holds no module and no COMPONENTS section", file=sys.stderr)
         return 2
 
     by_vt = Counter()
     flops = Counter()
     others = Counter()
-    for match in INSTANCE.finditer(text):
-        cell = match.group(1)
-        if cell in KEYWORDS:
-            continue
+    for cell in cells:
         vt = STANDARD.search(cell)
         if not vt:
             others[cell] += 1
