@@ -280,49 +280,104 @@ Floorplan
 
 ::
 
-   y=272 +----------------+--+----------------+--+------+
+   y=267 +----------------+--+----------------+--+------+
          | u_shard0  R0   |  | u_shard1  R0   |  |      |
          | macros north   |  | macros north   |  | u_se |
-   y=166 +----------------+--+----------------+  | quen |
+   y=164 +----------------+--+----------------+  | quen |
    west  | band: ingress, crossbar, links, APB  |  | cer  |  east
-   y=106 +----------------+--+----------------+  |      |
+   y=103 +----------------+--+----------------+  |      |
          | macros south   |  | macros south   |  |      |
          | u_shard3  MX   |  | u_shard2  MX   |  |      |
      y=0 +----------------+--+----------------+--+------+
-         x=0            180  190            370  380   426
+         x=0            168  178            347  357   403
 
-=========  ==========  ==================================================================
-Region     Size (um)   Derivation
-=========  ==========  ==================================================================
-shard      180 x 106   Two macro rows along the outer edge, each 42 um of macro and a
-                       2 um halo, 88 um of height. The 15 macros are 12 x 16.72 + 26.2 =
-                       226.9 um wide in all, so two rows average 113 um, well under
-                       180 um with their pin channels. The first synthesis gives about
-                       13,000 cells and 1,900 um2 of cell area, which at 63% need
-                       3,016 um2. The 18 um of full-width rows below the macros give
-                       3,240 um2 (59%), with the row ends to spare.
-sequencer  46 x 272    Column of 8 queues 172.8 um tall, keep-out 18.72 x 176.8 =
-                       3,310 um2. Cells 40,000 x 0.14 = 5,600 um2, at 63% 8,889 um2.
-                       Width (3,310 + 8,889) / 272 = 44.8, so 46. That gives 61%.
-band       370 x 60    Height from the west pins (below), length of two shards and a
-                       channel.
-channels   10 wide     Between the west and east shards, and before the sequencer.
-die        426 x 272   180 + 10 + 180 + 10 + 46 by 106 + 60 + 106, 115,872 um2, 1.57:1.
-=========  ==========  ==================================================================
+Partition sizes
+~~~~~~~~~~~~~~~
 
-The sequencer and the top are derived from the estimates, at 0.14 um2 a cell.
-The top's 30,000 cells fill 16% of the band and channels, whose size is set by
-pins and wires.
+Each partition is sized at RTL freeze so that its cells take 63% of its free
+area, and the outline stays as it is from then on. The free area is the core
+less the macros with their 2 um halos, the pin channels and any blocked macro
+place. The cell area is that of the netlist as placement receives it, which
+is the synthesized netlist after the floorplan stage has swapped in the scan
+flops, without taps. The floorplan stage writes the cell count, both areas
+and the utilization to ``build/LEVEL/floorplan/utilization.txt``, and the
+figures below come from ``make floorplan-LEVEL`` on the frozen RTL at
+``WAYS`` = 12.
+
+====================  ======  =========  =========  ===========  =================
+Level                 Cells   Cell area  Free area  Utilization  Outline (um)
+                              (um2)      (um2)
+====================  ======  =========  =========  ===========  =================
+``wheel_shard``       14,525  2,458      3,906      62.9%        168.318 x 102.600
+``expiry_sequencer``  27,512  4,466      8,695      51.4%        46.008 x 266.760
+``ferret_tmr`` own    20,201  3,520      24,424     14.4%        402.840 x 266.760
+====================  ======  =========  =========  ===========  =================
+
+The die is 2 x 168.318 + 2 x 10.098 + 46.008 = 402.840 um wide and 2 x 102.600
++ 61.560 = 266.760 um high, which is 1.51:1 and 107,462 um2. The top's own
+cells are not sized by the rule, because the band and channels follow from
+pins and wires (below).
+
+The sequencer misses the rule. Sized for 63%, it is 40.0 um wide, and its
+global route then overflowed on 4,523 edges, almost all vertical, in the logic
+west of the queue column, where the four 512-bit expiry links run along the
+column to the queues. It keeps the 46 um of the first floorplan, where global
+routing left 34 one-track overflows and detailed routing none. The miss stands
+in the sign-off's list of open items.
+
+The 63% rule and the 1.5:1 aspect ratio do not conflict, because the shard's
+proportions are free. Its two macro rows fix a block 152.2 um wide and 86.6 um
+high with the halo, and the free area can lie either in a strip below the
+macros or in a column east of them. A tall shard makes the die nearly square
+and a low one makes it long. We took a height of 102.6 um and then the width
+that gives 63%, 168.318 um. That leaves a strip of about 15 um below the
+macros for the compare logic and a column of about 16 um east of them for the
+expiry stage.
+
+The partitions' pins lie on their own M4 and M5 tracks, and must land on the
+top's tracks in both orientations, or the detailed router finds no access
+point on them (it stopped on 1,830 pins when the outline ignored this). So
+widths snap to the 0.054 um site, the east column starts on a multiple of
+both the site and the 0.048 um pin pitch (0.432 um), which makes the channels
+10.098 um wide, and the shard and band heights are whole rows that lie half a pitch off
+the pin pitch (a row count of 4 mod 8). A north shard (R0) then starts on the
+pitch, and a south shard (MX) mirrors its tracks, which stand a quarter pitch
+above its origin, back onto the top's.
+
+Placement adds repair buffers and resizes cells, and the floorplan check then
+reads about 67% for the shard, against its limit of 72%. The placer pads each
+cell by one site on either side, and with the padding the cells fill 75% of
+the area that it sees as free, so the partitions are placed at a target
+density of 0.80.
+
+=========  =============  ==================================================================
+Region     Size (um)      Derivation
+=========  =============  ==================================================================
+shard      168.3 x 102.6  Two macro rows along the outer edge, each 42 um of macro, 0.576 um
+                          apart, with a 2 um halo below. Four columns of macros and 8 um pin
+                          channels take 152.2 um. The 3,906 um2 free are the strip below
+                          the macros and the column east of them.
+sequencer  46.0 x 266.8   Column of 8 queues 0.576 um apart, 176.8 um tall, keep-out
+                          18.72 x 180.8 = 3,385 um2. At 63% the core would be 40 um wide;
+                          it keeps 46 um (see above).
+band       346.7 x 61.6   Height from the west pins (below), length of two shards and a
+                          channel.
+channels   10 wide        Between the west and east shards, and before the sequencer.
+die        402.8 x 266.8  168.3 + 10.1 + 168.3 + 10.1 + 46.0 by 102.6 + 61.6 + 102.6.
+=========  =============  ==================================================================
 
 **Shard.** At 12 ways the macros stand in two rows along the outer edge, with
 the compare logic right below them. Way banks stand in mirrored pairs, each
 pair facing one pin channel, and signals turn from M4 onto M5 over the macros.
-One row holds at most eight way banks and the three narrow macros (8 x 16.72 +
-26.2 = 160 um), and ``WAYS`` = 10 would already need 193 um, so above 8 ways
-the row splits in two. The plan first sized the shard for 50,000 cells, and
-its logic came out at about 13,000, so two rows fit in the same 180 x 106
-outline. The exact rows, their channels and the placed figures are recorded
-in the run record *Placement at 12 ways*.
+A pin channel serves about 280 pins of two macros and is 6 to 8 um wide,
+because at 3 to 4 um the shard's global route overflowed along the macro
+block. At the frozen width one row holds at most six way banks and the three
+narrow macros (6 x 16.72 + 26.2 = 126.5 um and five channels), so above six
+ways the row splits in two. At 12 ways there are four columns, three of way bank pairs
+and one of the tombstones over the status macro, and each column has one pin
+channel through both rows. The place beside the status macro is blocked,
+because rows left there would run into its pin channel. The run records
+*Placement at 12 ways* and *Outline at RTL freeze* give the placed figures.
 
 North shards are placed R0 and south shards MX, so all four show the same
 edges to the band and to the east.
@@ -353,9 +408,20 @@ counters (43). That is 1,074 nets, 49% of the tracks.
 sequencer. APB, scan, clocks and resets enter on the north edge and reach the
 band on M7 over the north shards, so they stay out of the channels.
 
+The top's M7 straps start 0.5 um from the west edge at a 10.8 um pitch, which
+puts a VDD and VSS pair 5 um inside the channel between the west and east
+shards. The channel's west side must stay clear of a pair, because the
+western links turn into the band there and a pair's via stacks down to the
+band's rails take their tracks. A pair 2.4 um inside the channel overflowed
+the top's global route on 51 edges there (run record *Outline at RTL
+freeze*).
+
 **Pins.** The top has requests and responses on the band's west edge in port
 order, expiry ports on the east edge beside their queues, and APB, clocks,
-resets and scan on the north edge. A shard has requests and responses at the
+resets and scan on the north edge. There each chain's pins stand above the
+partition pins that they meet, and APB is split into its outputs west of the
+north-west shard's scan pins and its inputs east of them. A shard has
+requests and responses at the
 west end of its band edge, the ring at the middle of that edge, and its expiry
 link on its east edge next to the band (15 um at 18 pins per um). The sequencer
 takes the four expiry links on its west edge near the band.
@@ -374,7 +440,7 @@ Request to status update                  Direct  Migrated  Third migrated
 input register at the pin                 0       0         0
 route, skid buffer                        1       1         1
 arbitration, crossbar output register     2       2         2
-shard input register (190 um of band)     3       3         3
+shard input register (180 um of band)     3       3         3
 ring output register                              4         4
 next station's input register                     5         5
 slot read issued                          4       6         6
@@ -493,9 +559,9 @@ carried at one access per cycle, and all figures are estimates.
 ====================  ===================  =====  ======
 Level                 Macros (mW)          mW     mW/mm2
 ====================  ===================  =====  ======
-``wheel_shard``       12 x 3.0 + 3 x 1.8   41.4   2,170
-``expiry_sequencer``  8 x 2.0              16.0   1,280
-die                   4 x 41.4 + 16.0      181.6  1,570
+``wheel_shard``       12 x 3.0 + 3 x 1.8   41.4   2,400
+``expiry_sequencer``  8 x 2.0              16.0   1,500
+die                   4 x 41.4 + 16.0      181.6  1,720
 ====================  ===================  =====  ======
 
 Logic power comes from the workload run's activity at sign-off and is not
@@ -524,9 +590,8 @@ total nearest 270,000 while no level passes 110,000 cells, which gives 12. The
 total is then still about a third of the estimate, because the shard's state
 lives in its SRAMs and the logic around them is a few wide compares, queues
 and one pipeline. Each partition is sized from 63% utilization at RTL freeze,
-and the outline never grows. The shard keeps its 180 x 106 um outline at 12
-ways (see Floorplan). Synthesis uses RVT first, and SLVT stays at or below 28%
-of the cells at each level.
+and the outline never grows (see Floorplan, Partition sizes). Synthesis uses
+RVT first, and SLVT stays at or below 28% of the cells at each level.
 
 Fixed names
 -----------

@@ -21,12 +21,20 @@ FLOW = Path(__file__).resolve().parent
 SITE = 0.054
 ROW = 0.27
 DBU = 1000
+PIN_PITCH = 0.048
+# The east column starts on both the pin pitch and the site, so that the die
+# stays a whole number of sites wide
+COLUMN_GRID = 0.432
 
-# Plan figures, before snapping
-SHARD_WIDTH = 180.0
-SHARD_HEIGHT = 106.0
+# Plan figures, before snapping. The partitions were sized at RTL freeze for
+# 63% of their free area, and the outline stays as it is from then on.
+SHARD_WIDTH = 168.32
+SHARD_HEIGHT = 101.8
 BAND_HEIGHT = 60.0
 CHANNEL = 10.0
+# The sequencer keeps its first width. Sized for 63% (40.0 um), its logic
+# west of the queue column overflowed 4,523 global-route edges, almost all
+# vertical, where the four expiry links run along the column to the queues.
 SEQUENCER_WIDTH = 46.0
 
 # Stacked SRAMs stand this far apart. Abutted, the wire to the lowest read
@@ -53,12 +61,28 @@ def snap(value, grid):
     return round(round(value / grid) * grid, 4)
 
 
+def rows_half_pitch_off(value):
+    """Least height of whole rows at or above value that lies half an M4/M5
+    pitch off that pitch (row counts of 4 mod 8)."""
+    rows = math.ceil(value / ROW - 1e-6)
+    while round(rows * ROW / PIN_PITCH % 1, 6) != 0.5:
+        rows += 1
+    return round(rows * ROW, 4)
+
+
 def chip_plan():
-    """Outlines of the partitions in the top and the regions between them."""
+    """Outlines of the partitions in the top and the regions between them.
+
+    Partition pins lie on the partition's own M4 and M5 tracks, and must land
+    on the top's tracks in both orientations. So the east column starts on the
+    pin pitch and the site, and the shard and band heights lie half a pitch off it: then a
+    north shard (R0) starts on the pitch, and a south shard (MX) flips its
+    tracks, which stand a quarter pitch above its origin, back onto the top's.
+    """
     shard_w = snap(SHARD_WIDTH, SITE)
-    shard_h = snap_down(SHARD_HEIGHT, ROW)
-    band_h = snap_up(BAND_HEIGHT, ROW)
-    channel = snap(CHANNEL, SITE)
+    shard_h = rows_half_pitch_off(SHARD_HEIGHT)
+    band_h = rows_half_pitch_off(BAND_HEIGHT)
+    channel = round(snap_up(shard_w + CHANNEL, COLUMN_GRID) - shard_w, 4)
     seq_w = snap(SEQUENCER_WIDTH, SITE)
     die_w = round(2 * shard_w + 2 * channel + seq_w, 4)
     die_h = round(2 * shard_h + band_h, 4)
@@ -300,6 +324,7 @@ def write_tcl(geo, path):
     lines.append(f"set fp_clock_layers {geo['layers']['clock']}")
     lines.append(f"set fp_place_density {geo['place_density']}")
     lines.append(f"set fp_tap_distance {geo['tap_distance']}")
+    lines.append(f"set fp_free_area {geo['free_area']}")
     masters = sorted({s["master"] for s in geo["macros"]})
     lines.append("set fp_macro_slots [dict create]")
     for master in masters:

@@ -124,6 +124,24 @@ global_connect
 # Scan flops replace the plain ones now, so that placement and timing see them
 source $flow_dir/scan_swap.tcl
 
+# Cell area as placement receives it, the basis of the partition sizes
+set micron [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  }
+}
+set utilization [format "%d cells, cell area %.1f um2, free area %.1f um2, utilization %.1f%%" \
+  $cells $cell_area $fp_free_area [expr {100.0 * $cell_area / $fp_free_area}]]
+puts "floorplan: $utilization"
+set report [open $out/utilization.txt w]
+puts $report $utilization
+close $report
+
 report_design_area
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

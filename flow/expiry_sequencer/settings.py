@@ -21,25 +21,38 @@ PDN = {
 }
 
 TAP_DISTANCE = 25
-PLACE_DENSITY = 0.72
+# The placer pads every cell by a site on each side, which turns the 63% of
+# the floorplan into 75% of the placer's own free area.
+PLACE_DENSITY = 0.80
 UTILIZATION_MAX = 0.72
 
 # Pins in the sequencer's frame, which is the top's frame shifted east. The
 # four expiry links arrive where their shards leave them: u_shard2 below the
 # band, u_shard3 and u_shard0 in the band's lower and upper halves, u_shard1
-# above it.
+# above it. A shard's expiry pins lie 2 to 30 um from its band edge.
+def expiry_link(shard):
+    return [("shard_exp_valid", shard), ("shard_exp_ready", shard), ("shard_exp_mask", 4 * shard, 4 * shard + 3),
+            ("shard_exp_data", 256 * shard, 256 * shard + 255)]
+
+
+def left_groups():
+    import floorplan
+    band = floorplan.chip_plan()["band"]
+    low, high = band[1], band[3]
+    control = ["tick_due", "shards_ready", "shard_scan_done", "shard_ring_drained", "rst", "clk", "scan_en",
+               "scan_in", "scan_out", "tick_open", "tick_value", "tick_now", "tick_owed", "tick_is_open",
+               "stat_expired", "error_owed_sat"]
+    return [
+        (expiry_link(2), low - 32.0, low - 2.0),
+        (expiry_link(3), low + 0.5, low + 22.5),
+        (control, low + 23.0, low + 37.5),
+        (expiry_link(0), low + 38.0, high),
+        (expiry_link(1), high + 2.0, high + 32.0),
+    ]
+
+
 PIN_EDGES = {
-    "left": {
-        "layers": ["M4", "M6"],
-        "groups": [
-            ([("shard_exp_valid", 2), ("shard_exp_ready", 2), ("shard_exp_mask", 8, 11), ("shard_exp_data", 512, 767)], 74.0, 104.0),
-            ([("shard_exp_valid", 3), ("shard_exp_ready", 3), ("shard_exp_mask", 12, 15), ("shard_exp_data", 768, 1023)], 106.5, 128.5),
-            (["tick_due", "shards_ready", "shard_scan_done", "shard_ring_drained", "rst", "clk", "scan_en", "scan_in", "scan_out",
-              "tick_open", "tick_value", "tick_now", "tick_owed", "tick_is_open", "stat_expired", "error_owed_sat"], 129.0, 143.5),
-            ([("shard_exp_valid", 0), ("shard_exp_ready", 0), ("shard_exp_mask", 0, 3), ("shard_exp_data", 0, 255)], 144.0, 166.0),
-            ([("shard_exp_valid", 1), ("shard_exp_ready", 1), ("shard_exp_mask", 4, 7), ("shard_exp_data", 256, 511)], 168.0, 198.0),
-        ],
-    },
+    "left": {"layers": ["M4", "M6"], "groups": left_groups()},
     # exp port q beside queue q, port 0 at the north end; filled in from the macro column
     "right": {"layers": ["M6"], "queues": True},
 }

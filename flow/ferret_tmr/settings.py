@@ -8,13 +8,17 @@ PARTITION_HALO = (1.08, 1.08)
 LAYERS = {"signal": "M2-M7", "clock": "M4-M7", "pins": ["M4", "M6", "M7"], "supply_pins": "M9"}
 
 # Power grid: rails joined straight to M7, M7 over the partitions meets their
-# M6 supply pins, M8 and M9 carry the current to the bump points.
+# M6 supply pins, M8 and M9 carry the current to the bump points. The M7
+# offset puts a strap pair 5 um inside the channel between the west and east
+# shards. Keep the channel's west side clear of a pair, because the western
+# expiry links turn into the band there and a pair's via stacks take their
+# tracks: a pair 2.4 um inside overflowed the global route on 51 edges.
 PDN = {
     "rail_width": 0.018,
     "rail_pitch": 0.54,
     "m7_width": 0.544,
     "m7_pitch": 10.8,
-    "m7_offset": 2.0,
+    "m7_offset": 0.5,
     "m8_width": 1.6,
     "m8_pitch": 21.6,
     "m8_offset": 5.0,
@@ -77,32 +81,47 @@ def west_groups():
     return groups
 
 
+def north_groups():
+    """Offsets are in a shard's frame, whose clk pin lies 89.5 to 90.5 um and
+    whose scan pins lie 132 to 135 um from its west end. Every small group
+    gets 6 um, because an M7 strap with its clearance takes 2.7 um and,
+    wherever it falls, must leave tracks for the whole group."""
+    import floorplan
+    plan = floorplan.chip_plan()
+    width = plan["shard"][0]
+    west = plan["partitions"]["u_shard0"]["origin"][0]
+    east = plan["partitions"]["u_shard1"]["origin"][0]
+    sequencer = plan["partitions"]["u_sequencer"]["origin"][0]
+    return [
+        (["scan_en", ("scan_in", 5), ("scan_out", 5)], west + 30.0, west + 36.0),
+        (["rst_n", "clk", "pclk", "presetn"], west + 87.0, west + 93.0),
+        (["apb_prdata", "apb_pready", "apb_pslverr"], west + 94.0, west + 114.0),
+        ([("scan_in", 6), ("scan_out", 6)], west + 115.0, west + 121.0),
+        ([("scan_in", 3), ("scan_out", 3)], west + 122.0, west + 128.0),
+        ([("scan_in", 0), ("scan_out", 0)], west + 129.0, west + 135.0),
+        (["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"], west + 137.0, west + width - 2.0),
+        ([("scan_in", 2), ("scan_out", 2)], east + 123.0, east + 129.0),
+        ([("scan_in", 1), ("scan_out", 1)], east + 130.0, east + 136.0),
+        ([("scan_in", 4), ("scan_out", 4)], sequencer - 8.0, sequencer - 2.0),
+    ]
+
+
 PIN_EDGES = {
     "left": {"layers": ["M4", "M6"], "groups": west_groups()},
     # Each chain's pins stand straight above the partition pins that they
-    # meet (a shard's scan pins lie 132 um from its west end), so that the
-    # scan ports keep the west edge's budget. The other groups spread over
-    # the north-west shard, so that their wires drop into the band between
-    # that shard's own band-edge pin groups. Over a partition these nets have
-    # M7 alone, with no horizontal layer to step aside on. So the pins take
-    # every fourth M7 track, keep 1 um clear of the M7 straps, whose routing
-    # cells have fewer tracks, and APB has the span east of the scan pins.
+    # meet, so that the scan ports keep the west edge's budget. The other
+    # groups spread over the north-west shard, so that their wires drop into
+    # the band between that shard's own band-edge pin groups. Over a partition
+    # these nets have M7 alone, with no horizontal layer to step aside on. So
+    # the pins take every fourth M7 track and keep 1 um clear of the M7
+    # straps, whose routing cells have fewer tracks. APB takes the spans on
+    # both sides of the scan pins, since east of them alone its 81 pins would
+    # fill 81 of 89 tracks.
     "top": {
         "layers": ["M7"],
         "stride": 4,
         "strap_clearance": 1.0,
-        "groups": [
-            (["scan_en", ("scan_in", 5), ("scan_out", 5)], 30.0, 36.0),
-            (["rst_n", "clk", "pclk", "presetn"], 88.0, 92.0),
-            ([("scan_in", 6), ("scan_out", 6)], 117.0, 119.0),
-            ([("scan_in", 3), ("scan_out", 3)], 124.0, 127.0),
-            ([("scan_in", 0), ("scan_out", 0)], 131.0, 134.0),
-            (["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
-              "apb_prdata", "apb_pready", "apb_pslverr"], 137.0, 178.0),
-            ([("scan_in", 2), ("scan_out", 2)], 316.0, 319.0),
-            ([("scan_in", 1), ("scan_out", 1)], 321.0, 324.0),
-            ([("scan_in", 4), ("scan_out", 4)], 372.0, 378.0),
-        ],
+        "groups": north_groups(),
     },
 }
 

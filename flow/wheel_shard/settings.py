@@ -4,12 +4,12 @@
 CORE_MARGIN = (0.27, 0.54)
 
 # Macros by role; how many of each stand in the shard comes from its netlist.
-# A row along the outer edge holds at most eight way banks, so more take a
-# second row below the first.
+# A row along the outer edge of the 170 um shard holds at most six way banks,
+# so more take a second row below the first.
 WAY_MACRO = "fakeram_256x64"
 STATUS_MACRO = "fakeram7_256x32"
 TOMB_MACRO = "fakeram7_256x34"
-WAYS_PER_ROW = 8
+WAYS_PER_ROW = 6
 
 # Pin channels between facing pin edges. Width left over past the upper
 # limit goes to logic east of the macros rather than into wider channels.
@@ -38,7 +38,9 @@ PDN = {
 }
 
 TAP_DISTANCE = 25
-PLACE_DENSITY = 0.72
+# The placer pads every cell by a site on each side, which turns the 63% of
+# the floorplan into 75% of the placer's own free area.
+PLACE_DENSITY = 0.80
 UTILIZATION_MAX = 0.72
 
 # Pins, in the shard's own frame (band edge at the bottom). Spans are in um
@@ -57,7 +59,7 @@ PIN_EDGES = {
             (["clk"], 89.5, 90.5),
             (["ready_out", "stat_event", "error_event", "scan_done", "ring_drained"], 126.0, 132.0),
             (["scan_en", "scan_in", "scan_out"], 132.0, 135.0),
-            (["tick_open", "tick_value", "tick_now"], 138.0, 176.0),
+            (["tick_open", "tick_value", "tick_now"], 138.0, 164.0),
         ],
     },
     "right": {

@@ -8,27 +8,27 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN wheel_shard ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 179982 105840 ) ;
+DIEAREA ( 0 0 ) ( 168318 102600 ) ;
 COMPONENTS 19 ;
-    - u_way0.u_macro fakeram_256x64 + FIXED ( 270 63264 ) FN ;
-    - u_way1.u_macro fakeram_256x64 + FIXED ( 24990 63264 ) N ;
-    - u_way2.u_macro fakeram_256x64 + FIXED ( 270 20688 ) FN ;
-    - u_way3.u_macro fakeram_256x64 + FIXED ( 24990 20688 ) N ;
-    - u_tomb0.u_macro fakeram7_256x34 + FIXED ( 41710 63264 ) FN ;
-    - u_tomb1.u_macro fakeram7_256x34 + FIXED ( 58640 63264 ) N ;
-    - u_status.u_macro fakeram7_256x32 + FIXED ( 58640 20688 ) N ;
-    - u_way4.u_macro fakeram_256x64 + FIXED ( 67570 63264 ) FN ;
-    - u_way5.u_macro fakeram_256x64 + FIXED ( 92290 63264 ) N ;
-    - u_way6.u_macro fakeram_256x64 + FIXED ( 67570 20688 ) E ;
-    - u_way7.u_macro fakeram_256x64 + FIXED ( 92290 20688 ) N ;
-    - u_way8.u_macro fakeram_256x64 + FIXED ( 109010 63264 ) FN ;
-    - u_way9.u_macro fakeram_256x64 + FIXED ( 133730 63264 ) N ;
-    - u_way10.u_macro fakeram_256x64 + FIXED ( 109010 20688 ) FN ;
-    - u_way11.u_macro fakeram_256x64 + FIXED ( 133730 20688 ) FN ;
+    - u_way0.u_macro fakeram_256x64 + FIXED ( 270 60048 ) FN ;
+    - u_way1.u_macro fakeram_256x64 + FIXED ( 24990 60048 ) N ;
+    - u_way2.u_macro fakeram_256x64 + FIXED ( 270 17472 ) FN ;
+    - u_way3.u_macro fakeram_256x64 + FIXED ( 24990 17472 ) N ;
+    - u_tomb0.u_macro fakeram7_256x34 + FIXED ( 41710 60048 ) FN ;
+    - u_tomb1.u_macro fakeram7_256x34 + FIXED ( 58640 60048 ) N ;
+    - u_status.u_macro fakeram7_256x32 + FIXED ( 58640 17472 ) N ;
+    - u_way4.u_macro fakeram_256x64 + FIXED ( 67570 60048 ) FN ;
+    - u_way5.u_macro fakeram_256x64 + FIXED ( 92290 60048 ) N ;
+    - u_way6.u_macro fakeram_256x64 + FIXED ( 67570 17472 ) E ;
+    - u_way7.u_macro fakeram_256x64 + FIXED ( 92290 17472 ) N ;
+    - u_way8.u_macro fakeram_256x64 + FIXED ( 109010 60048 ) FN ;
+    - u_way9.u_macro fakeram_256x64 + FIXED ( 133730 60048 ) N ;
+    - u_way10.u_macro fakeram_256x64 + FIXED ( 109010 17472 ) FN ;
+    - u_way11.u_macro fakeram_256x64 + FIXED ( 133730 17472 ) FN ;
     - first_flop SDFHx1_ASAP7_75t_R + PLACED ( 40000 10260 ) N ;
     - second_flop SDFHx1_ASAP7_75t_R + PLACED ( 41350 10260 ) N ;
-    - hole_flop SDFHx1_ASAP7_75t_R + PLACED ( 42000 40230 ) N ;
-    - exp_flop SDFHx1_ASAP7_75t_R + PLACED ( 170000 10260 ) N ;
+    - hole_flop SDFHx1_ASAP7_75t_R + PLACED ( 45000 40230 ) N ;
+    - exp_flop SDFHx1_ASAP7_75t_R + PLACED ( 160000 10260 ) N ;
 END COMPONENTS
 PINS 8 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -40,24 +40,24 @@ PINS 8 ;
     - scan_out + NET scan_out + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 134412 24 ) N ;
     - exp_valid + NET exp_valid + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M4 ( 0 -12 ) ( 48 12 ) + PLACED ( 179934 2112 ) N ;
+      + PORT + LAYER M4 ( 0 -12 ) ( 48 12 ) + PLACED ( 168270 2112 ) N ;
     - req_valid + NET req_valid + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 2028 24 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
-      + PORT + LAYER M6 ( -89721 -144 ) ( 89721 144 ) + FIXED ( 89991 104037 ) N ;
+      + PORT + LAYER M6 ( -84564 -144 ) ( 84564 144 ) + FIXED ( 84834 99987 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
-      + PORT + LAYER M6 ( -89721 -144 ) ( 89721 144 ) + FIXED ( 89991 101337 ) N ;
+      + PORT + LAYER M6 ( -84564 -144 ) ( 84564 144 ) + FIXED ( 84834 97287 ) N ;
 END PINS
 BLOCKAGES 5 ;
-    - PLACEMENT RECT ( 16990 20688 ) ( 24990 105300 ) ;
-    - PLACEMENT RECT ( 50640 20688 ) ( 58640 105300 ) ;
-    - PLACEMENT RECT ( 84290 20688 ) ( 92290 105300 ) ;
-    - PLACEMENT RECT ( 125730 63264 ) ( 133730 105300 ) ;
-    - PLACEMENT RECT ( 41710 20688 ) ( 58640 62688 ) ;
+    - PLACEMENT RECT ( 16990 17472 ) ( 24990 102060 ) ;
+    - PLACEMENT RECT ( 50640 17472 ) ( 58640 102060 ) ;
+    - PLACEMENT RECT ( 84290 17472 ) ( 92290 102060 ) ;
+    - PLACEMENT RECT ( 125730 60048 ) ( 133730 102060 ) ;
+    - PLACEMENT RECT ( 41710 17472 ) ( 58640 59472 ) ;
 END BLOCKAGES
 SPECIALNETS 2 ;
-    - VDD ( * VDD ) + ROUTED M6 288 + SHAPE STRIPE ( 270 104037 ) ( 179712 104037 ) + USE POWER ;
-    - VSS ( * VSS ) + ROUTED M6 288 + SHAPE STRIPE ( 270 101337 ) ( 179712 101337 ) + USE GROUND ;
+    - VDD ( * VDD ) + ROUTED M6 288 + SHAPE STRIPE ( 270 99987 ) ( 169398 99987 ) + USE POWER ;
+    - VSS ( * VSS ) + ROUTED M6 288 + SHAPE STRIPE ( 270 97287 ) ( 169398 97287 ) + USE GROUND ;
 END SPECIALNETS
 NETS 9 ;
     - clk ( PIN clk ) ( first_flop CLK ) ( second_flop CLK ) ( hole_flop CLK ) ( exp_flop CLK ) + USE SIGNAL ;

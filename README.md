@@ -37,6 +37,16 @@ partition utilization is still to be laid out.
 
 What is still open stands in the sign-off's list of open items (`signoff/pending`) with its figure.
 
+## RTL freeze
+
+The RTL is frozen at commit 15e4113, with `WAYS` = 12. The partitions are
+sized from it and the die outline is derived in *Ferret-TMR plan*, Floorplan,
+Partition sizes: 402.840 x 266.760 um (1.51:1, 107,462 um2), shards of
+168.318 x 102.600 um at 62.9% utilization, and the sequencer at 46.008 x
+266.760 um, which misses the 63% rule (51.4%, see the plan). A later change to
+the RTL needs a reason from a report, the design review's table or a failing
+test.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -45,9 +55,9 @@ What is still open stands in the sign-off's list of open items (`signoff/pending
 | `tb/`, `tests/` | top-level testbench, SRAM models, unit benches, latency and four-state checks, test inputs in `tests/cases/` |
 | `model/`, `murphi/` | transaction-level reference model, protocol models |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement and route stages |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, route, ECO, extraction, GDS and flat timing stages |
 | `signoff/` | sign-off configuration and locked limits of each level, open items |
-| `doc/` | *Ferret-TMR plan*, *Ferret-TMR interface*, *Ferret-TMR verification*, *Protocol models*, *Ferret-TMR design review* |
+| `doc/` | *Ferret-TMR plan*, *Ferret-TMR interface*, *Ferret-TMR verification*, *Protocol models*, *Ferret-TMR design review*, *Ferret-TMR integration notes* (budgets, pin orders, hand-off views) |
 | `runs/` | run records, layout pictures |
 | `tools/` | tool commands and scripts, with their versions and the step each one runs |
 
