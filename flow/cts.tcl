@@ -67,10 +67,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The flow leaves scan_en free, so that the shift paths get their hold repair
-# too. Sign-off's modes fix it by case analysis.
-unset_case_analysis [get_ports scan_en]
-
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
@@ -79,7 +75,14 @@ report_clock_latency -digits 1
 # flat timing across the top reads a few ps less than the block alone.
 repair_design
 repair_timing -setup -setup_margin 10
+
+# Hold is repaired with scan_en free, so that the shift paths get theirs too.
+# Setup is not: with scan_en free at the functional period, its path into the
+# pclk registers' scan muxes read 424 ps short against the crossing's bound,
+# a path that neither mode has.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -setup_margin 0
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

@@ -26,10 +26,12 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 foreach view_corner $corners {
   puts "final: setup at $view_corner"
-  report_checks -path_delay max -corner $view_corner -digits 1
+  report_checks -path_delay max -corner $view_corner -group_path_count 1 -format end -digits 1
   puts "final: hold at $view_corner"
-  report_checks -path_delay min -corner $view_corner -digits 1
+  report_checks -path_delay min -corner $view_corner -group_path_count 1 -format end -digits 1
 }
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -digits 1
 report_design_area

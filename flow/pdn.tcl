@@ -27,8 +27,9 @@ if {$level ne "ferret_tmr"} {
   add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
   add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing 0.096 -pitch $pdn_m7_pitch -offset $pdn_m7_offset
-  add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing 0.4 -pitch $pdn_m8_pitch -offset $pdn_m8_offset
-  add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 0.4 -pitch $pdn_m9_pitch -offset $pdn_m9_offset
+  # Straps 1 um wide or more need 1 um of space along a long run
+  add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing 1.0 -pitch $pdn_m8_pitch -offset $pdn_m8_offset
+  add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 1.0 -pitch $pdn_m9_pitch -offset $pdn_m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M7}
   add_pdn_connect -grid core -layers {M7 M8}

@@ -8,7 +8,6 @@ read_db $::env(CTS_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 set_wire_estimates
 set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
 
@@ -57,7 +56,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8 -setup_margin 0
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
 
@@ -66,8 +67,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# A level that has not yet routed in detail stops here when asked (the top,
-# whose partition pins the detailed router cannot reach yet)
+# Stop here when only the global route is asked for (the top's congestion map)
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
   write_db $out/groute.odb
   write_def $out/groute.def

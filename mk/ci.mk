@@ -7,10 +7,9 @@ CI_OUT := $(BUILD)/ci
 CI_STEPS := model-test unit-shard unit-seq latency xprop check-slvt-cases check-floorplan-case check-route-case \
   check-targets-cases \
   $(addprefix ci-function-,$(CI_LEVELS)) \
-  synth equiv layout-partitions groute-ferret_tmr $(addprefix check-floorplan-,$(CI_LEVELS)) \
-  $(addprefix check-route-,$(CI_PARTITIONS)) $(addprefix ci-early-,$(CI_LEVELS)) \
-  $(addprefix equiv-final-,$(CI_PARTITIONS)) equiv-placed-ferret_tmr equiv-placed-case \
-  $(addprefix scan-shift-,$(CI_PARTITIONS)) ci-scan-top ci-scan-case
+  synth equiv layout $(addprefix check-floorplan-,$(CI_LEVELS)) \
+  $(addprefix check-route-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) \
+  equiv-final equiv-placed-case scan-shift ci-scan-case
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
 
@@ -37,12 +36,6 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 # Constraints and taps of each placed level
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: place-%
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place/placed.def --out $(CI_OUT)/signoff_$*.early
-
-# The top has no routed netlist yet, so its chains are shifted in its placed
-# netlist, through the partitions' final ones
-.PHONY: ci-scan-top ci-scan-case
-ci-scan-top:
-	$(MAKE) --no-print-directory scan-shift-ferret_tmr SCAN_NETLIST_ferret_tmr=$(BUILD)/ferret_tmr/place/placed.v
 
 # The broken-chain cases, on the placed netlists, which every level has
 ci-scan-case:

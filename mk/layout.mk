@@ -77,12 +77,21 @@ route-%: cts-%
 	    FLOORPLAN_DIR=$(BUILD)/$*/floorplan SDC=$(call layout_sdc,$*) \
 	    $(PNR_RUN) -log $(BUILD)/$*/route/route.log flow/route.tcl > /dev/null)
 
+# Last repair on extracted parasitics, rerouting what it touched
+eco-%: route-%
+	$(call run_stage,$(BUILD)/$*/eco/stage.hash,\
+	  $(FLOW_COMMON) flow/eco.tcl $(call layout_sdc,$*) $(BUILD)/$*/route/stage.hash,\
+	  $(BUILD)/$*/eco/routed.odb,\
+	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/eco ROUTE_DIR=$(BUILD)/$*/route \
+	    SDC=$(call layout_sdc,$*) \
+	    $(PNR_RUN) -log $(BUILD)/$*/eco/eco.log flow/eco.tcl > /dev/null)
+
 # Extraction, timing at both corners, final DEF, netlist and SPEF
-final-%: route-%
+final-%: eco-%
 	$(call run_stage,$(BUILD)/$*/final/stage.hash,\
-	  $(FLOW_COMMON) flow/final.tcl $(call layout_sdc,$*) $(BUILD)/$*/route/stage.hash,\
+	  $(FLOW_COMMON) flow/final.tcl $(call layout_sdc,$*) $(BUILD)/$*/eco/stage.hash,\
 	  $(BUILD)/$*/final/$*.def,\
-	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/final ROUTE_DIR=$(BUILD)/$*/route \
+	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/final ROUTE_DIR=$(BUILD)/$*/eco \
 	    SDC=$(call layout_sdc,$*) \
 	    $(PNR_RUN) -log $(BUILD)/$*/final/final.log flow/final.tcl > /dev/null)
 
@@ -117,8 +126,7 @@ abstract-%: final-%
 	      $(PNR_RUN) -log $(BUILD)/$*/abstract/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	  done)
 
-# The top through global routing and its repair only, as far as its flow goes
-# in CI until its partition pins are on the detailed router's tracks
+# The top through global routing and its repair only, for its congestion map
 groute-ferret_tmr: cts-ferret_tmr
 	$(call run_stage,$(BUILD)/ferret_tmr/groute/stage.hash,\
 	  flow/common.tcl flow/floorplan.py flow/ferret_tmr/settings.py flow/route.tcl $(call layout_sdc,ferret_tmr) \
@@ -180,7 +188,7 @@ check-floorplan-case:
 
 # Router markers and final slack of each level, against the pending list (CI)
 check-route-%: final-%
-	$(PYTHON) scripts/check_route.py $* $(BUILD)/$*/route/route_drc.rpt $(BUILD)/$*/final/final.log
+	$(PYTHON) scripts/check_route.py $* $(BUILD)/$*/eco/route_drc.rpt $(BUILD)/$*/final/final.log
 
 # Each case of tests/cases/check_route must fail, and the clean pair must pass
 check-route-case:

@@ -53,7 +53,7 @@ def main():
     pdn = top_settings().PDN
 
     # pdngen puts VDD at the offset and VSS one width and spacing further on
-    spacing = 0.4
+    spacing = 1.0
     vdd_x = pdn["m9_offset"] + pdn["m9_width"] / 2
     vss_x = vdd_x + pdn["m9_width"] + spacing
     if abs(BUMP_PITCH / pdn["m9_pitch"] - round(BUMP_PITCH / pdn["m9_pitch"])) > 1e-6:

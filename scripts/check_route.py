@@ -32,10 +32,13 @@ def final_slacks(text):
     slacks = {}
     sections = re.split(r"^final: (setup|hold) at (\w+)\s*$", text, flags=re.M)
     for kind, corner, body in zip(sections[1::3], sections[2::3], sections[3::3]):
-        found = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", body, re.M)
+        # The section ends where the next report starts; its worst path is
+        # the least slack over its path groups
+        body = re.split(r"^(?:final:|Startpoint:)", body, maxsplit=1, flags=re.M)[0]
+        found = re.findall(r"(-?[\d.]+)\s+(?:slack\s+)?\((?:MET|VIOLATED)\)\s*$", body, re.M)
         if not found:
             raise ValueError(f"no slack line for {kind} at {corner}")
-        slacks[(kind, corner)] = float(found.group(1))
+        slacks[(kind, corner)] = min(float(value) for value in found)
     for kind in ("setup", "hold"):
         for corner in ("slow", "fast"):
             if (kind, corner) not in slacks:

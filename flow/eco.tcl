@@ -1,0 +1,50 @@
+# Last timing repair on the routed layout, timed on its extracted parasitics
+
+source [file join [file dirname [info script]] common.tcl]
+set out $::env(STAGE_DIR)
+
+read_db $::env(ROUTE_DIR)/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_wire_estimates
+
+# Parasitics of the routed layout, at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/routed.spef
+foreach view_corner $corners {
+  read_spef -corner $view_corner $out/routed.spef
+}
+puts "eco: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair, then reroute only what it touched. Fillers come out first, so that
+# new and resized cells find room, and go back in before the detailed route.
+# Hold goes first, with scan_en free for the shift paths, and setup after it:
+# the other way round, 524 hold buffers in the sequencer took back 27 ps of
+# setup that the repair had just won. Setup keeps 12 ps in hand, because the
+# detailed route of the new cells took up to 10 ps back.
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -setup_margin 0
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 12
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+check_placement
+write_db $out/routed.odb
+write_def $out/routed.def
