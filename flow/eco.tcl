@@ -28,6 +28,18 @@ report_tns -digits 1
 # detailed route of the new cells took up to 10 ps back.
 remove_fillers
 global_route -start_incremental
+
+# Slew on the extracted wires, with scan_en free: under its case analysis
+# the scan enable tree is constant and goes unchecked, and sign-off read 335
+# ps on 11 of the shard's scan enable pins against the 320 ps limit. The top
+# leaves this out, because there it buffers the nets over the partitions
+# against crosstalk, which no limit asks for.
+if {$level ne "ferret_tmr"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
