@@ -382,7 +382,7 @@ because rows left there would run into its pin channel. The run records
 North shards are placed R0 and south shards MX, so all four show the same
 edges to the band and to the east.
 
-**Sequencer.** The queues stand in one abutted column on the east edge, centred
+**Sequencer.** The queues stand in one column on the east edge, 0.576 um apart, centred
 on the band, each beside its port's pins, with the merge logic on the west side
 facing the shards. The east output registers sit west of the column and reach
 their pins on M6 over the macros.

@@ -6,6 +6,8 @@
 
 import argparse
 import fnmatch
+import os
+import re
 import sys
 
 import klayout.db as db
@@ -26,9 +28,15 @@ def main():
     tech.load(args.tech)
     options = tech.load_layout_options
     config = options.lefdef_config
-    # LEF paths are given here in full, since the technology's own count from
-    # the DEF's folder and a wrong one only warns
-    config.lef_files = args.lef
+    # LEF paths are given in full, since the reader takes relative ones from
+    # the DEF's folder and only warns for one that it cannot find. A block
+    # whose LEF was lost so had no size, and its mirrored copies were placed
+    # a block's height too low.
+    missing_lef = [path for path in args.lef if not os.path.isfile(path)]
+    if missing_lef:
+        print(f"gds_merge: no LEF file {' '.join(missing_lef)}", file=sys.stderr)
+        return 1
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     # Macros become ghost cells that the GDS files fill
     config.macro_resolution_mode = 2
@@ -52,6 +60,19 @@ def main():
         missing.append(cell.name)
     if missing:
         print(f"gds_merge: no layout for {len(missing)} masters: {' '.join(sorted(missing)[:20])}", file=sys.stderr)
+        return 1
+
+    # Every placed instance must lie inside the die
+    with open(args.def_file) as handle:
+        text = handle.read(200000)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    corners = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    die = db.DBox(*(int(value) / units for value in corners.groups()))
+    outside = [inst.cell.name for inst in top.each_inst()
+               if not inst.cell.bbox().empty() and (not die.enlarged(0.001, 0.001).contains(inst.dbbox().p1)
+               or not die.enlarged(0.001, 0.001).contains(inst.dbbox().p2))]
+    if outside:
+        print(f"gds_merge: {len(outside)} instances outside the die, first of {outside[0]}", file=sys.stderr)
         return 1
 
     # The libraries' unused cells stand as top cells of their own

@@ -21,11 +21,9 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 write_guides $out/groute.guide
 
 # Detailed routing starts only from a global route within the level's
-# overflow allowance, which is a known miss of the first floorplans: 2 edges
-# at the east side of the shard's macro block, 34 in the sequencer's logic
-# west of its SRAM column, and 7 at the top, most behind the west request
-# pins, where the port buffers crowd. Each edge lacks one or two tracks.
-set overflow_allowed [dict get {wheel_shard 2 expiry_sequencer 34 ferret_tmr 7} $level]
+# overflow allowance. Only the sequencer has one, a known miss: 3 edges in its
+# logic west of the queue column, each one track short.
+set overflow_allowed [dict get {wheel_shard 0 expiry_sequencer 3 ferret_tmr 0} $level]
 set overflow 0
 if {[file exists $out/congestion.rpt]} {
   set report [open $out/congestion.rpt]
