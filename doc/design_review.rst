@@ -61,7 +61,7 @@ plan.
    * - R9
      - ``WAYS`` = 10 makes the macro row 193 um in a 180 um shard.
      - serious
-     - Taken at ``WAYS`` = 12. The way banks stand in two macro rows within the same 180 x 106 um outline, because the shard's logic is about 13,000 cells. No level passes 110,000 cells.
+     - Taken at ``WAYS`` = 12. The way banks stand in two macro rows, because the shard's logic is about 13,000 cells; the shard was then sized from 63% utilization at RTL freeze (168.3 x 102.6 um). No level passes 110,000 cells.
      - *First synthesis and the choice of WAYS*
    * - R10
      - A request behind one scan and one ring access reads its status at cycle 8 or 9, which the stated request headroom left out.

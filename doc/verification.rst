@@ -209,8 +209,19 @@ as late events of the next tick. Three survivors remain at the top:
   earlier when its second beat slot is in use, which costs throughput and
   changes no event or order.
 
+Scan shift
+----------
+
+``make scan-shift`` traces every chain of each level's final netlist from
+``scan_out`` back to ``scan_in`` (at the top through the partitions' own
+netlists), then shifts 384 pseudo-random bits, a walking one and a walking
+zero through all chains at once and checks every bit at the outputs, allowing
+for each chain's inversions. An unknown or wrong bit, or a chain that cannot
+be traced, fails. ``make scan-shift-case`` breaks chains in five ways (a scan
+input tied, two swapped, a scan enable tied low in the shard and at the top)
+and passes only if every case fails. Both run in CI.
+
 Not yet done
 ------------
 
-- No simulation shifts a pattern through the scan chains in ``shift`` mode.
 - ``make model`` runs outside CI only.

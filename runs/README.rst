@@ -70,6 +70,16 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 34 / 7
      - 0 / 0 / not routed
      - 12,335 / 8,080 / not routed
+   * - Frozen outline, sign-off (*Sign-off on the frozen outline*)
+     - a7e6a9f
+     - shard / sequencer / top
+     - GDS, sign-off / GDS, sign-off / GDS, sign-off
+     - +9.4 / +0.5 / +3.6
+     - 0 / 0 / 0
+     - +11.3 / +12.2 / +0.2
+     - 0 / 3 / 0
+     - 0 / 0 / 0
+     - 12,362 / 8,101 / 85,756
 
 Records:
 
@@ -77,9 +87,11 @@ Records:
 - *Placement at 12 ways*
 - *Latency measurement*
 - *First routing and sign-off at 12 ways*
+- *Outline at RTL freeze*
+- *Sign-off on the frozen outline*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
-partitions ``wheel_shard_routed.png`` and ``expiry_sequencer_routed.png``, and
-the top's congestion after its placement-stage global route is
-``ferret_tmr_congestion.png``.
+levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
+``ferret_tmr_routed.png``. ``ferret_tmr_congestion.png`` is the top's
+congestion after global route on the first outline (commit 8339afa).

@@ -1,15 +1,29 @@
 name,figure,value
+expiry_sequencer,bench_expiries_per_kcycle,5093
+expiry_sequencer,bench_requests_per_kcycle,1618
+expiry_sequencer,cell_area_um2,5139.84
+expiry_sequencer,core_area_um2,12079.9
+expiry_sequencer,die_area_um2,12273.1
+expiry_sequencer,excepted_endpoints,0
+expiry_sequencer,exceptions,2
+expiry_sequencer,hold_slack_ns,0.011621
+expiry_sequencer,period_ns,0.833
+expiry_sequencer,power_mw,31.8827
+expiry_sequencer,setup_slack_ns,0.003081
+expiry_sequencer,synth_cells,27512
+expiry_sequencer,timed_endpoints,28384
+expiry_sequencer,wire_length_um,335277
 wheel_shard,bench_expiries_per_kcycle,5093
 wheel_shard,bench_requests_per_kcycle,1618
-wheel_shard,cell_area_um2,2770.87
-wheel_shard,core_area_um2,18798.3
-wheel_shard,die_area_um2,19049.3
+wheel_shard,cell_area_um2,2805.53
+wheel_shard,core_area_um2,17032.8
+wheel_shard,die_area_um2,17269.4
 wheel_shard,excepted_endpoints,0
 wheel_shard,exceptions,2
-wheel_shard,hold_slack_ns,0.009401
+wheel_shard,hold_slack_ns,0.011217
 wheel_shard,period_ns,0.833
-wheel_shard,power_mw,54.3215
-wheel_shard,setup_slack_ns,0.019956
+wheel_shard,power_mw,54.373
+wheel_shard,setup_slack_ns,0.008559
 wheel_shard,synth_cells,14525
 wheel_shard,timed_endpoints,18726
-wheel_shard,wire_length_um,214983
+wheel_shard,wire_length_um,220494

@@ -9,14 +9,13 @@ in the tick of its deadline. It is built in ASAP7 for 1.2 GHz at the slow corner
 as a top (`ferret_tmr`) with two hardened partitions: `wheel_shard`, placed four
 times, and `expiry_sequencer`.
 
-![Placed top: four shards around the band, the sequencer on the east edge](runs/ferret_tmr_small.png)
+![Routed top: four shards around the band, the sequencer on the east edge](runs/ferret_tmr_small.png)
 
-**Status: not signed off.** Both partitions are routed to GDS with clean router
-checks, meet setup and hold on extracted parasitics and pass nearly every
-sign-off check. The top reaches global routing only: the detailed router cannot
-reach its partition pins yet, and its timing after the clock tree misses (see
-`signoff/pending`). The RTL is not frozen yet, and the die outline from 63%
-partition utilization is still to be laid out.
+**Status: not signed off.** Both partitions give SIGNOFF PASS. The top routes to
+GDS with no router marker and meets setup and hold on extracted parasitics, in
+flat timing across both levels too, but its expiry ports abut the sequencer's
+pins, which fails the sign-off's port buffer and parasitics checks, and the
+expiry throughput goal is missed (see `signoff/pending`).
 
 ## Targets and results
 
@@ -26,14 +25,16 @@ partition utilization is still to be laid out.
 | Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | same |
 | Requests sustained | 1,000 per 1,000 cycles | 1,618 | `make bench`, run `test=workload,seed=1`, commit 188e66e |
 | Expiries with every queue backlogged | 8,000 per 1,000 cycles | 5,093, **open** | same |
-| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | routed, extracted: +18.2 ps shard (sign-off +20.0), +13.5 ps sequencer; top after global route -391.2 ps, **open** | `make layout`, commit 63cd197, run record *First routing and sign-off at 12 ways* |
-| Hold at the fast corner | slack at least 0 | +7.8 ps shard (sign-off +9.4), +7.7 ps sequencer; top -13.6 ps after global route, **open** | same |
-| SLVT share at each level | at most 28% | 8.2% shard, 3.8% sequencer, 2.3% top, placed | `make layout` and `scripts/slvt_share.py`, commit 8339afa |
-| Static IR drop | 3% per rail (2% top, 1% partition) | shard and sequencer pass sign-off's IR check at 1%; top not run | `signoff run`, commit 63cd197 |
-| Global route | no overflow | shard 0, sequencer 34, top 7, **open** | `make layout`, `make groute-ferret_tmr`, commit 63cd197 |
+| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | routed, extracted: +9.4 ps shard (sign-off +8.6), +0.5 ps sequencer (sign-off +3.1), +3.6 ps top; flat +9.3 ps | `make layout`, `make flat-timing`, commit a7e6a9f, run record *Sign-off on the frozen outline* |
+| Hold at the fast corner | slack at least 0 | +11.3 ps shard (sign-off +11.2), +12.2 ps sequencer (sign-off +11.6), +0.2 ps top; flat +0.1 ps | same |
+| SLVT share at each level | at most 28% | 2.3% shard, 4.7% sequencer, 11.1% top, routed | `make check-targets`, commit a7e6a9f |
+| Static IR drop | 3% per rail (2% top, 1% partition) | 0.69% shard, 0.58% sequencer; top in its sign-off run | `signoff run`, commit a7e6a9f |
+| Global route | no overflow | shard 0, sequencer 3 (**open**), top 0 | `make layout`, commit a7e6a9f |
 | Size | about 270,000 cells, 52 SRAMs | 98,931 synthesized cells, 68 SRAMs at 12 ways | run record *First synthesis and the choice of WAYS* |
 | Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level | `signoff run --only coverage`, bench of 55aad3c |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard: every check passes but structure, whose unread and constant bits are listed since (`--only structure` passes); sequencer: every check run passes; top: function checks pass (mutants 27/30), layout checks not run, **open** | `signoff run`, commit 63cd197 (partitions); `--only lock,design,bench,coverage,mutants` with the bench of 55aad3c (top) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS; top: port buffers and parasitics of the expiry ports fail, **open** | `signoff run --record`, commit a7e6a9f, run record *Sign-off on the frozen outline* |
+| Port registers against the top's mean arrival | within 30 ps | within 21.5 ps at every level, mode and corner | `make check-port-skew`, commit a7e6a9f |
+| Scan shift through every chain | every bit right | 512 bits on each chain (1 a partition, 7 at the top through the partitions), final netlists, no bit wrong or unknown | `make scan-shift`, commit a7e6a9f, in CI |
 
 What is still open stands in the sign-off's list of open items (`signoff/pending`) with its figure.
 
