@@ -105,3 +105,14 @@ was tried: the buffers' nets then crossed the sequencer, where the top has no
 horizontal layer, and global routing overflowed on 10,375 edges. The strip
 was taken out, and both misses stand in the sign-off's list of open items.
 
+The top's DRC check failed on the V6 spacing rule in its power grid's via
+arrays::
+
+  fail rule/V6.S.1-2-3: 33207 of 'Min. spacing between V6 : 45nm' at (43.77, 133.38) in ferret_tmr, ...
+
+The top joins its rails to the M7 straps in one stack, and that stack's V6
+array keeps the default cut pitch. The partitions' M6 to M7 connection
+already carries ``-cut_pitch {0.34 0.08}``; the rail stack needs the same, and
+that change has not been laid out or checked yet. The miss stands in the
+sign-off's list of open items. The top's remaining checks had not ended when
+this record was written.

@@ -14,8 +14,9 @@ times, and `expiry_sequencer`.
 **Status: not signed off.** Both partitions give SIGNOFF PASS. The top routes to
 GDS with no router marker and meets setup and hold on extracted parasitics, in
 flat timing across both levels too, but its expiry ports abut the sequencer's
-pins, which fails the sign-off's port buffer and parasitics checks, and the
-expiry throughput goal is missed (see `signoff/pending`).
+pins, which fails the sign-off's port buffer and parasitics checks, its power
+grid's via arrays break the V6 spacing rule, and the expiry throughput goal is
+missed (see `signoff/pending`).
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ expiry throughput goal is missed (see `signoff/pending`).
 | Global route | no overflow | shard 0, sequencer 3 (**open**), top 0 | `make layout`, commit a7e6a9f |
 | Size | about 270,000 cells, 52 SRAMs | 98,931 synthesized cells, 68 SRAMs at 12 ways | run record *First synthesis and the choice of WAYS* |
 | Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level | `signoff run --only coverage`, bench of 55aad3c |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS; top: port buffers and parasitics of the expiry ports fail, **open** | `signoff run --record`, commit a7e6a9f, run record *Sign-off on the frozen outline* |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS; top: port buffers and parasitics of the expiry ports and the V6 spacing in its power grid's via arrays fail, **open** | `signoff run --record`, commit a7e6a9f, run record *Sign-off on the frozen outline* |
 | Port registers against the top's mean arrival | within 30 ps | within 21.5 ps at every level, mode and corner | `make check-port-skew`, commit a7e6a9f |
 | Scan shift through every chain | every bit right | 512 bits on each chain (1 a partition, 7 at the top through the partitions), final netlists, no bit wrong or unknown | `make scan-shift`, commit a7e6a9f, in CI |
 
