@@ -114,5 +114,17 @@ The top joins its rails to the M7 straps in one stack, and that stack's V6
 array keeps the default cut pitch. The partitions' M6 to M7 connection
 already carries ``-cut_pitch {0.34 0.08}``; the rail stack needs the same, and
 that change has not been laid out or checked yet. The miss stands in the
-sign-off's list of open items. The top's remaining checks had not ended when
-this record was written.
+sign-off's list of open items.
+
+The top's run ended::
+
+  SIGNOFF FAIL ferret_tmr (not signed off): 20 passed; failed: ir, drc, parasitics, clocks, electrical, sdc, constrained, exceptions; open: goals
+  error drop/VDD: power.sources: ['M9', 5.8, 13.6] lies on no wire of VDD
+  error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+Slack (42 of 42), LVS, routing, power, gate simulation, mutants, coverage,
+bench, equivalence and crossings passed. The IR check stopped because the
+generated feed points miss the final grid's M9 straps. The timing audit behind
+clocks, sdc, constrained and exceptions timed out after 60 minutes, on a
+machine that also ran a CI run; those four are not judged. All of these stand
+in the sign-off's list of open items.

@@ -29,11 +29,11 @@ missed (see `signoff/pending`).
 | Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | routed, extracted: +9.4 ps shard (sign-off +8.6), +0.5 ps sequencer (sign-off +3.1), +3.6 ps top; flat +9.3 ps | `make layout`, `make flat-timing`, commit a7e6a9f, run record *Sign-off on the frozen outline* |
 | Hold at the fast corner | slack at least 0 | +11.3 ps shard (sign-off +11.2), +12.2 ps sequencer (sign-off +11.6), +0.2 ps top; flat +0.1 ps | same |
 | SLVT share at each level | at most 28% | 2.3% shard, 4.7% sequencer, 11.1% top, routed | `make check-targets`, commit a7e6a9f |
-| Static IR drop | 3% per rail (2% top, 1% partition) | 0.69% shard, 0.58% sequencer; top in its sign-off run | `signoff run`, commit a7e6a9f |
+| Static IR drop | 3% per rail (2% top, 1% partition) | 0.69% shard, 0.58% sequencer; top not measured (feed points off the straps), **open** | `signoff run`, commit a7e6a9f |
 | Global route | no overflow | shard 0, sequencer 3 (**open**), top 0 | `make layout`, commit a7e6a9f |
 | Size | about 270,000 cells, 52 SRAMs | 98,931 synthesized cells, 68 SRAMs at 12 ways | run record *First synthesis and the choice of WAYS* |
 | Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level | `signoff run --only coverage`, bench of 55aad3c |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS; top: port buffers and parasitics of the expiry ports and the V6 spacing in its power grid's via arrays fail, **open** | `signoff run --record`, commit a7e6a9f, run record *Sign-off on the frozen outline* |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS; top: SIGNOFF FAIL with 20 checks passed (slack, LVS, routing, power, mutants among them); port buffers and parasitics of the expiry ports and V6 spacing in the grid fail, IR stopped on feed points off the straps, and the timing audit timed out, **open** | `signoff run --record`, commit a7e6a9f, run record *Sign-off on the frozen outline* |
 | Port registers against the top's mean arrival | within 30 ps | within 21.5 ps at every level, mode and corner | `make check-port-skew`, commit a7e6a9f |
 | Scan shift through every chain | every bit right | 512 bits on each chain (1 a partition, 7 at the top through the partitions), final netlists, no bit wrong or unknown | `make scan-shift`, commit a7e6a9f, in CI |
 
