@@ -74,3 +74,8 @@ min = 1000
 [[goal]]
 figure = "bench_expiries_per_kcycle"
 min = 8000
+
+# The die outline fixed at RTL freeze, 402.840 x 266.760 um: the outline never grows
+[[goal]]
+figure = "die_area_um2"
+max = 107462
