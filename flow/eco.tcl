@@ -40,10 +40,12 @@ if {$level ne "ferret_tmr"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+set hold_margin [dict get {wheel_shard 5 expiry_sequencer 5 ferret_tmr 5} $level]
+set setup_margin [dict get {wheel_shard 12 expiry_sequencer 12 ferret_tmr 12} $level]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 12
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 

@@ -32,9 +32,10 @@ SHARD_WIDTH = 168.32
 SHARD_HEIGHT = 101.8
 BAND_HEIGHT = 60.0
 CHANNEL = 10.0
-# The sequencer keeps its first width. Sized for 63% (40.0 um), its logic
-# west of the queue column overflowed 4,523 global-route edges, almost all
-# vertical, where the four expiry links run along the column to the queues.
+# The east column holds the sequencer and, east of it, a strip of the top's
+# own rows for the expiry ports' buffers. The column keeps the width fixed at
+# RTL freeze, and whatever the sequencer does not take goes to the strip.
+EAST_COLUMN = 46.0
 SEQUENCER_WIDTH = 46.0
 
 # Stacked SRAMs stand this far apart. Abutted, the wire to the lowest read
@@ -83,8 +84,11 @@ def chip_plan():
     shard_h = rows_half_pitch_off(SHARD_HEIGHT)
     band_h = rows_half_pitch_off(BAND_HEIGHT)
     channel = round(snap_up(shard_w + CHANNEL, COLUMN_GRID) - shard_w, 4)
+    column_w = snap(EAST_COLUMN, SITE)
     seq_w = snap(SEQUENCER_WIDTH, SITE)
-    die_w = round(2 * shard_w + 2 * channel + seq_w, 4)
+    if seq_w > column_w:
+        raise SystemExit(f"floorplan: a sequencer of {seq_w} um does not fit the east column of {column_w} um")
+    die_w = round(2 * shard_w + 2 * channel + column_w, 4)
     die_h = round(2 * shard_h + band_h, 4)
     north_y = round(shard_h + band_h, 4)
     east_x = round(shard_w + channel, 4)
@@ -93,6 +97,7 @@ def chip_plan():
         "die": [0.0, 0.0, die_w, die_h],
         "shard": [shard_w, shard_h],
         "sequencer": [seq_w, die_h],
+        "strip": [round(seq_x + seq_w, 4), 0.0, die_w, die_h],
         "band": [0.0, shard_h, round(2 * shard_w + channel, 4), north_y],
         "channel": channel,
         "channels": [
