@@ -200,3 +200,15 @@ check-route-case:
 	    echo "check_route passed $$report with $$log, which it must fail"; exit 1; \
 	  fi; \
 	done; echo "check_route failed on every bad case as expected"
+
+# The top's own views for the chip, from its routed layout and its
+# partitions' views, one session for each corner
+abstract-ferret_tmr: final-ferret_tmr
+	$(call run_stage,$(BUILD)/ferret_tmr/abstract/stage.hash,\
+	  flow/common.tcl flow/abstract_top.tcl $(call layout_sdc,ferret_tmr) $(BUILD)/ferret_tmr/final/stage.hash,\
+	  $(BUILD)/ferret_tmr/abstract/ferret_tmr.lef,\
+	  for corner in slow typical fast; do \
+	    env LEVEL=ferret_tmr CORNER=$$corner $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/ferret_tmr/abstract \
+	      FINAL_DIR=$(BUILD)/ferret_tmr/final SDC=$(call layout_sdc,ferret_tmr) \
+	      $(PNR_RUN) -log $(BUILD)/ferret_tmr/abstract/abstract_$$corner.log flow/abstract_top.tcl > /dev/null || exit 1; \
+	  done)
