@@ -1,33 +1,35 @@
-# Pin order, supply and clock tables of each level, included by the integration notes
+# Hand-off of every level to chip integration, and the pin tables of the integration notes
 
 HANDOFF_PARTITIONS := wheel_shard expiry_sequencer
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_TABLES := $(addprefix handoff-table-,$(HANDOFF_PARTITIONS) ferret_tmr)
 HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) ferret_tmr
 HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_TABLES := $(addprefix handoff-table-,$(HANDOFF_LEVELS))
 
-# The top's pins are read from its final DEF, or from its placed DEF while the
-# top does not route. The table's header names the file that was read.
-HANDOFF_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/ferret_tmr/final/ferret_tmr.def) \
-  $(BUILD)/ferret_tmr/place/placed.def)
+.PHONY: handoff handoff-tables $(HANDOFF_TABLES) $(addprefix handoff-sdc-,$(HANDOFF_LEVELS)) \
+  $(addprefix handoff-pin-tables-,$(HANDOFF_LEVELS)) check-handoff-cases
 
-.PHONY: handoff-tables $(HANDOFF_TABLES) $(addprefix handoff-sdc-,$(HANDOFF_LEVELS)) check-handoff-constraints-case
+# Pin tables. A partition's are read from its abstract and timing views, the
+# top's from its abstract and timing views and, for the partitions' places,
+# its final DEF. The table's header names the files that were read.
+handoff_views = $(BUILD)/$(1)/abstract/$(1).lef \
+  --lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+pin_table_args_wheel_shard = $(call handoff_views,wheel_shard)
+pin_table_args_expiry_sequencer = $(call handoff_views,expiry_sequencer)
+pin_table_args_ferret_tmr = $(call handoff_views,ferret_tmr) \
+  --placement $(BUILD)/ferret_tmr/final/ferret_tmr.def --block $(HANDOFF_PARTITIONS)
 
-# The tables are read from the views as they stand. Build them first with
-# make layout, or with abstract-LEVEL and place-ferret_tmr.
+# The tables of the integration notes are read from the views as they stand.
+# Build them first with make layout abstract-ferret_tmr.
 handoff-tables: $(HANDOFF_TABLES)
 
-$(addprefix handoff-table-,$(HANDOFF_PARTITIONS)): handoff-table-%:
-	$(PYTHON) scripts/pin_tables.py $(BUILD)/$*/abstract/$*.lef doc/pin_tables_$*.rst --build $(BUILD) \
-	  --lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(BUILD)/$*/abstract/$*_$(corner).lib)
-
-handoff-table-ferret_tmr:
-	$(PYTHON) scripts/pin_tables.py $(HANDOFF_TOP_DEF) doc/pin_tables_ferret_tmr.rst --build $(BUILD) \
-	  --block $(HANDOFF_PARTITIONS)
+$(HANDOFF_TABLES): handoff-table-%:
+	$(PYTHON) scripts/pin_tables.py $(pin_table_args_$*) --out doc/pin_tables_$*.rst --build $(BUILD)
 
 # Hand-off constraints: each mode's SDC with its port delays as numbers from
-# the final layout at each corner. Both SDCs are timed on the layout, and the
-# port slack under the written one must match closure.
+# the final layout at each corner. Both SDCs are timed on the layout, and no
+# port may have more slack under the written one than at closure.
 $(addprefix handoff-sdc-,$(HANDOFF_LEVELS)): handoff-sdc-%: final-%
 	$(call run_stage,$(BUILD)/$*/handoff_sdc/stage.hash,\
 	  flow/common.tcl flow/port_timing.tcl scripts/handoff_constraints.py $(wildcard constraints/$*.*.sdc) \
@@ -47,11 +49,11 @@ $(addprefix handoff-sdc-,$(HANDOFF_LEVELS)): handoff-sdc-%: final-%
 	  done; done)
 
 # The generator must refuse each SDC of tests/cases/handoff_constraints, with
-# the message that its .expected file gives, and the comparison must refuse
-# port slack better than at closure
+# the message that its .expected file gives, the comparison must refuse port
+# slack better than at closure, and the gathering a missing file
 HANDOFF_CASES := $(basename $(wildcard tests/cases/handoff_constraints/*.sdc))
 
-check-handoff-constraints-case:
+check-handoff-cases:
 	@mkdir -p $(BUILD)/handoff_constraints_case
 	@for case in $(HANDOFF_CASES); do \
 	  out=$(BUILD)/handoff_constraints_case/$$(basename $$case); \
@@ -67,3 +69,30 @@ check-handoff-constraints-case:
 	    tests/cases/handoff_constraints/optimistic.tsv; then \
 	  echo "handoff_constraints took slack better than closure"; exit 1; \
 	fi; echo "handoff_constraints refused slack better than closure as expected"
+	@rm -rf $(BUILD)/handoff_gather_case
+	@if $(PYTHON) scripts/handoff_gather.py $(BUILD)/handoff_gather_case \
+	    present.sdc=tests/cases/handoff_constraints/both_bounds.sdc \
+	    missing.lef=tests/cases/handoff_constraints/missing.lef; then \
+	  echo "handoff_gather passed with a missing file"; exit 1; \
+	fi; test ! -e $(BUILD)/handoff_gather_case || { echo "handoff_gather copied files, one missing"; exit 1; }; \
+	echo "handoff_gather refused a missing file as expected"
+
+# Everything the chip needs of each level, gathered in one folder with a
+# manifest. It fails, and copies nothing, when any file is missing.
+handoff_files = \
+  $(1)/$(1).gds=$(BUILD)/$(1)/final/$(1).gds \
+  $(1)/$(1).lef=$(BUILD)/$(1)/abstract/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) \
+  $(1)/$(1).v=$(BUILD)/$(1)/final/$(1).v \
+  $(1)/$(1).spef=$(BUILD)/$(1)/final/$(1).spef \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(1)/$(1).$(mode).$(corner).sdc=$(BUILD)/$(1)/handoff_sdc/$(1).$(mode).$(corner).sdc)) \
+  $(1)/pin_tables_$(1).rst=$(BUILD)/$(1)/pin_tables/pin_tables_$(1).rst
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),gds-$(level) handoff-sdc-$(level) handoff-pin-tables-$(level))
+	@$(PYTHON) scripts/handoff_gather.py $(HANDOFF_OUT) $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+$(addprefix handoff-pin-tables-,$(HANDOFF_LEVELS)): handoff-pin-tables-%: abstract-%
+	@mkdir -p $(BUILD)/$*/pin_tables
+	$(PYTHON) scripts/pin_tables.py $(pin_table_args_$*) --out $(BUILD)/$*/pin_tables/pin_tables_$*.rst --build $(BUILD)
+
