@@ -96,3 +96,33 @@ $(addprefix handoff-pin-tables-,$(HANDOFF_LEVELS)): handoff-pin-tables-%: abstra
 	@mkdir -p $(BUILD)/$*/pin_tables
 	$(PYTHON) scripts/pin_tables.py $(pin_table_args_$*) --out $(BUILD)/$*/pin_tables/pin_tables_$*.rst --build $(BUILD)
 
+# The top's timing view of each corner against flat timing of every level's
+# final netlist and parasitics, and the flat paths through the partition
+# inputs that reach logic before a flop (see the integration notes)
+VIEW_CHECK_OUT ?= $(BUILD)/view_check
+VIEW_CHECK_LIMIT_PS := 5
+VIEW_CHECK_THROUGH := u_shard*/rsp_ready u_shard*/exp_ready u_sequencer/exp_ready* u_sequencer/shard_exp_valid*
+
+.PHONY: handoff-view-check check-view-case
+
+handoff-view-check: abstract-ferret_tmr handoff-sdc-ferret_tmr $(addprefix final-,$(HANDOFF_PARTITIONS))
+	@mkdir -p $(VIEW_CHECK_OUT)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  run=$(VIEW_CHECK_OUT)/$$corner; \
+	  env ROLE=flat CORNER=$$corner $(LAYOUT_ENV) SDC=constraints/ferret_tmr.func.sdc OUT=$$run.flat.tsv \
+	    THROUGH="$(VIEW_CHECK_THROUGH)" $(PNR_RUN) -log $$run.flat.log flow/view_check.tcl > /dev/null && \
+	  env ROLE=bare CORNER=$$corner $(LAYOUT_ENV) SDC=$(BUILD)/ferret_tmr/handoff_sdc/ferret_tmr.func.$$corner.sdc \
+	    OUT=$$run.bare.tsv $(PNR_RUN) -log $$run.bare.log flow/view_check.tcl > /dev/null && \
+	  env ROLE=model CORNER=$$corner $(LAYOUT_ENV) FLAT=$$run.bare.tsv OUT=$$run.model.tsv TABLE=$$run.table.txt \
+	    LIMIT=$(VIEW_CHECK_LIMIT_PS) $(PNR_RUN) -log $$run.model.log flow/view_check.tcl > /dev/null; \
+	  status=$$?; cat $$run.table.txt 2> /dev/null; \
+	  [ $$status -eq 0 ] || { tail -3 $$run.*.log; exit 1; }; \
+	done
+
+# The fast view held to the slow corner's flat figures must fail the check
+check-view-case: handoff-view-check
+	@if env ROLE=model CORNER=fast $(LAYOUT_ENV) FLAT=$(VIEW_CHECK_OUT)/slow.bare.tsv \
+	    OUT=$(VIEW_CHECK_OUT)/case.model.tsv TABLE=$(VIEW_CHECK_OUT)/case.table.txt LIMIT=$(VIEW_CHECK_LIMIT_PS) \
+	    $(PNR_RUN) -log $(VIEW_CHECK_OUT)/case.model.log flow/view_check.tcl > /dev/null; then \
+	  echo "view check passed the fast view against the slow corner"; exit 1; \
+	fi; grep -h "view check:" $(VIEW_CHECK_OUT)/case.model.log; echo "view check failed on the wrong corner as expected"
