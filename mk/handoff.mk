@@ -101,7 +101,11 @@ $(addprefix handoff-pin-tables-,$(HANDOFF_LEVELS)): handoff-pin-tables-%: abstra
 # inputs that reach logic before a flop (see the integration notes)
 VIEW_CHECK_OUT ?= $(BUILD)/view_check
 VIEW_CHECK_LIMIT_PS := 5
-VIEW_CHECK_THROUGH := u_shard*/rsp_ready u_shard*/exp_ready u_sequencer/exp_ready* u_sequencer/shard_exp_valid*
+# The port field of an expiry event is bits 37 to 39 of each of the 16 lanes
+VIEW_CHECK_PORT_FIELD = $(foreach lane,$(shell seq 0 15),$(foreach bit,37 38 39,\
+  u_sequencer/shard_exp_data[$(shell echo $$(( $(lane) * 64 + $(bit) )))]))
+VIEW_CHECK_THROUGH = u_shard*/rsp_ready u_shard*/exp_ready u_sequencer/exp_ready* u_sequencer/shard_exp_valid* \
+  u_shard*/req_valid u_shard*/ring_in_valid u_shard*/tick_now* $(VIEW_CHECK_PORT_FIELD)
 
 .PHONY: handoff-view-check check-view-case
 
