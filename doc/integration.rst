@@ -11,50 +11,230 @@ that the chip's bumps meet. Ports, formats, registers and resets are
 specified in *Ferret-TMR interface*, and the budgets and sizes are derived in
 *Ferret-TMR plan*.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-All views but the constraints are written by ``make`` into the build
-folder, one subfolder for each level. ``make layout`` builds all of them for
-both partitions and then takes the top as far as it goes. A single level
-can be built with ``make gds-LEVEL`` or ``make abstract-LEVEL``, which run
-each earlier stage of that level whose inputs have changed.
+The chip gets the same set of files for every level::
 
-==============================  =====================================================  ===================
-View                            File                                                   Target
-==============================  =====================================================  ===================
-layout                          ``build/LEVEL/final/LEVEL.gds``                        ``gds-LEVEL``
-placed and routed design        ``build/LEVEL/final/LEVEL.def``                        ``final-LEVEL``
-netlist, with scan chains       ``build/LEVEL/final/LEVEL.v``                          ``final-LEVEL``
-parasitics                      ``build/LEVEL/final/LEVEL.spef``                       ``final-LEVEL``
-abstract (partitions)           ``build/LEVEL/abstract/LEVEL.lef``                     ``abstract-LEVEL``
-timing views (partitions)       ``build/LEVEL/abstract/LEVEL_slow.lib``, ``_typical``  ``abstract-LEVEL``
-                                and ``_fast``
-constraints, one file per mode  ``constraints/LEVEL.func.sdc``, ``LEVEL.shift.sdc``    in the repository
-==============================  =====================================================  ===================
+   make handoff
 
-A few properties of these files matter when they are used outside this
-repository:
+builds whatever stage of any level is out of date and gathers the files in
+``build/handoff/LEVEL/``, with ``build/handoff/manifest.tsv`` listing each
+file with its size in bytes and its SHA-256. The command checks that every
+file is there before it copies anything, and fails otherwise. The stages are
+stamped with the content of their inputs, so on finished layouts it only
+writes the pin tables again and copies about 450 MB.
 
-- The platform has no layout for the four SRAM macros, so they stay empty
-  cells in every GDS. The chip's memory layouts must be merged in for them.
-- There is one SPEF per level, because ASAP7 has one set of extraction rules
-  and every corner reads it.
-- The partition abstracts block M1 to M6 over the whole outline, so the top
-  crosses a partition on M7 only.
-- Each timing view is written in a session of its own corner (slow is SS,
-  0.63 V, 100 C, typical is TT and fast is FF), from the ``func`` constraints
-  with the partition's clock tree propagated. The SRAMs have a typical view
-  only, which every corner reads with a 10% derate, so every figure that
-  passes through an SRAM is an estimate.
-- The SDC files take their port delays from the mean clock arrival at the
-  level's registers through ``at_mean_arrival``, a procedure of the sign-off
-  that each file sources. Another timer needs that procedure or its own
-  replacement. Each mode file sources the level's common file by a path
-  relative to the repository root.
-- The top has no abstract or timing view yet. ``make abstract-ferret_tmr``
-  would write them in the same way, but it is not part of ``make layout`` and
-  has not been run.
+=========================  ======================================  ==============================================
+File                       Use                                     What it leaves out
+=========================  ======================================  ==============================================
+``LEVEL.gds``              layout, for the chip's GDS merge        The SRAMs stay empty cells, because the
+                                                                   platform has no layout for them. The chip's
+                                                                   memory layouts must be merged in.
+``LEVEL.lef``              abstract, for placement and routing     Whatever lies under the blockage, which is
+                           over the block                          M1 to M6 over a partition and M1 to M8 over
+                                                                   the top. No antenna figures.
+``LEVEL_CORNER.lib``       timing view of one corner (slow,        Input drivers, and the top's exceptions
+                           typical, fast)                          given with ``-to``. Figures through an SRAM
+                                                                   are estimates.
+``LEVEL.v``                final netlist, scan chains included     Supply connections. The top instantiates
+                                                                   the partitions by module name.
+``LEVEL.spef``             parasitics of the final layout          Any difference between corners, since one
+                                                                   SPEF serves them all. The top's stops at the
+                                                                   partitions' pins.
+``LEVEL.MODE.CORNER.sdc``  constraints of ``func`` and ``shift``   Only the common clock credit that closure
+                           with the port delays in numbers         gives the outputs (see below).
+``pin_tables_LEVEL.rst``   pin order, supply pins, clock           
+                           insertion of the timing views
+=========================  ======================================  ==============================================
+
+The GDS, netlist and SPEF come from each level's final stage, the LEF and
+timing views from its abstract stage (``make abstract-LEVEL``), and the
+constraints from ``make handoff-sdc-LEVEL``. ASAP7 has one set of extraction
+rules, so there is one SPEF per level. In flat timing the top's SPEF is read
+first and each partition's with ``read_spef -path`` on its instance. The
+SRAMs have a typical view only, which every corner reads with a 10% derate,
+so every figure that passes through an SRAM is an estimate, in the views and
+in flat timing alike.
+
+Abstracts
+~~~~~~~~~
+
+A partition's abstract blocks M1 to M6 over its whole outline, and its
+``VDD`` and ``VSS`` pins are its horizontal M6 straps, so the top crosses a
+partition on M7 only. The top's abstract blocks M1 to M8 over the whole die.
+Its only supply pins are its vertical M9 straps, and M9 is free between them.
+The M1, M2 and M8 shapes that the top's DEF also lists as supply pins are the
+ends of rails and straps at the die edge, and the abstract leaves them out.
+Note that the M9 straps, and with them the blockage, reach 9 nm past the
+north and south edges, as they do in the GDS.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written in a session of its own corner (slow is SS,
+0.63 V, 100 C, typical is TT, 0.70 V, 25 C, and fast is FF, 0.77 V, 0 C),
+from the ``func`` constraints with the clock tree propagated and without the
+``set_driving_cell`` lines, because the clock port's driver would otherwise
+count into every arc. With several corners in one session the fast view would
+get the slow clock to output. The top's view is written from its own SPEF
+and its partitions' views of the same corner.
+
+A view is used with its clock propagated, since its checks count from the
+registers' own clock, which the view's clock tree arcs reach. Its delay arcs
+are nominal and take the user's derates like any cell's, while its setup and
+hold checks already carry the 5% derates of the block's own paths.
+
+We compare the top's views with flat timing of every level's final netlist
+and parasitics on four pins, a west and an east input and output, at each
+corner. Both are timed from the clock edge at the ``clk`` pin, with no
+driver, port delay or uncertainty and 5 fF on the outputs. A negative setup
+figure means that the data may arrive after the edge at the pin, because
+the capturing register's clock comes later through the top's tree. For
+example, ``req_valid[0]`` may arrive up to 205.6 ps after the edge at the
+slow corner. ``make handoff-view-check`` fails when a figure differs from
+flat timing by more than 5 ps, and ``make check-view-case`` shows it failing
+on the fast view held to the slow corner's flat figures.
+
+.. table:: The top's timing views against flat timing (ps, view less flat)
+
+   ================  =====================  ==========  ======  =======  =====
+   Pin               Figure                 Flat, slow  Slow    Typical  Fast
+   ================  =====================  ==========  ======  =======  =====
+   ``req_valid[0]``  setup                  -205.6      0.0     0.0      0.0
+   ``req_valid[0]``  hold                   379.7       0.0     0.0      0.0
+   ``rsp_valid[0]``  clock to output, max   776.0       +0.9    +0.8     +0.6
+   ``rsp_valid[0]``  clock to output, min   672.7       -0.1    -0.5     -0.3
+   ``exp_ready[0]``  setup                  -149.8      -1.3    -1.1     -1.0
+   ``exp_ready[0]``  hold                   375.6       +1.7    +1.4     +1.2
+   ``exp_valid[0]``  clock to output, max   683.2       +2.7    +2.2     +1.8
+   ``exp_valid[0]``  clock to output, min   581.8       +1.0    +0.7     +0.8
+   ================  =====================  ==========  ======  =======  =====
+
+The west pins meet the top's own registers, and the view matches flat timing
+there. The east pins stand on the sequencer's pins, so their figures pass
+through the sequencer's view inside the top's view and differ by up to
+2.7 ps. The minimum clock to output of ``exp_valid[0]`` is 1.0 ps later in
+the view than in flat timing, which is that much optimistic for the chip's
+hold. The
+figures come from ``make check-view-case`` at commit e8484fd, on the final
+layouts of the run record *Sign-off on the frozen outline*.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The closure constraints in ``constraints/`` stay as they are. Their port
+delays count from the mean clock arrival at the level's own registers, which
+they get from ``at_mean_arrival``, a procedure of the sign-off's SDC library.
+It returns ``-clock clk -reference_pin PIN`` for the register whose clock pin
+is nearest that mean, so a timer with that library times each port from the
+arrival at that register, the latest for an input's setup and the earliest
+for its hold. A chip team's timer has no such procedure, so the hand-off files
+carry numbers instead. ``scripts/handoff_constraints.py`` writes one file for
+each level, mode and corner from the final layout. It inlines the common file
+that each mode file sources, drops the library, and writes each port delay
+against ``-clock`` alone, moved by the reference register's arrival at that
+corner:
+
+=================  =======================  ========================
+Delay              ``-max``                 ``-min``
+=================  =======================  ========================
+input              plus the latest arrival  plus the earliest arrival
+output             less the earliest        less the latest
+=================  =======================  ========================
+
+For example, in ``ferret_tmr.func.slow.sdc`` the reference register of
+``clk`` is reached at 462.7 ps earliest and 533.7 ps latest (the mean of the
+top's registers is 498.2 ps), so the west inputs' 375 ps becomes
+``-max [expr {375 + 533.7}]`` and their minimum ``-min [expr {0 + 462.7}]``.
+Arrivals are rounded to 0.1 ps away from the optimistic side. They differ by
+corner but not by mode, since scan shift only changes the clocks' periods
+and the case analysis.
+
+.. table:: Arrivals at the reference registers (ps, earliest to latest, ``clk`` unless named)
+
+   ======================  ==============  ==============  ==============
+   Level                   Slow            Typical         Fast
+   ======================  ==============  ==============  ==============
+   ``wheel_shard``         210.2 to 247.1  148.4 to 173.1  113.5 to 131.9
+   ``expiry_sequencer``    245.3 to 288.0  172.4 to 203.0  132.5 to 154.8
+   ``ferret_tmr``          462.7 to 533.7  326.4 to 375.2  248.8 to 285.3
+   ``ferret_tmr``, pclk    155.7 to 179.6  110.4 to 127.1  85.2 to 98.1
+   ======================  ==============  ==============  ==============
+
+``make handoff-sdc-LEVEL`` times the final layout under the closure file and
+under the written one at the same corner, and fails unless every port has at
+most the slack that it had at closure. Inputs agree within 0.05 ps. Outputs
+lose the credit that closure gave for the clock path shared by the reference
+register and the launching register, which a number cannot carry, so the
+written files are pessimistic on outputs by at most this much:
+
+.. table:: Largest loss of output slack against closure (ps)
+
+   ====================  ====  =======  ====  ===========
+   Level                 Slow  Typical  Fast  Port checks
+   ====================  ====  =======  ====  ===========
+   ``wheel_shard``       18.6  18.9     8.9   1,134
+   ``expiry_sequencer``  24.2  30.4     18.1  3,320
+   ``ferret_tmr``        54.2  34.0     22.8  3,176
+   ====================  ====  =======  ====  ===========
+
+The figures are those of ``make handoff`` at commit e8484fd on the same
+layouts, in both modes alike. ``make check-handoff-cases`` shows the writer
+refusing each SDC of ``tests/cases/handoff_constraints`` that it cannot
+resolve, the comparison refusing slack better than closure, and the gathering
+refusing a missing file.
+
+Partition inputs ahead of a flop
+--------------------------------
+
+Every partition port is registered, but a few inputs pass through logic on
+the way to their first flop, so their budget covers that logic as well as
+the wire. The first four are ready and valid inputs that steer a queue or a
+register in the same cycle. The other four push a queue, count or decode.
+We found them by tracing every input of the final netlists to its first flop
+and reading the RTL behind each that meets other logic. Inputs that only meet
+an enabled register's hold multiplexer or the synchronous reset are left
+out. Setup is the worst over the copies and bits at the slow corner and hold
+the worst at the fast corner, in flat timing with the closure constraints.
+
+.. table:: Partition inputs that reach logic before a flop
+
+   ====================  ======================  ================================================  ======  ==========  =========
+   Level                 Input                   Drives before a flop                              Budget  Setup (ps)  Hold (ps)
+   ====================  ======================  ================================================  ======  ==========  =========
+   ``wheel_shard``       ``rsp_ready``           the response queue's pop, which shifts all four   450 ps  +169.0      +81.1
+                                                 entries and their occupancy flags
+   ``wheel_shard``       ``exp_ready``           the load enable of the expiry output register     450 ps  +72.2       +153.1
+                                                 (valid, mask, data, late flag) and the skid
+                                                 register's valid flag
+   ``expiry_sequencer``  ``exp_ready[q]``        the port queue's head pop (read pointer, count),  450 ps  +9.3        +0.1
+                                                 the east output register's choice between its
+                                                 ready and stalled next state, the expiry count
+   ``expiry_sequencer``  ``shard_exp_valid[s]``  the take of a beat, which loads a beat slot       450 ps  +100.4      +111.2
+                                                 (events, port decode, pending lanes) and sets
+                                                 the slot choice and the next ready
+   ``wheel_shard``       ``req_valid``           the request input queue's push (count, write      450 ps  +173.6      +68.0
+                                                 pointer, entry enables)
+   ``wheel_shard``       ``ring_in_valid``       the ring station's input queue push, as above     450 ps  +111.7      +102.7
+   ``wheel_shard``       ``tick_now``            an incrementer into the tick scan's next time     450 ps  +88.5       +115.3
+   ``expiry_sequencer``  ``shard_exp_data``      the one-hot decode of each event's port field     450 ps  +87.1       +91.6
+                                                 (bits 37 to 39 of each lane) into the beat slot
+   ====================  ======================  ================================================  ======  ==========  =========
+
+The budgets are the partitions' input delays in ``wheel_shard.common.sdc``
+and ``expiry_sequencer.common.sdc``, the east ports' included. In the top
+``rsp_ready`` comes from a register of the response return, ``req_valid``
+from the crossbar's output register, a shard's ``exp_ready`` and ``tick_now``
+from registers of the sequencer, ``ring_in_valid`` from the preceding shard's
+ring output register, and ``shard_exp_valid`` and ``shard_exp_data`` from the
+shard's expiry output register. ``exp_ready[q]`` is the top's own east pin,
+so its figure includes the top's 420 ps budget. Its setup slack of 9.3 ps at
+``exp_ready[7]`` and hold slack of 0.1 ps at ``exp_ready[6]`` are also the
+worst of flat timing as a whole (``make flat-timing``, run record *Sign-off
+on the frozen outline*). The figures come from the flat part of ``make
+handoff-view-check`` at commit e3d7e04 on those layouts, which reads every
+level as ``make flat-timing`` does.
 
 Placement of the partitions
 ---------------------------
@@ -163,22 +343,24 @@ these:
 Generated tables
 ~~~~~~~~~~~~~~~~
 
-The tables below are generated by ``scripts/pin_tables.py`` from each
-partition's abstract and timing views and from the top's final DEF (its
-placed DEF when no final one exists). The layout stages may move a pin
-by a track or two from where the settings put it, so the tables are read
-from the layout and not typed in. They are regenerated from the current
-build with::
+The tables below are generated by ``scripts/pin_tables.py`` from each level's
+abstract and timing views, and for the partitions' places from the top's
+final DEF. The layout stages may move a pin by a track or two from where the
+settings put it, so the tables are read from the layout and not typed in.
+They are regenerated from the current build with::
 
    make handoff-tables
 
 which reads ``build/`` (or the folder given as ``BUILD=``) and rewrites
-``doc/pin_tables_LEVEL.rst``. The command fails if a view is missing or a pin
-lies on no edge. Each generated file names the views that it was read from,
-with the start of their SHA-256. Positions are pin centres in um along the
-edge, in the level's own frame, and each row is one run of a port's bits in
-the order in which they lie. A row marked interleaved holds ports whose bits
-alternate.
+``doc/pin_tables_LEVEL.rst``. ``make handoff`` writes the same tables into
+the hand-off folder. The command fails if a view is missing or a pin lies on
+no edge. Each generated file names the views that it was read from, with the
+start of their SHA-256. Positions are pin centres in um along the edge, in
+the level's own frame, and each row is one run of a port's bits in the order
+in which they lie. A row marked interleaved holds ports whose bits alternate.
+The top's tables below were still read from its final DEF, before the top
+had views of its own, so they list the M1, M2 and M8 ends of its supply
+straps and no clock insertion.
 
 .. include:: pin_tables_wheel_shard.rst
 
@@ -194,9 +376,7 @@ horizontal M6 straps across its whole width (see the supply tables above).
 The top's rails join straight to its vertical M7 straps (0.544 um wide,
 10.8 um pitch), which cross the partitions and meet their M6 pins. M8 and
 M9 carry the current to the bumps. The top's supply pins are its vertical M9
-straps, 1.6 um wide, with one strap of each net every 21.6 um. The M1, M2 and
-M8 shapes that its DEF also lists are the ends of rails and straps at the die
-edge, and the chip need not connect to them.
+straps, 1.6 um wide, with one strap of each net every 21.6 um.
 
 For IR analysis we feed the top at points that stand for the chip's bumps.
 ``scripts/bump_sources.py`` reads the top's floorplan geometry and prints them
@@ -217,7 +397,9 @@ share the limit out: 2% for the top and 1% for each partition, each held in
 its own sign-off limits. Every SRAM is carried at the specification's power
 for one access per cycle (*Ferret-TMR plan*, section Power). Both partitions
 passed the sign-off's IR check at 1% (run record *First routing and sign-off
-at 12 ways*). The top's IR check has not been run.
+at 12 ways*). The top's IR check stopped on feed points that miss the final
+grid's M9 straps (run record *Sign-off on the frozen outline*), so the top
+has no drop figure yet.
 
 Clocking at the boundary
 ------------------------
@@ -240,9 +422,24 @@ that shard's ``clk`` pin at about 140 ps. The tree is to be balanced on the
 latest insertion at the slow corner, and hold across the boundary is then
 timed with the earliest at the fast corner.
 
-The chip times its own paths to the top's ports from the top's mean clock
-arrival, so it needs the top's insertion delay from its ``clk`` pin. That
-figure will come from the top's timing view, which does not exist yet.
+The chip sees the top in the same way. The top's own timing view carries its
+insertion delay on ``clk`` and ``pclk``, read at a 40 ps clock transition as
+above:
+
+.. table:: The top's clock insertion at a 40 ps clock transition (ps, earliest to latest)
+
+   =======  ==============  ==============
+   Corner   ``clk``         ``pclk``
+   =======  ==============  ==============
+   slow     430.3 to 490.3  137.7 to 147.0
+   typical  318.7 to 356.4  103.8 to 110.3
+   fast     247.5 to 278.0  82.7 to 87.5
+   =======  ==============  ==============
+
+These come from the top's pin tables of ``make handoff`` at commit e8484fd. The
+chip's own paths to the top's ports can be timed with the view, or budgeted
+against the hand-off constraints, whose numbers give the arrival at the top's
+reference registers directly.
 
 The sign-off checks the skew of the port registers at each level. Flat timing
 of the top with every partition's netlist and parasitics (``make
@@ -255,7 +452,13 @@ Open items
   has no buffer of its own on them and their nets have no wire. The
   sign-off's port buffer and parasitics checks fail on them, and both stand
   in its list of open items.
-- The top has no LEF or Liberty view of its own yet.
+- The hand-off files above were made from the layouts of the run record
+  *Sign-off on the frozen outline*. ``make handoff`` must run again on the
+  final layouts, and the figures in these notes and the pin tables must be
+  read again from that run (``make handoff-tables``, ``make
+  handoff-view-check``).
+- ``exp_ready`` has 0.1 ps of hold slack at the fast corner in flat timing,
+  with the chip's minimum input delay taken as 0.
 - Port registers of every level lie within 21.5 ps of the top's mean arrival
   at both corners in flat timing (run record *Sign-off on the frozen
   outline*).
