@@ -71,6 +71,8 @@ if {$role eq "model"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+
+  # The SRAMs' typical view takes 10% either way, as in flat timing
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
   read_parasitics

@@ -112,7 +112,7 @@ VIEW_CHECK_THROUGH = u_shard*/rsp_ready u_shard*/exp_ready u_sequencer/exp_ready
 handoff-view-check: abstract-ferret_tmr handoff-sdc-ferret_tmr $(addprefix final-,$(HANDOFF_PARTITIONS))
 	@mkdir -p $(VIEW_CHECK_OUT)
 	@for corner in $(HANDOFF_CORNERS); do \
-	  run=$(VIEW_CHECK_OUT)/$$corner; \
+	  run=$(VIEW_CHECK_OUT)/$$corner; rm -f $$run.*; \
 	  env ROLE=flat CORNER=$$corner $(LAYOUT_ENV) SDC=constraints/ferret_tmr.func.sdc OUT=$$run.flat.tsv \
 	    THROUGH="$(VIEW_CHECK_THROUGH)" $(PNR_RUN) -log $$run.flat.log flow/view_check.tcl > /dev/null && \
 	  env ROLE=bare CORNER=$$corner $(LAYOUT_ENV) SDC=$(BUILD)/ferret_tmr/handoff_sdc/ferret_tmr.func.$$corner.sdc \
