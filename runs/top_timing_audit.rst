@@ -5,7 +5,7 @@ The top's last whole sign-off run left ``clocks``, ``sdc``, ``constrained``
 and ``exceptions`` without a verdict, because the timing audit behind them had
 not finished after 60 minutes on a machine that also ran a CI build. The
 audit was run again on the same routed top (layouts of a7e6a9f's flow),
-alone apart from light work beside it, with ``patience = 4`` in the top's
+with layout runs beside it (load average 6 to 15 on 15 cores) and with ``patience = 4`` in the top's
 sign-off configuration::
 
   signoff run signoff/ferret_tmr.toml --only clocks,sdc,constrained,exceptions --out ...
