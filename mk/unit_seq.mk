@@ -17,7 +17,7 @@ UNIT_SEQ_FILES := \
 unit-seq:
 	rm -rf $(UNIT_SEQ_DIR)
 	mkdir -p $(UNIT_SEQ_DIR)
-	$(SIM_VERILATOR) --binary --timing -Wno-fatal -j $(THREADS) --top-module expiry_sequencer_tb \
+	$(SIM_VERILATOR) --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module expiry_sequencer_tb \
 	  --Mdir $(UNIT_SEQ_DIR)/obj -o expiry_sequencer_tb $(UNIT_SEQ_FILES) > $(UNIT_SEQ_DIR)/build.log 2>&1
 	$(UNIT_SEQ_DIR)/obj/expiry_sequencer_tb +verilator+quiet > $(UNIT_SEQ_DIR)/run.log 2>&1 || true
 	cat $(UNIT_SEQ_DIR)/run.log

@@ -1,7 +1,8 @@
 // Port queue: one 128x64 SRAM behind a four-entry head in flops, and the east output register.
-// An event goes straight into the head when the SRAM is empty and no read is in flight, and into the
-// SRAM otherwise. The single SRAM port reads one event a cycle toward the head while nothing is written,
-// so a backlogged queue sends one event a cycle with no writes arriving.
+// The single SRAM port reads toward the head whenever the SRAM holds events and the head has room, so a
+// backlogged port sends one event a cycle even while events for it arrive. An arrival is written only when
+// that costs no read: straight into the head once the SRAM has run empty and no read is in flight, or into
+// the SRAM while the head is full. Arrivals that must wait sit in a three-entry skid, and accept counts it.
 module sequencer_port_queue
   import ferret_pkg::*;
 (
@@ -18,16 +19,18 @@ module sequencer_port_queue
 
   localparam int DEPTH = 128;
   localparam int HEAD = 4;
-
-  // A grant reaches the fill count three cycles after the accept it used, and the accept itself is a cycle
-  // old, so up to four writes can be on their way that fill does not show yet.
-  localparam int ACCEPT_LIMIT = DEPTH - 4;
+  localparam int SKID = 3;
 
   logic [7:0]            fill;
+  logic [7:0]            fill_after;
+  logic                  accept_q;
+  logic [2:0]            in_flight;
   logic [6:0]            write_pointer;
   logic [6:0]            read_pointer;
   logic [7:0]            sram_count;
   logic                  sram_empty;
+  logic                  reads_in_flight;
+  logic                  head_room;
   logic                  bypass;
   logic                  sram_write;
   logic                  sram_read;
@@ -37,6 +40,18 @@ module sequencer_port_queue
   logic                  read_issued;
   logic                  read_returned;
   logic [EVENT_BITS-1:0] read_data;
+
+  logic [EVENT_BITS-1:0] skid [SKID];
+  logic [1:0]            skid_write;
+  logic [1:0]            skid_read;
+  logic [2:0]            skid_count;
+  logic [2:0]            skid_after;
+  logic                  skid_nonempty;
+  logic                  skid_push;
+  logic                  skid_pop;
+  logic                  write_pending;
+  logic                  write_done;
+  logic [EVENT_BITS-1:0] pending_event;
 
   logic [EVENT_BITS-1:0] head [HEAD];
   logic [1:0]            head_write;
@@ -56,12 +71,24 @@ module sequencer_port_queue
   logic [2:0]            count_after_pop;
   logic                  head_pop_q;
 
-  // Where the write goes, and whether a read fits this cycle
+  // Read first, then the oldest waiting write, all from registered state
   assign sram_empty = (sram_count == '0);
+  assign reads_in_flight = read_issued | read_returned;
   assign head_reserved = head_count + 3'(read_issued) + 3'(read_returned);
-  assign bypass = write_valid & sram_empty & ~read_issued & ~read_returned & (head_count != 3'(HEAD));
-  assign sram_write = write_valid & ~bypass;
-  assign sram_read = ~write_valid & ~sram_empty & (head_reserved < 3'(HEAD));
+  assign head_room = (head_reserved < 3'(HEAD));
+  assign skid_nonempty = (skid_count != '0);
+  assign write_pending = skid_nonempty | write_valid;
+  assign pending_event = skid_nonempty ? skid[skid_read] : write_event;
+
+  assign sram_read = ~sram_empty & head_room;
+  assign bypass = write_pending & sram_empty & ~reads_in_flight & head_room;
+  assign sram_write = write_pending & ~head_room;
+  assign write_done = bypass | sram_write;
+
+  // An arrival waits while the SRAM is empty and its last reads are still in flight, because writing it
+  // into the SRAM then would cost a read later; it enters the head within two cycles instead.
+  assign skid_push = write_valid & (skid_nonempty | ~write_done);
+  assign skid_pop = skid_nonempty & write_done;
 
   // Queue SRAM
   assign sram_enable = sram_write | sram_read;
@@ -73,7 +100,7 @@ module sequencer_port_queue
     .ce(sram_enable),
     .we(sram_write),
     .addr(sram_address),
-    .wdata(write_event),
+    .wdata(pending_event),
     .rdata(sram_rdata)
   );
 
@@ -108,9 +135,34 @@ module sequencer_port_queue
     end
   end
 
+  // Skid for arrivals that wait
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SKID; i++) begin
+      if (skid_push && skid_write == 2'(i)) begin
+        skid[i] <= write_event;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_write <= '0;
+      skid_read <= '0;
+      skid_count <= '0;
+    end else begin
+      if (skid_push) begin
+        skid_write <= (skid_write == 2'(SKID - 1)) ? '0 : skid_write + 1'b1;
+      end
+      if (skid_pop) begin
+        skid_read <= (skid_read == 2'(SKID - 1)) ? '0 : skid_read + 1'b1;
+      end
+      skid_count <= skid_after;
+    end
+  end
+
   // Cycle 8: head entries
   assign head_push = bypass | read_returned;
-  assign head_push_event = read_returned ? read_data : write_event;
+  assign head_push_event = read_returned ? read_data : pending_event;
   assign head_nonempty = (head_count != '0);
   assign head_event = head[head_read];
 
@@ -168,16 +220,40 @@ module sequencer_port_queue
     end
   end
 
-  // Fill and admission; the pop is counted a cycle late, which only makes the count safe
+  // Admission. An accept reaches the queue as a write two cycles later, so the two accepts still on their
+  // way and the one being decided must each find room in the queue and in the skid, even if no write is
+  // done meanwhile. The pop is counted a cycle late, which only makes the count safe.
+  assign fill_after = fill + 8'(write_valid) - 8'(head_pop_q);
+  assign skid_after = skid_count + 3'(skid_push) - 3'(skid_pop);
+  assign in_flight = 3'(accept) + 3'(accept_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= '0;
       head_pop_q <= 1'b0;
       accept <= 1'b0;
+      accept_q <= 1'b0;
     end else begin
       head_pop_q <= head_pop;
-      fill <= fill + 8'(write_valid) - 8'(head_pop_q);
-      accept <= (fill <= 8'(ACCEPT_LIMIT));
+      fill <= fill_after;
+      accept_q <= accept;
+      accept <= (fill_after + 8'(in_flight) < 8'(DEPTH)) & (skid_after + in_flight < 3'(SKID));
+    end
+  end
+
+  // Checks wait for a first reset, since any state is legal before it
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
+      assert (!(skid_push && !skid_pop && skid_count == 3'(SKID)));
+      assert (!(sram_write && sram_count == 8'(DEPTH)));
     end
   end
 

@@ -34,6 +34,8 @@ module ferret_tmr_tb;
   localparam int NEVER = 32'h3fff_ffff;
   // Events that one port queue holds
   localparam int QUEUE_EVENTS = 128;
+  // Cycles over which the workload measures the expiry rate, one queue's depth
+  localparam int EXPIRY_WINDOW = 128;
 
   // Pins
   logic clk = 1'b0;
@@ -993,6 +995,28 @@ module ferret_tmr_tb;
     end
   end
 
+  // Expiry window of the workload. It opens at the first event after the release and lasts 128 cycles, in
+  // each of which every port must send. Sampled mid-cycle, a valid and ready pair is the transfer of the
+  // next edge.
+  bit window_armed = 1'b0;
+  int window_left = 0;
+  int window_events = 0;
+
+  always @(negedge clk) begin
+    if (window_armed && (exp_valid & exp_ready) != '0) begin
+      window_armed = 1'b0;
+      window_left = EXPIRY_WINDOW;
+    end
+    if (window_left > 0) begin
+      if (exp_valid !== '1 || exp_ready !== '1) begin
+        fail($sformatf("expiry window: exp_valid %02h exp_ready %02h in cycle %0d of %0d", exp_valid, exp_ready,
+                       EXPIRY_WINDOW - window_left, EXPIRY_WINDOW));
+      end
+      window_events += $countones(exp_valid & exp_ready);
+      window_left--;
+    end
+  end
+
   // APB master
   bit apb_judging = 1'b0;
   int apb_reset_fall = 0;
@@ -1497,17 +1521,19 @@ module ferret_tmr_tb;
     check_counters();
   endtask
 
-  // Workload: every port offers a request in every cycle, then the queues are backlogged and released
+  // Workload: every port offers a request in every cycle, then the queues are filled and released
   task automatic test_workload();
     int start;
     int accepted_before;
     int window = 4096;
     int first;
-    int backlog_ticks = 80;
+    int per_tick = 4;
+    int filled = QUEUE_EVENTS / per_tick;
+    int backlog_ticks = filled + 8;
     int per_port_low = NEVER;
-    int drained_start;
-    int events_start;
-    int measure = 256;
+    bit [31:0] tick;
+    bit [31:0] owed;
+    bit [31:0] status;
 
     power_on();
     bring_up(64);
@@ -1528,14 +1554,21 @@ module ferret_tmr_tb;
     traffic_on = 1'b0;
     wait_requests_idle();
 
-    // Backlog: 24 timers per tick, three per port, with every port held
+    // The traffic's timers leave first, so that the backlog alone decides what the queues hold
+    for (int q = 0; q < PORTS; q++) begin
+      exp_mode[q] = 0;
+    end
+    settle();
+
+    // Backlog: four timers per port in every tick, with every port held. Ticks first to first+31 bring 128
+    // events to each port, and one event of tick first+32 fills its queue behind the output register.
     for (int q = 0; q < PORTS; q++) begin
       exp_mode[q] = 1;
     end
     wheel_prompt = 1'b0;
     first = now_high(cycle + 64) + 3;
     for (int d = 0; d < backlog_ticks; d++) begin
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < per_tick * PORTS; i++) begin
         int p = i % PORTS;
         int delay;
         while (port_queue[p].size() > 2) begin
@@ -1552,14 +1585,26 @@ module ferret_tmr_tb;
     end
     wait_cycles(32);
 
-    // Release every port and count the events of the next 256 cycles
+    // Every tick up to first+31 has closed, so each port holds at least 128 events, and tick first+32 is
+    // still open with the rest of its events and the owed ticks in the shards
+    apb_read(REG_TICK, tick);
+    apb_read(REG_OWED, owed);
+    apb_read(REG_STATUS, status);
+    if (int'(tick) != first + filled || !status[1] || owed == 0) begin
+      fail($sformatf("TICK %0d OWED %0d OPEN %0d with every port held, expected tick %0d open and ticks owed",
+                     tick, owed, status[1], first + filled));
+    end
+
+    // Release every port and count the events of the 128 cycles from the first that leaves
+    window_events = 0;
+    window_left = 0;
+    window_armed = 1'b1;
     for (int q = 0; q < PORTS; q++) begin
       exp_mode[q] = 0;
     end
-    wait_cycles(4);
-    drained_start = cycle;
-    events_start = count_expiries;
-    wait_cycles(measure);
+    while (window_armed || window_left > 0) begin
+      @(negedge clk);
+    end
     for (int q = 0; q < PORTS; q++) begin
       int remaining = 0;
       foreach (port_due[q][d]) begin
@@ -1569,13 +1614,30 @@ module ferret_tmr_tb;
       end
       per_port_low = min2(per_port_low, remaining);
     end
-    if (per_port_low <= 0) begin
-      fail("bench: a port ran out of backlog inside the measured window");
+    if (per_port_low < 2) begin
+      fail($sformatf("bench: a port had %0d events left after the window, so the shards held none", per_port_low));
     end
-    $display("FIGURE expiries_per_kcycle %0d", (count_expiries - events_start) * 1000 / (cycle - drained_start));
+    $display("FIGURE expiries_per_kcycle %0d", window_events * 1000 / EXPIRY_WINDOW);
     wheel_prompt = 1'b1;
     settle(first + backlog_ticks + 2);
     check_counters();
+  endtask
+
+  // A port that must send in each of count cycles, from the first event that leaves it
+  task automatic check_streak(int q, int count);
+    int gaps = 0;
+    @(negedge clk);
+    while (!(exp_valid[q] && exp_ready[q])) begin
+      @(negedge clk);
+    end
+    for (int n = 0; n < count; n++) begin
+      if (!(exp_valid[q] && exp_ready[q])) begin
+        gaps++;
+        fail($sformatf("port %0d sent nothing in cycle %0d of %0d while backlogged", q, n, count));
+      end
+      @(negedge clk);
+    end
+    $display("cycle %0d: port %0d sent in %0d of %0d cycles", cycle, q, count - gaps, count);
   endtask
 
   // Owed ticks: a held port keeps a tick open while later ticks fall due
@@ -1656,9 +1718,12 @@ module ferret_tmr_tb;
     end
     wait_requests_idle();
 
-    // Release port 0: the owed ticks open back to back
+    // Release port 0. It sends in every cycle until tick first+closed has no events left for it: the queue's
+    // 128, the one in the output register and the rest of the tick, which wait for the queue's SRAM to run
+    // empty. Then the owed ticks open back to back.
     opened_ceiling = -1;
     exp_mode[0] = 0;
+    check_streak(0, (closed + 1) * SHARDS * WAYS);
     while (now_low(cycle) < first + closed + 30) begin
       @(negedge clk);
     end

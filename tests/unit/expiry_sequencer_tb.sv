@@ -341,27 +341,40 @@ module expiry_sequencer_tb;
     if (tick_owed == 0) fail("no ticks owed while a queue is full");
     $display("full queue: buses held %0d cycles, %0d owed, %0d events outstanding", ready_low_cycles, tick_owed,
              outstanding());
+
+    // Released, port 0 sends in every cycle until the open tick has no events left for it: 128 from the
+    // queue, one from the output register and the rest of the tick, whose arrivals wait meanwhile
     ready_hold = '0;
+    @(posedge clk);
+    while (!(exp_valid[0] && exp_ready[0])) @(posedge clk);
+    for (int n = 0; n < 3 * SHARDS * 12; n++) begin
+      if (!(exp_valid[0] && exp_ready[0])) begin
+        fail($sformatf("backlogged port 0 sent nothing in cycle %0d after its release", n));
+      end
+      @(posedge clk);
+    end
     wait_idle(20000);
     if (opens != owed_before + 6) fail("ticks lost behind a full queue");
 
-    // Backlog every queue, then expect eight events a cycle
+    // Fill every queue with ticks still owed behind them, then expect eight events in every one of the 128
+    // cycles from the first event after the release
     ready_hold = '1;
     port_mode = 2;
     set_events(8);
-    ticks(26, 40);
+    ticks(40, 40);
     repeat (200) @(posedge clk);
-    if (outstanding() < 8 * 100) fail($sformatf("only %0d events backlogged", outstanding()));
+    if (outstanding() < 8 * 130) fail($sformatf("only %0d events backlogged", outstanding()));
+    if (!tick_is_open || tick_owed == 0) fail("no tick held in the shards behind the full queues");
     ready_hold = '0;
     full_cycles = 0;
     @(posedge clk);
-    @(posedge clk);
-    for (int n = 0; n < 100; n++) begin
-      @(posedge clk);
+    while (!(|(exp_valid & exp_ready))) @(posedge clk);
+    for (int n = 0; n < 128; n++) begin
       if (&(exp_valid & exp_ready)) full_cycles++;
+      @(posedge clk);
     end
-    $display("all eight ports sent in %0d of 100 cycles", full_cycles);
-    if (full_cycles < 98) fail("backlogged queues did not send eight events a cycle");
+    $display("all eight ports sent in %0d of 128 cycles", full_cycles);
+    if (full_cycles != 128) fail("backlogged queues did not send eight events a cycle");
     wait_idle(5000);
 
     // Deadlines in order across owed ticks with a slow port
