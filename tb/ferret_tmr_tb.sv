@@ -1025,8 +1025,16 @@ module ferret_tmr_tb;
     if (apb_judging && !presetn && pcycle > apb_reset_fall + 2 && apb_pready !== 1'b0) begin
       fail("apb_pready high during the APB reset");
     end
+  end
+
+  // Phases are judged in the middle of each pclk cycle, where the bench's own drives and the bridge's outputs
+  // are both settled whatever order the simulator runs the edge in
+  always @(negedge pclk) begin
     if (apb_judging && presetn && apb_psel && !apb_penable && apb_pready === 1'b1) begin
       fail("apb_pready high in the setup phase");
+    end
+    if (apb_judging && presetn && !apb_psel && apb_pready === 1'b1) begin
+      fail("apb_pready high with no transfer");
     end
   end
 
@@ -1079,6 +1087,75 @@ module ferret_tmr_tb;
     if (error && rdata !== '0) begin
       fail($sformatf("APB access to %03h failed with read data %08h, not zero", address, rdata));
     end
+  endtask
+
+  // Transfers back to back: apb_psel stays high from the first setup phase to the last access phase, and
+  // each transfer must take at least one wait state
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    bit expect_error;
+    bit [31:0] expect_data;
+  } apb_transfer_t;
+
+  apb_transfer_t apb_burst_list[$];
+
+  function automatic void apb_burst_reset();
+    apb_burst_list.delete();
+  endfunction
+
+  function automatic void apb_burst_add(bit write, bit [11:0] address, bit [31:0] wdata, bit expect_error,
+                                        bit [31:0] expect_data);
+    apb_transfer_t transfer;
+    transfer.write = write;
+    transfer.address = address;
+    transfer.wdata = wdata;
+    transfer.expect_error = expect_error;
+    transfer.expect_data = expect_data;
+    apb_burst_list.push_back(transfer);
+  endfunction
+
+  task automatic apb_burst_run(string name);
+    @(posedge pclk);
+    foreach (apb_burst_list[i]) begin
+      apb_transfer_t transfer = apb_burst_list[i];
+      int waits = 0;
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= transfer.write;
+      apb_paddr <= transfer.address;
+      apb_pwdata <= transfer.wdata;
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      @(posedge pclk);
+      while (apb_pready !== 1'b1) begin
+        waits++;
+        if (waits > 300) begin
+          fail($sformatf("%s: transfer %0d not completed after 300 pclk cycles", name, i));
+          apb_psel <= 1'b0;
+          apb_penable <= 1'b0;
+          return;
+        end
+        @(posedge pclk);
+      end
+      if (waits == 0) begin
+        fail($sformatf("%s: transfer %0d completed without a wait state", name, i));
+      end
+      if (apb_pslverr !== transfer.expect_error) begin
+        fail($sformatf("%s: transfer %0d to %03h ended with pslverr %0d, expected %0d", name, i, transfer.address,
+                       apb_pslverr, transfer.expect_error));
+      end
+      if (apb_pslverr === 1'b1 && apb_prdata !== '0) begin
+        fail($sformatf("%s: transfer %0d failed with read data %08h, not zero", name, i, apb_prdata));
+      end
+      if (!transfer.write && !transfer.expect_error && apb_prdata !== transfer.expect_data) begin
+        fail($sformatf("%s: read %0d of %03h gave %08h, expected %08h", name, i, transfer.address, apb_prdata,
+                       transfer.expect_data));
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
   endtask
 
   task automatic apb_write(input bit [11:0] address, input bit [31:0] wdata, input bit expect_error = 1'b0);
@@ -1421,6 +1498,18 @@ module ferret_tmr_tb;
     apb_write(REG_PRESCALE, 63, 1'b1);
     apb_write(REG_PRESCALE, 4097, 1'b1);
     apb_expect(REG_PRESCALE, 4096, "PRESCALE after writes out of range");
+
+    // Back-to-back transfers with apb_psel high between them: a write and a read of one register, a
+    // refused write, and the register read again
+    apb_burst_reset();
+    apb_burst_add(1'b1, REG_PRESCALE, 1000, 1'b0, 0);
+    apb_burst_add(1'b0, REG_PRESCALE, 0, 1'b0, 1000);
+    apb_burst_add(1'b0, REG_CTRL, 0, 1'b0, 0);
+    apb_burst_add(1'b1, 12'h018, 5, 1'b1, 0);
+    apb_burst_add(1'b1, REG_PRESCALE, 4096, 1'b0, 0);
+    apb_burst_add(1'b1, REG_PRESCALE, 20, 1'b1, 0);
+    apb_burst_add(1'b0, REG_PRESCALE, 0, 1'b0, 4096);
+    apb_burst_run("back-to-back");
     apb_access(1'b1, REG_TICK, 32'h5, value, error, done);
     apb_expect(REG_TICK, 0, "TICK after a write to a read-only register");
     bring_up(64);
@@ -2217,14 +2306,26 @@ module ferret_tmr_tb;
       traffic_on = 1'b1;
       wait_cycles(rand_range(300, 1500));
 
-      // Reset in mid-traffic, with an APB write during it
+      // Reset in mid-traffic, with an APB write during it, and in the first round three transfers back to
+      // back with apb_psel high between them
       fork
         main_reset(200.0);
         begin
           #(5.0);
-          apb_access(1'b1, REG_PRESCALE, 100, value, error, done);
-          if (done && !error) begin
-            fail("APB write during the main reset completed without pslverr");
+          if (round == 0) begin
+            apb_burst_reset();
+            apb_burst_add(1'b1, REG_PRESCALE, 100, 1'b1, 0);
+            apb_burst_add(1'b0, REG_PRESCALE, 0, 1'b1, 0);
+            apb_burst_add(1'b0, REG_ARMS, 0, 1'b1, 0);
+            apb_burst_run("during a main reset");
+            if (rst_n) begin
+              fail("bench: the transfers during the main reset outlasted it");
+            end
+          end else begin
+            apb_access(1'b1, REG_PRESCALE, 100, value, error, done);
+            if (done && !error) begin
+              fail("APB write during the main reset completed without pslverr");
+            end
           end
         end
       join
