@@ -2,11 +2,17 @@ Latency measurement
 ===================
 
 Both latency bounds of the specification, measured by ``make latency`` at
-commit 188e66e (12 ways) from every west port to every shard. The probe bench
+commit 0367547 (12 ways) from every west port to every shard, after the port
+queues were changed to read before they write. The probe bench
 (tests/latency) arms and cancels one request at a time with no other traffic
 and counts cycles from the edge that accepts the request at the west pin, and
 from the edge at which the shard's SRAMs take the slot address. The tables
 below are the script's own output, copied as printed.
+
+Every figure is the same as at commit 188e66e, before that change. An
+uncontended event finds its queue's SRAM empty with no read in flight, so it
+still passes straight into the head. The probe spreads the twelve events of a
+full slot over the ports, so none of them waits in a queue either.
 
 ::
 
