@@ -679,3 +679,45 @@ class FerretModel:
 
     def _record(self, kind, port=None, data=None, edge=False, values=None):
         self.trace.append(Record(kind, self.now, port, data, edge, values))
+
+
+# Expiry port, cycle by cycle
+
+EXPIRY_WINDOW = QUEUE_DEPTH
+
+
+class PortQueue:
+    """One expiry port's queue, clock edge by clock edge. Its store has a single port, which either reads
+    toward the port or takes one write in a cycle. A read comes first while the store holds events and
+    exp_ready is high, so a backlogged port sends one event every cycle even while events for it arrive.
+    An arrival is taken only once its write costs no read: the store has run empty, or exp_ready is low.
+    Until then it waits in the merge stage and its tick stays open."""
+
+    def __init__(self, depth=QUEUE_DEPTH):
+        self.depth = depth
+        self.events = deque()
+
+    def full(self):
+        return len(self.events) >= self.depth
+
+    def edge(self, ready, arrival=None):
+        """Returns the event sent at this edge, or None, and whether the arrival was taken."""
+        sent = self.events.popleft() if ready and self.events else None
+        taken = arrival is not None and not self.full() and (not ready or not self.events)
+        if taken:
+            self.events.append(arrival)
+        return sent, taken
+
+
+def expiries_per_kcycle(queues, arrivals, cycles=EXPIRY_WINDOW):
+    """Events sent per 1,000 cycles by queues with exp_ready high on every port, counted over cycles edges
+    from the first event that leaves. arrivals[port] is a deque of the events still waiting for that port."""
+    sent = 0
+    for _ in range(cycles):
+        for port, queue in enumerate(queues):
+            waiting = arrivals[port][0] if arrivals[port] else None
+            event, taken = queue.edge(True, waiting)
+            if taken:
+                arrivals[port].popleft()
+            sent += event is not None
+    return sent * 1000 // cycles

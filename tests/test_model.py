@@ -5,6 +5,7 @@ import random
 import re
 import subprocess
 import sys
+from collections import deque
 from pathlib import Path
 
 import pytest
@@ -36,11 +37,14 @@ from ferret_model import (  # noqa: E402
     Arm,
     Cancel,
     Event,
+    EXPIRY_WINDOW,
     FerretModel,
     Handle,
+    PortQueue,
     Record,
     Response,
     decode_request,
+    expiries_per_kcycle,
     flow_hash,
 )
 from make_trace_cases import migrated_cancel  # noqa: E402
@@ -383,6 +387,81 @@ def test_single_port_backlog_drains_in_deadline_order():
     model.set_ready(7, True)
     assert [item.deadline for item in model.delivered] == [3] * 4 + [4] * 4 + [5] * 4
     assert model.events_at(6, 7) == {(d, context(7, d * 10 + s)) for d in (3, 4, 5) for s in range(4)}
+
+
+# Expiry port, cycle by cycle
+
+def filled_queue(arrivals):
+    queue = PortQueue()
+    while not queue.full():
+        sent, taken = queue.edge(False, arrivals[0])
+        assert sent is None and taken
+        arrivals.popleft()
+    return queue
+
+
+def test_backlogged_port_sends_every_cycle_while_events_arrive():
+    arrivals = deque(range(300))
+    queue = filled_queue(arrivals)
+    assert len(queue.events) == 128 and arrivals[0] == 128
+
+    sent = []
+    taken_at = []
+    for cycle in range(300):
+        event, taken = queue.edge(True, arrivals[0] if arrivals else None)
+        if taken:
+            taken_at.append(cycle)
+            arrivals.popleft()
+        if event is not None:
+            sent.append(event)
+        else:
+            break
+    assert sent == list(range(300))
+
+    # Arrivals wait until the store has run empty, then pass straight through
+    assert taken_at[0] == 127
+    assert taken_at == list(range(127, 299))
+
+
+def test_held_port_takes_arrivals_until_full():
+    queue = PortQueue()
+    for n in range(130):
+        sent, taken = queue.edge(False, n)
+        assert sent is None
+        assert taken == (n < 128)
+    assert list(queue.events) == list(range(128))
+
+
+def test_arrivals_taken_only_while_ready_is_low():
+    arrivals = deque(range(1000))
+    queue = filled_queue(arrivals)
+    sent = []
+    for cycle in range(600):
+        ready = cycle % 3 != 2
+        stored = len(queue.events)
+        event, taken = queue.edge(ready, arrivals[0])
+        if taken:
+            assert not ready or stored == 1
+            arrivals.popleft()
+        if event is not None:
+            sent.append(event)
+    assert sent == list(range(len(sent)))
+    assert len(sent) == 400
+
+
+def test_full_queues_reach_goal_over_window():
+    arrivals = [deque(range(port * 1000, port * 1000 + 200)) for port in range(8)]
+    queues = [filled_queue(arrivals[port]) for port in range(8)]
+    assert EXPIRY_WINDOW == 128
+    assert expiries_per_kcycle(queues, arrivals) == 8000
+    assert all(len(waiting) == 71 for waiting in arrivals)
+
+    # A port whose queue and arrivals run out inside the window falls short
+    arrivals = [deque() for _ in range(8)]
+    queues = [PortQueue() for _ in range(8)]
+    for port, queue in enumerate(queues):
+        queue.events.extend(range(128 if port else 100))
+    assert expiries_per_kcycle(queues, arrivals) == (7 * 128 + 100) * 1000 // 128
 
 
 def test_owed_saturates():
