@@ -25,6 +25,12 @@ module sequencer_port_queue
   logic [7:0]            fill_after;
   logic                  accept_q;
   logic [2:0]            in_flight;
+  logic [2:0]            arrivals_ahead;
+  logic [2:0]            fill_index;
+  logic [4:0]            fill_below;
+  logic                  fill_room;
+  logic                  skid_room;
+  logic [2:0]            skid_demand;
   logic [6:0]            write_pointer;
   logic [6:0]            read_pointer;
   logic [7:0]            sram_count;
@@ -72,7 +78,6 @@ module sequencer_port_queue
   logic                  head_pop_q;
 
   // Read first, then the oldest waiting write, all from registered state
-  assign sram_empty = (sram_count == '0);
   assign reads_in_flight = read_issued | read_returned;
   assign head_reserved = head_count + 3'(read_issued) + 3'(read_returned);
   assign head_room = (head_reserved < 3'(HEAD));
@@ -85,8 +90,8 @@ module sequencer_port_queue
   assign sram_write = write_pending & ~head_room;
   assign write_done = bypass | sram_write;
 
-  // An arrival waits while the SRAM is empty and its last reads are still in flight, because writing it
-  // into the SRAM then would cost a read later; it enters the head within two cycles instead.
+  // An arrival waits while the SRAM is empty and its last reads are still in flight. Written into the SRAM
+  // it would cost a read later, and it can enter the head within two cycles instead.
   assign skid_push = write_valid & (skid_nonempty | ~write_done);
   assign skid_pop = skid_nonempty & write_done;
 
@@ -109,6 +114,7 @@ module sequencer_port_queue
       write_pointer <= '0;
       read_pointer <= '0;
       sram_count <= '0;
+      sram_empty <= 1'b1;
       read_issued <= 1'b0;
       read_returned <= 1'b0;
     end else begin
@@ -125,6 +131,11 @@ module sequencer_port_queue
       end else if (sram_read) begin
         sram_count <= sram_count - 1'b1;
       end
+      if (sram_write) begin
+        sram_empty <= 1'b0;
+      end else if (sram_read) begin
+        sram_empty <= (sram_count == 8'd1);
+      end
     end
   end
 
@@ -135,10 +146,12 @@ module sequencer_port_queue
     end
   end
 
-  // Skid for arrivals that wait
+  // Skid for arrivals that wait. Every arrival is loaded at the write pointer, which keeps the write
+  // decision off the entries' enables; only a push moves the pointer, so an arrival written at once leaves
+  // nothing behind. A full skid points at its oldest entry, which is then leaving in the same cycle.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SKID; i++) begin
-      if (skid_push && skid_write == 2'(i)) begin
+      if (write_valid && skid_write == 2'(i)) begin
         skid[i] <= write_event;
       end
     end
@@ -227,6 +240,23 @@ module sequencer_port_queue
   assign skid_after = skid_count + 3'(skid_push) - 3'(skid_pop);
   assign in_flight = 3'(accept) + 3'(accept_q);
 
+  // The fill test compares the register with constants and picks one by the few bits that change it, which
+  // keeps the adder off the accept flop's path
+  assign arrivals_ahead = 3'(write_valid) + in_flight;
+  assign fill_index = 3'(3) - arrivals_ahead + 3'(head_pop_q);
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      fill_below[k] = (fill <= 8'(DEPTH - 4 + k));
+    end
+  end
+
+  assign fill_room = fill_below[fill_index];
+
+  // The skid test is the same sum before the write decision, which only picks the bound
+  assign skid_demand = skid_count + 3'(write_valid) + in_flight;
+  assign skid_room = write_done ? (skid_demand <= 3'(SKID)) : (skid_demand < 3'(SKID));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= '0;
@@ -237,7 +267,7 @@ module sequencer_port_queue
       head_pop_q <= head_pop;
       fill <= fill_after;
       accept_q <= accept;
-      accept <= (fill_after + 8'(in_flight) < 8'(DEPTH)) & (skid_after + in_flight < 3'(SKID));
+      accept <= fill_room & skid_room;
     end
   end
 
@@ -254,6 +284,7 @@ module sequencer_port_queue
     if (!rst && checks_on) begin
       assert (!(skid_push && !skid_pop && skid_count == 3'(SKID)));
       assert (!(sram_write && sram_count == 8'(DEPTH)));
+      assert (sram_empty == (sram_count == '0));
     end
   end
 
