@@ -26,8 +26,7 @@ module sequencer_port_queue
   logic                  accept_q;
   logic [2:0]            in_flight;
   logic [2:0]            arrivals_ahead;
-  logic [2:0]            fill_index;
-  logic [4:0]            fill_below;
+  logic [7:0]            fill_bound;
   logic                  fill_room;
   logic                  skid_room;
   logic [2:0]            skid_demand;
@@ -58,6 +57,7 @@ module sequencer_port_queue
   logic                  write_pending;
   logic                  write_done;
   logic [EVENT_BITS-1:0] pending_event;
+  logic [EVENT_BITS-1:0] skid_head;
 
   logic [EVENT_BITS-1:0] head [HEAD];
   logic [1:0]            head_write;
@@ -83,7 +83,7 @@ module sequencer_port_queue
   assign head_room = (head_reserved < 3'(HEAD));
   assign skid_nonempty = (skid_count != '0);
   assign write_pending = skid_nonempty | write_valid;
-  assign pending_event = skid_nonempty ? skid[skid_read] : write_event;
+  assign pending_event = skid_nonempty ? skid_head : write_event;
 
   assign sram_read = ~sram_empty & head_room;
   assign bypass = write_pending & sram_empty & ~reads_in_flight & head_room;
@@ -145,6 +145,9 @@ module sequencer_port_queue
       read_data <= sram_rdata;
     end
   end
+
+  // The pointers never reach 3, and reading entry 2 there keeps the mux free of unknowns
+  assign skid_head = skid_read[1] ? skid[2] : (skid_read[0] ? skid[1] : skid[0]);
 
   // Skid for arrivals that wait. Every arrival is loaded at the write pointer, which keeps the write
   // decision off the entries' enables; only a push moves the pointer, so an arrival written at once leaves
@@ -240,18 +243,11 @@ module sequencer_port_queue
   assign skid_after = skid_count + 3'(skid_push) - 3'(skid_pop);
   assign in_flight = 3'(accept) + 3'(accept_q);
 
-  // The fill test compares the register with constants and picks one by the few bits that change it, which
-  // keeps the adder off the accept flop's path
+  // The fill test takes the few bits that change the count into the bound, so the register itself goes
+  // straight into one compare
   assign arrivals_ahead = 3'(write_valid) + in_flight;
-  assign fill_index = 3'(3) - arrivals_ahead + 3'(head_pop_q);
-
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      fill_below[k] = (fill <= 8'(DEPTH - 4 + k));
-    end
-  end
-
-  assign fill_room = fill_below[fill_index];
+  assign fill_bound = 8'(DEPTH - 1) - 8'(arrivals_ahead) + 8'(head_pop_q);
+  assign fill_room = (fill <= fill_bound);
 
   // The skid test is the same sum before the write decision, which only picks the bound
   assign skid_demand = skid_count + 3'(write_valid) + in_flight;
