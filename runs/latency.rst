@@ -2,7 +2,7 @@ Latency measurement
 ===================
 
 Both latency bounds of the specification, measured by ``make latency`` at
-commit 0367547 (12 ways) from every west port to every shard, after the port
+commit 9188fd3 (12 ways) from every west port to every shard, after the port
 queues were changed to read before they write. The probe bench
 (tests/latency) arms and cancels one request at a time with no other traffic
 and counts cycles from the edge that accepts the request at the west pin, and
