@@ -252,6 +252,17 @@ Expiry events
 
 An event leaves on port ``context[39:37]``.
 
+Each port has a queue of 128 events, and one more event can wait at its pins
+with ``exp_valid`` high. A port whose queue holds events sends one in every
+cycle in which ``exp_ready`` is high, also while events for it keep arriving.
+Those wait inside the sequencer, and their tick stays open, until the port
+can take them without missing a cycle, which is once its queue has run empty
+or while ``exp_ready`` is low. So while every port is backlogged, eight events
+leave per cycle. For example, a port released with a full queue and events of
+its open tick still waiting sends all of them in consecutive cycles, and the
+tick closes only after the last has entered the queue. A port that is held
+fills its queue to 128 events, and then the tick in progress stays open.
+
 Time and deadlines
 ------------------
 
@@ -370,6 +381,11 @@ Where requests meet
    * - Both tombstone entries in use
      - A third cancel for a timer not yet arrived counts a miss and sets
        ``ERROR.TOMB_FULL``.
+   * - Events arriving for a port whose queue holds events
+     - The port sends one event in every cycle with ``exp_ready`` high. The
+       arrivals wait, with their tick open, until the queue has run empty or
+       ``exp_ready`` is low, and then leave in deadline order behind the
+       queue's events.
    * - A queue full while ticks fall due
      - The sequencer stops taking expiries, the tick stays open, the ticks
        that fall due are owed and ``OWED`` rises. Arms still store, with the
@@ -488,9 +504,29 @@ Each counter is the sum over the four shards, and may lag the ports by up
 to 8 cycles. ``CANCELS`` counts at the west pins, ``EXPIRIES`` at the east
 pins, and ``LATE`` when the late event is made.
 
-APB accesses take several ``pclk`` cycles, since each one is passed to the
-main domain and back. ``apb_pready`` is low from the setup phase until the
-access completes.
+APB
+---
+
+The registers follow the APB protocol on ``pclk``. A transfer is a setup
+phase, one cycle with ``apb_psel`` high and ``apb_penable`` low, and then an
+access phase with ``apb_penable`` high until ``apb_pready`` is high. The
+bridge opens an access on ``apb_psel`` and counts the phases itself, so it
+does not read ``apb_penable``. It relies on the master for the following:
+
+- Every transfer opens with a setup phase of exactly one cycle, and
+  ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` are valid in it. The bridge
+  takes them at the end of that cycle.
+- The access phase follows at once and lasts until ``apb_pready`` is high.
+- In the cycle after ``apb_pready``, ``apb_psel`` is either low or opens the
+  setup phase of the next transfer, so transfers may follow back to back with
+  ``apb_psel`` held high.
+
+In turn the bridge never raises ``apb_pready`` in the setup phase or outside
+a transfer, keeps it low in the first cycle of every access phase, and holds
+it high for exactly one cycle. ``apb_prdata`` and ``apb_pslverr`` are valid
+in that cycle. Each access is passed to the main domain and back, so it takes
+several ``pclk`` cycles. While the main domain is in reset, an access ends
+with ``apb_pslverr`` and read data zero (see Resets).
 
 Resets
 ------
