@@ -2029,6 +2029,23 @@ module ferret_tmr_tb;
     wait_requests_idle();
     settle();
     check_counters();
+
+    // Third lap: from tick 512 on, deadline bit 9 is set in every tick that the wheel opens
+    begin
+      bit [31:0] tick;
+      int asked;
+      for (int p = 0; p < PORTS; p++) begin
+        arm_at(p, p % SHARDS, 2 * SLOTS + p % 4, new_context(7 - p), result);
+      end
+      settle();
+      asked = cycle;
+      apb_read(REG_TICK, tick);
+      if (int'(tick) < now_low(asked) - 1 || int'(tick) > now_high(apb_done_cycle) || tick < 2 * SLOTS + 3) begin
+        fail($sformatf("TICK reads %0d after tick %0d, expected %0d..%0d", tick, 2 * SLOTS + 3, now_low(asked) - 1,
+                       now_high(apb_done_cycle)));
+      end
+      check_counters();
+    end
   endtask
 
   // Fairness: seven ports send to one shard while the eighth stays idle, and round-robin keeps their counts
