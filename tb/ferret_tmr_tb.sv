@@ -1820,6 +1820,52 @@ module ferret_tmr_tb;
     apb_expect_range(REG_OWED, 0, 1, "OWED after the queue drained");
     settle(first + closed + 36);
     check_counters();
+    held_queue_depth();
+  endtask
+
+  // A held port takes exactly 129 events, 128 in its queue and one at its pins. Ticks first to first+2 bring
+  // that many to port 0, and the one event of tick first+3, from shard 0, must then wait in the merge stage
+  // with its tick open, while tick first+4 falls due with another.
+  task automatic held_queue_depth();
+    int counts[3] = '{SHARDS * WAYS, SHARDS * WAYS, QUEUE_EVENTS + 1 - 2 * SHARDS * WAYS};
+    int first;
+    int held;
+    bit [31:0] tick;
+    bit [31:0] owed;
+    bit [31:0] status;
+
+    exp_mode[0] = 1;
+    first = now_high(cycle + 64) + 4;
+    held = first + 3;
+    for (int d = 0; d < 5; d++) begin
+      for (int i = 0; i < ((d < 3) ? counts[d] : 1); i++) begin
+        int delay;
+        wait_clear_of_ticks(32);
+        delay = first + d - now_low(cycle);
+        send(i % PORTS, make_arm(i % PORTS, (d < 3) ? i % SHARDS : 0, delay, new_context(0), 1'b0));
+        @(negedge clk);
+      end
+    end
+    wait_requests_idle();
+
+    wheel_prompt = 1'b0;
+    opened_ceiling = held;
+    while (now_low(cycle) < held + 3) begin
+      @(negedge clk);
+    end
+    apb_read(REG_TICK, tick);
+    apb_read(REG_OWED, owed);
+    apb_read(REG_STATUS, status);
+    if (int'(tick) != held || !status[1] || owed < 2) begin
+      fail($sformatf("TICK %0d OWED %0d OPEN %0d with 129 events for the held port, expected tick %0d open",
+                     tick, owed, status[1], held));
+    end
+
+    opened_ceiling = -1;
+    exp_mode[0] = 0;
+    wheel_prompt = 1'b1;
+    settle(held + 1);
+    check_counters();
   endtask
 
   // Migrations, tombstones and migration numbers
