@@ -16,7 +16,7 @@ Reference model
 subsystem: the wheel, migration, forwarded cancels and tombstones, owed ticks,
 the port queues, the registers and the resets. ``model/ferret_check.py``
 replays the requests of an observed trace into the model and reports every
-event, response or counter that differs. ``make model-test`` runs the 91 tests
+event, response or counter that differs. ``make model-test`` runs the 95 tests
 of ``tests/test_model.py`` with pytest. They take the design review's cases
 that apply at transaction level, and they check that the trace checker accepts
 ``tests/cases/trace_migrated_cancel.txt`` and rejects
@@ -42,8 +42,12 @@ Unit testbenches
 ``make unit-shard`` runs two shards in a ring with a small sequencer model
 and a scoreboard, with assertions on. ``make unit-seq`` drives the expiry
 sequencer from four behavioural shards and checks each east port against a
-scoreboard. Both take ``WAYS`` from the common package and end in
-``BENCH PASS``.
+scoreboard, also with assertions on. It holds one port until its queue stops
+the buses, then checks cycle by cycle that the port sends in each of the 144
+cycles that its queue and the rest of the open tick cover. It then fills every
+queue with ticks still owed and checks that all eight ports send in each of
+the 128 cycles after the release. Both benches take ``WAYS`` from the common
+package and end in ``BENCH PASS``.
 
 Top-level testbench
 -------------------
@@ -60,17 +64,17 @@ under 40 s together, and ``make bench`` runs them as the sign-off does.
    * - Run
      - What it covers
    * - ``test=smoke``
-     - Register values after reset, unlisted addresses and out-of-range writes (``pslverr``), arms of several delays from every port to every shard and expiry port, direct cancels, misses on a wrong context or lap, ``REQ_EN`` and ``TICK_EN`` cleared, a ``PRESCALE`` write inside a tick
+     - Register values after reset, unlisted addresses and out-of-range writes (``pslverr``), seven APB transfers back to back with ``apb_psel`` held high (a write and a read of ``PRESCALE``, two refused writes), arms of several delays from every port to every shard and expiry port, direct cancels, misses on a wrong context or lap, ``REQ_EN`` and ``TICK_EN`` cleared, a ``PRESCALE`` write inside a tick
    * - ``test=workload,seed=1``
-     - All eight ports offer a request every cycle for 4,096 cycles, then every queue is backlogged and released for 256 cycles. Prints both workload figures and gives the activity for power.
+     - All eight ports offer a request every cycle for 4,096 cycles. Then every port is held while ticks bring four events per port each, until every queue is full and ticks are owed, and all eight ports must send in each of the 128 cycles after the release. Prints both workload figures and gives the activity for power.
    * - ``test=owed``
-     - A held port keeps a tick open while later ticks fall due, cancels of timers in owed ticks, arms while ticks are owed (newest tick or retry), owed ticks opened back to back (R2, R13)
+     - A held port keeps a tick open while later ticks fall due, cancels of timers in owed ticks, arms while ticks are owed (newest tick or retry), the released port sending in each of 144 cycles while the rest of its open tick waits (R11), owed ticks opened back to back (R2, R13), then a held port taking exactly 129 events while the next tick's event keeps its tick open
    * - ``test=migration``
      - A full slot, sixteen migrants and a refusal (R15), a migration number equal to the slot (R14), both tombstone entries in use and a third cancel, one slot full in every shard (R4), one of several migrants cancelled (R6), cancels just before their tick (R3)
    * - ``test=laps``
-     - Arms with delay 1 and 256 in every cycle around three ticks (R1), late cancels of migrants and of a native timer, the next lap of the same slot, numbers and way (R12, R17)
+     - Arms with delay 1 and 256 in every cycle around three ticks (R1), late cancels of migrants and of a native timer, the next lap of the same slot, numbers and way (R12, R17), and timers of ticks 512 to 515, where deadline bit 9 is set
    * - ``test=reset_main,seed=3``
-     - Main reset in mid-traffic with an APB write during it, from a random start state, and a request offered in the first cycle after reset held (R5)
+     - Main reset in mid-traffic with APB transfers during it (three back to back in the first round, each ending with ``pslverr``), from a random start state, and a request offered in the first cycle after reset held (R5)
    * - ``test=reset_apb,seed=4``
      - APB reset alone in mid-traffic and in the middle of an access, then an access in the first ``pclk`` cycle after it
    * - ``test=reset_min,seed=5`` and ``seed=6``
@@ -83,9 +87,25 @@ under 40 s together, and ``make bench`` runs them as the sign-off does.
      - First, migrants of one tick held in shard 2 behind a stream of forwarded cancels, one of them overtaken by its own cancel, with ``TICK`` and ``OWED`` read to show that the tick stays open after the next one falls due. Then full slots in two home shards and arms of delay 1 sent just before their tick is due, so that they migrate and reach the next shard after its scan, with random contexts and one port held across the tick; every late event once, on its port, with its deadline, and ``LATE`` above zero
 
 The workload run at ``WAYS`` = 12 prints ``requests_per_kcycle`` 1,618 and
-``expiries_per_kcycle`` 5,093 (``make bench``). The first meets its goal of
-1,000. The second misses its goal of 8,000 for the reason given in
-*Ferret-TMR plan*, section Operation (Throughput), and stays open.
+``expiries_per_kcycle`` 8,000 (``make bench`` at 9188fd3), and both meet their
+goals. The expiry figure is taken over the window that *Ferret-TMR plan*,
+section Operation (Throughput), defines. Before it opens, the bench reads
+``TICK``, ``OWED`` and ``STATUS`` to check that tick 33 of the backlog is
+open with ticks owed, which shows that every queue holds the 128 events of
+ticks 1 to 32. Run with the port queue as it was before reads took
+precedence, the workload gives 6,000 in the same window and fails, and so
+does the 144-cycle check of the owed run (both in the four-state simulator),
+as do both checks of the sequencer's unit bench.
+
+The APB monitor judges every ``pclk`` cycle in its middle, where the bench's
+own drives and the bridge's outputs are both settled, and fails when
+``apb_pready`` is high in a setup phase or outside a transfer. The transfers
+back to back also fail without a wait state. Three broken copies of the bridge
+were run against ``test=smoke`` in the four-state simulator, and each failed:
+one that needs ``apb_psel`` low between transfers, one that holds
+``apb_pready`` for a second cycle, and one that starts a second access from
+the access phase. The last two also fail ``test=reset_main``. The bridge
+itself needed no change.
 
 Latency and four-state check
 ----------------------------
@@ -136,13 +156,15 @@ Coverage
 ~~~~~~~~
 
 All runs together must reach 90% of the RTL's lines and of its branches at
-every level. No line or branch is excluded. The figures below come from
-``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``
-on the working tree at 3854740 with the held-migrant phase of the late run,
-which was not yet committed. The times are those of the coverage check on a
-loaded machine, and most of each is the coverage build. The whole command took
-215 s at the shard, 217 s at the sequencer and 432 s at the top, where the
-mutant check takes most of it.
+every level. No line or branch is excluded. The sequencer's and the top's
+figures below come from ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants -j 8`` at e99974a, each with an output
+folder of its own. The whole command took 320 s at the sequencer and 559 s at
+the top, where the mutant check takes most of it. The shard's figures are
+older, from the working tree at 3854740 with the held-migrant phase of the
+late run, and were not taken again, since the shard's RTL has not changed
+since then. The times are those of the coverage check, and most of each is
+the coverage build.
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +178,13 @@ mutant check takes most of it.
      - 147 of 147
      - 135 s
    * - ``expiry_sequencer``
-     - 203 of 203
-     - 69 of 69
-     - 116 s
+     - 237 of 237
+     - 96 of 96
+     - 127 s
    * - ``ferret_tmr``
-     - 954 of 954
-     - 321 of 321
-     - 99 s
+     - 988 of 988
+     - 348 of 348
+     - 122 s
 
 At the shard the top-level testbench alone also reaches every line and branch.
 The last branch to be reached was a migrant that meets its own tombstone. At
@@ -186,18 +208,31 @@ logic, from the same runs:
      - 19
    * - ``expiry_sequencer``
      - 29
-     - 17
+     - 19
    * - ``ferret_tmr``
      - 27
-     - 17
+     - 18
 
-At the top the held-migrant phase catches ``ring_drained`` stuck at 1 in
-``u_shard3`` and a wrong reset value of ``scan_pending`` in ``u_shard2``. With
-either, tick T closes before the held migrants reach shard 3, and they leave
-as late events of the next tick. Three survivors remain at the top:
+Every mutant drawn in the port queues is caught, 28 at the sequencer and 10
+at the top, most of them by the owed run. Two earlier
+survivors now fail. The tick value with bit 9 stuck at 0 fails the laps run,
+which goes past tick 512. The top's busy flag that ignores shard 0's beat
+slots and shard 1's first slot fails the owed run, where the held tick would
+close while its event still waits in shard 0's slot. Two survivors remain at the
+sequencer, both in the slot control of the merge stage:
 
-- A stuck data bit in the sixteenth entry of shard 1's late-event queue. Only
-  a tick with sixteen late migrants fills that entry. At the top every late
+- Shard 3's beat counted as done while lanes of it still wait. The merge
+  stage then turns to the other slot and serves the next beat of the same
+  tick first. The tick still closes only once both slots are empty, so the
+  ports see another order within a tick, which the specification leaves free.
+- The slot turn taken when the current slot empties with the other one empty
+  too. The next beat then loads into the other slot instead, which no port can
+  see. The proof did not settle it within its time.
+
+Five survivors remain at the top, the first three as before:
+
+- A stuck data bit in an entry of shard 1's late-event queue. Only a tick
+  with many late migrants fills the deep entries. At the top every late
   migrant of a tick was armed before the tick fell due, so it is still in the
   home shard's four-entry injection queue, the ring output register or the
   next station's input queue when the tick opens, and a tick gets far fewer
@@ -208,6 +243,9 @@ as late events of the next tick. Three survivors remain at the top:
 - A term of the ready of the merge and steer. It stops a shard bus a cycle
   earlier when its second beat slot is in use, which costs throughput and
   changes no event or order.
+- The reset value of ``dec_valid`` in shard 1's status pipeline, and a term of
+  ``late_idle`` in shard 1's expiry stage, both in control logic. The shard's
+  RTL is unchanged, and these two were not looked into.
 
 Scan shift
 ----------
@@ -225,3 +263,8 @@ Not yet done
 ------------
 
 - ``make model`` runs outside CI only.
+- The top-level testbench is run in Verilator only. In the four-state
+  simulator ``test=laps`` and ``test=migration`` stop at their 400 us
+  watchdog soon after the first calibration, with the port queue as it is and
+  as it was before reads took precedence, so the cause lies elsewhere and has
+  not been looked into. The other runs tried there pass.
