@@ -36,7 +36,7 @@ CHANNEL = 10.0
 # own rows for the expiry ports' buffers. The column keeps the width fixed at
 # RTL freeze, and whatever the sequencer does not take goes to the strip.
 EAST_COLUMN = 46.0
-SEQUENCER_WIDTH = 46.0
+SEQUENCER_WIDTH = 40.0
 
 # Stacked SRAMs stand this far apart. Abutted, the wire to the lowest read
 # data pin of the upper macro broke the M4 spacing to the macro below it.
@@ -218,19 +218,28 @@ def shard_macros(settings, core, counts):
     return slots, pin_channels, empty, channel, rows
 
 
-def sequencer_macros(settings, core, band_centre, counts):
-    """Column on the east edge, centred on the band."""
+def sequencer_macros(settings, core, counts):
+    """Two stacks on the east edge, flush with the core's north and south
+    ends, queue 0 at the top and the last queue at the bottom. The merge logic
+    takes the full width between them, where the expiry links enter. One
+    column centred on the band left it only the strip beside the queues, which
+    their own head logic needs, and at 40 um the steering then spread over
+    the whole height and overflowed the global route."""
     width, height = MACROS[settings.QUEUE_MACRO]
     count = counts.get(settings.QUEUE_MACRO, 0)
     if count == 0:
         raise SystemExit(f"floorplan: no {settings.QUEUE_MACRO} in the netlist")
+    north = min(settings.NORTH_QUEUES, count)
     x = snap_down(core[2] - width, 0.001)
     pitch = height + MACRO_STACK_GAP
-    bottom = snap_down(band_centre - (count * pitch - MACRO_STACK_GAP) / 2, 0.048)
+    top = snap_down(core[3] - height, 0.048)
+    bottom = snap_up(core[1], 0.048)
     slots = []
     for index in range(count):
-        # queue 0 at the north end, beside exp port 0
-        y = round(bottom + (count - 1 - index) * pitch, 4)
+        if index < north:
+            y = round(top - index * pitch, 4)
+        else:
+            y = round(bottom + (count - 1 - index) * pitch, 4)
         slots.append({"master": settings.QUEUE_MACRO, "x": x, "y": y, "orient": "R0"})
     return slots, []
 
@@ -256,8 +265,7 @@ def geometry(level, counts):
     elif level == "expiry_sequencer":
         width, height = plan["sequencer"]
         core = partition_core(width, height, settings.CORE_MARGIN)
-        band = plan["band"]
-        slots, pin_channels = sequencer_macros(settings, core, (band[1] + band[3]) / 2, counts)
+        slots, pin_channels = sequencer_macros(settings, core, counts)
     else:
         width, height = plan["die"][2], plan["die"][3]
         core = partition_core(width, height, settings.CORE_MARGIN)

@@ -4,6 +4,8 @@
 CORE_MARGIN = (0.27, 0.54)
 QUEUE_MACRO = "fakeram7_128x64"
 MACRO_HALO = (2.0, 2.0)
+# Queues 0 to 3 in the north stack, 4 to 7 in the south one
+NORTH_QUEUES = 4
 
 LAYERS = {"signal": "M2-M6", "clock": "M4-M6", "pins": ["M4", "M6"], "supply_pins": "M6"}
 
@@ -53,7 +55,7 @@ def left_groups():
 
 PIN_EDGES = {
     "left": {"layers": ["M4", "M6"], "groups": left_groups()},
-    # exp port q beside queue q, port 0 at the north end; filled in from the macro column
+    # exp port q beside queue q, port 0 at the north end; filled in from the queue stacks
     "right": {"layers": ["M6"], "queues": True},
 }
 
