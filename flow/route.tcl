@@ -17,13 +17,14 @@ set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
 # macros. Keeping back a fifth of M2 to M5 overflowed one to 18 edges along
 # that block's east side, however little of M6 was kept.
 set_global_routing_layer_adjustment $fp_signal_layers 0.10
+file delete -force $out/congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 write_guides $out/groute.guide
 
-# Detailed routing starts only from a global route within the level's
-# overflow allowance. Only the sequencer has one, a known miss: 3 edges in its
-# logic west of the queue column, each one track short.
-set overflow_allowed [dict get {wheel_shard 0 expiry_sequencer 3 ferret_tmr 0} $level]
+# Detailed routing starts only from a global route with no overflow. The
+# router writes no report when it has none to list, so an old report is
+# deleted above rather than counted again.
+set overflow_allowed [dict get {wheel_shard 0 expiry_sequencer 0 ferret_tmr 0} $level]
 set overflow 0
 if {[file exists $out/congestion.rpt]} {
   set report [open $out/congestion.rpt]
