@@ -40,13 +40,12 @@ if {$level ne "ferret_tmr"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# The sequencer's margins come from its last routed build. Its ECO at 12 ps
-# of setup margin ended at +0.5 ps after the detailed route, which sign-off
-# read as +3.1, so the route takes back about 11.5 ps and sign-off reads a few
-# ps either side of the flow (the shard read 0.8 ps less). 20 ps leaves about
-# 8 ps at the end. Its hold ended at +12.2 ps, which sign-off read as +11.6,
-# and flat timing at the top reads hold in a block 4 to 6 ps lower still, so
-# the repair keeps 10 ps rather than 5.
+# The sequencer's margins come from its routed builds and their sign-off. At
+# 46 um its ECO kept 12 ps of setup, the detailed route took back 11.5 ps and
+# sign-off read 2.6 ps more than the flow (the shard read 0.8 ps less), so
+# 20 ps covers a route that takes back as much, with a few ps to spare. Hold
+# read 0.6 ps less at sign-off, and flat timing at the top reads hold in a
+# block 4 to 6 ps lower still, so the repair keeps 10 ps rather than 5.
 set hold_margin [dict get {wheel_shard 5 expiry_sequencer 10 ferret_tmr 5} $level]
 set setup_margin [dict get {wheel_shard 12 expiry_sequencer 20 ferret_tmr 12} $level]
 unset_case_analysis [get_ports scan_en]
