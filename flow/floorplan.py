@@ -36,7 +36,10 @@ CHANNEL = 10.0
 # own rows for the expiry ports' buffers. The column keeps the width fixed at
 # RTL freeze, and whatever the sequencer does not take goes to the strip.
 EAST_COLUMN = 46.0
-SEQUENCER_WIDTH = 40.0
+# The sequencer's 63% width at RTL freeze was 40.0 um. The port queues' skid,
+# added after the freeze, took its cells from 4,466 to 5,467 um2, and at 40 um
+# placement then filled 82% of the free area against the limit of 72%.
+SEQUENCER_WIDTH = 44.0
 
 # Stacked SRAMs stand this far apart. Abutted, the wire to the lowest read
 # data pin of the upper macro broke the M4 spacing to the macro below it.
