@@ -80,6 +80,26 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 3 / 0
      - 0 / 0 / 0
      - 12,362 / 8,101 / 85,756
+   * - Sequencer at 40.014 um, queues in two stacks, frozen RTL (*Sequencer at its 63% sizing*)
+     - fb80b14
+     - sequencer
+     - GDS, sign-off (record check against the 46 um figures failed)
+     - +25.2 (sign-off +28.9)
+     - 0
+     - +6.8 (sign-off +6.0)
+     - 0
+     - 0
+     - 8,024
+   * - Sequencer at 44.010 um on the merged RTL (*Sequencer at its 63% sizing*)
+     - a673bcf
+     - sequencer
+     - GDS, sign-off PASS
+     - +23.5 (sign-off +26.1)
+     - 0
+     - +10.3 (sign-off +10.5)
+     - 0
+     - 0
+     - 9,163
 
 Records:
 
@@ -89,9 +109,12 @@ Records:
 - *First routing and sign-off at 12 ways*
 - *Outline at RTL freeze*
 - *Sign-off on the frozen outline*
+- *Sequencer at its 63% sizing*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
 levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
 ``ferret_tmr_routed.png``. ``ferret_tmr_congestion.png`` is the top's
-congestion after global route on the first outline (commit 8339afa).
+congestion after global route on the first outline (commit 8339afa), and
+``expiry_sequencer_congestion.png`` the sequencer's at 44.010 um (commit
+a673bcf), both drawn by ``flow/congestion_map.py``.
