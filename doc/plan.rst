@@ -309,7 +309,7 @@ Level                 Cells   Cell area  Free area  Utilization  Outline (um)
                               (um2)      (um2)
 ====================  ======  =========  =========  ===========  =================
 ``wheel_shard``       14,525  2,458      3,906      62.9%        168.318 x 102.600
-``expiry_sequencer``  27,512  4,466      8,695      51.4%        46.008 x 266.760
+``expiry_sequencer``  31,867  5,467      8,174      66.9%        44.010 x 266.760
 ``ferret_tmr`` own    20,201  3,520      24,424     14.4%        402.840 x 266.760
 ====================  ======  =========  =========  ===========  =================
 
@@ -318,12 +318,26 @@ The die is 2 x 168.318 + 2 x 10.098 + 46.008 = 402.840 um wide and 2 x 102.600
 cells are not sized by the rule, because the band and channels follow from
 pins and wires (below).
 
-The sequencer misses the rule. Sized for 63%, it is 40.0 um wide, and its
-global route then overflowed on 4,523 edges, almost all vertical, in the logic
-west of the queue column, where the four 512-bit expiry links run along the
-column to the queues. It keeps the 46 um of the first floorplan, where global
-routing left 34 one-track overflows and detailed routing none. The miss stands
-in the sign-off's list of open items.
+The sequencer's row is for its RTL after the port queue change that followed
+the freeze. On the frozen RTL its 63% width was 40.014 um (27,512 cells, 4,466
+um2 over 7,112 um2, 62.8%), and it routed there. The change gave each port
+queue a three-entry skid, which added 22% to the cells, and at 40.014 um
+placement then filled 81.7% of the free area against the limit of 72%. So the
+sequencer is 44.010 um wide, the narrowest width that places within the limit
+with a point to spare, and the east column keeps the other 1.998 um for the
+top's own rows. Its final utilization, 76.0%, is over the limit at every
+width that the column allows (72.3% at 45.9 um), and stands in the sign-off's
+list of open items.
+
+The queues stand in two stacks at the strip's north and south ends, and the
+merge and steer logic takes the full width between them, where the four
+expiry links enter. Each port's own 64-bit stream then runs from its steer
+register to its queue, and the queues' head logic keeps the strip beside its
+own stack. With one column centred on the band, the merge logic had only the
+20.8 um strip beside the queues, 3,750 um2 against 2,450 um2 of merge logic
+and 2,200 um2 of queue logic. At 40 um the placer then spread both along the
+whole height, and the global route overflowed on 4,523 edges. The run record
+*Sequencer at its 63% sizing* gives the layouts.
 
 The 63% rule and the 1.5:1 aspect ratio do not conflict, because the shard's
 proportions are free. Its two macro rows fix a block 152.2 um wide and 86.6 um
@@ -357,9 +371,9 @@ shard      168.3 x 102.6  Two macro rows along the outer edge, each 42 um of mac
                           apart, with a 2 um halo below. Four columns of macros and 8 um pin
                           channels take 152.2 um. The 3,906 um2 free are the strip below
                           the macros and the column east of them.
-sequencer  46.0 x 266.8   Column of 8 queues 0.576 um apart, 176.8 um tall, keep-out
-                          18.72 x 180.8 = 3,385 um2. At 63% the core would be 40 um wide;
-                          it keeps 46 um (see above).
+sequencer  44.0 x 266.8   Two stacks of 4 queues 0.576 um apart, 88.1 um tall, at the
+                          core's ends, keep-outs 18.72 x 90.1 each. 8,174 um2 are free, and
+                          the 85.4 um between the stacks take the merge logic.
 band       346.7 x 61.6   Height from the west pins (below), length of two shards and a
                           channel.
 channels   10 wide        Between the west and east shards, and before the sequencer.
@@ -382,10 +396,11 @@ because rows left there would run into its pin channel. The run records
 North shards are placed R0 and south shards MX, so all four show the same
 edges to the band and to the east.
 
-**Sequencer.** The queues stand in one column on the east edge, 0.576 um apart, centred
-on the band, each beside its port's pins, with the merge logic on the west side
-facing the shards. The east output registers sit west of the column and reach
-their pins on M6 over the macros.
+**Sequencer.** The queues stand on the east edge in two stacks, queues 0 to 3
+from the north end down and 4 to 7 from the south end up, each beside its
+port's pins. The merge logic fills the width between the stacks, facing the
+shards' links. Each queue's head and east output registers sit west of its
+SRAM and reach their pins on M6 over the macro.
 
 **West pins.** The west edge carries 8 x 97 request inputs, 8 ``req_ready`` and
 8 x 25 response outputs, 984 pins. The ASAP7 pitches are 48 nm on M4 and 64 nm
