@@ -336,7 +336,7 @@ Level                 Cells   Cell area  Free area  Utilization  Outline (um)
                               (um2)      (um2)
 ====================  ======  =========  =========  ===========  =================
 ``wheel_shard``       14,525  2,458      3,906      62.9%        168.318 x 102.600
-``expiry_sequencer``  31,867  5,467      8,174      66.9%        44.010 x 266.760
+``expiry_sequencer``  31,986  5,473      8,174      67.0%        44.010 x 266.760
 ``ferret_tmr`` own    20,201  3,520      24,424     14.4%        402.840 x 266.760
 ====================  ======  =========  =========  ===========  =================
 
@@ -348,13 +348,13 @@ pins and wires (below).
 The sequencer's row is for its RTL after the port queue change that followed
 the freeze. On the frozen RTL its 63% width was 40.014 um (27,512 cells, 4,466
 um2 over 7,112 um2, 62.8%), and it routed there. The change gave each port
-queue a three-entry skid, which added 22% to the cells, and at 40.014 um
+queue a three-entry skid, which added 23% to the cell area, and at 40.014 um
 placement then filled 81.7% of the free area against the limit of 72%. So the
 sequencer is 44.010 um wide, the narrowest width that places within the limit
-with a point to spare, and the east column keeps the other 1.998 um for the
-top's own rows. Its final utilization, 76.0%, is over the limit at every
-width that the column allows (72.3% at 45.9 um), and stands in the sign-off's
-list of open items.
+with a point to spare (70.9%), and the east column keeps the other 1.998 um
+for the top's own rows. Its final utilization, 76.8%, is over the limit at
+every width that the column allows (72.3% at 45.9 um), and stands in the
+sign-off's list of open items.
 
 The queues stand in two stacks at the strip's north and south ends, and the
 merge and steer logic takes the full width between them, where the four

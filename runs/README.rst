@@ -91,15 +91,15 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0
      - 8,024
    * - Sequencer at 44.010 um on the merged RTL (*Sequencer at its 63% sizing*)
-     - a673bcf
+     - e23768e
      - sequencer
      - GDS, sign-off PASS
-     - +23.5 (sign-off +26.1)
+     - +24.8 (sign-off +27.7)
      - 0
-     - +10.3 (sign-off +10.5)
+     - +11.5 (sign-off +11.5)
      - 0
      - 0
-     - 9,163
+     - 9,230
 
 Records:
 
@@ -117,4 +117,4 @@ levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
 ``ferret_tmr_routed.png``. ``ferret_tmr_congestion.png`` is the top's
 congestion after global route on the first outline (commit 8339afa), and
 ``expiry_sequencer_congestion.png`` the sequencer's at 44.010 um (commit
-a673bcf), both drawn by ``flow/congestion_map.py``.
+e23768e), both drawn by ``flow/congestion_map.py``.

@@ -8,8 +8,8 @@ edges, and it went back to the 46 um of its first floorplan (run record
 the queues so that the merge logic and the queues' own logic each have room
 of their own. On the frozen RTL the sequencer then routed at 40.014 um with
 no overflow and no marker. The port queue change that followed (reads take
-precedence over writes, with a three-entry skid per port) added 22% to its
-cells, and the sequencer now stands at 44.010 um, the narrowest width that
+precedence over writes, with a three-entry skid per port) added 23% to its
+cell area, and the sequencer now stands at 44.010 um, the narrowest width that
 keeps placement within the 72% limit. Every layout run used 4 threads.
 
 Cause
@@ -116,14 +116,14 @@ the 46 um layout, and read setup +28.9 ps and hold +6.0 ps.
 Width on the merged RTL
 -----------------------
 
-The port queue change (merged up to commit 59a742e) holds arrivals that would
-cost a read in a three-entry skid of 64-bit events per port. That took the
-sequencer from 27,512 to 31,867 cells and from 4,466 to 5,467 um2 at the
-floorplan, 1,608 more registers in all. We laid it out at three widths with
-the split stacks:
+The port queue change holds arrivals that would cost a read in a three-entry
+skid of 64-bit events per port. At commit 59a742e it took the sequencer from
+27,512 to 31,867 cells and from 4,466 to 5,467 um2 at the floorplan, 1,608
+more registers in all. We laid that RTL out at three widths with the split
+stacks:
 
 ================================  ==============  ==============  ==============
-Merged RTL                        40.014 um       44.010 um       45.900 um
+RTL of 59a742e                    40.014 um       44.010 um       45.900 um
 ================================  ==============  ==============  ==============
 utilization, floorplan            76.9%           66.9%           63.0%
 utilization, placed (limit 72%)   81.7%, fails    70.8%           67.2%
@@ -146,9 +146,9 @@ took (commit a673bcf). The 40.014 um run is the merge commit 0a2c37d, and the
 45.900 um run the same with ``SEQUENCER_WIDTH = 45.9`` in the working tree.
 
 The final utilization is over 72% at every width that the east column allows.
-The skid adds 1,000 um2 of cells at the floorplan and 1,140 um2 by the final
-stage, where the 44.010 um layout has 1,100 more hold buffers than the frozen
-RTL's at 40.014 um. At 45.900 um, 63% of the merged RTL, the final
+The skid adds 1,000 um2 of cells at the floorplan and 1,100 to 1,200 um2 by
+the final stage, with 1,100 to 1,600 hold buffers more than the frozen RTL
+needed at 40.014 um. At 45.900 um, 63% of the merged RTL, the final
 utilization is 72.3%, and at the column's full 46.008 um the same cells would
 give 72.1% (not run). The miss stands in the sign-off's list of open items.
 Cutting it needs a smaller skid or fewer registers in the queue, not a wider
@@ -157,63 +157,84 @@ sequencer.
 Results
 -------
 
-The figures come from these commands at commit a673bcf, the congestion
-picture (``expiry_sequencer_congestion.png``) from the route stage's guides::
+The last RTL (9188fd3, the skid's read mux without unknown values) adds 119
+cells. The final layout is commit e23768e at 44.010 um. Its figures come from
+these commands, the congestion picture (``expiry_sequencer_congestion.png``)
+from the route stage's guides::
 
-  make abstract-expiry_sequencer gds-expiry_sequencer check-route-expiry_sequencer \
-    check-floorplan-expiry_sequencer check-slvt-final-expiry_sequencer THREADS=4
+  make synth-expiry_sequencer abstract-expiry_sequencer gds-expiry_sequencer \
+    check-route-expiry_sequencer check-floorplan-expiry_sequencer \
+    check-slvt-final-expiry_sequencer THREADS=4
   python3 scripts/utilization.py expiry_sequencer build/expiry_sequencer/final/expiry_sequencer.def \
     build/expiry_sequencer/floorplan/geometry.json --lef-dir $FLOW_HOME/platforms/asap7/lef
   python3 flow/congestion_map.py build/expiry_sequencer/route/routed.def \
     build/expiry_sequencer/route/groute.guide build/expiry_sequencer/floorplan/geometry.json \
     runs/expiry_sequencer_congestion.png --scale 2
 
-The picture is hottest (up to 117% of the tracks that it counts, pin access
+==================================  ==================
+Final layout, 44.010 um (e23768e)
+==================================  ==================
+cells, cell area at the floorplan   31,986, 5,473 um2
+utilization, floorplan              67.0%
+utilization, placed (limit 72%)     70.9%
+global route overflow               0
+die above fill                      3.8%
+setup, hold at global route         -11.4 ps, -3.1 ps
+router markers                      0
+hold buffers                        4,114
+setup, slow, final                  +24.8 ps
+hold, fast, final                   +11.5 ps
+utilization, final (limit 72%)      76.8%
+design area                         9,230 um2
+==================================  ==================
+
+The worst setup path at the slow corner runs from ``shard_exp_valid[0]`` into
+a beat slot's pending bits (+24.8 ps), and the worst hold path at the fast
+corner from a ``shard_exp_data`` input into a beat slot (+11.5 ps), whose
+clock arrives after the mean that the input budget counts from. The ECO stage
+now keeps 20 ps of setup margin and 10 ps of hold margin in the sequencer,
+against 12 and 5 before. At 12 ps the 46 um layout ended at +0.5 ps after
+the detailed route, which the sign-off read as +3.1.
+
+The picture is hottest (up to 116% of the tracks that it counts, pin access
 included) at the west edge where the links of ``u_shard3`` and ``u_shard0``
 and the control pins enter, and in a ring in the middle of the merge logic,
 where the steer muxes gather the 16 lanes. Nothing runs hot along the strip.
-
-The worst setup path at the slow corner runs from ``shard_exp_valid[2]`` into
-a beat slot's load enable (+23.5 ps), and the worst hold path at the fast
-corner from a ``shard_exp_data`` input into a beat slot (+10.3 ps). The ECO
-stage now keeps 20 ps of setup margin and 10 ps of hold margin in the
-sequencer, against 12 and 5 before. At 12 ps the 46 um layout ended at +0.5
-ps after the detailed route, which the sign-off read as +3.1.
-
-The merge logic stays between the stacks on the merged RTL too: at 44.010 um
-its groups span y = 79 to 189 um, and each queue's logic lies 6 to 12 um on
-average from its SRAM.
+The merge logic stays between the stacks on this RTL too: its groups span
+y = 79 to 188 um, and each queue's logic lies 5 to 11 um on average from its
+SRAM.
 
 Sign-off
 --------
 
 ``signoff run signoff/expiry_sequencer.toml -j 8 --record --out
-/var/cache/ferret/seq_signoff`` on the layout of commit a673bcf passed, and
+/var/cache/ferret/seq_signoff`` on the layout of commit e23768e passed, and
 wrote its figures to ``signoff.csv``::
 
   SIGNOFF PASS expiry_sequencer: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ==========================  ================  ================
 Figure                      46 um, frozen     44.010 um,
-                            RTL (a7e6a9f)     merged (a673bcf)
+                            RTL (a7e6a9f)     merged (e23768e)
 ==========================  ================  ================
-setup slack, slow           +3.1 ps           +26.1 ps
-hold slack, fast            +11.6 ps          +10.5 ps
-clock insertion, slow       266 ps            235 ps
-clock skew                  19.1 ps           13.2 ps
-port register skew          12.0 ps           7.2 ps
-clock slew                  21.4 ps           21.7 ps
-wire length                 335,277 um        283,048 um
-power (workload)            31.9 mW           35.1 mW
-static IR drop              0.58%             0.39% (limit 1%)
+setup slack, slow           +3.1 ps           +27.7 ps
+hold slack, fast            +11.6 ps          +11.5 ps
+clock insertion, slow       266 ps            246 ps
+clock skew                  19.1 ps           14.4 ps
+port register skew          12.0 ps           8.1 ps
+clock slew                  21.4 ps           27.3 ps
+wire length                 335,277 um        282,593 um
+power (workload)            31.9 mW           35.2 mW
+static IR drop              0.58%             0.49% (limit 1%)
 expiries per 1,000 cycles   5,093             8,000
 ==========================  ================  ================
 
-Sign-off read setup 2.6 ps above the flow's final figure and hold 0.2 ps
-above it. On the frozen RTL at 40.014 um the gaps were +3.7 and -0.8 ps, and
-at 46 um +2.6 and -0.6 ps, so the ECO margins leave a rebuild a few ps at
-sign-off. Power and IR drop carry the SRAMs at the specification's per-access
-figures and are estimates.
+Sign-off read setup 2.9 ps above the flow's final figure and hold the same.
+On the frozen RTL at 40.014 um the gaps were +3.7 and -0.8 ps, and at 46 um
++2.6 and -0.6 ps, so the ECO margins leave a rebuild a few ps at sign-off.
+Power and IR drop carry the SRAMs at the specification's per-access figures
+and are estimates. The merged RTL at commit a673bcf, before its last change,
+also signed off (setup +26.1 ps, hold +10.5 ps).
 
 Open
 ----
@@ -222,4 +243,4 @@ Open
   the sequencer's east pins, which moved to the strip's ends, and its strip
   east of the sequencer is 1.998 um wide.
 - Flat timing across the levels was not run.
-- The final utilization is 76.0% against the limit of 72% (see above).
+- The final utilization is 76.8% against the limit of 72% (see above).

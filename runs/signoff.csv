@@ -1,18 +1,18 @@
 name,figure,value
 expiry_sequencer,bench_expiries_per_kcycle,8000
 expiry_sequencer,bench_requests_per_kcycle,1618
-expiry_sequencer,cell_area_um2,6211.56
+expiry_sequencer,cell_area_um2,6278.28
 expiry_sequencer,core_area_um2,11549.1
 expiry_sequencer,die_area_um2,11740.1
 expiry_sequencer,excepted_endpoints,0
 expiry_sequencer,exceptions,2
-expiry_sequencer,hold_slack_ns,0.010468
+expiry_sequencer,hold_slack_ns,0.011534
 expiry_sequencer,period_ns,0.833
-expiry_sequencer,power_mw,35.086
-expiry_sequencer,setup_slack_ns,0.026135
-expiry_sequencer,synth_cells,31867
+expiry_sequencer,power_mw,35.227
+expiry_sequencer,setup_slack_ns,0.027728
+expiry_sequencer,synth_cells,31986
 expiry_sequencer,timed_endpoints,34816
-expiry_sequencer,wire_length_um,283048
+expiry_sequencer,wire_length_um,282593
 wheel_shard,bench_expiries_per_kcycle,5093
 wheel_shard,bench_requests_per_kcycle,1618
 wheel_shard,cell_area_um2,2805.53
