@@ -40,8 +40,14 @@ if {$level ne "ferret_tmr"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-set hold_margin [dict get {wheel_shard 5 expiry_sequencer 5 ferret_tmr 5} $level]
-set setup_margin [dict get {wheel_shard 12 expiry_sequencer 12 ferret_tmr 12} $level]
+# The sequencer's margins come from its routed builds and their sign-off. At
+# 46 um its ECO kept 12 ps of setup, the detailed route took back 11.5 ps and
+# sign-off read 2.6 ps more than the flow (the shard read 0.8 ps less), so
+# 20 ps covers a route that takes back as much, with a few ps to spare. Hold
+# read 0.6 ps less at sign-off, and flat timing at the top reads hold in a
+# block 4 to 6 ps lower still, so the repair keeps 10 ps rather than 5.
+set hold_margin [dict get {wheel_shard 5 expiry_sequencer 10 ferret_tmr 5} $level]
+set setup_margin [dict get {wheel_shard 12 expiry_sequencer 20 ferret_tmr 12} $level]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
