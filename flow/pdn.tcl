@@ -31,8 +31,11 @@ if {$level ne "ferret_tmr"} {
   add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing 1.0 -pitch $pdn_m8_pitch -offset $pdn_m8_offset
   add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 1.0 -pitch $pdn_m9_pitch -offset $pdn_m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M7}
-  add_pdn_connect -grid core -layers {M7 M8}
+  # Rails reach the M7 straps in one via stack, whose default V6 array stands
+  # 34 nm apart against the 45 nm rule. Every cut of the stack, and of the
+  # M7 to M8 arrays, goes on a 78 nm pitch.
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
   # Default via arrays here break the V8 spacing rule
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
