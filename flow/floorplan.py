@@ -114,6 +114,65 @@ def chip_plan():
     }
 
 
+def strip_geometry(plan, settings):
+    """Rows of the east strip, and the M7 straps that its rails need.
+
+    The rows keep a gap from the sequencer and run to the east edge. Their
+    rails reach M7 only where an M7 strap crosses the rows, and the regular
+    strap pitch is wider than the strip, so a net without a strap of its own
+    there gets one, clear of the regular straps.
+    """
+    x0, y0, x1, y1 = plan["strip"]
+    strip = settings.STRIP
+    rows = [snap_up(x0 + strip["gap"], SITE), y0, x1, y1]
+    if rows[2] - rows[0] < 10 * SITE:
+        raise SystemExit(f"floorplan: an east strip of {x1 - x0:.3f} um leaves no room for rows")
+    pdn = settings.PDN
+    regular_width, spacing, pitch = pdn["m7_width"], pdn["m7_spacing"], pdn["m7_pitch"]
+    width = strip["strap_width"]
+    clearance = strip["strap_clearance"]
+    # Centre lines of the regular straps: the ground strap at the offset, the
+    # power strap one width and spacing east of it
+    regular = []
+    first = pdn["m7_offset"] - pitch * math.ceil(pdn["m7_offset"] / pitch)
+    centre = first
+    while centre < x1 + pitch:
+        regular.append(("VSS", round(centre, 4)))
+        regular.append(("VDD", round(centre + regular_width + spacing, 4)))
+        centre += pitch
+
+    # Straps keep clear of the east edge, where the ports' M6 pins stand
+    span = [rows[0], round(x1 - strip["edge_clearance"], 4)]
+
+    def over_rows(c, strap_width):
+        return span[0] <= c - strap_width / 2 and c + strap_width / 2 <= span[1]
+
+    def clear(c, taken):
+        return all(abs(c - other) >= (width + other_width) / 2 + clearance - 1e-6 for _, other, other_width in taken)
+
+    regular = [(net, c, regular_width) for net, c in regular]
+    missing = [net for net in ("VDD", "VSS") if not any(n == net and over_rows(c, w) for n, c, w in regular)]
+    places = [round(span[0] + width / 2 + step * 0.004, 4)
+              for step in range(int((span[1] - span[0] - width) / 0.004 + 1e-6) + 1)]
+    places = [c for c in places if clear(c, regular)]
+    middle = (span[0] + span[1]) / 2
+    straps = None
+    if not missing:
+        straps = []
+    elif len(missing) == 1:
+        if places:
+            straps = [(missing[0], min(places, key=lambda c: abs(c - middle)))]
+    else:
+        pairs = [(a, b) for a in places for b in places if b - a >= width + spacing - 1e-6]
+        if pairs:
+            a, b = min(pairs, key=lambda pair: abs((pair[0] + pair[1]) / 2 - middle))
+            straps = [("VSS", a), ("VDD", b)]
+    if straps is None:
+        raise SystemExit(f"floorplan: no room for {' and '.join(missing)} M7 straps over the east strip's "
+                         f"rows between {span[0]} and {span[1]}")
+    return {"box": plan["strip"], "rows": rows, "straps": [list(s) for s in straps], "strap_width": width}
+
+
 def load_settings(level):
     path = FLOW / level / "settings.py"
     spec = importlib.util.spec_from_file_location(f"{level}_settings", path)
@@ -286,6 +345,8 @@ def geometry(level, counts):
     if level == "ferret_tmr":
         geo["partitions"] = plan["partitions"]
         geo["partition_halo"] = settings.PARTITION_HALO
+        geo["strip"] = strip_geometry(plan, settings)
+        geo["port_buffers"] = settings.PORT_BUFFERS
     geo["free_area"] = free_area(geo)
     return geo
 
@@ -351,6 +412,13 @@ def write_tcl(geo, path):
             x, y = part["origin"]
             lines.append(f"dict set fp_partitions {name} {{{part['master']} {x} {y} {part['orient']}}}")
         lines.append(f"set fp_partition_halo {tcl_list(geo['partition_halo'])}")
+        strip = geo["strip"]
+        lines.append(f"set fp_strip {tcl_list(strip['box'])}")
+        lines.append(f"set fp_strip_rows {tcl_list(strip['rows'])}")
+        lines.append("set pdn_strip_straps [list " + " ".join(tcl_list(s) for s in strip["straps"]) + "]")
+        lines.append(f"set pdn_strip_strap_width {strip['strap_width']}")
+        masters = " ".join(f"{kind} {master}" for kind, master in geo["port_buffers"].items())
+        lines.append(f"set port_buffer_masters [dict create {masters}]")
     scan = geo["scan"]
     chains = []
     for chain in scan["chains"]:

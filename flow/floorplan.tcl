@@ -55,8 +55,8 @@ foreach box [concat $fp_blockages $fp_channel_blockages] {
 # Pins
 source $out/pins.tcl
 
-# The top's expiry ports stand on the sequencer's own east pins, so the two
-# meet edge to edge with no wire between them.
+# The top's expiry ports stand on the east edge level with the sequencer's
+# own pins, on their layer, with the east strip between them.
 if {$level eq "ferret_tmr"} {
   set block [ord::get_db_block]
   set die_right [expr {[lindex $fp_die 2]}]
@@ -114,6 +114,46 @@ foreach box [concat $fp_blockages $fp_channel_blockages] {
       odb::dbInst_destroy $inst
     }
   }
+}
+
+# East strip: the halo cut the rows short or left none, so the strip gets
+# rows of its own from the geometry, with a tap at each end
+if {$level eq "ferret_tmr"} {
+  set strip [lindex $fp_strip 0]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] > $strip * 1000} {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [[$inst getBBox] xMin] >= $strip * 1000} {
+      odb::dbInst_destroy $inst
+    }
+  }
+
+  lassign $fp_strip_rows x0 y0 x1 y1
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+  set left [expr {round($x0 * 1000)}]
+  set sites [expr {(round($x1 * 1000) - $left) / $site_width}]
+  set right [expr {$left + $sites * $site_width - [$tap getWidth]}]
+  set rows [expr {(round($y1 * 1000) - round($y0 * 1000)) / $row_height}]
+  for {set index 0} {$index < $rows} {incr index} {
+    set y [expr {round($y0 * 1000) + $index * $row_height}]
+    # Rows alternate as the die's own do, N from the bottom edge
+    set flipped [expr {(($y / $row_height) % 2) == 1}]
+    set orient [expr {$flipped ? "MX" : "R0"}]
+    odb::dbRow_create $block STRIP_ROW_$index $site $left $y $orient HORIZONTAL $sites $site_width
+    foreach {side x tap_orient} [list west $left $orient east $right [expr {$flipped ? "R180" : "MY"}]] {
+      set inst [odb::dbInst_create $block $tap STRIP_TAP_${index}_$side]
+      $inst setOrient $tap_orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts "floorplan: east strip of $rows rows, $sites sites each, from x = $x0 um"
 }
 
 # Power grid

@@ -26,7 +26,12 @@ if {$level ne "ferret_tmr"} {
   define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
   add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing 0.096 -pitch $pdn_m7_pitch -offset $pdn_m7_offset
+  add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing -pitch $pdn_m7_pitch -offset $pdn_m7_offset
+  # The east strip's own straps, one a net, where the regular pitch misses its rows
+  foreach strap $pdn_strip_straps {
+    lassign $strap net x
+    add_pdn_stripe -grid core -layer M7 -nets $net -width $pdn_strip_strap_width -pitch [lindex $fp_die 2] -offset $x
+  }
   # Straps 1 um wide or more need 1 um of space along a long run
   add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing 1.0 -pitch $pdn_m8_pitch -offset $pdn_m8_offset
   add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 1.0 -pitch $pdn_m9_pitch -offset $pdn_m9_offset

@@ -17,6 +17,7 @@ PDN = {
     "rail_width": 0.018,
     "rail_pitch": 0.54,
     "m7_width": 0.544,
+    "m7_spacing": 0.096,
     "m7_pitch": 10.8,
     "m7_offset": 0.5,
     "m8_width": 1.6,
@@ -31,6 +32,31 @@ PDN = {
 TAP_DISTANCE = 25
 PLACE_DENSITY = 0.40
 
+# East strip: the top's own rows between the sequencer and the east edge.
+# They hold the expiry ports' buffers and nothing else, each buffer level with
+# its port and the sequencer's pin, so that no wire of the top crosses the
+# sequencer, where the top routes on M7 alone. The rows keep clear of the
+# sequencer so that the buffers' pins next to it stay reachable on M1 to M3.
+# Where the regular M7 pitch leaves the rows without a strap of one net, the
+# strip gets its own, narrower ones, since 528 buffers draw little current,
+# and keeps them off the east edge, where the ports' M6 pins stand.
+STRIP = {
+    "gap": 0.54,
+    "strap_width": 0.288,
+    "strap_clearance": 0.096,
+    "edge_clearance": 0.3,
+}
+
+# Buffers of the expiry and scan ports, which flow/port_buffers.tcl places.
+# exp_ready's buffer takes the place of the fastest one, and the ECO stage
+# sizes it to the window that the sequencer leaves that port. A scan output
+# drives the port's wire over a whole shard on M7.
+PORT_BUFFERS = {
+    "exp_input": "BUFx6f_ASAP7_75t_SL",
+    "exp_output": "BUFx3_ASAP7_75t_R",
+    "scan_input": "BUFx2_ASAP7_75t_R",
+    "scan_output": "BUFx4_ASAP7_75t_R",
+}
 
 
 def CHANNEL_BLOCKAGES(plan):
@@ -125,7 +151,7 @@ PIN_EDGES = {
     },
 }
 
-# exp_* stand on the sequencer's own east pins, found in the floorplan stage
+# exp_* stand level with the sequencer's own east pins, found in the floorplan stage
 PINS_FROM_PARTITIONS = ["exp_"]
 
 # Chains 0 to 4 run through the partitions, 5 and 6 through the top's own
