@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 set out $::env(STAGE_DIR)
 
 read_db $::env(ROUTE_DIR)/routed.odb
+if {$level eq "ferret_tmr"} {
+  source $::env(FLOORPLAN_DIR)/geometry.tcl
+  source $flow_dir/strip_check.tcl
+}
 
 # Hand-off files first, since extraction drops the router's patches
 write_def $out/$level.def

@@ -16,33 +16,13 @@ global_placement -timing_driven -routability_driven -density $fp_place_density -
 source $flow_dir/scan_stitch.tcl
 global_connect
 
-# Nets that join a top pin straight to a partition pin on the same edge get
-# no buffers. The only rows for them lie west of the sequencer, so each hold
-# buffer on exp_ready drew its net across the sequencer, where the top has no
-# horizontal layer, and global routing overflowed on 800 edges. The
-# partition's own port buffers and budgets cover these paths.
-set block [ord::get_db_block]
-set kept 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set direct 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set direct 0
-    }
-  }
-  if {$direct} {
-    $net setDoNotTouch 1
-    incr kept
-  }
-}
-puts "place: $kept nets from pins straight to partitions kept from repair"
-
-# A buffer at every other port, so that no port meets logic directly
+# A buffer at every port, so that no port meets logic directly. At the top
+# the expiry and scan ports' buffers are then placed by script and fixed.
 buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+if {$level eq "ferret_tmr"} {
+  source $flow_dir/port_buffers.tcl
+}
 
 # Electrical repair and legal rows
 estimate_parasitics -placement
@@ -55,6 +35,10 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+
+if {$level eq "ferret_tmr"} {
+  source $flow_dir/strip_check.tcl
+}
 
 # Reports
 estimate_parasitics -placement

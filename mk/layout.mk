@@ -51,9 +51,15 @@ floorplan-%: synth-%
 	  env LEVEL=$* $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/floorplan NETLIST=$(call layout_netlist,$*) \
 	    $(PNR_RUN) -log $(BUILD)/$*/floorplan/floorplan.log flow/floorplan.tcl > /dev/null)
 
+# The top places its expiry and scan port buffers by script, and checks the
+# east strip after placement and at the end
+PLACE_EXTRA_ferret_tmr = flow/port_buffers.tcl flow/strip_check.tcl
+FINAL_EXTRA_ferret_tmr = flow/strip_check.tcl $(BUILD)/ferret_tmr/floorplan/stage.hash
+
 place-%: floorplan-%
 	$(call run_stage,$(BUILD)/$*/place/stage.hash,\
-	  $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(call layout_sdc,$*) $(BUILD)/$*/floorplan/stage.hash,\
+	  $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PLACE_EXTRA_$*) $(call layout_sdc,$*) \
+	  $(BUILD)/$*/floorplan/stage.hash,\
 	  $(BUILD)/$*/place/placed.odb,\
 	  env LEVEL=$* $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/place FLOORPLAN_DIR=$(BUILD)/$*/floorplan \
 	    SDC=$(call layout_sdc,$*) \
@@ -89,9 +95,10 @@ eco-%: route-%
 # Extraction, timing at both corners, final DEF, netlist and SPEF
 final-%: eco-%
 	$(call run_stage,$(BUILD)/$*/final/stage.hash,\
-	  $(FLOW_COMMON) flow/final.tcl $(call layout_sdc,$*) $(BUILD)/$*/eco/stage.hash,\
+	  $(FLOW_COMMON) flow/final.tcl $(FINAL_EXTRA_$*) $(call layout_sdc,$*) $(BUILD)/$*/eco/stage.hash,\
 	  $(BUILD)/$*/final/$*.def,\
 	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/final ROUTE_DIR=$(BUILD)/$*/eco \
+	    FLOORPLAN_DIR=$(BUILD)/$*/floorplan \
 	    SDC=$(call layout_sdc,$*) \
 	    $(PNR_RUN) -log $(BUILD)/$*/final/final.log flow/final.tcl > /dev/null)
 
