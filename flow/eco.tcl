@@ -40,6 +40,42 @@ if {$level ne "ferret_tmr"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# At the top, exp_ready has only the window of setup and hold that the
+# sequencer's budget leaves around its port buffer, a few ps each side and
+# not the same at every port, and hold repair padded it too far. Each
+# exp_ready buffer takes instead, of the buffers no wider than its place, the
+# one whose path keeps the larger of its worse slack, setup at the slow corner
+# or hold at the fast one, on the extracted wires.
+if {$level eq "ferret_tmr"} {
+  set candidates {}
+  foreach size {2 3 4 4f 5 6f} {
+    foreach flavour {R L SL} {
+      lappend candidates BUFx${size}_ASAP7_75t_$flavour
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match exp_ready* [$bterm getName]]} {
+      continue
+    }
+    set port [get_ports [list [$bterm getName]]]
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    $buffer setDoNotTouch 0
+    set best ""
+    foreach name $candidates {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+      set setup [get_property [find_timing_paths -from $port -path_delay max -corner slow] slack]
+      set hold [get_property [find_timing_paths -from $port -path_delay min -corner fast] slack]
+      if {$best eq "" || min($setup, $hold) > $best_slack} {
+        set best $name
+        set best_slack [expr {min($setup, $hold)}]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    $buffer setDoNotTouch 1
+    puts "eco: [$bterm getName] takes $best, worse slack [format %.1f $best_slack] ps"
+  }
+}
+
 # The sequencer's margins come from its last routed build. Its ECO at 12 ps
 # of setup margin ended at +0.5 ps after the detailed route, which sign-off
 # read as +3.1, so the route takes back about 11.5 ps and sign-off reads a few
@@ -47,6 +83,12 @@ if {$level ne "ferret_tmr"} {
 # 8 ps at the end. Its hold ended at +12.2 ps, which sign-off read as +11.6,
 # and flat timing at the top reads hold in a block 4 to 6 ps lower still, so
 # the repair keeps 10 ps rather than 5.
+# The top read 1.4 ps less setup in sign-off than at the end of its flow, and
+# 0.3 ps more hold, and flat timing read its hold 0.1 ps lower (run record
+# Sign-off on the frozen outline). Its 5 ps of hold and 12 ps of setup cover
+# that gap several times over, and the tree's repair already leaves its own
+# paths more than 10 ps of hold. The only paths that end nearer zero are the
+# exp_ready paths sized above, which no margin can widen.
 set hold_margin [dict get {wheel_shard 5 expiry_sequencer 10 ferret_tmr 5} $level]
 set setup_margin [dict get {wheel_shard 12 expiry_sequencer 20 ferret_tmr 12} $level]
 unset_case_analysis [get_ports scan_en]
