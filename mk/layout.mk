@@ -28,12 +28,12 @@ define run_stage
 	fi
 endef
 
-.PHONY: layout layout-partitions check-floorplan-case
+.PHONY: layout layout-partitions check-floorplan-case check-bump-sources check-bump-sources-case
 
 layout-partitions: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix gds-,$(LAYOUT_PARTITIONS)) \
   $(addprefix picture-routed-,$(LAYOUT_PARTITIONS))
 
-layout: layout-partitions gds-ferret_tmr picture-routed-ferret_tmr
+layout: layout-partitions gds-ferret_tmr picture-routed-ferret_tmr check-bump-sources
 
 # The top needs its partitions' views before its floorplan
 floorplan-ferret_tmr: $(addprefix abstract-,$(LAYOUT_PARTITIONS))
@@ -120,6 +120,23 @@ gds-%: final-%
 	  $(KLAYOUT_PYTHON) flow/gds_merge.py $(BUILD)/$*/final/$*.def $(BUILD)/$*/final/$*.gds \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) $(GDS_LEFS_$*) \
 	    --gds $(GDS_CELLS) $(GDS_EXTRA_$*) --empty 'fakeram*' > $(BUILD)/$*/final/gds.log)
+
+# The top's IR feed points, taken from the routed layout's M9 straps, must
+# equal the rows committed in its sign-off configuration
+check-bump-sources: final-ferret_tmr
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/ferret_tmr/final/ferret_tmr.def --check signoff/ferret_tmr.toml
+
+# Each case of tests/cases/bump_sources must stop the generator with its line
+check-bump-sources-case:
+	@mkdir -p $(BUILD)
+	@for case in $(basename $(wildcard tests/cases/bump_sources/*.def)); do \
+	  if $(PYTHON) scripts/bump_sources.py $$case.def > /dev/null 2> $(BUILD)/bump_sources_case.txt; then \
+	    echo "bump_sources passed $$case.def, which has a fault"; exit 1; \
+	  fi; \
+	  grep -qxF "$$(cat $$case.expected)" $(BUILD)/bump_sources_case.txt || \
+	    { echo "bump_sources missed on $$case.def: $$(cat $(BUILD)/bump_sources_case.txt)"; exit 1; }; \
+	  echo "bump_sources failed on $$case.def as expected"; \
+	done
 
 # Partition views from the routed layout, one session for each corner, so
 # that no view takes another corner's arcs
