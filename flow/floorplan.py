@@ -117,14 +117,16 @@ def chip_plan():
 def strip_geometry(plan, settings):
     """Rows of the east strip, and the M7 straps that its rails need.
 
-    The rows keep a gap from the sequencer and run to the east edge. Their
-    rails reach M7 only where an M7 strap crosses the rows, and the regular
-    strap pitch is wider than the strip, so a net without a strap of its own
-    there gets one, clear of the regular straps.
+    The rows keep a gap from the sequencer and run to the east edge. They
+    stop a row short of the north and south edges, since the rails at the
+    ends of a full column straddle the die's edge. Their rails reach M7 only
+    where an M7 strap crosses the rows, and the regular strap pitch is wider
+    than the strip, so a net without a strap of its own there gets one,
+    clear of the regular straps.
     """
     x0, y0, x1, y1 = plan["strip"]
     strip = settings.STRIP
-    rows = [snap_up(x0 + strip["gap"], SITE), y0, x1, y1]
+    rows = [snap_up(x0 + strip["gap"], SITE), round(y0 + ROW, 4), x1, round(y1 - ROW, 4)]
     if rows[2] - rows[0] < 10 * SITE:
         raise SystemExit(f"floorplan: an east strip of {x1 - x0:.3f} um leaves no room for rows")
     pdn = settings.PDN
