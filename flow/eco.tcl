@@ -41,38 +41,99 @@ if {$level ne "ferret_tmr"} {
 }
 
 # At the top, exp_ready has only the window of setup and hold that the
-# sequencer's budget leaves around its port buffer, a few ps each side and
-# not the same at every port, and hold repair padded it too far. Each
-# exp_ready buffer takes instead, of the buffers no wider than its place, the
-# one whose path keeps the larger of its worse slack, setup at the slow corner
-# or hold at the fast one, on the extracted wires.
+# sequencer's budget leaves around its port buffer, 10 to 30 ps wide and not
+# the same at every port, and hold repair padded it too far. Each exp_ready
+# buffer takes instead, of the buffers no wider than its place, the one that
+# keeps the larger of its worse slack, setup at the slow corner or hold at
+# the fast one, as sign-off will read them. Sign-off's own extraction read
+# every exp_ready path 8.7 ps lower in setup and 4.9 ps higher in hold than
+# this stage's (run record Top closure), since it puts more delay on the
+# top's long clock tree, from which the port budget counts, than on the short
+# branch to the sequencer. Where a window is short of setup even with the
+# fastest buffer, a later edge at the sequencer widens it: its clock pin's
+# own driver is sized down as far as the other paths to and from the
+# sequencer keep 20 ps of setup and its clock slew stays under 40 ps.
 if {$level eq "ferret_tmr"} {
-  set candidates {}
+  set signoff_setup_gap 9.0
+  set signoff_hold_gap -5.0
+  set ready_candidates {}
   foreach size {2 3 4 4f 5 6f} {
     foreach flavour {R L SL} {
-      lappend candidates BUFx${size}_ASAP7_75t_$flavour
+      lappend ready_candidates BUFx${size}_ASAP7_75t_$flavour
     }
   }
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match exp_ready* [$bterm getName]]} {
-      continue
-    }
-    set port [get_ports [list [$bterm getName]]]
-    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-    $buffer setDoNotTouch 0
+
+  # Best buffer of one exp_ready port, left in place: {master, worse slack}
+  proc size_ready_buffer {port buffer} {
+    upvar #0 ready_candidates candidates signoff_setup_gap setup_gap signoff_hold_gap hold_gap
     set best ""
     foreach name $candidates {
       $buffer swapMaster [[ord::get_db] findMaster $name]
       set setup [get_property [find_timing_paths -from $port -path_delay max -corner slow] slack]
       set hold [get_property [find_timing_paths -from $port -path_delay min -corner fast] slack]
-      if {$best eq "" || min($setup, $hold) > $best_slack} {
+      set worse [expr {min($setup - $setup_gap, $hold - $hold_gap)}]
+      if {$best eq "" || $worse > $best_slack} {
         set best $name
-        set best_slack [expr {min($setup, $hold)}]
+        set best_slack $worse
       }
     }
     $buffer swapMaster [[ord::get_db] findMaster $best]
+    return [list $best $best_slack]
+  }
+
+  set ready {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match exp_ready* [$bterm getName]]} {
+      set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+      $buffer setDoNotTouch 0
+      lappend ready [list [get_ports [list [$bterm getName]]] $buffer [$bterm getName]]
+    }
+  }
+
+  set sequencer_clock [[ord::get_db_block] findInst u_sequencer]
+  foreach iterm [[[$sequencer_clock findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set clock_driver [$iterm getInst]
+    }
+  }
+  set sequencer_pins [get_pins -of_objects [get_cells u_sequencer]]
+  set other_ends [get_ports {exp_valid* exp_data*}]
+  set placed_width [[$clock_driver getMaster] getWidth]
+  set best_clock [[$clock_driver getMaster] getName]
+  set best_window ""
+  foreach name {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4} {
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+    if {[$master getWidth] > $placed_width} {
+      continue
+    }
+    $clock_driver swapMaster $master
+    set others [expr {min([get_property [find_timing_paths -to $other_ends -path_delay max -corner slow] slack],
+                          [get_property [find_timing_paths -from [get_cells u_sequencer] -to [all_registers] -path_delay max -corner slow] slack],
+                          [get_property [find_timing_paths -from [all_registers] -to $sequencer_pins -path_delay max -corner slow] slack])}]
+    set slew [get_property [get_pins u_sequencer/clk] slew_max_rise]
+    if {$others < 20.0 || $slew > 40.0} {
+      continue
+    }
+    set window ""
+    foreach entry $ready {
+      lassign $entry port buffer
+      set worse [lindex [size_ready_buffer $port $buffer] 1]
+      if {$window eq "" || $worse < $window} {
+        set window $worse
+      }
+    }
+    if {$best_window eq "" || $window > $best_window} {
+      set best_clock [$master getName]
+      set best_window $window
+    }
+  }
+  $clock_driver swapMaster [[ord::get_db] findMaster $best_clock]
+  puts "eco: the sequencer's clock pin is driven by $best_clock"
+  foreach entry $ready {
+    lassign $entry port buffer name
+    lassign [size_ready_buffer $port $buffer] master worse
     $buffer setDoNotTouch 1
-    puts "eco: [$bterm getName] takes $best, worse slack [format %.1f $best_slack] ps"
+    puts "eco: $name takes $master, worse slack as sign-off reads it [format %.1f $worse] ps"
   }
 }
 
@@ -83,12 +144,13 @@ if {$level eq "ferret_tmr"} {
 # 8 ps at the end. Its hold ended at +12.2 ps, which sign-off read as +11.6,
 # and flat timing at the top reads hold in a block 4 to 6 ps lower still, so
 # the repair keeps 10 ps rather than 5.
-# The top read 1.4 ps less setup in sign-off than at the end of its flow, and
-# 0.3 ps more hold, and flat timing read its hold 0.1 ps lower (run record
-# Sign-off on the frozen outline). Its 5 ps of hold and 12 ps of setup cover
-# that gap several times over, and the tree's repair already leaves its own
-# paths more than 10 ps of hold. The only paths that end nearer zero are the
-# exp_ready paths sized above, which no margin can widen.
+# The top's sign-off read setup up to 8.7 ps lower than its flow and hold
+# higher, and flat timing read hold no lower than the flow (run records
+# Sign-off on the frozen outline and Top closure). 12 ps of setup covers that
+# gap, and 5 ps of hold is kept as the partitions started, since the tree's
+# repair already leaves the top's own paths more than 10 ps of hold. The
+# only paths that end nearer zero are the exp_ready paths sized above, which
+# no margin can widen.
 set hold_margin [dict get {wheel_shard 5 expiry_sequencer 10 ferret_tmr 5} $level]
 set setup_margin [dict get {wheel_shard 12 expiry_sequencer 20 ferret_tmr 12} $level]
 unset_case_analysis [get_ports scan_en]
