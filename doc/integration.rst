@@ -134,8 +134,15 @@ offset and the receiver's setup (*Ferret-TMR plan*, section Port budgets).
    ====================  =================================================================  ======  ======
 
 The sequencer's east ports are the die's own expiry ports. The top's pins
-stand on the sequencer's pins, so the sequencer takes the top's 420 ps and
-adds 30 ps for the offset of its port registers from the top's mean arrival.
+stand level with the sequencer's pins, across a strip of the top's own rows
+that holds one buffer for each port, so the sequencer takes the top's 420 ps
+and adds 30 ps for the offset of its port registers from the top's mean
+arrival. That leaves nothing for the buffer itself. On ``exp_ready``, whose
+path into the sequencer is combinational, the top therefore sizes each buffer
+and the driver of the sequencer's ``clk`` pin in its ECO stage, and the
+windows of setup and hold that remain are 11 to 17 ps on the worse side
+(run record *Top closure*). A sequencer with its ``exp_ready`` budget raised
+by the buffer's 20 to 40 ps would give the top that much more.
 
 Pin orders
 ----------
@@ -156,9 +163,10 @@ these:
   at the north.
 - The top has its eight request ports on the west edge on M4 and M6, port 0
   at the north, each port's request, ready and response together. Its
-  expiry ports lie on the east edge, on the sequencer's own east pins. APB,
-  clocks, resets and scan enter on the north edge on M7, each scan chain
-  above the partition pins that it meets.
+  expiry ports lie on the east edge on M6, each level with the sequencer's
+  pin of the same name. APB, clocks, resets and scan enter on the north edge
+  on M7, each scan chain above the partition pins that it meets, and each
+  scan port's buffer stands in the first row below its pin.
 
 Generated tables
 ~~~~~~~~~~~~~~~~
@@ -199,17 +207,21 @@ M8 shapes that its DEF also lists are the ends of rails and straps at the die
 edge, and the chip need not connect to them.
 
 For IR analysis we feed the top at points that stand for the chip's bumps.
-``scripts/bump_sources.py`` reads the top's floorplan geometry and prints them
-as the sources of the top's sign-off configuration::
+``scripts/bump_sources.py`` reads the M9 straps of the top's routed DEF and
+writes the points into the top's sign-off configuration::
 
-   python3 scripts/bump_sources.py build/ferret_tmr/floorplan/geometry.json
+   python3 scripts/bump_sources.py build/ferret_tmr/final/ferret_tmr.def --update signoff/ferret_tmr.toml
 
-Bumps of each net stand on a square grid of 43.2 um, two M9 pitches, with
-the ``VSS`` grid offset by half a pitch in x and in y. Each bump sits on an M9
-strap of its own net, and its 16 um pad feeds that strap at three points 8 um
-apart. The chip's bump map must be at least that dense over the block, or the
-drop will be larger than analysed. The points must be generated again
-whenever the die or the M9 straps change.
+Each net has a bump every 43.2 um in x and in y, two M9 pitches, and every
+16 um pad lies inside the die. The ``VDD`` array starts on the westmost
+``VDD`` strap that a pad can cover (x = 29.2 um) and half a pitch north of
+the south edge, and the ``VSS`` array stands half a pitch east and north of
+it, which gives 54 ``VDD`` and 40 ``VSS`` bumps. Each pad feeds the strap of
+its own net under it at three points 8 um apart. The chip's bump map must be
+at least that dense over the block, or the drop will be larger than analysed.
+``make layout`` runs ``make check-bump-sources`` after the final stage, which
+fails when the committed points differ from the routed straps, and the
+script stops on a point that lies on no strap.
 
 The specification allows a static drop of 3% per rail. A cell in a partition
 sees the drop of its own grid on top of the drop of the top's grid, so we
@@ -251,11 +263,6 @@ flat-timing``) checks the 30 ps rule across both levels.
 Open items
 ----------
 
-- The top's expiry ports stand on the sequencer's own east pins, so the top
-  has no buffer of its own on them and their nets have no wire. The
-  sign-off's port buffer and parasitics checks fail on them, and both stand
-  in its list of open items.
 - The top has no LEF or Liberty view of its own yet.
-- Port registers of every level lie within 21.5 ps of the top's mean arrival
-  at both corners in flat timing (run record *Sign-off on the frozen
-  outline*).
+- Port registers of every level lie within 18.4 ps of the top's mean arrival
+  at both corners in flat timing (run record *Top closure*).
