@@ -26,13 +26,21 @@ if {$level ne "ferret_tmr"} {
   define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
   add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing 0.096 -pitch $pdn_m7_pitch -offset $pdn_m7_offset
+  add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing -pitch $pdn_m7_pitch -offset $pdn_m7_offset
+  # The east strip's own straps, one a net, where the regular pitch misses its rows
+  foreach strap $pdn_strip_straps {
+    lassign $strap net x
+    add_pdn_stripe -grid core -layer M7 -nets $net -width $pdn_strip_strap_width -pitch [lindex $fp_die 2] -offset $x
+  }
   # Straps 1 um wide or more need 1 um of space along a long run
   add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing 1.0 -pitch $pdn_m8_pitch -offset $pdn_m8_offset
   add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 1.0 -pitch $pdn_m9_pitch -offset $pdn_m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M7}
-  add_pdn_connect -grid core -layers {M7 M8}
+  # Rails reach the M7 straps in one via stack, whose default V6 array stands
+  # 34 nm apart against the 45 nm rule. Every cut of the stack, and of the
+  # M7 to M8 arrays, goes on a 78 nm pitch.
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
   # Default via arrays here break the V8 spacing rule
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

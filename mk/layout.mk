@@ -28,12 +28,12 @@ define run_stage
 	fi
 endef
 
-.PHONY: layout layout-partitions check-floorplan-case
+.PHONY: layout layout-partitions check-floorplan-case check-bump-sources check-bump-sources-case
 
 layout-partitions: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix gds-,$(LAYOUT_PARTITIONS)) \
   $(addprefix picture-routed-,$(LAYOUT_PARTITIONS))
 
-layout: layout-partitions gds-ferret_tmr picture-routed-ferret_tmr
+layout: layout-partitions gds-ferret_tmr picture-routed-ferret_tmr check-bump-sources
 
 # The top needs its partitions' views before its floorplan
 floorplan-ferret_tmr: $(addprefix abstract-,$(LAYOUT_PARTITIONS))
@@ -51,9 +51,15 @@ floorplan-%: synth-%
 	  env LEVEL=$* $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/floorplan NETLIST=$(call layout_netlist,$*) \
 	    $(PNR_RUN) -log $(BUILD)/$*/floorplan/floorplan.log flow/floorplan.tcl > /dev/null)
 
+# The top places its expiry and scan port buffers by script, and checks the
+# east strip after placement and at the end
+PLACE_EXTRA_ferret_tmr = flow/port_buffers.tcl flow/strip_check.tcl
+FINAL_EXTRA_ferret_tmr = flow/strip_check.tcl $(BUILD)/ferret_tmr/floorplan/stage.hash
+
 place-%: floorplan-%
 	$(call run_stage,$(BUILD)/$*/place/stage.hash,\
-	  $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(call layout_sdc,$*) $(BUILD)/$*/floorplan/stage.hash,\
+	  $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PLACE_EXTRA_$*) $(call layout_sdc,$*) \
+	  $(BUILD)/$*/floorplan/stage.hash,\
 	  $(BUILD)/$*/place/placed.odb,\
 	  env LEVEL=$* $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/place FLOORPLAN_DIR=$(BUILD)/$*/floorplan \
 	    SDC=$(call layout_sdc,$*) \
@@ -89,9 +95,10 @@ eco-%: route-%
 # Extraction, timing at both corners, final DEF, netlist and SPEF
 final-%: eco-%
 	$(call run_stage,$(BUILD)/$*/final/stage.hash,\
-	  $(FLOW_COMMON) flow/final.tcl $(call layout_sdc,$*) $(BUILD)/$*/eco/stage.hash,\
+	  $(FLOW_COMMON) flow/final.tcl $(FINAL_EXTRA_$*) $(call layout_sdc,$*) $(BUILD)/$*/eco/stage.hash,\
 	  $(BUILD)/$*/final/$*.def,\
 	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/final ROUTE_DIR=$(BUILD)/$*/eco \
+	    FLOORPLAN_DIR=$(BUILD)/$*/floorplan \
 	    SDC=$(call layout_sdc,$*) \
 	    $(PNR_RUN) -log $(BUILD)/$*/final/final.log flow/final.tcl > /dev/null)
 
@@ -113,6 +120,23 @@ gds-%: final-%
 	  $(KLAYOUT_PYTHON) flow/gds_merge.py $(BUILD)/$*/final/$*.def $(BUILD)/$*/final/$*.gds \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) $(GDS_LEFS_$*) \
 	    --gds $(GDS_CELLS) $(GDS_EXTRA_$*) --empty 'fakeram*' > $(BUILD)/$*/final/gds.log)
+
+# The top's IR feed points, taken from the routed layout's M9 straps, must
+# equal the rows committed in its sign-off configuration
+check-bump-sources: final-ferret_tmr
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/ferret_tmr/final/ferret_tmr.def --check signoff/ferret_tmr.toml
+
+# Each case of tests/cases/bump_sources must stop the generator with its line
+check-bump-sources-case:
+	@mkdir -p $(BUILD)
+	@for case in $(basename $(wildcard tests/cases/bump_sources/*.def)); do \
+	  if $(PYTHON) scripts/bump_sources.py $$case.def > /dev/null 2> $(BUILD)/bump_sources_case.txt; then \
+	    echo "bump_sources passed $$case.def, which has a fault"; exit 1; \
+	  fi; \
+	  grep -qxF "$$(cat $$case.expected)" $(BUILD)/bump_sources_case.txt || \
+	    { echo "bump_sources missed on $$case.def: $$(cat $(BUILD)/bump_sources_case.txt)"; exit 1; }; \
+	  echo "bump_sources failed on $$case.def as expected"; \
+	done
 
 # Partition views from the routed layout, one session for each corner, so
 # that no view takes another corner's arcs
