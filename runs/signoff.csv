@@ -13,7 +13,7 @@ expiry_sequencer,setup_slack_ns,0.027728
 expiry_sequencer,synth_cells,31986
 expiry_sequencer,timed_endpoints,34816
 expiry_sequencer,wire_length_um,282593
-wheel_shard,bench_expiries_per_kcycle,5093
+wheel_shard,bench_expiries_per_kcycle,8000
 wheel_shard,bench_requests_per_kcycle,1618
 wheel_shard,cell_area_um2,2805.53
 wheel_shard,core_area_um2,17032.8
@@ -22,7 +22,7 @@ wheel_shard,excepted_endpoints,0
 wheel_shard,exceptions,2
 wheel_shard,hold_slack_ns,0.011217
 wheel_shard,period_ns,0.833
-wheel_shard,power_mw,54.373
+wheel_shard,power_mw,54.065
 wheel_shard,setup_slack_ns,0.008559
 wheel_shard,synth_cells,14525
 wheel_shard,timed_endpoints,18726
