@@ -139,10 +139,10 @@ that holds one buffer for each port, so the sequencer takes the top's 420 ps
 and adds 30 ps for the offset of its port registers from the top's mean
 arrival. That leaves nothing for the buffer itself. On ``exp_ready``, whose
 path into the sequencer is combinational, the top therefore sizes each buffer
-and the driver of the sequencer's ``clk`` pin in its ECO stage, and the
-windows of setup and hold that remain are 11 to 17 ps on the worse side
-(run record *Top closure*). A sequencer with its ``exp_ready`` budget raised
-by the buffer's 20 to 40 ps would give the top that much more.
+and the driver of the sequencer's ``clk`` pin in its ECO stage, and sign-off
+reads +13.6 ps of setup and +9.3 ps of hold on the worst of them (run record
+*Top closure*). A sequencer with its ``exp_ready`` budget raised by the
+buffer's 17 to 37 ps would give the top that much more.
 
 Pin orders
 ----------
@@ -229,7 +229,11 @@ share the limit out: 2% for the top and 1% for each partition, each held in
 its own sign-off limits. Every SRAM is carried at the specification's power
 for one access per cycle (*Ferret-TMR plan*, section Power). Both partitions
 passed the sign-off's IR check at 1% (run record *First routing and sign-off
-at 12 ways*). The top's IR check has not been run.
+at 12 ways*). The top's check fails: it reads 5.94% on ``VDD`` and 7.29% on
+``VSS`` against its 2%, at the points where the shards' current enters the
+top's grid, and up to 2.8% and 4.1% at the top's own cells (run record *Top
+closure*). Until the grid or the bump map changes, the chip must not count
+on the split of 2% and 1%.
 
 Clocking at the boundary
 ------------------------
@@ -264,5 +268,7 @@ Open items
 ----------
 
 - The top has no LEF or Liberty view of its own yet.
+- The top's static IR drop is 5.94% on ``VDD`` and 7.29% on ``VSS``, against
+  its share of 2% (see Supply above).
 - Port registers of every level lie within 18.4 ps of the top's mean arrival
   at both corners in flat timing (run record *Top closure*).

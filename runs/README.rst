@@ -80,6 +80,16 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 3 / 0
      - 0 / 0 / 0
      - 12,362 / 8,101 / 85,756
+   * - Top closure, east strip (*Top closure*)
+     - ae40b45
+     - top
+     - GDS, sign-off checks
+     - +21.3 (sign-off +13.6)
+     - 0
+     - +4.4 (sign-off +9.3)
+     - 0
+     - 0
+     - 84,508
 
 Records:
 
@@ -89,9 +99,11 @@ Records:
 - *First routing and sign-off at 12 ways*
 - *Outline at RTL freeze*
 - *Sign-off on the frozen outline*
+- *Top closure*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
 levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
 ``ferret_tmr_routed.png``. ``ferret_tmr_congestion.png`` is the top's
-congestion after global route on the first outline (commit 8339afa).
+congestion after global route with the east strip (commit 87f09b8), and the
+top's routed picture is that of commit ae40b45.
