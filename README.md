@@ -13,10 +13,9 @@ times, and `expiry_sequencer`.
 
 **Status: not signed off.** Both partitions give SIGNOFF PASS. The top routes to
 GDS with no router marker and meets setup and hold on extracted parasitics, in
-flat timing across both levels too, but its expiry ports abut the sequencer's
-pins, which fails the sign-off's port buffer and parasitics checks, its power
-grid's via arrays break the V6 spacing rule, and the expiry throughput goal is
-missed (see `signoff/pending`).
+flat timing across both levels too, and passes the sign-off's port buffer,
+parasitics, slack and DRC checks. Its static IR drop is three times its share
+of the limit, and the expiry throughput goal is missed (see `signoff/pending`).
 
 ## Targets and results
 
@@ -26,15 +25,15 @@ missed (see `signoff/pending`).
 | Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | same |
 | Requests sustained | 1,000 per 1,000 cycles | 1,618 | `make bench`, run `test=workload,seed=1`, commit 188e66e |
 | Expiries with every queue backlogged | 8,000 per 1,000 cycles | 5,093, **open** | same |
-| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | routed, extracted: +9.4 ps shard (sign-off +8.6), +0.5 ps sequencer (sign-off +3.1), +3.6 ps top; flat +9.3 ps | `make layout`, `make flat-timing`, commit a7e6a9f, run record *Sign-off on the frozen outline* |
-| Hold at the fast corner | slack at least 0 | +11.3 ps shard (sign-off +11.2), +12.2 ps sequencer (sign-off +11.6), +0.2 ps top; flat +0.1 ps | same |
+| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | routed, extracted: +9.4 ps shard (sign-off +8.6), +0.5 ps sequencer (sign-off +3.1), +3.6 ps top; flat +9.3 ps. With the east strip: top +21.3 ps (sign-off +13.6), flat +20.3 ps | `make layout`, `make flat-timing`, commit a7e6a9f, run record *Sign-off on the frozen outline*; top: commit ae40b45, run record *Top closure* |
+| Hold at the fast corner | slack at least 0 | +11.3 ps shard (sign-off +11.2), +12.2 ps sequencer (sign-off +11.6), +0.2 ps top; flat +0.1 ps. With the east strip: top +4.4 ps (sign-off +9.3), flat +4.2 ps | same |
 | SLVT share at each level | at most 28% | 2.3% shard, 4.7% sequencer, 11.1% top, routed | `make check-targets`, commit a7e6a9f |
-| Static IR drop | 3% per rail (2% top, 1% partition) | 0.69% shard, 0.58% sequencer; top not measured (feed points off the straps), **open** | `signoff run`, commit a7e6a9f |
+| Static IR drop | 3% per rail (2% top, 1% partition) | 0.69% shard, 0.58% sequencer; top 5.94% VDD, 7.29% VSS, **open** | `signoff run`, commit a7e6a9f; top: `signoff run --only power,ir`, commit ae40b45 |
 | Global route | no overflow | shard 0, sequencer 3 (**open**), top 0 | `make layout`, commit a7e6a9f |
 | Size | about 270,000 cells, 52 SRAMs | 98,931 synthesized cells, 68 SRAMs at 12 ways | run record *First synthesis and the choice of WAYS* |
 | Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level | `signoff run --only coverage`, bench of 55aad3c |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS; top: SIGNOFF FAIL with 20 checks passed (slack, LVS, routing, power, mutants among them); port buffers and parasitics of the expiry ports and V6 spacing in the grid fail, IR stopped on feed points off the straps, and the timing audit timed out, **open** | `signoff run --record`, commit a7e6a9f, run record *Sign-off on the frozen outline* |
-| Port registers against the top's mean arrival | within 30 ps | within 21.5 ps at every level, mode and corner | `make check-port-skew`, commit a7e6a9f |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS; top: SIGNOFF FAIL with 20 checks passed (slack, LVS, routing, power, mutants among them); port buffers and parasitics of the expiry ports and V6 spacing in the grid fail, IR stopped on feed points off the straps, and the timing audit timed out, **open**. With the east strip, port buffers, parasitics, slack, routing, placement, grid and DRC pass, and IR fails | `signoff run --record`, commit a7e6a9f, run record *Sign-off on the frozen outline*; top: `signoff run --only`, commit ae40b45, run record *Top closure* |
+| Port registers against the top's mean arrival | within 30 ps | within 21.5 ps at every level, mode and corner; with the east strip, within 18.4 ps in flat timing | `make check-port-skew`, commit a7e6a9f; `make flat-timing`, commit ae40b45 |
 | Scan shift through every chain | every bit right | 512 bits on each chain (1 a partition, 7 at the top through the partitions), final netlists, no bit wrong or unknown | `make scan-shift`, commit a7e6a9f, in CI |
 
 What is still open stands in the sign-off's list of open items (`signoff/pending`) with its figure.
