@@ -100,6 +100,16 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0
      - 0
      - 9,230
+   * - Top closure, east strip (*Top closure*)
+     - ae40b45
+     - top
+     - GDS, sign-off checks
+     - +21.3 (sign-off +13.6)
+     - 0
+     - +4.4 (sign-off +9.3)
+     - 0
+     - 0
+     - 84,508
 
 Records:
 
@@ -110,6 +120,7 @@ Records:
 - *Outline at RTL freeze*
 - *Sign-off on the frozen outline*
 - *Sequencer at its 63% sizing*
+- *Top closure*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
@@ -118,3 +129,5 @@ levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
 congestion after global route on the first outline (commit 8339afa), and
 ``expiry_sequencer_congestion.png`` the sequencer's at 44.010 um (commit
 e23768e), both drawn by ``flow/congestion_map.py``.
+congestion after global route with the east strip (commit 87f09b8), and the
+top's routed picture is that of commit ae40b45.
