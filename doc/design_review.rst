@@ -6,8 +6,9 @@ it: area and pin counts against the floorplan, budgets across the levels and
 corners, and the design's own hazards. Each row gives a case that failed on
 the plan as it then stood, its severity, the fix now in the plan and in
 *Ferret-TMR interface*, and the test or run that covers it. R1 to R11 came
-from the first reading, and R12 to R17 from a second reading of the revised
-plan.
+from the first reading, R12 to R17 from a second reading of the revised
+plan, and R18 to R26 from a reading of the first routed layouts, their
+reports and run records.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +104,48 @@ plan.
      - serious
      - The handle carries the lap (deadline bits 9:8), and a direct cancel must match it as well as the context.
      - ``laps`` (late cancel of the first lap)
+   * - R18
+     - The sequencer abutted the die's east edge, so the 528 expiry ports stood on its pins with no buffer or wire of the top's own, and the scan ports met shard pins straight under the north edge. Sign-off failed port buffers (532 ports) and parasitics (528 nets).
+     - serious
+     - An east strip of the top's own rows between the sequencer and the die edge, inside the outline. Each expiry port's buffer is placed by script level with its port and the sequencer's pin and routed inside the strip. Each scan port is buffered in the row below its north pin. An earlier 2.16 um strip had no rows once taps were cut, so its buffers were legalized west of the sequencer and their nets crossed it; the buffers are now fixed and kept from repair.
+     - the top's global route and sign-off (``electrical``, ``parasitics``), run record *Top closure*
+   * - R19
+     - At its 63% width (40 um) the sequencer's global route overflowed on 4,523 edges, because the steering of 16 lanes to eight ports spread along the 267 um queue column.
+     - serious
+     - The queues stand in a north and a south stack, so the merge and steer logic takes the full width between them, where the links enter, and only each port's own stream runs to its queue. At RTL freeze the sequencer then routed at 40.014 um with no overflow. The port queue's skid (R20) added 22% of cells, and the sequencer is now 44.010 um wide.
+     - run record *Sequencer sizing*
+   * - R20
+     - The throughput window of 256 cycles outlasted a 128-event queue, and a backlogged port that kept receiving events sent about two events in three cycles, because each write took a read cycle of the single-port SRAM (5,093 per 1,000 cycles against 8,000).
+     - serious
+     - Reads take precedence while a port's SRAM holds events. Arrivals wait in a three-entry skid and in the merge stage, and the tick stays open. The figure is taken over the 128 cycles after release, with every queue full and ticks owed, and the run fails if a port goes idle inside the window.
+     - ``expiries_per_kcycle`` of ``workload``, ``owed`` (a backlogged port with arrivals, cycle by cycle), the sequencer's unit bench
+   * - R21
+     - The top's timing audit had not finished after 60 minutes, so ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had no verdict.
+     - minor
+     - The audit searches the paths from each of the top's 1,587 ports before and after the exceptions. It took 71 minutes alone and passed all four. The top's sign-off runs with a patience of 6.
+     - run record *Timing audit of the top*
+   * - R22
+     - The top's grid joined its rails to the M7 straps in one via stack on the default cut pitch, and 33,207 V6 cuts stood 34 nm apart against the 45 nm rule.
+     - serious
+     - The rail stack and the M7 to M8 arrays take a 78 nm cut pitch, and the partitions' M6 to M7 arrays keep theirs.
+     - the sign-off's ``drc`` at every level
+   * - R23
+     - The top's feed points lay on no M9 strap of the final grid, so its IR drop was never measured.
+     - serious
+     - The feed points are taken from the routed layout's M9 straps, a bump every 43.2 um on each rail with three points on the strap under its 16 um pad, and the generator stops on a point that lies on no strap.
+     - the sign-off's ``ir`` at every level, the generator's failing cases. Still open at the top: 5.94% and 7.29% against 2%
+   * - R24
+     - The sequencer started detailed routing from 3 overflowing edges, which the route stage allowed.
+     - minor
+     - No level is allowed any overflow before detailed routing.
+     - the route stage of every level, in CI
+   * - R25
+     - The APB bridge starts an access on ``apb_psel`` alone and never reads ``apb_penable``, which no test had tried with ``apb_psel`` held between transfers.
+     - minor
+     - Back-to-back transfers with ``apb_psel`` held, a wait state in each, a write then a read of one register, and transfers during a main reset were added to the bench. *Ferret-TMR interface* states what the bridge relies on.
+     - ``smoke``, ``reset_main``
+   * - R26
+     - Hold at the top was +0.2 ps after the flow and +0.1 ps in flat timing, and setup in the sequencer +0.5 ps, too close for a rebuild to sign off.
+     - minor
+     - Each level's ECO keeps its own setup and hold margins, set from the gap between the flow's and sign-off's figures that the run records give.
+     - the sign-off's ``slack`` at every level, ``make flat-timing``
