@@ -72,7 +72,7 @@ reports and run records.
    * - R11
      - With 100 events queued for one port and 32 arriving, one event leaves every two cycles, since a single-port queue cannot read while it is written.
      - minor
-     - The plan states the drain rate. The workload measures 5,093 events per 1,000 cycles against 8,000, because a queue of 128 events can't stay backlogged for 200 cycles. The goal is open.
+     - The plan states the drain rate. Superseded by R20: reads now take precedence, and the workload gives 8,000 per 1,000 cycles.
      - ``expiries_per_kcycle`` of ``workload`` (``make bench``)
    * - R12
      - A migrated cancel reached the next shard after the scan had expired its timer and still wrote a tombstone. A timer of the next lap with the same home slot and number was then dropped at its insert, although it was not cancelled.
