@@ -80,7 +80,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout always gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"gds_merge: {args.out}, top {top.name}, {layout.cells()} cells")
     return 0
 
