@@ -14,14 +14,15 @@ FLOW_COMMON = flow/common.tcl flow/floorplan.py flow/$*/settings.py
 layout_netlist = $(BUILD)/$(1)/synth/synth.v
 layout_sdc = $(LAYOUT_SDC_DIR)/$(1).func.sdc
 
-# Run a stage unless its stamp matches the content of its inputs.
+# Run a stage unless its stamp matches the content of its inputs. The stamp
+# goes first, so that a failed run never leaves outputs under an old stamp.
 # $(1) stamp, $(2) inputs, $(3) output that must exist, $(4) commands
 define run_stage
 	@mkdir -p $(dir $(1))
 	@if [ -f $(3) ] && $(STAGE_HASH) check $(1) $(2); then \
 	  echo "$(1): inputs unchanged"; \
 	else \
-	  start=$$(date +%s) && $(4) && \
+	  rm -f $(1) && start=$$(date +%s) && $(4) && \
 	  echo "$$(( $$(date +%s) - start )) s" > $(dir $(1))runtime.txt && \
 	  $(STAGE_HASH) write $(1) $(2) && \
 	  echo "$(1): done in $$(cat $(dir $(1))runtime.txt)"; \
