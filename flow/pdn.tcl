@@ -38,8 +38,10 @@ if {$level ne "ferret_tmr"} {
   add_pdn_connect -grid core -layers {M1 M2}
   # Rails reach the M7 straps in one via stack, whose default V6 array stands
   # 34 nm apart against the 45 nm rule. Every cut of the stack, and of the
-  # M7 to M8 arrays, goes on a 78 nm pitch.
-  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+  # M7 to M8 arrays, goes on a 78 nm pitch. A stack is two cuts wide: it
+  # carries microamperes, and a stack as wide as the strap at every rail
+  # takes the M3 and M5 tracks under the strap out of use.
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
   add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
   # Default via arrays here break the V8 spacing rule
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -8,7 +8,11 @@ PARTITION_HALO = (1.08, 1.08)
 LAYERS = {"signal": "M2-M7", "clock": "M4-M7", "pins": ["M4", "M6", "M7"], "supply_pins": "M9"}
 
 # Power grid: rails joined straight to M7, M7 over the partitions meets their
-# M6 supply pins, M8 and M9 carry the current to the bump points. The M7
+# M6 supply pins, M8 and M9 carry the current to the bump points. M8 and M9
+# carry no signals, so they are two thirds metal: straps just under the 2 um
+# width limit, 1 um apart. At 1.6 um on a 21.6 um pitch, the straps next to
+# each bump carried up to 11 mA over 0.4 ohm a square, and the top dropped
+# 5.9% on VDD and 7.3% on VSS against its 2%. The M7
 # offset puts a strap pair 5 um inside the channel between the west and east
 # shards. Keep the channel's west side clear of a pair, because the western
 # expiry links turn into the band there and a pair's via stacks take their
@@ -20,11 +24,11 @@ PDN = {
     "m7_spacing": 0.096,
     "m7_pitch": 10.8,
     "m7_offset": 0.5,
-    "m8_width": 1.6,
-    "m8_pitch": 21.6,
+    "m8_width": 1.92,
+    "m8_pitch": 5.84,
     "m8_offset": 5.0,
-    "m9_width": 1.6,
-    "m9_pitch": 21.6,
+    "m9_width": 1.92,
+    "m9_pitch": 5.84,
     "m9_offset": 5.0,
     "pin_layer": "M9",
 }
