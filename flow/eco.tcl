@@ -149,9 +149,12 @@ if {$level eq "ferret_tmr"} {
 # gap, and 5 ps of hold is kept as the partitions started, since the tree's
 # repair already leaves the top's own paths more than 10 ps of hold. The
 # only paths that end nearer zero are the exp_ready paths sized above, which
-# no margin can widen.
+# no margin can widen. Flat timing takes its port budgets from the register
+# nearest the mean arrival of every level's registers, not the top's alone,
+# and on the layout with the dense M8 and M9 grid it read req_ready[0] at
+# -3.2 ps where the flow had no path under +12.5 ps, so the top keeps 20 ps.
 set hold_margin [dict get {wheel_shard 5 expiry_sequencer 10 ferret_tmr 5} $level]
-set setup_margin [dict get {wheel_shard 12 expiry_sequencer 20 ferret_tmr 12} $level]
+set setup_margin [dict get {wheel_shard 12 expiry_sequencer 20 ferret_tmr 20} $level]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
