@@ -12,17 +12,19 @@ LAYERS = {"signal": "M2-M7", "clock": "M4-M7", "pins": ["M4", "M6", "M7"], "supp
 # carry no signals, so they are two thirds metal: straps just under the 2 um
 # width limit, 1 um apart. At 1.6 um on a 21.6 um pitch, the straps next to
 # each bump carried up to 11 mA over 0.4 ohm a square, and the top dropped
-# 5.9% on VDD and 7.3% on VSS against its 2%. The M7
-# offset puts a strap pair 5 um inside the channel between the west and east
-# shards. Keep the channel's west side clear of a pair, because the western
-# expiry links turn into the band there and a pair's via stacks take their
-# tracks: a pair 2.4 um inside overflowed the global route on 51 edges.
+# 5.9% on VDD and 7.3% on VSS against its 2%. M7 pairs stand every 5.4 um,
+# twice as dense as at first, because each shard draws its 54 mW through the
+# M7 straps over it and the top's signals use little of M7 there. The rail
+# stacks under the pairs are two cuts wide (flow/pdn.tcl), so the pairs in the
+# channel between the west and east shards leave the western expiry links
+# their tracks; with full-width stacks a pair 2.4 um inside that channel
+# overflowed the global route on 51 edges.
 PDN = {
     "rail_width": 0.018,
     "rail_pitch": 0.54,
     "m7_width": 0.544,
     "m7_spacing": 0.096,
-    "m7_pitch": 10.8,
+    "m7_pitch": 5.4,
     "m7_offset": 0.5,
     "m8_width": 1.92,
     "m8_pitch": 5.84,
