@@ -841,6 +841,16 @@ module ferret_tmr_tb;
     return r;
   endfunction
 
+  function automatic bit [16:0] handle_for(bit migrated, int shard, int deadline, int index);
+    bit [16:0] handle = '0;
+    handle[HANDLE_LAP_HI:HANDLE_LAP_LO] = 2'(deadline >> 8);
+    handle[HANDLE_MIGRATED] = migrated;
+    handle[HANDLE_SHARD_HI:HANDLE_SHARD_LO] = 2'(shard);
+    handle[HANDLE_SLOT_HI:HANDLE_SLOT_LO] = 8'(deadline);
+    handle[HANDLE_INDEX_HI:HANDLE_INDEX_LO] = 4'(index);
+    return handle;
+  endfunction
+
   function automatic request_t traffic_request(int p);
     while (cancel_pool[p].size() > 0 && rand_range(0, 99) < traffic_cancel_percent) begin
       int pick = rand_range(0, cancel_pool[p].size() - 1);
@@ -1989,6 +1999,126 @@ module ferret_tmr_tb;
     end
     settle();
     check_counters();
+    cancel_misses();
+    tombstone_pair();
+    tombstones_at_scan();
+  endtask
+
+  // Direct cancels that must miss: a wrong way or one past the last, a way that holds a migrated-in timer
+  // of the same context, and every single-bit change of a stored context
+  task automatic cancel_misses();
+    result_t result;
+    result_t natives[SHARDS][$];
+    result_t guests[$];
+    int target;
+    int sent = 0;
+
+    target = now_high(cycle) + arm_lead(4 * WAYS + 40);
+
+    // Shard 1 leaves its two top ways to the migrants of shard 0, the other shards fill the slot
+    for (int i = 0; i < WAYS - 2; i++) begin
+      arm_at(i % PORTS, 1, target, new_context(i % PORTS), result);
+      natives[1].push_back(result);
+    end
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int i = 0; i < WAYS && s != 1; i++) begin
+        arm_at((s + i) % PORTS, s, target, new_context((s + i) % PORTS), result);
+        natives[s].push_back(result);
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      arm_at(i, 0, target, new_context(i + 2), result);
+      if (result.status != 0 || !result.handle[14]) begin
+        fail($sformatf("arm into a full slot answered %0d with handle %05h, expected a migration", result.status,
+                       result.handle));
+      end
+      guests.push_back(result);
+    end
+    wait_requests_idle();
+
+    foreach (guests[i]) begin
+      cancel_send(i, handle_for(1'b0, 1, target, WAYS - 2 + i), guests[i].user_context);
+    end
+    for (int s = 0; s < SHARDS; s++) begin
+      foreach (natives[s][i]) begin
+        bit [16:0] handle = natives[s][i].handle;
+        cancel_send((s + i) % PORTS, {handle[16:4], handle[3:0] + 4'(s + 1)}, natives[s][i].user_context);
+      end
+    end
+
+    // Single-bit changes, shared out over the three full shards
+    for (int b = 0; b < CONTEXT_BITS; b++) begin
+      int s = (b % 3 == 0) ? 0 : b % 3 + 1;
+      foreach (natives[s][i]) begin
+        cancel_send(sent % PORTS, natives[s][i].handle, natives[s][i].user_context ^ (40'(1) << b));
+        sent++;
+      end
+    end
+    wait_requests_idle();
+    if (cycle + CANCEL_BOUND > start_low(target)) begin
+      fail($sformatf("bench: the cancels of tick %0d were taken too late", target));
+    end
+    settle();
+    check_counters();
+  endtask
+
+  // Forwarded cancels of migrated timers that were never armed, which wait in the next shard as tombstones
+  task automatic tombstone_send(int port, int home, int deadline, int number);
+    cancel_send(port, handle_for(1'b1, home, deadline, number), new_context(port));
+  endtask
+
+  // Both tombstones of a slot in the next lap, then one in the slot 32 below in this lap, then a third
+  // cancel for the first slot, which must find both entries in use
+  task automatic tombstone_pair();
+    int near;
+    int far;
+
+    clear_errors();
+    while (((now_high(cycle) + 4) & 32) == 0) begin
+      @(negedge clk);
+    end
+    near = now_high(cycle) + 4;
+    far = near - 32 + SLOTS;
+    tombstone_send(0, 0, far, 0);
+    tombstone_send(0, 0, far, 1);
+    tombstone_send(0, 0, near, 0);
+    tombstone_send(0, 0, far, 2);
+    miss_low++;
+    tomb_full_low++;
+    wait_requests_idle();
+    check_counters();
+    clear_errors();
+  endtask
+
+  // A scan that finds a forwarded cancel waiting holds it two cycles, so that its tombstone write falls in
+  // the read of the cancel behind it. Each tick gets a burst of three: two that fill a fresh slot and one
+  // for a slot already full, sent a cycle later in the tick than the burst before.
+  task automatic tombstones_at_scan();
+    int bursts = 16;
+    int first;
+    int full[2];
+
+    clear_errors();
+    first = now_high(cycle) + 3;
+    full[0] = first + bursts + 4;
+    full[1] = full[0] + 1;
+    foreach (full[f]) begin
+      tombstone_send(0, 0, full[f], 0);
+      tombstone_send(0, 0, full[f], 1);
+    end
+    for (int k = 0; k < bursts; k++) begin
+      while (cycle < start_low(first + k) - 12 + k) begin
+        @(negedge clk);
+      end
+      tombstone_send(0, 0, full[1] + 1 + k, 0);
+      tombstone_send(0, 0, full[1] + 1 + k, 1);
+      tombstone_send(0, 0, full[k % 2], 2 + k / 2);
+      miss_low++;
+      tomb_full_low++;
+    end
+    wait_requests_idle();
+    check_counters();
+    clear_errors();
   endtask
 
   // Laps: arms around ticks with delays 1 and 256, and late cancels that must not touch the next lap
@@ -2090,6 +2220,17 @@ module ferret_tmr_tb;
         fail($sformatf("TICK reads %0d after tick %0d, expected %0d..%0d", tick, 2 * SLOTS + 3, now_low(asked) - 1,
                        now_high(apb_done_cycle)));
       end
+      check_counters();
+
+      // Tombstones of lap 2: a third forwarded cancel of one slot finds both entries in use
+      clear_errors();
+      target = now_high(cycle) + 6;
+      for (int n = 0; n < 3; n++) begin
+        tombstone_send(0, 2, target, n);
+      end
+      miss_low++;
+      tomb_full_low++;
+      wait_requests_idle();
       check_counters();
     end
   endtask
