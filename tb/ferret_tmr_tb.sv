@@ -2039,10 +2039,14 @@ module ferret_tmr_tb;
     foreach (guests[i]) begin
       cancel_send(i, handle_for(1'b0, 1, target, WAYS - 2 + i), guests[i].user_context);
     end
+    // A cancel that reads the way leaves its entry at the bank's output for the next one, which names
+    // another way with that entry's context
     for (int s = 0; s < SHARDS; s++) begin
       foreach (natives[s][i]) begin
         bit [16:0] handle = natives[s][i].handle;
-        cancel_send((s + i) % PORTS, {handle[16:4], handle[3:0] + 4'(s + 1)}, natives[s][i].user_context);
+        bit [39:0] user_context = natives[s][i].user_context;
+        cancel_send((s + i) % PORTS, handle, user_context ^ 40'h80_0000_0000);
+        cancel_send((s + i) % PORTS, {handle[16:4], handle[3:0] + 4'(s + 1)}, user_context);
       end
     end
 
