@@ -40,8 +40,8 @@ Results
 The figures before come from
 ``signoff run /var/cache/ferret/bench_scratch/wheel_shard_own.toml --only mutants -j 6`` at commit
 8d7ec06 (the shard's configuration without the extra bench). The figures after come from the same
-mutated build of the shard with the bench of commit 129c9f2, each listed mutant rerun on all twelve runs
-with ``+signoff_mutant=N`` as its ``.log.cmd`` file gives. A whole ``--only mutants`` run on 129c9f2 was
+mutated build of the shard with the bench of commit 291b821, each listed mutant rerun on all twelve runs
+with ``+signoff_mutant=N`` as its ``.log.cmd`` file gives, for commit 291b821. A whole ``--only mutants`` run on 129c9f2 was
 not made.
 
 .. list-table::
@@ -49,10 +49,10 @@ not made.
 
    * - Draw
      - Before (8d7ec06)
-     - After (129c9f2)
+     - After (291b821)
    * - all
      - 15 of 30 (50%)
-     - 20 of 30 (67%), if the 15 caught before stay caught
+     - 21 of 30 (70%), if the 15 caught before stay caught
    * - control
      - 19 of 20 (95%)
      - not rerun (no control mutant was aimed at)
@@ -65,8 +65,8 @@ not made.
      - Now
    * - 0
      - ``s2_select[8]`` always set for a direct cancel
-     - survives: a wrong-way cancel compares way 8 only against what its bank last read, so the bench
-       must first read way 8 of the slot (a step written for this was not finished)
+     - caught by the migration run: a wrong-way cancel compares way 8 only against what its bank last
+       read, so each is sent right after a cancel that reads the way it means
    * - 4
      - tombstone bank 1 clocked on the falling edge
      - caught by the migration run (tombstone writes held behind a scan)
@@ -93,8 +93,9 @@ not made.
    * - 3, 17, 23
      - late queue entries 13, 12 and 3 corrupted
      - survive: entries 12 and 13 need 13 late migrants of one tick, while the home shard's injection
-       queue and the ring in flight hold about five; entry 3 needs four stacked behind a held bus, a
-       test not finished
+       queue and the ring in flight hold about five; entry 3 needs four stacked behind a held bus, and
+       a trial step (migrants of a tick sent late to a shard whose port drained a backlog) caught neither
+       23 nor 15 and 27, so it was left out
    * - 7
      - response queue popped while empty
      - survives: it changes only ``rsp_data`` while ``rsp_valid`` is low, which the top never loads
@@ -122,43 +123,43 @@ mutant build above (``+signoff_mutant=150``, six runs side by side, so slightly 
      - After
    * - smoke
      - 0.26
-     - 0.55
+     - 0.15
    * - workload, seed 1
      - 0.97
-     - 1.21
+     - 0.65
    * - owed
      - 0.11
-     - 0.43
+     - 0.16
    * - migration
      - 0.19
-     - 0.68
+     - 0.25
    * - laps
      - 0.72
-     - 1.26
+     - 0.85
    * - reset_main, seed 3
      - 0.19
-     - 0.44
+     - 0.18
    * - reset_apb, seed 4
      - 0.35
-     - 0.38
+     - 0.36
    * - reset_min, seed 5
      - 0.94
-     - 1.14
+     - 0.98
    * - reset_min, seed 6
      - 0.84
-     - 1.18
+     - 1.04
    * - fairness
      - 0.55
-     - 0.79
+     - 0.86
    * - queues, seed 2
      - 0.32
      - 0.35
    * - late, seed 7
      - 0.24
-     - 0.26
+     - 0.35
    * - total
      - 5.7
-     - 8.7
+     - 6.2
 
 The workload run prints the same figures as before (1,618 requests and 8,000 expiries per 1,000
 cycles).
@@ -166,6 +167,6 @@ cycles).
 Not run
 -------
 
-The committed configurations were not rerun on 129c9f2: the shard's bench, coverage and mutants, the
+The committed configurations were not rerun on 291b821: the shard's bench, coverage and mutants, the
 top's bench and coverage, and the sequencer's bench, so gate-level runs and coverage of the new steps are
 unchecked. Every run passed on the RTL with the shard taken from the mutant build's netlist.
