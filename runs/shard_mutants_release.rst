@@ -113,7 +113,8 @@ Run times
 
 Wall-clock seconds of each run, before from the bench check of
 ``signoff run signoff/wheel_shard.toml --only bench`` at 8d7ec06, after from the unmutated runs of the
-mutant build above (``+signoff_mutant=150``, six runs side by side, so slightly slower).
+mutant build above (``+signoff_mutant=150``, six runs side by side, so slightly slower). That build
+still held the trial step of the late run, so its late figure is a little high.
 
 .. list-table::
    :header-rows: 1
