@@ -37,12 +37,23 @@ Each counts into the existing counter checks, and every timer armed must still b
 Results
 -------
 
-The figures before come from
-``signoff run /var/cache/ferret/bench_scratch/wheel_shard_own.toml --only mutants -j 6`` at commit
-8d7ec06 (the shard's configuration without the extra bench). The figures after come from the same
-mutated build of the shard with the bench of commit 291b821, each listed mutant rerun on all twelve runs
-with ``+signoff_mutant=N`` as its ``.log.cmd`` file gives, for commit 291b821. A whole ``--only mutants`` run on 129c9f2 was
-not made.
+The figures before come from a mutants run of the shard's configuration
+without its extra bench (a copy kept outside the repository) at commit
+8d7ec06. The figures after come from a whole run of the committed
+configuration on the bench of commit 5527290, whose notes give the top
+bench's share alone::
+
+  signoff run signoff/wheel_shard.toml --only bench,coverage,mutants --out OUT
+
+  PASS  mutants      2 of 2 items passed, 345 s
+          note: all: 70.0% by the design's own bench alone, which is what binds at a release
+          note: control: 95.0% by the design's own bench alone, which is what binds at a release
+  all: 96.667 % (at least 85), 29 of 30 caught; control: 95 % (at least 70), 19 of 20 caught
+
+The same run passed ``bench`` (15 of 15) and ``coverage`` (100% of lines and
+branches by the top bench alone). The top's and the sequencer's ``bench``
+and ``coverage`` passed on the same commit. Gate simulation of the new
+steps and the mutants of the sequencer and the top were not rerun.
 
 .. list-table::
    :header-rows: 1
@@ -52,10 +63,10 @@ not made.
      - After (291b821)
    * - all
      - 15 of 30 (50%)
-     - 21 of 30 (70%), if the 15 caught before stay caught
+     - 21 of 30 (70%)
    * - control
      - 19 of 20 (95%)
-     - not rerun (no control mutant was aimed at)
+     - 19 of 20 (95%)
 
 .. list-table:: Mutants that survived the top bench at 8d7ec06
    :header-rows: 1
@@ -168,6 +179,6 @@ cycles).
 Not run
 -------
 
-The committed configurations were not rerun on 291b821: the shard's bench, coverage and mutants, the
-top's bench and coverage, and the sequencer's bench, so gate-level runs and coverage of the new steps are
-unchecked. Every run passed on the RTL with the shard taken from the mutant build's netlist.
+Gate simulation of the new steps at each level, and the mutants of the
+sequencer and the top, were not rerun on the new bench. The levels' whole
+sign-off runs recorded in ``runs/signoff.csv`` used the bench of 8d7ec06.
