@@ -133,7 +133,7 @@ reports and run records.
      - The top's feed points lay on no M9 strap of the final grid, so its IR drop was never measured.
      - serious
      - The feed points are taken from the routed layout's M9 straps, a bump every 43.2 um on each rail with three points on the strap under its 16 um pad, and the generator stops on a point that lies on no strap.
-     - the sign-off's ``ir`` at every level, the generator's failing cases. Still open at the top: 5.94% and 7.29% against 2%
+     - the sign-off's ``ir`` at every level, the generator's failing cases. Still open at the top, see R27
    * - R24
      - The sequencer started detailed routing from 3 overflowing edges, which the route stage allowed.
      - minor
@@ -149,3 +149,28 @@ reports and run records.
      - minor
      - Each level's ECO keeps its own setup and hold margins, set from the gap between the flow's and sign-off's figures that the run records give.
      - the sign-off's ``slack`` at every level, ``make flat-timing``
+   * - R27
+     - The top dropped 5.94% on ``VDD`` and 7.29% on ``VSS`` against its 2%. Its M8 straps carried up to 10.8 mA next to each bump in 1.6 um of metal at 0.4 ohm a square, 9.4 mV in the first 3.5 um.
+     - serious
+     - M8 and M9 carry no signals, so they are now two thirds metal (1.92 um straps on a 5.84 um pitch), and the M7 pairs stand every 5.4 um over the whole die. The drop fell to 2.92% and 2.85%, then 2.11% and 2.17%. It is still over 2% at the shards' centres, where the analysis draws each shard's 54 mW from one point on each pin row, and stays open.
+     - the sign-off's ``ir`` at the top, run record *Top IR drop*
+   * - R28
+     - The rails' via stack to each M7 strap was as wide as the strap at every rail, and left 2 of 8 M3 tracks under it. With the new grid the repair moved cells under a strap and the top's global route overflowed on one edge.
+     - minor
+     - The stack is two cuts wide, since it carries microamperes.
+     - the route stage of the top, in CI, and the top's ``drc``
+   * - R29
+     - A failed stage left its outputs under its last good stamp, so the next ``make`` took them as current. Every GDS carried its write time, so a partition rebuilt from the same files got a GDS that the top's sign-off would not take the partition's run for.
+     - minor
+     - A stage removes its stamp before it runs, and the GDS is written without time stamps.
+     - two writes of the shard's GDS with one SHA-256; the partitions' whole runs taken by the top's ``levels``
+   * - R30
+     - Flat timing read ``req_ready[0]`` at -3.2 ps on a layout whose flow had no path under +12.5 ps, because flat timing takes its port reference from every level's registers.
+     - minor
+     - The top's ECO keeps 20 ps of setup.
+     - ``make flat-timing``, run record *Flat timing on the final layouts*
+   * - R31
+     - At a release the unit bench of the shard does not count, and the top bench alone caught 15 of the shard's 30 mutants against 26.
+     - serious
+     - The top bench now checks wrong-way and wrong-context cancels, tombstone overflow and cancels delayed behind a scan, and catches 21 of 30. The other survivors change nothing at the top's ports that the bench can reach, so the release check stays open for the shard.
+     - the sign-off's ``mutants`` of the shard, run record *Shard mutants by the top testbench alone*

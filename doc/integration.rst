@@ -23,7 +23,7 @@ builds whatever stage of any level is out of date and gathers the files in
 file with its size in bytes and its SHA-256. The command checks that every
 file is there before it copies anything, and fails otherwise. The stages are
 stamped with the content of their inputs, so on finished layouts it only
-writes the pin tables again and copies about 450 MB.
+writes the pin tables again and copies about 440 MB.
 
 =========================  ======================================  ==============================================
 File                       Use                                     What it leaves out
@@ -101,24 +101,23 @@ on the fast view held to the slow corner's flat figures.
    ================  =====================  ==========  ======  =======  =====
    Pin               Figure                 Flat, slow  Slow    Typical  Fast
    ================  =====================  ==========  ======  =======  =====
-   ``req_valid[0]``  setup                  -205.6      0.0     0.0      0.0
-   ``req_valid[0]``  hold                   379.7       0.0     0.0      0.0
-   ``rsp_valid[0]``  clock to output, max   776.0       +0.9    +0.8     +0.6
-   ``rsp_valid[0]``  clock to output, min   672.7       -0.1    -0.5     -0.3
-   ``exp_ready[0]``  setup                  -149.8      -1.3    -1.1     -1.0
-   ``exp_ready[0]``  hold                   375.6       +1.7    +1.4     +1.2
-   ``exp_valid[0]``  clock to output, max   683.2       +2.7    +2.2     +1.8
-   ``exp_valid[0]``  clock to output, min   581.8       +1.0    +0.7     +0.8
+   ``req_valid[0]``  setup                  -142.9      0.0     0.0      0.0
+   ``req_valid[0]``  hold                   366.5       0.0     0.0      0.0
+   ``rsp_valid[0]``  clock to output, max   750.5       +0.8    +0.6     +0.5
+   ``rsp_valid[0]``  clock to output, min   643.2       -0.5    -0.3     -0.3
+   ``exp_ready[0]``  setup                  -113.8      -1.0    -1.0     -0.8
+   ``exp_ready[0]``  hold                   352.8       +1.6    +1.4     +1.4
+   ``exp_valid[0]``  clock to output, max   704.2       +2.9    +2.3     +1.9
+   ``exp_valid[0]``  clock to output, min   600.6       +1.1    +0.8     +1.0
    ================  =====================  ==========  ======  =======  =====
 
 The west pins meet the top's own registers, and the view matches flat timing
 there. The east pins stand on the sequencer's pins, so their figures pass
 through the sequencer's view inside the top's view and differ by up to
-2.7 ps. The minimum clock to output of ``exp_valid[0]`` is 1.0 ps later in
-the view than in flat timing, which is that much optimistic for the chip's
-hold. The
-figures come from ``make check-view-case`` at commit e8484fd, on the final
-layouts of the run record *Sign-off on the frozen outline*.
+2.9 ps. The minimum clock to output of ``exp_valid[0]`` is up to 1.1 ps later
+in the view than in flat timing, which is that much optimistic for the
+chip's hold. The figures come from ``make handoff-view-check`` on the final
+layouts of commit 807a7d1.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -144,9 +143,9 @@ output             less the earliest        less the latest
 =================  =======================  ========================
 
 For example, in ``ferret_tmr.func.slow.sdc`` the reference register of
-``clk`` is reached at 462.7 ps earliest and 533.7 ps latest (the mean of the
-top's registers is 498.2 ps), so the west inputs' 375 ps becomes
-``-max [expr {375 + 533.7}]`` and their minimum ``-min [expr {0 + 462.7}]``.
+``clk`` is reached at 438.9 ps earliest and 506.9 ps latest (the mean of the
+top's registers is 472.9 ps), so the west inputs' 375 ps becomes
+``-max [expr {375 + 506.9}]`` and their minimum ``-min [expr {0 + 438.9}]``.
 Arrivals are rounded to 0.1 ps away from the optimistic side. They differ by
 corner but not by mode, since scan shift only changes the clocks' periods
 and the case analysis.
@@ -157,9 +156,9 @@ and the case analysis.
    Level                   Slow            Typical         Fast
    ======================  ==============  ==============  ==============
    ``wheel_shard``         210.2 to 247.1  148.4 to 173.1  113.5 to 131.9
-   ``expiry_sequencer``    245.3 to 288.0  172.4 to 203.0  132.5 to 154.8
-   ``ferret_tmr``          462.7 to 533.7  326.4 to 375.2  248.8 to 285.3
-   ``ferret_tmr``, pclk    155.7 to 179.6  110.4 to 127.1  85.2 to 98.1
+   ``expiry_sequencer``    225.7 to 268.7  160.3 to 188.8  123.8 to 145.2
+   ``ferret_tmr``          438.9 to 506.9  313.4 to 360.4  241.8 to 278.1
+   ``ferret_tmr``, pclk    163.3 to 187.9  115.1 to 132.2  88.5 to 101.5
    ======================  ==============  ==============  ==============
 
 ``make handoff-sdc-LEVEL`` times the final layout under the closure file and
@@ -175,12 +174,12 @@ written files are pessimistic on outputs by at most this much:
    Level                 Slow  Typical  Fast  Port checks
    ====================  ====  =======  ====  ===========
    ``wheel_shard``       18.6  18.9     8.9   1,134
-   ``expiry_sequencer``  24.2  30.4     18.1  3,320
-   ``ferret_tmr``        54.2  34.0     22.8  3,176
+   ``expiry_sequencer``  42.7  18.6     21.0  3,320
+   ``ferret_tmr``        44.9  46.6     20.2  3,176
    ====================  ====  =======  ====  ===========
 
-The figures are those of ``make handoff`` at commit e8484fd on the same
-layouts, in both modes alike. ``make check-handoff-cases`` shows the writer
+The figures are those of ``make handoff`` on the final layouts of commit
+807a7d1 (the partitions' equal those of 8c70102), in both modes alike. ``make check-handoff-cases`` shows the writer
 refusing each SDC of ``tests/cases/handoff_constraints`` that it cannot
 resolve, the comparison refusing slack better than closure, and the gathering
 refusing a missing file.
@@ -381,10 +380,11 @@ Supply
 
 Each partition's grid ends on M6, and its ``VDD`` and ``VSS`` pins are the
 horizontal M6 straps across its whole width (see the supply tables above).
-The top's rails join straight to its vertical M7 straps (0.544 um wide,
-10.8 um pitch), which cross the partitions and meet their M6 pins. M8 and
-M9 carry the current to the bumps. The top's supply pins are its vertical M9
-straps, 1.6 um wide, with one strap of each net every 21.6 um.
+The top's rails join straight to its vertical M7 straps (0.544 um wide, a
+pair every 5.4 um), which cross the partitions and meet their M6 pins. M8
+and M9 carry no signals and are two thirds metal: straps 1.92 um wide, 1 um
+apart, one of each net every 5.84 um. The top's supply pins are its vertical
+M9 straps.
 
 For IR analysis we feed the top at points that stand for the chip's bumps.
 ``scripts/bump_sources.py`` reads the M9 straps of the top's routed DEF and
@@ -392,31 +392,39 @@ writes the points into the top's sign-off configuration::
 
    python3 scripts/bump_sources.py build/ferret_tmr/final/ferret_tmr.def --update signoff/ferret_tmr.toml
 
-Each net has a bump every 43.2 um in x and in y, two M9 pitches, and every
-16 um pad lies inside the die. The ``VDD`` array starts on the westmost
-``VDD`` strap that a pad can cover (x = 29.2 um) and half a pitch north of
-the south edge, and the ``VSS`` array stands half a pitch east and north of
-it, which gives 54 ``VDD`` and 40 ``VSS`` bumps. Each pad feeds the strap of
-its own net under it at three points 8 um apart. The chip's bump map must be
-at least that dense over the block, or the drop will be larger than analysed.
-``make layout`` runs ``make check-bump-sources`` after the final stage, which
-fails when the committed points differ from the routed straps, and the
-script stops on a point that lies on no strap.
+Each net has a bump every 43.2 um in x and in y, and every 16 um pad lies
+inside the die. The ``VDD`` array starts on the westmost ``VDD`` strap that a
+pad can cover and half a pitch north of the south edge, and the ``VSS``
+array stands half a pitch east and north of it, which gives 54 ``VDD`` and 40
+``VSS`` bumps. Each pad feeds every strap of its own net that lies wholly
+under it at three points 8 um apart (414 ``VDD`` and 330 ``VSS`` points).
+The chip's bump map must be at least that dense over the block, or the drop
+will be larger than analysed. ``make layout`` runs ``make
+check-bump-sources`` after the final stage, which fails when the committed
+points differ from the routed straps, and the script stops on a point that
+lies on no strap.
 
 The specification allows a static drop of 3% per rail. A cell in a partition
 sees the drop of its own grid on top of the drop of the top's grid, so we
 share the limit out: 2% for the top and 1% for each partition, each held in
 its own sign-off limits. Every SRAM is carried at the specification's power
-for one access per cycle (*Ferret-TMR plan*, section Power). Both partitions
-passed the sign-off's IR check at 1% (run record *First routing and sign-off
-at 12 ways*). The top's IR check stopped on feed points that miss the final
-grid's M9 straps (run record *Sign-off on the frozen outline*), so the top
-has no drop figure yet.
-at 12 ways*). The top's check fails: it reads 5.94% on ``VDD`` and 7.29% on
-``VSS`` against its 2%, at the points where the shards' current enters the
-top's grid, and up to 2.8% and 4.1% at the top's own cells (run record *Top
-closure*). Until the grid or the bump map changes, the chip must not count
-on the split of 2% and 1%.
+for one access per cycle (*Ferret-TMR plan*, section Power).
+
+=====================  =========  ============  ============
+Level                  Power      Drop ``VDD``  Drop ``VSS``
+=====================  =========  ============  ============
+``wheel_shard``        54.1 mW    0.69%         0.69%
+``expiry_sequencer``   35.2 mW    0.49%         0.41%
+``ferret_tmr``         264.2 mW   2.11%         2.17%
+=====================  =========  ============  ============
+
+The figures are those of the levels' sign-off runs (run record *Top IR
+drop*). The top's figure misses its 2% and is listed
+as open. Its worst nodes are the centres of the shards, where the analysis
+draws each shard's whole current from one point on each pin row. A cell in a
+shard sees at most the sum, 2.11% + 0.69% = 2.80% on ``VDD`` and
+2.17% + 0.69% = 2.86% on ``VSS``, which is within
+the specification's 3%, though not within the split.
 
 Clocking at the boundary
 ------------------------
@@ -448,12 +456,12 @@ above:
    =======  ==============  ==============
    Corner   ``clk``         ``pclk``
    =======  ==============  ==============
-   slow     430.3 to 490.3  137.7 to 147.0
-   typical  318.7 to 356.4  103.8 to 110.3
-   fast     247.5 to 278.0  82.7 to 87.5
+   slow     404.2 to 470.1  143.0 to 150.6
+   typical  301.7 to 341.1  107.2 to 112.9
+   fast     235.5 to 267.4  85.0 to 89.7
    =======  ==============  ==============
 
-These come from the top's pin tables of ``make handoff`` at commit e8484fd. The
+These come from the top's pin tables of ``make handoff`` at commit 807a7d1. The
 chip's own paths to the top's ports can be timed with the view, or budgeted
 against the hand-off constraints, whose numbers give the arrival at the top's
 reference registers directly.
@@ -465,12 +473,8 @@ flat-timing``) checks the 30 ps rule across both levels.
 Open items
 ----------
 
-- The hand-off files above were made from the layouts of the run record
-  *Sign-off on the frozen outline*. ``make handoff`` must run again on the
-  final layouts, and the figures in these notes and the pin tables must be
-  read again from that run (``make handoff-tables``, ``make
-  handoff-view-check``).
-- The top's static IR drop is 5.94% on ``VDD`` and 7.29% on ``VSS``, against
+- The top's static IR drop is 2.11% on ``VDD`` and 2.17% on ``VSS``, against
   its share of 2% (see Supply above).
-- Port registers of every level lie within 18.4 ps of the top's mean arrival
-  at both corners in flat timing (run record *Top closure*).
+- Port registers of every level lie within 13.5 ps of the top's mean arrival
+  at both corners in flat timing (run record *Flat timing on the final
+  layouts*).
