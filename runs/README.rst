@@ -110,6 +110,16 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0
      - 0
      - 84,508
+   * - Top IR drop, M7 pairs every 5.4 um (*Top IR drop*)
+     - 807a7d1
+     - top
+     - GDS, whole sign-off
+     - +25.1 (sign-off +21.4)
+     - 0
+     - +10.0 (sign-off +9.8)
+     - 0
+     - 0
+     - 
 
 Records:
 
@@ -121,13 +131,16 @@ Records:
 - *Sign-off on the frozen outline*
 - *Sequencer at its 63% sizing*
 - *Top closure*
+- *Top IR drop*
+- *Flat timing on the final layouts*
+- *Shard mutants by the top testbench alone*
+- *Sign-off on the final layouts*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
 levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
-``ferret_tmr_routed.png``. ``ferret_tmr_congestion.png`` is the top's
-congestion after global route on the first outline (commit 8339afa), and
-``expiry_sequencer_congestion.png`` the sequencer's at 44.010 um (commit
-e23768e), both drawn by ``flow/congestion_map.py``.
-congestion after global route with the east strip (commit 87f09b8), and the
-top's routed picture is that of commit ae40b45.
+``ferret_tmr_routed.png``. The partitions' pictures are those of their final
+layouts (commit 8c70102), and the top's of commit 807a7d1.
+``ferret_tmr_congestion.png`` is the top's congestion after global route at
+commit 807a7d1, and ``expiry_sequencer_congestion.png`` the sequencer's at
+44.010 um (commit e23768e), both drawn by ``flow/congestion_map.py``.

@@ -56,17 +56,17 @@ registers, ``func`` mode (``build/flat/func_*.txt``). Insertion is the mean
 arrival from the ``clk`` port, skew the earliest and latest register against
 the mean.
 
-===============  =========  ===========  ==========  ===========  ==========
-Level            Registers  Slow mean    Slow skew   Fast mean    Fast skew
-                            (ps)         (ps)        (ps)         (ps)
-===============  =========  ===========  ==========  ===========  ==========
-``ferret_tmr``   985        473.2        -2.5, +3.4  260.6        -3.8, +5.5
-``u_shard0``     943        467.9        -10.3, +2.4 256.2        -8.2, +3.1
-``u_shard1``     943        467.0        -11.1, +1.5 253.5        -10.8, +0.5
-``u_shard2``     943        464.7        -13.5, -0.8 252.5        -11.8, -0.5
-``u_shard3``     943        467.0        -11.1, +1.5 255.3        -9.1, +2.2
-``u_sequencer``  3002       477.6        -2.2, +12.8 263.0        -1.4, +7.7
-===============  =========  ===========  ==========  ===========  ==========
+===============  =========  ==========  ============  ==========  ============
+Level            Registers  Slow mean   Slow skew     Fast mean   Fast skew
+                            (ps)        (ps)          (ps)        (ps)
+===============  =========  ==========  ============  ==========  ============
+``ferret_tmr``   985        473.2       -2.5, +3.4    260.6       -3.8, +5.5
+``u_shard0``     943        467.9       -10.3, +2.4   256.2       -8.2, +3.1
+``u_shard1``     943        467.0       -11.1, +1.5   253.5       -10.8, +0.5
+``u_shard2``     943        464.7       -13.5, -0.8   252.5       -11.8, -0.5
+``u_shard3``     943        467.0       -11.1, +1.5   255.3       -9.1, +2.2
+``u_sequencer``  3002       477.6       -2.2, +12.8   263.0       -1.4, +7.7
+===============  =========  ==========  ============  ==========  ============
 
 The all-register mean is 472.9 ps at the slow corner and 259.9 ps at the
 fast. ``make check-port-skew`` holds the port registers of every level, mode
