@@ -11,13 +11,16 @@ times, and `expiry_sequencer`.
 
 ![Routed top: four shards around the band, the sequencer on the east edge](runs/ferret_tmr_small.png)
 
-**Status: not signed off.** Both partitions give SIGNOFF PASS on the final
-layouts. The top routes to GDS with no router marker and meets setup and hold
-on extracted parasitics, in flat timing across both levels too, and its
-port buffer, parasitics, slack, DRC and timing audit checks pass in runs of
-those checks alone. Its static IR drop is three times its share of the limit,
-and the top's whole sign-off run on the final layout has not been made yet
-(see `signoff/pending` and the list below).
+**Status: not signed off, not released.** Both partitions give SIGNOFF PASS
+on the final layouts. The top's whole sign-off run on its final layout gives
+SIGNOFF OPEN: every check passes but the static IR drop, which is
+2.11% on `VDD` and 2.17% on `VSS` against the top's 2% share, after three
+attempts on its grid (run record *Top IR drop*). At a release the shard's
+mutant bar counts the top testbench alone, which catches 21 of the 30 drawn
+mutants against 26 (run record *Shard mutants by the top testbench alone*),
+so the shard would not pass `signoff run --release` either. Neither `make
+signoff` from a clean checkout nor `signoff run --release` has been run, so
+there is no Release 1.0 yet.
 
 ## Targets and results
 
@@ -25,18 +28,19 @@ and the top's whole sign-off run on the final layout has not been made yet
 |---|---|---|---|
 | Request accepted to status update, uncontended | at most 11 cycles | 7 direct, 7 and 9 migrated cancel, 9 third migrated cancel | `make latency`, commit 9188fd3, run record *Latency measurement* |
 | Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | same |
-| Requests sustained | 1,000 per 1,000 cycles | 1,618 | `make bench`, run `test=workload,seed=1`, commit 9188fd3 |
-| Expiries with every queue full, over 128 cycles | 8,000 per 1,000 cycles | 8,000 | same, and the sign-off's bench at 8c70102 |
-| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | final layouts: +9.4 ps shard (sign-off +8.6), +24.8 ps sequencer (sign-off +27.7), +22.0 ps top; flat +18.4 ps | `make layout`, `make flat-timing`, build of cdb6500; sign-off: `signoff run --record`, commit 8c70102 |
-| Hold at the fast corner | slack at least 0 | +11.3 ps shard (sign-off +11.2), +11.5 ps sequencer (sign-off +11.5), +11.3 ps top; flat +11.3 ps | same |
-| SLVT share at each level | at most 28% | 2.3% shard, 1.8% sequencer, 5.1% top, routed | `make check-targets`, build of cdb6500 |
-| Partition utilization after routing | at most 72% (the project's own limit) | shard passes; sequencer 76.8%, **open** | same |
-| Static IR drop | 3% per rail (2% top, 1% partition) | 0.69% shard, 0.49% sequencer; top 5.94% VDD, 7.29% VSS, **open** | `signoff run --record`, commit 8c70102; top: `signoff run --only power,ir`, layout of ae40b45, run record *Top closure* |
-| Global route | no overflow | 0 at every level | `make layout`, build of cdb6500 |
+| Requests sustained | 1,000 per 1,000 cycles | 1,618 | `make bench`, run `test=workload,seed=1`, commit 9188fd3; sign-off bench at every level |
+| Expiries with every queue full, over 128 cycles | 8,000 per 1,000 cycles | 8,000 | same |
+| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | sign-off: +8.6 ps shard, +27.7 ps sequencer, +21.4 ps top; flat +24.6 ps | partitions: `signoff run`, layouts of 8c70102 (rerun at 4f73022); top: `signoff run --record`, layout of 807a7d1; `make flat-timing`, run record *Flat timing on the final layouts* |
+| Hold at the fast corner | slack at least 0 | sign-off: +11.2 ps shard, +11.5 ps sequencer, +9.8 ps top; flat +9.8 ps | same |
+| SLVT share at each level | at most 28% | 2.3% shard, 1.8% sequencer, 9.3% top, routed | `make check-targets FINAL_STAGE=`, layouts of 807a7d1 |
+| Partition utilization after routing | at most 72% (the project's own limit) | shard 71.8%; sequencer 76.8%, **open** | same |
+| Static IR drop | 3% per rail (2% top, 1% partition) | shard 0.69% / 0.69%, sequencer 0.49% / 0.41%, top 2.11% / 2.17% (`VDD` / `VSS`), **open** at the top | `signoff run`, same layouts; run record *Top IR drop* |
+| Global route | no overflow | 0 at every level | `make layout`, commit 807a7d1 |
 | Size | about 270,000 cells, 52 SRAMs | 103,388 synthesized cells (shard 12,797 each, sequencer 31,994, top 20,206), 68 SRAMs at 12 ways | `make synth`, commit 9188fd3; run record *First synthesis and the choice of WAYS* |
-| Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level | `signoff run --only coverage`, commit e99974a |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS (27 checks passed each). Top: clocks, sdc, constrained and exceptions pass (layout of a7e6a9f's flow); port buffers, parasitics, slack, routing, placement, grid and DRC pass and IR fails (layout of ae40b45); no whole run on the final layout, **open** | `signoff run --record`, commit 8c70102; run records *Timing audit of the top* and *Top closure* |
-| Port registers against the top's mean arrival | within 30 ps | within 14.3 ps at every level, mode and corner | `make check-port-skew`, build of cdb6500 |
+| Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level, by the top bench alone too | `signoff run --only bench,coverage`, bench of 1cc7aa9 |
+| Mutants | 26 of 30 and 14 of 20 at each level | shard 29/30 and 19/20 (top bench alone 21/30, **open** at a release), sequencer 29/30 and 19/20, top 27/30 and 18/20 | shard: `signoff run --only mutants`, bench of 1cc7aa9; others: whole runs |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS (28 checks passed each); top: SIGNOFF OPEN, failing `ir` alone | partitions at 4f73022 on the layouts of 8c70102; top at 807a7d1; runs/signoff.csv |
+| Port registers against the top's mean arrival | within 30 ps | within 13.5 ps at every level, mode and corner | `make check-port-skew`, layouts of 807a7d1 |
 | Scan shift through every chain | every bit right | 512 bits on each chain, final netlists | `make scan-shift`, in CI |
 
 What is still open stands in the sign-off's list of open items (`signoff/pending`) with its figure.
@@ -89,3 +93,26 @@ and its equivalence proof, the layout to placement and the top's global route,
 the floorplan checks, the early sign-off of every placed level, and the
 equivalence proof of every placed netlist. `make model` runs the protocol models
 (outside CI).
+
+`make layout` builds every level to GDS (four threads; runs repeat exactly
+only at a fixed thread count, and the stage stamps do not record it).
+`make signoff` builds every level from the committed files and runs the
+sign-off of the two partitions side by side and then the top's, which takes
+the partitions' power and verdicts from their runs, followed by the scan
+shift simulation and the project's own target checks (SLVT share, partition
+utilization, channel widths, port-register skew after `make flat-timing`).
+`SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_RECORD=LEVEL`
+lets a level's run record its figures in `runs/signoff.csv`. A whole run of
+the top takes about 75 minutes alone, most of it the timing audit.
+
+## Hand-off
+
+`make handoff` gathers, for every level, the GDS, the abstract LEF, the
+timing views of the slow, typical and fast corners, the final netlist and
+SPEF, the hand-off constraints of both modes at each corner and the pin
+tables into `build/handoff`, with a manifest of sizes and SHA-256 sums (42
+files, 437 MB on the final layouts). *Ferret-TMR integration notes* say what
+each file is for and what it leaves out: the SRAMs stay empty cells in the
+GDS, one SPEF serves every corner, and every figure through an SRAM's
+typical-only view is an estimate. `make handoff-view-check` compares the
+top's views with flat timing (within 2.9 ps on the final layouts).
