@@ -52,5 +52,36 @@ An earlier whole run of the top on the layout of 0973cc9 (M7 pairs every
 10.8 um) passed the same 28 checks in 72 minutes and failed ``ir`` alone at
 2.92% and 2.85%, as the run record *Top IR drop* shows.
 
-Not run: ``signoff run --release`` at any level, and ``make signoff`` from a
-clean checkout.
+Release bars
+------------
+
+The same layouts were run with the release bars at commit b33aaef (the
+testbench of 1cc7aa9), the three levels side by side::
+
+  signoff run signoff/LEVEL.toml --release --out build/signoff_release/LEVEL
+
+=====================  ====================================================
+Level                  Verdict
+=====================  ====================================================
+``wheel_shard``        SIGNOFF FAIL: 27 passed, ``mutants`` failed. The top
+                       testbench alone catches 21 of 30 against 26; the
+                       unit bench does not count at a release.
+``expiry_sequencer``   SIGNOFF PASS: 28 passed.
+``ferret_tmr``         no verdict: ``ir`` failed (nothing may be open at a
+                       release) and 22 checks had passed, DRC and LVS among
+                       them, when the run was stopped 80 minutes in, before
+                       its timing audit ended.
+=====================  ====================================================
+
+From the shard's report::
+
+  FAIL  mutants      1 of 2 items passed, 1271 s
+          fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+  SIGNOFF FAIL wheel_shard (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+  SIGNOFF PASS expiry_sequencer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Not run: ``make signoff`` from a clean checkout. Each level's layout was
+built again from commit f86d74c in an empty build folder (``make
+gds-ferret_tmr``, 4 threads), and the final DEF and GDS of all three levels
+came out byte for byte equal to those signed off here.

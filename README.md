@@ -18,9 +18,11 @@ SIGNOFF OPEN: every check passes but the static IR drop, which is
 attempts on its grid (run record *Top IR drop*). At a release the shard's
 mutant bar counts the top testbench alone, which catches 21 of the 30 drawn
 mutants against 26 (run record *Shard mutants by the top testbench alone*),
-so the shard would not pass `signoff run --release` either. Neither `make
-signoff` from a clean checkout nor `signoff run --release` has been run, so
-there is no Release 1.0 yet.
+so the shard fails `signoff run --release`, where the sequencer passes
+(run record *Sign-off on the final layouts*). `make signoff` has not been
+run whole from a clean checkout, though a layout from an empty build folder
+gives every level's final DEF and GDS byte for byte. There is no Release 1.0
+yet.
 
 ## Targets and results
 
