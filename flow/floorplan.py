@@ -351,6 +351,7 @@ def geometry(level, counts):
         geo["partitions"] = plan["partitions"]
         geo["partition_halo"] = settings.PARTITION_HALO
         geo["strip"] = strip_geometry(plan, settings)
+        geo["centre_straps"] = settings.CENTRE_STRAPS(plan)
         geo["port_buffers"] = settings.PORT_BUFFERS
     geo["free_area"] = free_area(geo)
     return geo
@@ -422,6 +423,7 @@ def write_tcl(geo, path):
         lines.append(f"set fp_strip_rows {tcl_list(strip['rows'])}")
         lines.append("set pdn_strip_straps [list " + " ".join(tcl_list(s) for s in strip["straps"]) + "]")
         lines.append(f"set pdn_strip_strap_width {strip['strap_width']}")
+        lines.append("set pdn_centre_straps [list " + " ".join(tcl_list(s) for s in geo["centre_straps"]) + "]")
         masters = " ".join(f"{kind} {master}" for kind, master in geo["port_buffers"].items())
         lines.append(f"set port_buffer_masters [dict create {masters}]")
     scan = geo["scan"]

@@ -32,6 +32,12 @@ if {$level ne "ferret_tmr"} {
     lassign $strap net x
     add_pdn_stripe -grid core -layer M7 -nets $net -width $pdn_strip_strap_width -pitch [lindex $fp_die 2] -offset $x
   }
+  # A pair over each shard's centre line, one command a pair so that its two
+  # straps keep the regular pairs' spacing
+  foreach {ground power} $pdn_centre_straps {
+    add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
+      -pitch [lindex $fp_die 2] -offset [lindex $ground 1] -number_of_straps 1
+  }
   # Straps 1 um wide or more need 1 um of space along a long run
   add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing 1.0 -pitch $pdn_m8_pitch -offset $pdn_m8_offset
   add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 1.0 -pitch $pdn_m9_pitch -offset $pdn_m9_offset

@@ -91,7 +91,7 @@ def strap_keepout(layer, pdn, clearance=0.0):
     return pdn[f"{key}_offset"] + pdn[f"{key}_width"] / 2, pdn[f"{key}_pitch"], half
 
 
-def slots(edge, layers, start, end, tracks, pdn, core, stride=2, clearance=0.0):
+def slots(edge, layers, start, end, tracks, pdn, core, stride=2, clearance=0.0, extra_straps=()):
     """Every stride-th track of each layer inside [start, end] along the edge."""
     found = []
     for layer in layers:
@@ -113,18 +113,21 @@ def slots(edge, layers, start, end, tracks, pdn, core, stride=2, clearance=0.0):
                 phase = (position - low - centre) % strap_pitch
                 if min(phase, strap_pitch - phase) < half:
                     continue
+                if any(abs(position - x) < half for _, x in extra_straps if layer == "M7"):
+                    continue
             found.append((position, layer))
     return sorted(found)
 
 
-def place_edge(edge, spec, ports, die, tracks, pdn, core):
+def place_edge(edge, spec, ports, die, tracks, pdn, core, extra_straps=()):
     commands = []
     for items, start, end in spec["groups"]:
         chosen = group_ports(ports, items)
         if not chosen:
             raise SystemExit(f"pins: no port matches {items}")
         available = slots(edge, spec["layers"], start, end, tracks, pdn, core,
-                          spec.get("stride", 2), spec.get("strap_clearance", 0.0))
+                          spec.get("stride", 2), spec.get("strap_clearance", 0.0),
+                          extra_straps if edge in ("top", "bottom") else ())
         if len(available) < len(chosen):
             raise SystemExit(f"pins: {len(chosen)} pins but {len(available)} tracks on the {edge} edge {start}-{end}")
         step = len(available) / len(chosen)
@@ -169,7 +172,8 @@ def main():
     for edge, spec in settings.PIN_EDGES.items():
         if spec.get("queues"):
             spec = {"layers": spec["layers"], "groups": queue_groups(geo)}
-        placed += place_edge(edge, spec, ports, geo["die"], tracks, geo["pdn"], geo["core"])
+        placed += place_edge(edge, spec, ports, geo["die"], tracks, geo["pdn"], geo["core"],
+                             geo.get("centre_straps", ()))
 
     names = [p[0] for p in placed]
     if len(names) != len(set(names)):

@@ -35,6 +35,20 @@ PDN = {
     "pin_layer": "M9",
 }
 
+
+def CENTRE_STRAPS(plan):
+    """An extra M7 pair over each shard's centre line, VSS west and VDD east
+    as in the regular pairs. The top's drop analysis draws a partition's
+    current where that line crosses the partition's M6 pin rows, and the
+    regular pairs left up to 3.4 um of 0.288 um pin between their vias and
+    those points (run record Top IR drop)."""
+    width, spacing = PDN["m7_width"], PDN["m7_spacing"]
+    half = (width + spacing) / 2
+    centres = sorted({round(part["origin"][0] + plan["shard"][0] / 2, 4)
+                      for part in plan["partitions"].values() if part["master"] == "wheel_shard"})
+    return [[net, round(centre + side * half, 4)] for centre in centres for net, side in (("VSS", -1), ("VDD", 1))]
+
+
 TAP_DISTANCE = 25
 PLACE_DENSITY = 0.40
 
