@@ -152,7 +152,7 @@ reports and run records.
    * - R27
      - The top dropped 5.94% on ``VDD`` and 7.29% on ``VSS`` against its 2%. Its M8 straps carried up to 10.8 mA next to each bump in 1.6 um of metal at 0.4 ohm a square, 9.4 mV in the first 3.5 um.
      - serious
-     - M8 and M9 carry no signals, so they are now two thirds metal (1.92 um straps on a 5.84 um pitch), and the M7 pairs stand every 5.4 um over the whole die. The drop fell to 2.92% and 2.85%, then 2.11% and 2.17%. It is still over 2% at the shards' centres, where the analysis draws each shard's 54 mW from one point on each pin row, and stays open.
+     - M8 and M9 carry no signals, so they are now two thirds metal (1.92 um straps on a 5.84 um pitch), and the M7 pairs stand every 5.4 um over the whole die. The drop fell to 2.92% and 2.85%, then 2.11% and 2.17%, still over 2% at the shards' centres, where the analysis draws each shard's 54 mW from one point on each pin row. See R32.
      - the sign-off's ``ir`` at the top, run record *Top IR drop*
    * - R28
      - The rails' via stack to each M7 strap was as wide as the strap at every rail, and left 2 of 8 M3 tracks under it. With the new grid the repair moved cells under a strap and the top's global route overflowed on one edge.
@@ -174,3 +174,8 @@ reports and run records.
      - serious
      - The top bench now checks wrong-way and wrong-context cancels, tombstone overflow and cancels delayed behind a scan, and catches 21 of 30. The other survivors change nothing at the top's ports that the bench can reach, so the release check stays open for the shard.
      - the sign-off's ``mutants`` of the shard, run record *Shard mutants by the top testbench alone*
+   * - R32
+     - With M7 pairs every 5.4 um the top still dropped 2.11% on ``VDD`` and 2.17% on ``VSS``. The analysis draws each shard's current where the shard's centre line crosses its M6 pin rows, and the nearest M7 vias stood 2.0 to 3.4 um of 0.288 um pin away, about 7 mV at 4 mA a row.
+     - serious
+     - One more M7 pair stands over each shard's centre line, a single stripe command a pair so that it keeps the regular spacing, and the north pins keep clear of it. The drop fell to 1.37% and 1.34%.
+     - the sign-off's ``ir`` at the top, run record *Top IR drop*

@@ -381,7 +381,8 @@ Supply
 Each partition's grid ends on M6, and its ``VDD`` and ``VSS`` pins are the
 horizontal M6 straps across its whole width (see the supply tables above).
 The top's rails join straight to its vertical M7 straps (0.544 um wide, a
-pair every 5.4 um), which cross the partitions and meet their M6 pins. M8
+pair every 5.4 um, and one more pair over each shard's centre line), which
+cross the partitions and meet their M6 pins. M8
 and M9 carry no signals and are two thirds metal: straps 1.92 um wide, 1 um
 apart, one of each net every 5.84 um. The top's supply pins are its vertical
 M9 straps.
@@ -395,7 +396,7 @@ writes the points into the top's sign-off configuration::
 Each net has a bump every 43.2 um in x and in y, and every 16 um pad lies
 inside the die. The ``VDD`` array starts on the westmost ``VDD`` strap that a
 pad can cover and half a pitch north of the south edge, and the ``VSS``
-array stands half a pitch east and north of it, which gives 54 ``VDD`` and 40
+array stands half a pitch east and north of it, which gives 54 ``VDD`` and 45
 ``VSS`` bumps. Each pad feeds every strap of its own net that lies wholly
 under it at three points 8 um apart (414 ``VDD`` and 330 ``VSS`` points).
 The chip's bump map must be at least that dense over the block, or the drop
@@ -415,16 +416,15 @@ Level                  Power      Drop ``VDD``  Drop ``VSS``
 =====================  =========  ============  ============
 ``wheel_shard``        54.1 mW    0.69%         0.69%
 ``expiry_sequencer``   35.2 mW    0.49%         0.41%
-``ferret_tmr``         264.2 mW   2.11%         2.17%
+``ferret_tmr``         264.2 mW   1.37%         1.34%
 =====================  =========  ============  ============
 
 The figures are those of the levels' sign-off runs (run record *Top IR
-drop*). The top's figure misses its 2% and is listed
-as open. Its worst nodes are the centres of the shards, where the analysis
-draws each shard's whole current from one point on each pin row. A cell in a
-shard sees at most the sum, 2.11% + 0.69% = 2.80% on ``VDD`` and
-2.17% + 0.69% = 2.86% on ``VSS``, which is within
-the specification's 3%, though not within the split.
+drop*). The top's worst nodes are the centres of the shards, where the
+analysis draws each shard's whole current from one point on each pin row, so
+the top has an M7 pair over each of those lines. A cell in a shard sees at
+most the sum, 1.37% + 0.69% = 2.06% on ``VDD`` and 1.34% + 0.69% = 2.03% on
+``VSS``, within the specification's 3% and within the split.
 
 Clocking at the boundary
 ------------------------
@@ -473,8 +473,6 @@ flat-timing``) checks the 30 ps rule across both levels.
 Open items
 ----------
 
-- The top's static IR drop is 2.11% on ``VDD`` and 2.17% on ``VSS``, against
-  its share of 2% (see Supply above).
 - Port registers of every level lie within 13.5 ps of the top's mean arrival
   at both corners in flat timing (run record *Flat timing on the final
   layouts*).

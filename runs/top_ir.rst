@@ -113,7 +113,8 @@ taken off the list before that run to judge the new grid.
 Power and IR drop of every level
 --------------------------------
 
-Power is the sign-off's, from the activity of the workload run
+On the layout of 807a7d1, before the fourth attempt below, power is the
+sign-off's, from the activity of the workload run
 (``test=workload,seed=1``) at the typical corner, with every SRAM at the
 specification's power for one access per cycle. The drop is static, with
 the partitions fed at their M6 pins and the top at its bump points.
@@ -133,11 +134,44 @@ pins meet the top's grid, plus its own. The worst of each adds to 2.80% on
 ``VDD`` and 2.86% on ``VSS``, inside the specification's 3% per rail, while
 the top alone misses its 2% share.
 
-What is open
-------------
+A fourth attempt
+----------------
 
-The top's drop is 2.11% on ``VDD`` and 2.17% on ``VSS`` against its 2%, and
-stays in the sign-off's list of open items after three attempts. The rest of
-it is the analysis's last stretch of pin at each shard's centre and the
-spread from each bump. A denser bump map is the chip's choice and was not
-assumed here.
+With the pairs every 5.4 um the worst nodes were still where each shard's
+centre line crosses its pin rows: ``VDD`` at (84.159, 52.563) um in
+``u_shard3``. There the nearest ``VDD`` straps stood at x = 82.14 and
+87.54 um, 2.0 and 3.4 um of pin from the point, and two such stretches in
+parallel at 1.32 ohm a um and 4 mA a row come to about 7 mV of the 14.8. The
+top now has one more M7 pair over each shard's centre line (x = 84.159 and
+262.575 um), ``VSS`` 0.32 um west of it and ``VDD`` 0.32 um east, as in the
+regular pairs. Each pair is one stripe command, since two single-net
+commands lost the ``VSS`` strap to the spacing from the ``VDD`` one, and
+the north pins keep clear of the new pairs as of the regular ones (none
+moved).
+
+The layout (commit 46394a5, ``make layout``, 4 threads) routed globally
+with no overflow, the flow ended at +20.5 ps of setup and +10.0 ps of hold,
+and the partitions' DEF and GDS were byte for byte those of before. The
+top's drop was read by ``signoff run signoff/ferret_tmr.toml --only
+power,ir`` with the partitions' whole runs on the same GDS (both SIGNOFF
+PASS)::
+
+  PASS  ir           2 of 2 items passed, 555 s
+          pass drop/VDD: 1.3744 % (at most 2), 9.62 mV at u_shard3 (84.159, 52.563)
+          pass drop/VSS: 1.3371 % (at most 2), 9.36 mV at u_shard1 (262.575, 213.813)
+
+=====================  ===============  ===============
+Figure                 807a7d1          46394a5
+=====================  ===============  ===============
+static drop ``VDD``    2.11% (14.8 mV)  1.37% (9.62 mV)
+static drop ``VSS``    2.17% (15.2 mV)  1.34% (9.36 mV)
+top power              264.18 mW        264.17 mW
+=====================  ===============  ===============
+
+The worst nodes are still the draw points of the shards' current. A real
+shard draws its current all along its pins, so for its cells the new pair is
+one more feed near the middle of each pin row, and the drop that they see
+was lower than the analysis's figure before as well. A cell in a shard now
+sees at most 1.37% + 0.69% = 2.06% on ``VDD`` and 1.34% + 0.69% = 2.03% on
+``VSS``. The top's open item for the drop is removed. The whole sign-off of
+this layout is in run record *Release 1.0*.
