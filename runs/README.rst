@@ -120,6 +120,16 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0
      - 0
      - 
+   * - Release 1.0, M7 pair over each shard's centre (*Top IR drop*, *Release 1.0*)
+     - 43a889f
+     - shard / sequencer / top
+     - GDS, whole sign-off, SIGNOFF PASS at every level
+     - +9.4 / +24.8 / +20.5 (sign-off +8.6 / +27.7 / +19.0)
+     - 0 / 0 / 0
+     - +11.3 / +11.5 / +10.0 (sign-off +11.2 / +11.5 / +9.7)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 
 
 Records:
 
@@ -135,12 +145,13 @@ Records:
 - *Flat timing on the final layouts*
 - *Shard mutants by the top testbench alone*
 - *Sign-off on the final layouts*
+- *Release 1.0*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
 levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
-``ferret_tmr_routed.png``. The partitions' pictures are those of their final
-layouts (commit 8c70102), and the top's of commit 807a7d1.
+``ferret_tmr_routed.png``, all of the layouts of Release 1.0 (commit
+43a889f; the partitions' layouts equal those of 8c70102).
 ``ferret_tmr_congestion.png`` is the top's congestion after global route at
-commit 807a7d1, and ``expiry_sequencer_congestion.png`` the sequencer's at
+Release 1.0, and ``expiry_sequencer_congestion.png`` the sequencer's at
 44.010 um (commit e23768e), both drawn by ``flow/congestion_map.py``.

@@ -7,11 +7,11 @@ constraints at one corner and mode a session, as sign-off does. It is the one
 view that sees the partitions' clock trees and ports together, so it checks
 the budgets that each level was closed to separately.
 
-The figures come from the layouts of commit 807a7d1 (the partitions' layouts
-equal those of 8c70102)::
+The figures come from the release run of ``make signoff`` at commit 43a889f
+(run record *Release 1.0*), which ran these two steps after the sign-off::
 
-  make flat-timing FINAL_STAGE=
-  make -k check-targets FINAL_STAGE=
+  make flat-timing
+  make -k check-targets
 
 Worst slack
 -----------
@@ -19,34 +19,37 @@ Worst slack
 ======  ======  =============  =============
 Mode    Corner  Setup (ps)     Hold (ps)
 ======  ======  =============  =============
-func    slow    +24.6          +21.1
-func    fast    +199.4         +9.8
-shift   slow    +553.3         +21.1
-shift   fast    +691.3         +9.8
+func    slow    +24.9          +20.5
+func    fast    +198.9         +9.2
+shift   slow    +583.1         +20.5
+shift   fast    +711.8         +9.2
 ======  ======  =============  =============
 
-TNS is 0 in every run. The worst paths of both corners start at an
-``exp_ready`` port and end in the sequencer, whose queue takes ``exp_ready``
-before a flop (see *Ferret-TMR integration notes*). Excerpts from
-``build/flat/func_slow.paths.txt`` and ``func_fast.paths.txt``::
+TNS is 0 in every run. The worst setup path at the slow corner and the worst
+hold path at the fast corner start at an ``exp_ready`` port and end in the
+sequencer, whose queue takes ``exp_ready`` before a flop (see *Ferret-TMR
+integration notes*). Excerpts from ``build/flat/func_slow.paths.txt`` and
+``func_fast.paths.txt``::
 
-  Startpoint: exp_ready[4] (input port clocked by clk)
-  Endpoint: u_sequencer/g_queue[4].u_queue.exp_data[50]$_DFFE_PP_
-                        420.0  925.9 v input external delay
-                              1202.4   data arrival time
-                        -23.7 1227.0   library setup time
-                                24.6   slack (MET)
+  Startpoint: exp_ready[0] (input port clocked by clk)
+  Endpoint: u_sequencer/g_queue[0].u_queue.exp_data[0]$_DFFE_PP_
+  Path Type: max
+                        420.0  938.0 v input external delay
+                              1207.7   data arrival time
+                        -24.2 1232.7   library setup time
+                                24.9   slack (MET)
 
   Startpoint: exp_ready[4] (input port clocked by clk)
   Endpoint: u_sequencer/expired[4]$_DFF_P_
-                          0.0  240.5 v input external delay
-                               301.6   data arrival time
-                          4.1  291.8   library hold time
-                                 9.8   slack (MET)
+  Path Type: min
+                          0.0  247.7 v input external delay
+                               307.5   data arrival time
+                          4.1  298.4   library hold time
+                                 9.2   slack (MET)
 
-The worst hold path at the slow corner runs from ``req_data[142]`` to the
-port register of ingress 1 (+21.1 ps), and the worst setup path at the fast
-corner from ``exp_ready[1]`` into queue 1 (+199.4 ps).
+The worst hold path at the slow corner runs from ``req_data[664]`` to the
+port register of ingress 6 (+20.5 ps), and the worst setup path at the fast
+corner from ``exp_ready[3]`` into queue 3 (+198.9 ps).
 
 Clock arrival at the port registers
 -----------------------------------
@@ -54,25 +57,27 @@ Clock arrival at the port registers
 Every level's registers against the mean arrival of all 5,449 ``clk``
 registers, ``func`` mode (``build/flat/func_*.txt``). Insertion is the mean
 arrival from the ``clk`` port, skew the earliest and latest register against
-the mean.
+the all-register mean.
 
 ===============  =========  ==========  ============  ==========  ============
 Level            Registers  Slow mean   Slow skew     Fast mean   Fast skew
                             (ps)        (ps)          (ps)        (ps)
 ===============  =========  ==========  ============  ==========  ============
-``ferret_tmr``   985        473.2       -2.5, +3.4    260.6       -3.8, +5.5
-``u_shard0``     943        467.9       -10.3, +2.4   256.2       -8.2, +3.1
-``u_shard1``     943        467.0       -11.1, +1.5   253.5       -10.8, +0.5
-``u_shard2``     943        464.7       -13.5, -0.8   252.5       -11.8, -0.5
-``u_shard3``     943        467.0       -11.1, +1.5   255.3       -9.1, +2.2
-``u_sequencer``  3002       477.6       -2.2, +12.8   263.0       -1.4, +7.7
+``ferret_tmr``   985        488.6       -4.9, +4.6    268.7       -3.5, +5.0
+``u_shard0``     943        483.4       -10.4, +2.3   268.3       -4.6, +6.8
+``u_shard1``     943        473.9       -19.9, -7.2   258.5       -14.4, -3.1
+``u_shard2``     943        473.8       -20.0, -7.4   258.3       -14.6, -3.3
+``u_shard3``     943        479.5       -14.3, -1.6   266.2       -6.7, +4.6
+``u_sequencer``  3002       488.8       -6.6, +8.3    269.4       -3.6, +5.5
 ===============  =========  ==========  ============  ==========  ============
 
-The all-register mean is 472.9 ps at the slow corner and 259.9 ps at the
+The all-register mean is 488.5 ps at the slow corner and 268.4 ps at the
 fast. ``make check-port-skew`` holds the port registers of every level, mode
-and corner within 30 ps of the top's mean, and passes with 13.5 ps at most
-(``u_shard2``, slow). ``pclk`` reaches the top's 63 APB registers at
-175.7 ps (slow) within 1 ps.
+and corner within 30 ps of the top's mean, and passes with 20.0 ps at most
+(``u_shard2``, slow), against 13.5 ps on the layout of 807a7d1. The eastern
+shards' registers now arrive earliest, and we have not traced why the new
+grid moved them. ``pclk`` reaches the top's 63 APB registers at 174.7 ps
+(slow) within 1.1 ps.
 
 Not covered
 -----------

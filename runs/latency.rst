@@ -7,7 +7,8 @@ queues were changed to read before they write. The probe bench
 (tests/latency) arms and cancels one request at a time with no other traffic
 and counts cycles from the edge that accepts the request at the west pin, and
 from the edge at which the shard's SRAMs take the slot address. The tables
-below are the script's own output, copied as printed.
+below are the script's own output, copied as printed. ``make latency`` at
+commit 43a889f (Release 1.0, the same RTL) printed the same six tables.
 
 Every figure is the same as at commit 188e66e, before that change. An
 uncontended event finds its queue's SRAM empty with no read in flight, so it

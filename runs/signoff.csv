@@ -15,19 +15,19 @@ expiry_sequencer,timed_endpoints,34816
 expiry_sequencer,wire_length_um,282593
 ferret_tmr,bench_expiries_per_kcycle,8000
 ferret_tmr,bench_requests_per_kcycle,1618
-ferret_tmr,cell_area_um2,4558.01
+ferret_tmr,cell_area_um2,4462.44
 ferret_tmr,core_area_um2,107244
 ferret_tmr,die_area_um2,107462
 ferret_tmr,excepted_endpoints,264
 ferret_tmr,exceptions,8
-ferret_tmr,hold_slack_ns,0.009823
+ferret_tmr,hold_slack_ns,0.009718
 ferret_tmr,max_delays_ns,0.833
 ferret_tmr,period_ns,0.833
-ferret_tmr,power_mw,264.182
-ferret_tmr,setup_slack_ns,0.021394
+ferret_tmr,power_mw,264.166
+ferret_tmr,setup_slack_ns,0.01895
 ferret_tmr,synth_cells,20201
 ferret_tmr,timed_endpoints,27274
-ferret_tmr,wire_length_um,522856
+ferret_tmr,wire_length_um,525209
 wheel_shard,bench_expiries_per_kcycle,8000
 wheel_shard,bench_requests_per_kcycle,1618
 wheel_shard,cell_area_um2,2805.53
