@@ -133,7 +133,7 @@ reports and run records.
      - The top's feed points lay on no M9 strap of the final grid, so its IR drop was never measured.
      - serious
      - The feed points are taken from the routed layout's M9 straps, a bump every 43.2 um on each rail with three points on the strap under its 16 um pad, and the generator stops on a point that lies on no strap.
-     - the sign-off's ``ir`` at every level, the generator's failing cases. Still open at the top, see R27
+     - the sign-off's ``ir`` at every level, the generator's failing cases. The top's drop was then too high, see R27 and R32
    * - R24
      - The sequencer started detailed routing from 3 overflowing edges, which the route stage allowed.
      - minor

@@ -101,23 +101,23 @@ on the fast view held to the slow corner's flat figures.
    ================  =====================  ==========  ======  =======  =====
    Pin               Figure                 Flat, slow  Slow    Typical  Fast
    ================  =====================  ==========  ======  =======  =====
-   ``req_valid[0]``  setup                  -142.9      0.0     0.0      0.0
-   ``req_valid[0]``  hold                   366.5       0.0     0.0      0.0
-   ``rsp_valid[0]``  clock to output, max   750.5       +0.8    +0.6     +0.5
-   ``rsp_valid[0]``  clock to output, min   643.2       -0.5    -0.3     -0.3
-   ``exp_ready[0]``  setup                  -113.8      -1.0    -1.0     -0.8
-   ``exp_ready[0]``  hold                   352.8       +1.6    +1.4     +1.4
-   ``exp_valid[0]``  clock to output, max   704.2       +2.9    +2.3     +1.9
-   ``exp_valid[0]``  clock to output, min   600.6       +1.1    +0.8     +1.0
+   ``req_valid[0]``  setup                  -168.5      0.0     0.0      0.0
+   ``req_valid[0]``  hold                   388.0       0.0     0.0      0.0
+   ``rsp_valid[0]``  clock to output, max   759.9       +0.7    +0.4     +0.7
+   ``rsp_valid[0]``  clock to output, min   651.0       -0.1    -0.3     -0.3
+   ``exp_ready[0]``  setup                  -124.5      -0.9    -1.0     -0.8
+   ``exp_ready[0]``  hold                   364.5       +1.2    +1.3     +1.2
+   ``exp_valid[0]``  clock to output, max   715.9       +2.5    +2.0     +1.7
+   ``exp_valid[0]``  clock to output, min   611.3       +0.9    +1.1     +0.8
    ================  =====================  ==========  ======  =======  =====
 
 The west pins meet the top's own registers, and the view matches flat timing
 there. The east pins stand on the sequencer's pins, so their figures pass
 through the sequencer's view inside the top's view and differ by up to
-2.9 ps. The minimum clock to output of ``exp_valid[0]`` is up to 1.1 ps later
+2.5 ps. The minimum clock to output of ``exp_valid[0]`` is up to 1.1 ps later
 in the view than in flat timing, which is that much optimistic for the
 chip's hold. The figures come from ``make handoff-view-check`` on the final
-layouts of commit 807a7d1.
+layouts of Release 1.0 (commit 43a889f).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -143,9 +143,9 @@ output             less the earliest        less the latest
 =================  =======================  ========================
 
 For example, in ``ferret_tmr.func.slow.sdc`` the reference register of
-``clk`` is reached at 438.9 ps earliest and 506.9 ps latest (the mean of the
-top's registers is 472.9 ps), so the west inputs' 375 ps becomes
-``-max [expr {375 + 506.9}]`` and their minimum ``-min [expr {0 + 438.9}]``.
+``clk`` is reached at 453.5 ps earliest and 523.5 ps latest (the mean of all
+registers is 488.5 ps), so the west inputs' 375 ps becomes
+``-max [expr {375 + 523.5}]`` and their minimum ``-min [expr {0 + 453.5}]``.
 Arrivals are rounded to 0.1 ps away from the optimistic side. They differ by
 corner but not by mode, since scan shift only changes the clocks' periods
 and the case analysis.
@@ -157,8 +157,8 @@ and the case analysis.
    ======================  ==============  ==============  ==============
    ``wheel_shard``         210.2 to 247.1  148.4 to 173.1  113.5 to 131.9
    ``expiry_sequencer``    225.7 to 268.7  160.3 to 188.8  123.8 to 145.2
-   ``ferret_tmr``          438.9 to 506.9  313.4 to 360.4  241.8 to 278.1
-   ``ferret_tmr``, pclk    163.3 to 187.9  115.1 to 132.2  88.5 to 101.5
+   ``ferret_tmr``          453.5 to 523.5  323.3 to 372.5  249.6 to 287.3
+   ``ferret_tmr``, pclk    162.4 to 186.9  114.4 to 131.5  88.0 to 101.0
    ======================  ==============  ==============  ==============
 
 ``make handoff-sdc-LEVEL`` times the final layout under the closure file and
@@ -175,11 +175,12 @@ written files are pessimistic on outputs by at most this much:
    ====================  ====  =======  ====  ===========
    ``wheel_shard``       18.6  18.9     8.9   1,134
    ``expiry_sequencer``  42.7  18.6     21.0  3,320
-   ``ferret_tmr``        44.9  46.6     20.2  3,176
+   ``ferret_tmr``        60.5  29.3     37.4  3,176
    ====================  ====  =======  ====  ===========
 
-The figures are those of ``make handoff`` on the final layouts of commit
-807a7d1 (the partitions' equal those of 8c70102), in both modes alike. ``make check-handoff-cases`` shows the writer
+The figures are those of ``make handoff`` on the final layouts of Release
+1.0 (commit 43a889f; the partitions' layouts equal those of 8c70102), in both
+modes alike. ``make check-handoff-cases`` shows the writer
 refusing each SDC of ``tests/cases/handoff_constraints`` that it cannot
 resolve, the comparison refusing slack better than closure, and the gathering
 refusing a missing file.
@@ -202,22 +203,22 @@ the worst at the fast corner, in flat timing with the closure constraints.
    ====================  ======================  ================================================  ======  ==========  =========
    Level                 Input                   Drives before a flop                              Budget  Setup (ps)  Hold (ps)
    ====================  ======================  ================================================  ======  ==========  =========
-   ``wheel_shard``       ``rsp_ready``           the response queue's pop, which shifts all four   450 ps  +169.0      +81.1
+   ``wheel_shard``       ``rsp_ready``           the response queue's pop, which shifts all four   450 ps  +159.5      +92.5
                                                  entries and their occupancy flags
-   ``wheel_shard``       ``exp_ready``           the load enable of the expiry output register     450 ps  +72.2       +153.1
+   ``wheel_shard``       ``exp_ready``           the load enable of the expiry output register     450 ps  +35.5       +136.7
                                                  (valid, mask, data, late flag) and the skid
                                                  register's valid flag
-   ``expiry_sequencer``  ``exp_ready[q]``        the port queue's head pop (read pointer, count),  450 ps  +9.3        +0.1
+   ``expiry_sequencer``  ``exp_ready[q]``        the port queue's head pop (read pointer, count),  450 ps  +24.9       +9.2
                                                  the east output register's choice between its
                                                  ready and stalled next state, the expiry count
-   ``expiry_sequencer``  ``shard_exp_valid[s]``  the take of a beat, which loads a beat slot       450 ps  +100.4      +111.2
+   ``expiry_sequencer``  ``shard_exp_valid[s]``  the take of a beat, which loads a beat slot       450 ps  +119.7      +102.4
                                                  (events, port decode, pending lanes) and sets
                                                  the slot choice and the next ready
-   ``wheel_shard``       ``req_valid``           the request input queue's push (count, write      450 ps  +173.6      +68.0
+   ``wheel_shard``       ``req_valid``           the request input queue's push (count, write      450 ps  +179.7      +95.4
                                                  pointer, entry enables)
-   ``wheel_shard``       ``ring_in_valid``       the ring station's input queue push, as above     450 ps  +111.7      +102.7
-   ``wheel_shard``       ``tick_now``            an incrementer into the tick scan's next time     450 ps  +88.5       +115.3
-   ``expiry_sequencer``  ``shard_exp_data``      the one-hot decode of each event's port field     450 ps  +87.1       +91.6
+   ``wheel_shard``       ``ring_in_valid``       the ring station's input queue push, as above     450 ps  +119.0      +102.0
+   ``wheel_shard``       ``tick_now``            an incrementer into the tick scan's next time     450 ps  +117.2      +114.6
+   ``expiry_sequencer``  ``shard_exp_data``      the one-hot decode of each event's port field     450 ps  +87.9       +80.7
                                                  (bits 37 to 39 of each lane) into the beat slot
    ====================  ======================  ================================================  ======  ==========  =========
 
@@ -228,12 +229,12 @@ from the crossbar's output register, a shard's ``exp_ready`` and ``tick_now``
 from registers of the sequencer, ``ring_in_valid`` from the preceding shard's
 ring output register, and ``shard_exp_valid`` and ``shard_exp_data`` from the
 shard's expiry output register. ``exp_ready[q]`` is the top's own east pin,
-so its figure includes the top's 420 ps budget. Its setup slack of 9.3 ps at
-``exp_ready[7]`` and hold slack of 0.1 ps at ``exp_ready[6]`` are also the
-worst of flat timing as a whole (``make flat-timing``, run record *Sign-off
-on the frozen outline*). The figures come from the flat part of ``make
-handoff-view-check`` at commit e3d7e04 on those layouts, which reads every
-level as ``make flat-timing`` does.
+so its figure includes the top's 420 ps budget. Its setup slack of 24.9 ps
+at ``exp_ready[0]`` and hold slack of 9.2 ps at ``exp_ready[4]`` are also the
+worst of flat timing as a whole (``make flat-timing``, run record *Flat
+timing on the final layouts*). The figures come from the flat part of ``make
+handoff-view-check`` on the layouts of Release 1.0 (commit 43a889f), which
+reads every level as ``make flat-timing`` does.
 
 Placement of the partitions
 ---------------------------
@@ -456,12 +457,12 @@ above:
    =======  ==============  ==============
    Corner   ``clk``         ``pclk``
    =======  ==============  ==============
-   slow     404.2 to 470.1  143.0 to 150.6
-   typical  301.7 to 341.1  107.2 to 112.9
-   fast     235.5 to 267.4  85.0 to 89.7
+   slow     413.7 to 480.8  141.8 to 149.7
+   typical  309.2 to 349.1  106.4 to 112.2
+   fast     241.3 to 274.1  84.1 to 89.1
    =======  ==============  ==============
 
-These come from the top's pin tables of ``make handoff`` at commit 807a7d1. The
+These come from the top's pin tables of ``make handoff`` at commit 43a889f. The
 chip's own paths to the top's ports can be timed with the view, or budgeted
 against the hand-off constraints, whose numbers give the arrival at the top's
 reference registers directly.
@@ -473,6 +474,10 @@ flat-timing``) checks the 30 ps rule across both levels.
 Open items
 ----------
 
-- Port registers of every level lie within 13.5 ps of the top's mean arrival
+- The sequencer fills 76.8% of its free area against the project's own 72%
+  limit (run record *Release 1.0*).
+- At a release the shard's mutants count the top testbench alone, which
+  catches 21 of 30 against 26, so the shard fails ``signoff run --release``.
+- Port registers of every level lie within 20.0 ps of the top's mean arrival
   at both corners in flat timing (run record *Flat timing on the final
   layouts*).

@@ -11,41 +11,69 @@ times, and `expiry_sequencer`.
 
 ![Routed top: four shards around the band, the sequencer on the east edge](runs/ferret_tmr_small.png)
 
-**Status: not signed off, not released.** Both partitions give SIGNOFF PASS
-on the final layouts. The top's whole sign-off run on its final layout gives
-SIGNOFF OPEN: every check passes but the static IR drop, which is
-2.11% on `VDD` and 2.17% on `VSS` against the top's 2% share, after three
-attempts on its grid (run record *Top IR drop*). At a release the shard's
-mutant bar counts the top testbench alone, which catches 21 of the 30 drawn
-mutants against 26 (run record *Shard mutants by the top testbench alone*),
-so the shard fails `signoff run --release`, where the sequencer passes
-(run record *Sign-off on the final layouts*). `make signoff` has not been
-run whole from a clean checkout, though a layout from an empty build folder
-gives every level's final DEF and GDS byte for byte. There is no Release 1.0
-yet.
+**Release 1.0 is commit 43a889f.** Every level gives SIGNOFF PASS on its
+final layout, in one `make signoff` from a clean checkout of that commit
+(run record *Release 1.0*). Two items stay open. The sequencer fills 76.8% of
+its free area against the project's own 72% limit, and at a release the
+shard's mutant bar counts the top testbench alone, which catches 21 of the
+30 drawn mutants against 26, so the shard fails `signoff run --release`
+while the sequencer and the top pass it. Both stand in `signoff/pending`.
+
+## Release 1.0
+
+The release run built every level from commit 43a889f in an empty build
+folder and signed it off, alone on the machine, in 44 minutes:
+
+    make -j3 signoff THREADS=4 SIGNOFF_RECORD=ferret_tmr
+
+The partitions' figures matched `runs/signoff.csv` within the sign-off's
+record tolerance. The top's layout was new (an M7 pair over each shard's
+centre line, which took its static drop from 2.11% to 1.37%), so its run
+recorded its figures. The run exited with an error for the sequencer's
+utilization alone, which is listed open.
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `wheel_shard` | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, `mutants` by the top testbench alone (21 of 30) |
+| `expiry_sequencer` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
+| `ferret_tmr` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+
+Closed: every sign-off check at every level, and every timing, drop,
+latency, throughput, coverage and skew target below. Open, with reasons in
+run record *Release 1.0* and in `signoff/pending`:
+
+- The sequencer's utilization, 76.8% of its free area against the project's
+  own 72%. The port queues' skid, added after RTL freeze for the expiry
+  throughput goal, brought 22% more cells, and no width that the east column
+  allows meets the limit.
+- The shard's mutants at a release, 21 of 30 by the top testbench alone
+  against 26. The nine survivors change nothing that the top's ports can
+  show (run record *Shard mutants by the top testbench alone*).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Request accepted to status update, uncontended | at most 11 cycles | 7 direct, 7 and 9 migrated cancel, 9 third migrated cancel | `make latency`, commit 9188fd3, run record *Latency measurement* |
+| Request accepted to status update, uncontended | at most 11 cycles | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | `make latency` at 43a889f, same tables as run record *Latency measurement* |
 | Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | same |
-| Requests sustained | 1,000 per 1,000 cycles | 1,618 | `make bench`, run `test=workload,seed=1`, commit 9188fd3; sign-off bench at every level |
+| Requests sustained | 1,000 per 1,000 cycles | 1,618 | sign-off bench (`test=workload,seed=1`) at every level, release run |
 | Expiries with every queue full, over 128 cycles | 8,000 per 1,000 cycles | 8,000 | same |
-| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | sign-off: +8.6 ps shard, +27.7 ps sequencer, +21.4 ps top; flat +24.6 ps | partitions: `signoff run`, layouts of 8c70102 (rerun at 4f73022); top: `signoff run --record`, layout of 807a7d1; `make flat-timing`, run record *Flat timing on the final layouts* |
-| Hold at the fast corner | slack at least 0 | sign-off: +11.2 ps shard, +11.5 ps sequencer, +9.8 ps top; flat +9.8 ps | same |
-| SLVT share at each level | at most 28% | 2.3% shard, 1.8% sequencer, 9.3% top, routed | `make check-targets FINAL_STAGE=`, layouts of 807a7d1 |
+| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | sign-off: +8.6 ps shard, +27.7 ps sequencer, +19.0 ps top; flat +24.9 ps | release run; run record *Flat timing on the final layouts* |
+| Hold at the fast corner | slack at least 0 | sign-off: +11.2 ps shard, +11.5 ps sequencer, +9.7 ps top; flat +9.2 ps | same |
+| SLVT share at each level | at most 28% | 2.3% shard, 1.8% sequencer, 7.7% top, routed | release run (`check-targets`) |
 | Partition utilization after routing | at most 72% (the project's own limit) | shard 71.8%; sequencer 76.8%, **open** | same |
-| Static IR drop | 3% per rail (2% top, 1% partition) | shard 0.69% / 0.69%, sequencer 0.49% / 0.41%, top 2.11% / 2.17% (`VDD` / `VSS`), **open** at the top | `signoff run`, same layouts; run record *Top IR drop* |
-| Global route | no overflow | 0 at every level | `make layout`, commit 807a7d1 |
+| Static IR drop | 3% per rail (2% top, 1% partition) | shard 0.69% / 0.69%, sequencer 0.49% / 0.41%, top 1.37% / 1.34% (`VDD` / `VSS`) | release run; run record *Top IR drop* |
+| Global route | no overflow | 0 at every level | release run (route stage) |
 | Size | about 270,000 cells, 52 SRAMs | 103,388 synthesized cells (shard 12,797 each, sequencer 31,994, top 20,206), 68 SRAMs at 12 ways | `make synth`, commit 9188fd3; run record *First synthesis and the choice of WAYS* |
-| Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level, by the top bench alone too | `signoff run --only bench,coverage`, bench of 1cc7aa9 |
-| Mutants | 26 of 30 and 14 of 20 at each level | shard 29/30 and 19/20 (top bench alone 21/30, **open** at a release), sequencer 29/30 and 19/20, top 27/30 and 18/20 | shard: `signoff run --only mutants`, bench of 1cc7aa9; others: whole runs |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | shard and sequencer: SIGNOFF PASS (28 checks passed each); top: SIGNOFF OPEN, failing `ir` alone | partitions at 4f73022 on the layouts of 8c70102; top at 807a7d1; runs/signoff.csv |
-| Port registers against the top's mean arrival | within 30 ps | within 13.5 ps at every level, mode and corner | `make check-port-skew`, layouts of 807a7d1 |
-| Scan shift through every chain | every bit right | 512 bits on each chain, final netlists | `make scan-shift`, in CI |
+| Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level | release run |
+| Mutants | 26 of 30 and 14 of 20 at each level | shard 29/30 and 19/20 (top bench alone 21/30, **open** at a release), sequencer 29/30 and 19/20, top 27/30 and 18/20 | release run; release bars |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS at every level | release run; runs/signoff.csv |
+| Port registers against the top's mean arrival | within 30 ps | within 20.0 ps at every level, mode and corner | release run (`check-port-skew`) |
+| Scan shift through every chain | every bit right | 512 bits on each of 7 chains, final netlists | release run (`scan-shift`), and in CI |
 
-What is still open stands in the sign-off's list of open items (`signoff/pending`) with its figure.
+The release run is `make signoff` at commit 43a889f (run record *Release
+1.0*). What is still open stands in the sign-off's list of open items
+(`signoff/pending`) with its figure.
 
 ## RTL freeze
 
@@ -104,8 +132,13 @@ the partitions' power and verdicts from their runs, followed by the scan
 shift simulation and the project's own target checks (SLVT share, partition
 utilization, channel widths, port-register skew after `make flat-timing`).
 `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_RECORD=LEVEL`
-lets a level's run record its figures in `runs/signoff.csv`. A whole run of
-the top takes about 75 minutes alone, most of it the timing audit.
+lets a level's run record its figures in `runs/signoff.csv`. The release
+run took 44 minutes from an empty build folder on this machine (5 minutes of
+layout, 14 for the partitions side by side, 25 for the top and under one for
+the scan shift and target checks), and a
+release run (`SIGNOFF_FLAGS=--release`) fails at the shard while its mutant
+item is open. The target is expected to exit with an error while the
+sequencer's utilization stays over its limit.
 
 ## Hand-off
 
@@ -113,8 +146,9 @@ the top takes about 75 minutes alone, most of it the timing audit.
 timing views of the slow, typical and fast corners, the final netlist and
 SPEF, the hand-off constraints of both modes at each corner and the pin
 tables into `build/handoff`, with a manifest of sizes and SHA-256 sums (42
-files, 437 MB on the final layouts). *Ferret-TMR integration notes* say what
+files, 442.1 MB at Release 1.0). *Ferret-TMR integration notes* say what
 each file is for and what it leaves out: the SRAMs stay empty cells in the
 GDS, one SPEF serves every corner, and every figure through an SRAM's
 typical-only view is an estimate. `make handoff-view-check` compares the
-top's views with flat timing (within 2.9 ps on the final layouts).
+top's views with flat timing (within 2.5 ps at Release 1.0). To rebuild the
+hand-off from a clean checkout, run `make layout handoff handoff-view-check`.
