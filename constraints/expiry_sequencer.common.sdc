@@ -15,11 +15,18 @@ set main [at_mean_arrival clk]
 set input_budget 450
 set output_budget 400
 
+# Inputs that another level's register launches arrive no earlier than 10 ps
+# after the mean. A shard's earliest output leaves 43.6 ps after its latest
+# reference register at the fast corner (its fast timing view), and flat
+# timing holds every level's port registers within 30 ps of the top's mean.
+# Inputs straight from the top's pins keep 0.
+set launched_min 10
+
 # Expiry buses and tick reports from the shards, ready back to them
 set shard_inputs [get_ports {shard_exp_valid* shard_exp_mask* shard_exp_data* shard_scan_done* shard_ring_drained*}]
 set shard_outputs [get_ports {shard_exp_ready*}]
 set_input_delay {*}$main -max $input_budget $shard_inputs
-set_input_delay {*}$main -min 0 $shard_inputs
+set_input_delay {*}$main -min $launched_min $shard_inputs
 set_output_delay {*}$main -max $output_budget $shard_outputs
 set_output_delay {*}$main -min 0 $shard_outputs
 
@@ -32,16 +39,17 @@ set_output_delay {*}$main -min 0 $tick_outputs
 set control_inputs [get_ports {rst tick_due shards_ready}]
 set control_outputs [get_ports {tick_owed* tick_is_open stat_expired* error_owed_sat}]
 set_input_delay {*}$main -max $input_budget $control_inputs
-set_input_delay {*}$main -min 0 $control_inputs
+set_input_delay {*}$main -min $launched_min $control_inputs
 set_output_delay {*}$main -max $output_budget $control_outputs
 set_output_delay {*}$main -min 0 $control_outputs
 
 # East ports
 # They lie on the die's east edge, so the top's 420 ps budget gains only the short stub to the die pin
 # and the 30 ps by which the sequencer's port registers may stand from the top's mean clock arrival.
+# exp_ready keeps 10 ps of hold inside, which the top's sizing of its exp_ready buffers works within.
 set east_budget 450
 set_input_delay {*}$main -max $east_budget [get_ports {exp_ready*}]
-set_input_delay {*}$main -min 0 [get_ports {exp_ready*}]
+set_input_delay {*}$main -min -10 [get_ports {exp_ready*}]
 set_output_delay {*}$main -max $east_budget [get_ports {exp_valid* exp_data*}]
 set_output_delay {*}$main -min 0 [get_ports {exp_valid* exp_data*}]
 

@@ -15,11 +15,18 @@ set main [at_mean_arrival clk]
 set input_budget 450
 set output_budget 400
 
+# Inputs that another level's register launches arrive no earlier than 10 ps
+# after the mean. A shard's earliest output leaves 43.6 ps after its latest
+# reference register at the fast corner (its fast timing view), and flat
+# timing holds every level's port registers within 30 ps of the top's mean.
+# Scan inputs come straight from the top's pins and keep 0.
+set launched_min 10
+
 # Requests and responses, from and to the crossbar
 set request_inputs [get_ports {req_valid req_data* req_port* rsp_ready}]
 set request_outputs [get_ports {req_ready rsp_valid rsp_data* rsp_port*}]
 set_input_delay {*}$main -max $input_budget $request_inputs
-set_input_delay {*}$main -min 0 $request_inputs
+set_input_delay {*}$main -min $launched_min $request_inputs
 set_output_delay {*}$main -max $output_budget $request_outputs
 set_output_delay {*}$main -min 0 $request_outputs
 
@@ -27,7 +34,7 @@ set_output_delay {*}$main -min 0 $request_outputs
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 set_input_delay {*}$main -max $input_budget $ring_inputs
-set_input_delay {*}$main -min 0 $ring_inputs
+set_input_delay {*}$main -min $launched_min $ring_inputs
 set_output_delay {*}$main -max $output_budget $ring_outputs
 set_output_delay {*}$main -min 0 $ring_outputs
 
@@ -35,7 +42,7 @@ set_output_delay {*}$main -min 0 $ring_outputs
 set sequencer_inputs [get_ports {tick_open tick_value* tick_now* exp_ready}]
 set sequencer_outputs [get_ports {exp_valid exp_mask* exp_data* scan_done ring_drained}]
 set_input_delay {*}$main -max $input_budget $sequencer_inputs
-set_input_delay {*}$main -min 0 $sequencer_inputs
+set_input_delay {*}$main -min $launched_min $sequencer_inputs
 set_output_delay {*}$main -max $output_budget $sequencer_outputs
 set_output_delay {*}$main -min 0 $sequencer_outputs
 
@@ -43,7 +50,7 @@ set_output_delay {*}$main -min 0 $sequencer_outputs
 set control_inputs [get_ports {rst shard_id*}]
 set control_outputs [get_ports {ready_out stat_event* error_event}]
 set_input_delay {*}$main -max $input_budget $control_inputs
-set_input_delay {*}$main -min 0 $control_inputs
+set_input_delay {*}$main -min $launched_min $control_inputs
 set_output_delay {*}$main -max $output_budget $control_outputs
 set_output_delay {*}$main -min 0 $control_outputs
 

@@ -55,3 +55,20 @@ proc set_wire_estimates {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# Hold repair with scan_en free, so that the shift paths get theirs too. With
+# a margin of zero or more the repair also pads ends that already meet it,
+# and that padding bought most of the layouts' hold buffers. The margin is
+# therefore just under zero, and what is kept in hand is held as extra hold
+# uncertainty on the specification's 8 ps while the repair runs. The delay
+# cells serve hold alone: one gives the delay of two or three buffers in less
+# area.
+proc repair_hold {in_hand} {
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use [get_lib_cells */HB*]
+  set_clock_uncertainty -hold [expr {8 + $in_hand}] [all_clocks]
+  repair_timing -hold -hold_margin -0.1 -setup_margin 0
+  set_clock_uncertainty -hold 8 [all_clocks]
+  set_dont_use [get_lib_cells */HB*]
+  set_case_analysis 0 [get_ports scan_en]
+}

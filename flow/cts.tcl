@@ -71,18 +71,12 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
-# Repair at both corners. The partitions keep 10 ps of hold in hand, since
-# flat timing across the top reads a few ps less than the block alone.
+# Setup and slew repair at both corners. Hold waits for the global route:
+# on placement estimates the shard's SRAM pins read 16 ps and its register
+# paths 12 ps lower than sign-off, and a repair here bought buffers that the
+# routed layout never needed (run record Hold buffers and the sequencer's area).
 repair_design
 repair_timing -setup -setup_margin 10
-
-# Hold is repaired with scan_en free, so that the shift paths get theirs too.
-# Setup is not: with scan_en free at the functional period, its path into the
-# pclk registers' scan muxes read 424 ps short against the crossing's bound,
-# a path that neither mode has.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -setup_margin 0
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

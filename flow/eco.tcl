@@ -140,24 +140,21 @@ if {$level eq "ferret_tmr"} {
 # The sequencer's margins come from its routed builds and their sign-off. At
 # 46 um its ECO kept 12 ps of setup, the detailed route took back 11.5 ps and
 # sign-off read 2.6 ps more than the flow (the shard read 0.8 ps less), so
-# 20 ps covers a route that takes back as much, with a few ps to spare. Hold
-# read 0.6 ps less at sign-off, and flat timing at the top reads hold in a
-# block 4 to 6 ps lower still, so the repair keeps 10 ps rather than 5.
-# The top's sign-off read setup up to 8.7 ps lower than its flow and hold
-# higher, and flat timing read hold no lower than the flow (run records
-# Sign-off on the frozen outline and Top closure). 12 ps of setup covers that
-# gap, and 5 ps of hold is kept as the partitions started, since the tree's
-# repair already leaves the top's own paths more than 10 ps of hold. The
-# only paths that end nearer zero are the exp_ready paths sized above, which
-# no margin can widen. Flat timing takes its port budgets from the register
+# 20 ps covers a route that takes back as much, with a few ps to spare.
+# The top's sign-off read setup up to 8.7 ps lower than its flow (run records
+# Sign-off on the frozen outline and Top closure), and 12 ps of setup covers
+# that gap. Hold is kept to 2 ps at every level. Sign-off read the worst hold
+# 0.6 ps below the flow in the sequencer, 0.1 ps in the shard and 0.3 ps at
+# the top, and the detailed route of this stage's few buffers moves little.
+# The partitions' input budgets carry the flat-timing gap at their ports, so
+# their internal paths need no margin for it. The only top paths that end
+# nearer zero are the exp_ready paths sized above, which no margin can
+# widen. Flat timing takes its port budgets from the register
 # nearest the mean arrival of every level's registers, not the top's alone,
 # and on the layout with the dense M8 and M9 grid it read req_ready[0] at
 # -3.2 ps where the flow had no path under +12.5 ps, so the top keeps 20 ps.
-set hold_margin [dict get {wheel_shard 5 expiry_sequencer 10 ferret_tmr 5} $level]
 set setup_margin [dict get {wheel_shard 12 expiry_sequencer 20 ferret_tmr 20} $level]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_case_analysis 0 [get_ports scan_en]
+repair_hold 2
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion.rpt

@@ -30,10 +30,15 @@ model = ["tb/sram/fakeram7_128x64.sv"]
 # outputs the top's wire and the receiver's setup. Drivers and loads stand for the top's repeaters.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.450]
+input_ns = [0.010, 0.450]
 output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Scan inputs come straight from the top's pins
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.450]
 
 # East ports: the top's 420 ps budget plus the stub to the die pin and the port registers' offset
 [[timing.port]]
