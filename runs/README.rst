@@ -130,6 +130,16 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 
+   * - Shard clock pins sized in the ECO stage, trial on a copy of the release layout (*Port-register skew and hand-off pessimism*)
+     - 63425b6 with the ECO change
+     - top
+     - final, sign-off timing checks
+     - +20.4 (sign-off +18.8, flat +19.5)
+     - 0
+     - +10.0 (sign-off +9.7, flat +10.0)
+     - 0 (route stage unchanged)
+     - 0
+     - 
 
 Records:
 
@@ -146,6 +156,7 @@ Records:
 - *Shard mutants by the top testbench alone*
 - *Sign-off on the final layouts*
 - *Release 1.0*
+- *Port-register skew and hand-off pessimism*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed

@@ -75,8 +75,10 @@ The all-register mean is 488.5 ps at the slow corner and 268.4 ps at the
 fast. ``make check-port-skew`` holds the port registers of every level, mode
 and corner within 30 ps of the top's mean, and passes with 20.0 ps at most
 (``u_shard2``, slow), against 13.5 ps on the layout of 807a7d1. The eastern
-shards' registers now arrive earliest, and we have not traced why the new
-grid moved them. ``pclk`` reaches the top's 63 APB registers at 174.7 ps
+shards' registers now arrive earliest, because the tree built on this
+layout feeds the eastern shards through a branch that comes out faster once
+routed than its estimate (run record *Port-register skew and hand-off
+pessimism*). ``pclk`` reaches the top's 63 APB registers at 174.7 ps
 (slow) within 1.1 ps.
 
 Not covered
