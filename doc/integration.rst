@@ -143,8 +143,8 @@ output             less the earliest        less the latest
 =================  =======================  ========================
 
 For example, in ``ferret_tmr.func.slow.sdc`` the reference register of
-``clk`` is reached at 453.5 ps earliest and 523.5 ps latest (the mean of all
-registers is 488.5 ps), so the west inputs' 375 ps becomes
+``clk`` is reached at 453.5 ps earliest and 523.5 ps latest (the mean of the
+top's own registers is 488.5 ps), so the west inputs' 375 ps becomes
 ``-max [expr {375 + 523.5}]`` and their minimum ``-min [expr {0 + 453.5}]``.
 Arrivals are rounded to 0.1 ps away from the optimistic side. They differ by
 corner but not by mode, since scan shift only changes the clocks' periods
@@ -180,7 +180,27 @@ written files are pessimistic on outputs by at most this much:
 
 The figures are those of ``make handoff`` on the final layouts of Release
 1.0 (commit 43a889f; the partitions' layouts equal those of 8c70102), in both
-modes alike. ``make check-handoff-cases`` shows the writer
+modes alike.
+
+The loss falls on the outputs whose launching registers share most of the
+reference register's clock path, and it moves with the tree, since the
+reference is whichever register lies nearest the mean. At the slow corner of
+Release 1.0 the reference register of ``clk`` is
+``g_ingress[6].u_ingress.entry_data[3][58]``, and the ``req_ready`` registers
+of ingress 4 to 7 hang below the buffer just above its leaf
+(``clkbuf_8_14__f_clk``). Closure credits those four outputs 60.4 ps of
+common path, which a number cannot carry. ``req_ready[0]`` to
+``req_ready[3]`` lose 52.5 ps, the responses 40.3 ps and the east outputs
+21.0 ps. On the layout of 807a7d1 the reference was a register of ingress 2,
+and the largest loss, 44.9 ps, was that of ``scan_out[5]``, launched in
+ingress 7. Flat timing has its reference register in ``u_shard3``, which
+shares only the trunk with the ingress. It reads ``req_ready[5]`` at +121.8 ps
+of setup under the closure constraints and +99.8 ps under the hand-off file,
+so against the whole block the file is 22.0 ps pessimistic on that port
+(32.6 ps in hold). These figures come from port timing and flat timing on the
+same layouts (run record *Port-register skew and hand-off pessimism*).
+
+``make check-handoff-cases`` shows the writer
 refusing each SDC of ``tests/cases/handoff_constraints`` that it cannot
 resolve, the comparison refusing slack better than closure, and the gathering
 refusing a missing file.
