@@ -40,7 +40,11 @@ if {$level ne "ferret_tmr"} {
   }
   # Straps 1 um wide or more need 1 um of space along a long run
   add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing 1.0 -pitch $pdn_m8_pitch -offset $pdn_m8_offset
-  add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 1.0 -pitch $pdn_m9_pitch -offset $pdn_m9_offset
+  # The grid spans the core grown by half a rail, 9 nm past the die's north
+  # and south edges here, where the core is the die. M9 carries the pins, so
+  # it is never trimmed: its straps stop at the die's edge instead.
+  add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 1.0 -pitch $pdn_m9_pitch -offset $pdn_m9_offset \
+    -extend_to_boundary
   add_pdn_connect -grid core -layers {M1 M2}
   # Rails reach the M7 straps in one via stack, whose default V6 array stands
   # 34 nm apart against the 45 nm rule. Every cut of the stack, and of the
