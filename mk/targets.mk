@@ -6,19 +6,23 @@ TARGET_LEVELS := $(TARGET_PARTITIONS) ferret_tmr
 LEF_DIR = $(PLATFORM_DIR)/lef
 
 final_def = $(BUILD)/$(1)/final/$(1).def
+final_gds = $(BUILD)/$(1)/final/$(1).gds
 partition_lef = $(BUILD)/$(1)/abstract/$(1).lef
 
 target_inputs = $(if $(FINAL_STAGE),$(FINAL_STAGE)-$(1),$(call final_def,$(1)))
 target_views = $(if $(FINAL_STAGE),$(addprefix abstract-,$(TARGET_PARTITIONS)))
+target_gds = $(if $(FINAL_STAGE),gds-$(1),$(call final_gds,$(1)))
 
 .PHONY: check-targets check-targets-cases check-flat-timing-case check-slvt-final-case check-utilization-case check-channels \
-  check-channels-case check-port-skew check-port-skew-case \
-  $(addprefix check-slvt-final-,$(TARGET_LEVELS)) $(addprefix check-utilization-,$(TARGET_PARTITIONS))
+  check-channels-case check-port-skew check-port-skew-case check-outline-case \
+  $(addprefix check-slvt-final-,$(TARGET_LEVELS)) $(addprefix check-utilization-,$(TARGET_PARTITIONS)) \
+  $(addprefix check-outline-,$(TARGET_LEVELS))
 
 check-targets: $(addprefix check-slvt-final-,$(TARGET_LEVELS)) $(addprefix check-utilization-,$(TARGET_PARTITIONS)) \
-  check-channels check-port-skew
+  check-channels check-port-skew $(addprefix check-outline-,$(TARGET_LEVELS))
 
-check-targets-cases: check-flat-timing-case check-slvt-final-case check-utilization-case check-channels-case check-port-skew-case
+check-targets-cases: check-flat-timing-case check-slvt-final-case check-utilization-case check-channels-case check-port-skew-case \
+  check-outline-case
 
 # Run a check, keep its report and show it. $(1) report, $(2) command
 define keep_report
@@ -37,6 +41,16 @@ $(addprefix check-slvt-final-,$(TARGET_LEVELS)): check-slvt-final-%:
 $(addprefix check-utilization-,$(TARGET_PARTITIONS)): check-utilization-%:
 	$(call keep_report,utilization_$*.txt,$(PYTHON) scripts/utilization.py $* $(call final_def,$*) \
 	  $(BUILD)/$*/floorplan/geometry.json --lef-dir $(LEF_DIR))
+
+$(foreach level,$(TARGET_LEVELS),$(eval check-outline-$(level): $(call target_gds,$(level))))
+
+# Every shape of the GDS, flattened, inside the die of the level's DEF, so
+# that no metal lands on a neighbour's area at integration
+OUTLINE_CHECK = $(KLAYOUT_PYTHON) scripts/outline_check.py
+OUTLINE_TECH = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(addprefix check-outline-,$(TARGET_LEVELS)): check-outline-%:
+	$(call keep_report,outline_$*.txt,$(OUTLINE_CHECK) $(call final_gds,$*) --def $(call final_def,$*) $(OUTLINE_TECH))
 
 check-channels: $(call target_inputs,ferret_tmr) $(target_views)
 	$(call keep_report,channels.txt,$(PYTHON) scripts/channel_widths.py $(call final_def,ferret_tmr) \
@@ -83,3 +97,26 @@ check-port-skew-case:
 	$(call expect_failure,port_skew/late_shard,$(PYTHON) scripts/port_skew.py \
 	  tests/cases/port_skew/func_slow.json tests/cases/port_skew/func_fast.json \
 	  tests/cases/port_skew/shift_slow.json tests/cases/port_skew/late_shard.json)
+
+# The outline cases are GDS files written here from their descriptions. The
+# clean one must pass, so that the check is seen to pass shapes on the edge.
+OUTLINE_CASE = tests/cases/outline_check
+OUTLINE_CASE_OUT = $(TARGETS_OUT)/cases/outline_check
+OUTLINE_CASE_GDS = clean strap_overshoot south_block_low empty
+outline_case = $(OUTLINE_CHECK) $(OUTLINE_CASE_OUT)/$(1).gds --def $(OUTLINE_CASE)/outline.def $(OUTLINE_TECH)
+
+check-outline-case:
+	@mkdir -p $(OUTLINE_CASE_OUT)
+	@for case in $(OUTLINE_CASE_GDS); do \
+	  $(KLAYOUT_PYTHON) scripts/gds_from_text.py $(OUTLINE_CASE)/$$case.txt $(OUTLINE_CASE_OUT)/$$case.gds || exit 1; \
+	done
+	@printf 'not a GDS stream\n' > $(OUTLINE_CASE_OUT)/unreadable.gds
+	@$(call outline_case,clean) > $(OUTLINE_CASE_OUT)/clean.report 2>&1 || \
+	  { cat $(OUTLINE_CASE_OUT)/clean.report; echo "outline_check/clean: the check failed a clean layout"; exit 1; }
+	@echo "outline_check/clean: passes as expected"
+	$(call expect_failure,outline_check/strap_overshoot,$(call outline_case,strap_overshoot))
+	$(call expect_failure,outline_check/south_block_low,$(call outline_case,south_block_low))
+	$(call expect_failure,outline_check/empty,$(call outline_case,empty))
+	$(call expect_failure,outline_check/unreadable,$(call outline_case,unreadable))
+	$(call expect_failure,outline_check/no_outline,$(OUTLINE_CHECK) $(OUTLINE_CASE_OUT)/clean.gds \
+	  --def $(OUTLINE_CASE)/clean.txt $(OUTLINE_TECH))
