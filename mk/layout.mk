@@ -3,7 +3,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 LAYOUT_SDC_DIR ?= constraints
-STAGE_HASH = $(PYTHON) scripts/stage_hash.py
+STAGE_HASH = $(PYTHON) scripts/stage_hash.py --threads $(THREADS)
 PNR_RUN = $(PNR) -threads $(THREADS) -exit -no_init
 
 LAYOUT_PARTITIONS := wheel_shard expiry_sequencer
@@ -14,8 +14,9 @@ FLOW_COMMON = flow/common.tcl flow/floorplan.py flow/$*/settings.py
 layout_netlist = $(BUILD)/$(1)/synth/synth.v
 layout_sdc = $(LAYOUT_SDC_DIR)/$(1).func.sdc
 
-# Run a stage unless its stamp matches the content of its inputs. The stamp
-# goes first, so that a failed run never leaves outputs under an old stamp.
+# Run a stage unless its stamp matches the content of its inputs and the
+# thread count. The stamp goes first, so that a failed run never leaves
+# outputs under an old stamp.
 # $(1) stamp, $(2) inputs, $(3) output that must exist, $(4) commands
 define run_stage
 	@mkdir -p $(dir $(1))
@@ -29,7 +30,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: layout layout-partitions check-floorplan-case check-bump-sources check-bump-sources-case
+.PHONY: layout layout-partitions check-floorplan-case check-bump-sources check-bump-sources-case \
+  check-stage-hash-case stage-hash-case-stage
 
 layout-partitions: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix gds-,$(LAYOUT_PARTITIONS)) \
   $(addprefix picture-routed-,$(LAYOUT_PARTITIONS))
@@ -237,3 +239,39 @@ abstract-ferret_tmr: final-ferret_tmr
 	      FINAL_DIR=$(BUILD)/ferret_tmr/final SDC=$(call layout_sdc,ferret_tmr) \
 	      $(PNR_RUN) -log $(BUILD)/ferret_tmr/abstract/abstract_$$corner.log flow/abstract_top.tcl > /dev/null || exit 1; \
 	  done)
+
+# A stamp written at 4 threads must fail its check at 8, and a stamp or a
+# check without a thread count must fail too, so that the stage runs again
+STAMP_CASE = tests/cases/stage_hash
+STAMP_CASE_OUT = $(BUILD)/stage_hash_case
+
+stage-hash-case-stage:
+	$(call run_stage,$(STAMP_CASE_OUT)/stage/stage.hash,$(STAMP_CASE)/input.txt,$(STAMP_CASE_OUT)/stage/output.txt,\
+	  cp $(STAMP_CASE)/input.txt $(STAMP_CASE_OUT)/stage/output.txt)
+
+stamp_case_run = $(MAKE) --no-print-directory stage-hash-case-stage THREADS=$(1) > $(STAMP_CASE_OUT)/$(2).log 2>&1 && \
+  grep -q "stage.hash: $(3)" $(STAMP_CASE_OUT)/$(2).log || \
+  { cat $(STAMP_CASE_OUT)/$(2).log; echo "stage_hash case: $(2) at $(1) threads did not report '$(3)'"; exit 1; }
+stamp_case_check = $(PYTHON) scripts/stage_hash.py --threads $(1) check $(STAMP_CASE_OUT)/stage/stage.hash $(STAMP_CASE)/input.txt
+
+check-stage-hash-case:
+	@rm -rf $(STAMP_CASE_OUT) && mkdir -p $(STAMP_CASE_OUT)
+	@$(call stamp_case_run,4,first,done in)
+	@$(call stamp_case_run,4,again,inputs unchanged)
+	@head -n 1 $(STAMP_CASE_OUT)/stage/stage.hash | grep -qx "threads 4" || \
+	  { echo "stage_hash case: the stamp does not record 4 threads"; exit 1; }
+	@if $(call stamp_case_check,8) > $(STAMP_CASE_OUT)/check8.txt; then \
+	  echo "stage_hash case: a stamp written at 4 threads passed its check at 8"; exit 1; fi
+	@grep -qF "was written at 4 threads, not 8" $(STAMP_CASE_OUT)/check8.txt || \
+	  { cat $(STAMP_CASE_OUT)/check8.txt; echo "stage_hash case: no reason given at 8 threads"; exit 1; }
+	@$(call stamp_case_run,8,other_count,done in)
+	@tail -n 1 $(STAMP_CASE_OUT)/stage/stage.hash > $(STAMP_CASE_OUT)/digest_only
+	@mv $(STAMP_CASE_OUT)/digest_only $(STAMP_CASE_OUT)/stage/stage.hash
+	@if $(call stamp_case_check,8) > $(STAMP_CASE_OUT)/check_old.txt; then \
+	  echo "stage_hash case: a stamp without a thread count passed its check"; exit 1; fi
+	@grep -qF "records no thread count" $(STAMP_CASE_OUT)/check_old.txt || \
+	  { cat $(STAMP_CASE_OUT)/check_old.txt; echo "stage_hash case: no reason given for the old stamp"; exit 1; }
+	@$(call stamp_case_run,8,old_stamp,done in)
+	@if $(PYTHON) scripts/stage_hash.py check $(STAMP_CASE_OUT)/stage/stage.hash $(STAMP_CASE)/input.txt 2> /dev/null; then \
+	  echo "stage_hash case: a check without a thread count passed"; exit 1; fi
+	@echo "stage_hash case: stamps at 4 threads fail at 8, stamps without a count fail, as expected"

@@ -1,7 +1,7 @@
-# Synthesis of every level into build/LEVEL/synth, redone only when its inputs' content changes
+# Synthesis of every level into build/LEVEL/synth, redone only when its inputs' content or the thread count changes
 
 SYNTH_LEVELS := wheel_shard expiry_sequencer ferret_tmr
-SYNTH_HASH = $(PYTHON) scripts/stage_hash.py
+SYNTH_HASH = $(PYTHON) scripts/stage_hash.py --threads $(THREADS)
 
 # The top's RTL lists the partitions too, which it keeps as black boxes. SYNTH_DESIGN_level names
 # another design file for a trial.

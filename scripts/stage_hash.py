@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Content stamp of a build stage's inputs.
+"""Content stamp of a build stage's inputs and of the thread count it ran at.
 
-    stage_hash.py check STAMP [--value TEXT]... FILES...   exit 0 if STAMP holds the same digest, else 1
-    stage_hash.py write STAMP [--value TEXT]... FILES...   write the digest into STAMP
+    stage_hash.py --threads N check STAMP [--value TEXT]... FILES...   exit 0 if STAMP holds the same count and digest, else 1
+    stage_hash.py --threads N write STAMP [--value TEXT]... FILES...   write the count and digest into STAMP
 
-A folder among FILES counts with every file below it. A missing input is an error (exit 2), so a stage
-is never taken as up to date on inputs that are not there.
+The router's results depend on the thread count, so a stamp written at one
+count never holds at another, and a stamp without a count never holds. A
+folder among FILES counts with every file below it. A missing input is an
+error (exit 2), so a stage is never taken as up to date on inputs that are
+not there.
 """
 
 import hashlib
@@ -13,8 +16,9 @@ import sys
 from pathlib import Path
 
 
-def digest(values, paths):
+def digest(threads, values, paths):
     total = hashlib.sha256()
+    total.update(b"threads\0" + str(threads).encode() + b"\0")
     for value in values:
         total.update(b"value\0" + value.encode() + b"\0")
     for name in paths:
@@ -31,35 +35,53 @@ def digest(values, paths):
     return total.hexdigest()
 
 
-def main(argv):
-    if len(argv) < 3 or argv[0] not in ("check", "write"):
-        print(__doc__.strip(), file=sys.stderr)
-        return 2
-    action, stamp = argv[0], Path(argv[1])
-    values, paths = [], []
-    words = iter(argv[2:])
-    for word in words:
-        if word == "--value":
-            values.append(next(words, ""))
+def parse(argv):
+    """Action, stamp, thread count, values and input paths, or an error text."""
+    threads, values, words = None, [], []
+    tokens = iter(argv)
+    for token in tokens:
+        if token == "--threads":
+            threads = next(tokens, "")
+        elif token == "--value":
+            values.append(next(tokens, ""))
         else:
-            paths.append(word)
-    if not paths:
-        print("stage_hash: no input files given", file=sys.stderr)
+            words.append(token)
+    if len(words) < 2 or words[0] not in ("check", "write"):
+        return None, __doc__.strip()
+    if threads is None or not threads.isdigit() or int(threads) < 1:
+        return None, f"stage_hash: --threads needs a whole number of at least 1, not '{threads or ''}'"
+    if len(words) < 3:
+        return None, "stage_hash: no input files given"
+    return (words[0], Path(words[1]), int(threads), values, words[2:]), None
+
+
+def main(argv):
+    parsed, error = parse(argv)
+    if error:
+        print(error, file=sys.stderr)
         return 2
+    action, stamp, threads, values, paths = parsed
     try:
-        now = digest(values, paths)
+        now = digest(threads, values, paths)
     except (FileNotFoundError, PermissionError) as error:
         print(f"stage_hash: cannot read input {error}", file=sys.stderr)
         return 2
+    record = f"threads {threads}\n{now}\n"
 
     if action == "write":
         stamp.parent.mkdir(parents=True, exist_ok=True)
-        stamp.write_text(now + "\n")
+        stamp.write_text(record)
         return 0
-    before = stamp.read_text().strip() if stamp.is_file() else ""
-    if before == now:
+    before = stamp.read_text() if stamp.is_file() else ""
+    if before == record:
         print(f"stage_hash: {stamp} is up to date")
         return 0
+    if before:
+        first = before.splitlines()[0]
+        if not first.startswith("threads "):
+            print(f"stage_hash: {stamp} records no thread count")
+        elif first != f"threads {threads}":
+            print(f"stage_hash: {stamp} was written at {first.split()[1]} threads, not {threads}")
     return 1
 
 
