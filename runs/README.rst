@@ -130,6 +130,16 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 
+   * - M9 straps stop at the die's edge (*Shapes outside the outline*)
+     - 39f1415
+     - top
+     - GDS, sign-off grid, ir and drc only
+     - +20.5 (unchanged, sign-off not run)
+     - 0
+     - +10.0 (unchanged, sign-off not run)
+     - 0
+     - 0
+     - 
 
 Records:
 
@@ -146,6 +156,7 @@ Records:
 - *Shard mutants by the top testbench alone*
 - *Sign-off on the final layouts*
 - *Release 1.0*
+- *Shapes outside the outline*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
