@@ -135,6 +135,49 @@ if {$level eq "ferret_tmr"} {
     $buffer setDoNotTouch 1
     puts "eco: $name takes $master, worse slack as sign-off reads it [format %.1f $worse] ps"
   }
+
+  # Shard clock pins evened out on the extracted wires. The tree is balanced
+  # on placement estimates, which price clock wire below the trunk at M5, and
+  # a branch whose long runs the router puts on M6 and M7 comes out early: on
+  # the layout of 46394a5 the east shards' clock pins came 10 ps before the
+  # west ones'. Every shard has the same view, so each driver takes the size,
+  # no wider than its place, that brings its pin nearest the latest shard pin
+  # at the slow corner, with the pin's slew held to the 40 ps of the views.
+  set shard_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "wheel_shard"} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend shard_clocks [list [get_pins [$inst getName]/clk] [$iterm getInst]]
+      }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $shard_clocks {
+    get_property [lindex $entry 0] arrival_max_rise
+  }]]
+  foreach entry $shard_clocks {
+    lassign $entry pin driver
+    set placed_width [[$driver getMaster] getWidth]
+    set best [[$driver getMaster] getName]
+    set best_gap [expr {$latest - [get_property $pin arrival_max_rise]}]
+    foreach name {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+      set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+      if {[$master getWidth] > $placed_width} {
+        continue
+      }
+      $driver swapMaster $master
+      set gap [expr {abs($latest - [get_property $pin arrival_max_rise])}]
+      if {[get_property $pin slew_max_rise] <= 40.0 && $gap < $best_gap} {
+        set best [$master getName]
+        set best_gap $gap
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best]
+    $driver setDoNotTouch 1
+    puts "eco: [get_full_name $pin] is driven by $best, [format %.1f $best_gap] ps from the latest shard clock pin"
+  }
 }
 
 # The sequencer's margins come from its routed builds and their sign-off. At
