@@ -31,29 +31,13 @@
   },
   "more_resets": null,
   "bench": {
-    "top": "ferret_tmr_tb",
+    "top": "wheel_shard_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/sram_128x64.sv",
-      "rtl/sequencer_port_queue.sv",
-      "rtl/sequencer_merge_steer.sv",
-      "rtl/sequencer_tick_control.sv",
-      "rtl/expiry_sequencer.sv",
-      "rtl/top_reset_sync.sv",
-      "rtl/top_rr_arbiter.sv",
-      "rtl/top_port_ingress.sv",
-      "rtl/top_request_crossbar.sv",
-      "rtl/top_response_return.sv",
-      "rtl/top_apb_bridge.sv",
-      "rtl/top_event_counter.sv",
-      "rtl/top_registers.sv",
-      "rtl/top_tick_prescaler.sv",
-      "rtl/ferret_tmr.sv",
       "tb/sram/fakeram_256x64.sv",
       "tb/sram/fakeram7_256x32.sv",
       "tb/sram/fakeram7_256x34.sv",
-      "tb/sram/fakeram7_128x64.sv",
-      "tb/ferret_tmr_tb.sv"
+      "tests/unit/wheel_shard_pair.sv",
+      "tests/unit/wheel_shard_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -61,18 +45,10 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_shard0",
     "plusargs": [
-      "+test=smoke",
-      "+test=workload +seed=1",
-      "+test=owed",
-      "+test=migration",
-      "+test=laps",
-      "+test=reset_main +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_apb +seed=4",
-      "+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=fairness",
-      "+test=queues +seed=2",
-      "+test=late +seed=7"
+      "+verilator+seed+1",
+      "+verilator+seed+2",
+      "+verilator+seed+3",
+      "+verilator+seed+4"
     ]
   },
   "spec": "doc/interface.rst",

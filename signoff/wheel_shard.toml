@@ -84,8 +84,44 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; scan_en is low in functional mode"
 
-# Unit bench: two shards in a ring with a sequencer model, from several random starts
+# Top testbench, with the shard as u_shard0 of the top
 [[extra_bench]]
-top = "wheel_shard_tb"
-files = ["tb/sram/fakeram_256x64.sv", "tb/sram/fakeram7_256x32.sv", "tb/sram/fakeram7_256x34.sv", "tests/unit/wheel_shard_tb.sv"]
-plusargs = ["+verilator+seed+1", "+verilator+seed+2", "+verilator+seed+3", "+verilator+seed+4"]
+top = "ferret_tmr_tb"
+files = [
+  "rtl/sync_2ff.sv",
+  "rtl/sram_128x64.sv",
+  "rtl/sequencer_port_queue.sv",
+  "rtl/sequencer_merge_steer.sv",
+  "rtl/sequencer_tick_control.sv",
+  "rtl/expiry_sequencer.sv",
+  "rtl/top_reset_sync.sv",
+  "rtl/top_rr_arbiter.sv",
+  "rtl/top_port_ingress.sv",
+  "rtl/top_request_crossbar.sv",
+  "rtl/top_response_return.sv",
+  "rtl/top_apb_bridge.sv",
+  "rtl/top_event_counter.sv",
+  "rtl/top_registers.sv",
+  "rtl/top_tick_prescaler.sv",
+  "rtl/ferret_tmr.sv",
+  "tb/sram/fakeram_256x64.sv",
+  "tb/sram/fakeram7_256x32.sv",
+  "tb/sram/fakeram7_256x34.sv",
+  "tb/sram/fakeram7_128x64.sv",
+  "tb/ferret_tmr_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=smoke",
+  "+test=workload +seed=1",
+  "+test=owed",
+  "+test=migration",
+  "+test=laps",
+  "+test=reset_main +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=reset_apb +seed=4",
+  "+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+  "+test=fairness",
+  "+test=queues +seed=2",
+  "+test=late +seed=7",
+]

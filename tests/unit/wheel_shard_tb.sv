@@ -6,7 +6,14 @@ module wheel_shard_tb;
 
   logic clk = 1'b0;
   logic rst;
-  always #0.5 clk = ~clk;
+  real  period_ns = 0.833;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
 
   // Shard ports
   logic [N-1:0]            req_valid;
@@ -34,28 +41,23 @@ module wheel_shard_tb;
   logic                    link_valid;
   logic [FLIT_BITS-1:0]    link_data;
 
-  wheel_shard u_shard0 (
-    .clk(clk), .rst(rst), .scan_en(1'b0), .scan_in(1'b0), .scan_out(scan_out[0]), .shard_id(2'd0),
-    .req_valid(req_valid[0]), .req_ready(req_ready[0]), .req_data(req_data[0]), .req_port(3'd1),
-    .rsp_valid(rsp_valid[0]), .rsp_ready(rsp_ready[0]), .rsp_data(rsp_data[0]), .rsp_port(rsp_port[0]),
-    .ring_in_valid(ring_valid[1]), .ring_in_data(ring_data[1]),
-    .ring_out_valid(ring_valid[0]), .ring_out_data(ring_data[0]),
-    .tick_open(tick_open), .tick_value(tick_value), .tick_now(tick_now),
-    .exp_valid(exp_valid[0]), .exp_ready(exp_ready[0]), .exp_mask(exp_mask[0]), .exp_data(exp_data[0]),
-    .scan_done(scan_done[0]), .ring_drained(ring_drained[0]), .ready_out(ready_out[0]),
-    .stat_event(stat_event[0]), .error_event(error_event[0])
-  );
+  logic [N-1:0]            ring_in_valid;
+  logic [FLIT_BITS-1:0]    ring_in_data [N];
 
-  wheel_shard u_shard1 (
-    .clk(clk), .rst(rst), .scan_en(1'b0), .scan_in(1'b0), .scan_out(scan_out[1]), .shard_id(2'd1),
-    .req_valid(req_valid[1]), .req_ready(req_ready[1]), .req_data(req_data[1]), .req_port(3'd6),
-    .rsp_valid(rsp_valid[1]), .rsp_ready(rsp_ready[1]), .rsp_data(rsp_data[1]), .rsp_port(rsp_port[1]),
-    .ring_in_valid(link_valid), .ring_in_data(link_data),
-    .ring_out_valid(ring_valid[1]), .ring_out_data(ring_data[1]),
+  assign ring_in_valid = {link_valid, ring_valid[1]};
+  assign ring_in_data[0] = ring_data[1];
+  assign ring_in_data[1] = link_data;
+
+  wheel_shard_pair dut (
+    .clk(clk), .rst(rst),
+    .req_valid(req_valid), .req_ready(req_ready), .req_data(req_data),
+    .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_data(rsp_data), .rsp_port(rsp_port),
+    .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_valid), .ring_out_data(ring_data),
     .tick_open(tick_open), .tick_value(tick_value), .tick_now(tick_now),
-    .exp_valid(exp_valid[1]), .exp_ready(exp_ready[1]), .exp_mask(exp_mask[1]), .exp_data(exp_data[1]),
-    .scan_done(scan_done[1]), .ring_drained(ring_drained[1]), .ready_out(ready_out[1]),
-    .stat_event(stat_event[1]), .error_event(error_event[1])
+    .exp_valid(exp_valid), .exp_ready(exp_ready), .exp_mask(exp_mask), .exp_data(exp_data),
+    .scan_done(scan_done), .ring_drained(ring_drained), .ready_out(ready_out),
+    .stat_event(stat_event), .error_event(error_event), .scan_out(scan_out)
   );
 
   // Link from shard 0 to shard 1. While held it keeps migrations and markers back in order, and lets
