@@ -45,10 +45,11 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_shard0",
     "plusargs": [
-      "+verilator+seed+1",
-      "+verilator+seed+2",
-      "+verilator+seed+3",
-      "+verilator+seed+4"
+      "+test=directed +verilator+seed+1",
+      "+test=directed +verilator+seed+2",
+      "+test=directed +verilator+seed+3",
+      "+test=directed +verilator+seed+4",
+      "+test=workload +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",

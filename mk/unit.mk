@@ -13,6 +13,6 @@ unit-shard:
 	$(SIM_VERILATOR) --binary --timing --assert -j 4 -Wno-fatal --timescale 1ns/1ps \
 	  --top-module wheel_shard_tb -Mdir $(UNIT_DIR)/wheel_shard -o wheel_shard_tb \
 	  $(SHARD_RTL) $(SHARD_MODELS) tests/unit/wheel_shard_pair.sv tests/unit/wheel_shard_tb.sv
-	$(UNIT_DIR)/wheel_shard/wheel_shard_tb > $(UNIT_DIR)/wheel_shard.log 2>&1; cat $(UNIT_DIR)/wheel_shard.log
+	$(UNIT_DIR)/wheel_shard/wheel_shard_tb +test=directed > $(UNIT_DIR)/wheel_shard.log 2>&1; cat $(UNIT_DIR)/wheel_shard.log
 	grep -qx 'BENCH PASS' $(UNIT_DIR)/wheel_shard.log
 	! grep -q 'BENCH FAIL\|ERROR\|Assertion failed' $(UNIT_DIR)/wheel_shard.log

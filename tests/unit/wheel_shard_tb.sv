@@ -79,6 +79,16 @@ module wheel_shard_tb;
     link_data = link_pass ? ring_data[0] : held[held_read % 32];
   end
 
+  // Let the held flits go once the next cancel has passed, so the first leaves four cycles behind it
+  bit release_on_cancel = 1'b0;
+
+  always @(posedge clk) begin
+    if (release_on_cancel && ring_valid[0] && ring_data[0][FLIT_KIND_HI:FLIT_KIND_LO] == FLIT_CANCEL) begin
+      hold_ring = 1'b0;
+      release_on_cancel = 1'b0;
+    end
+  end
+
   always @(posedge clk) begin
     if (ring_valid[0] && !link_pass) begin
       held[held_write % 32] <= ring_data[0];
@@ -526,19 +536,7 @@ module wheel_shard_tb;
   int tomb_errors_base;
   int guard;
 
-  initial begin
-    req_valid = '0;
-    rsp_ready = '1;
-    exp_ready = '1;
-    sent = '0;
-    tick_open = 1'b0;
-    tick_value = '0;
-    rst = 1'b1;
-
-    // Reset and status clear
-    reset_shards();
-    advance(2);
-
+  task automatic test_directed();
     // Stale state for a second reset: full slots, migrations, a tombstone and beats held back by exp_ready
     for (int i = 0; i < WAYS + 4; i++) begin
       c[i] = new_context();
@@ -1055,6 +1053,255 @@ module wheel_shard_tb;
     if (first_beat_cycle - open_cycle != 6) begin
       fail($sformatf("first beat %0d cycles after the tick opened", first_beat_cycle - open_cycle));
     end
+
+    advance(260);
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d timers still due before the slot-wide cancels", expected.size()));
+      expected.delete();
+    end
+
+    // A full slot in shard 0 and its migrants in every way of the same slot in shard 1. Cancels that
+    // differ from a native in one context bit or in the lap, and direct cancels in shard 1 that name each
+    // migrated-in way with its timer's own context, must all miss.
+    base = stats[0];
+    base_next = stats[1];
+    for (int i = 0; i < 2 * WAYS; i++) begin
+      c[i] = new_context();
+      arm(0, 12, c[i]);
+    end
+    wait_responses();
+    for (int k = 0; k < WAYS; k++) begin
+      expect_status(c[k], 0, 0, "native of a full slot");
+      expect_status(c[WAYS + k], 0, 1, "migrant of a full slot");
+    end
+    wait_cycles(100);
+    expect_count(1, STAT_DROP, base_next[STAT_DROP], 0, "migrants into an empty slot");
+    for (int k = 0; k < WAYS; k++) begin
+      cancel_handle(handle_of[c[k]], c[k] ^ (64'd1 << (3 * k + 1)));
+      cancel_handle(handle_of[c[k]] ^ (1 << HANDLE_LAP_LO), c[k]);
+    end
+    for (int k = 0; k < WAYS; k++) begin
+      int native_handle;
+      native_handle = handle_of[c[WAYS + k]] & ~((1 << HANDLE_MIGRATED) | (3 << HANDLE_SHARD_LO) | 15);
+      cancel_handle(native_handle | (1 << HANDLE_SHARD_LO) | k, c[WAYS + k]);
+    end
+    wait_responses();
+    expect_count(0, STAT_MISS, base[STAT_MISS], 2 * WAYS, "cancels that differ from a native");
+    expect_count(1, STAT_MISS, base_next[STAT_MISS], WAYS, "direct cancels of migrated-in ways");
+
+    // The scan of that slot delivers every migrated-in way while the ring is held, so shard 1 cannot
+    // drain the tick. Cancels of all twelve migrants then arrive one after another and each must count a
+    // miss, without taking a tombstone.
+    advance(11);
+    base_next = stats[1];
+    tomb_errors_base = tomb_errors[1];
+    hold_ring = 1'b1;
+    now = now + 1;
+    guard = 0;
+    while (!(is_open && opened == now && scanned[1]) && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 2000) begin
+      fail("shard 1 never scanned the slot of its migrants");
+    end
+    wait_cycles(20);
+    for (int k = 0; k < WAYS; k++) begin
+      cancel_handle(handle_of[c[WAYS + k]], c[WAYS + k]);
+    end
+    wait_responses();
+    wait_cycles(40);
+    if (drained[1] || !is_open) begin
+      fail("shard 1 drained the tick with the ring held");
+    end
+    hold_ring = 1'b0;
+    settle();
+    expect_count(1, STAT_SEARCH, base_next[STAT_SEARCH], WAYS, "cancels of delivered migrants");
+    expect_count(1, STAT_MISS, base_next[STAT_MISS], WAYS, "cancels of delivered migrants");
+    if (tomb_errors[1] != tomb_errors_base) begin
+      fail("tombstone full after cancels of delivered migrants");
+    end
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d timers of the full slot never expired", expected.size()));
+      expected.delete();
+    end
+
+    // A tombstone write in one slot right ahead of a read of another slot's tombstones. Slot A holds
+    // tombstones in both entries for two migrants held on the ring, slot B one in entry 0, and a third
+    // cancel fills entry 1 of B as the ring is let go. The tick of A opens a cycle later in each round,
+    // so that the scan of A, or the first migrant's read of A, falls in the cycle of that write.
+    for (int lead = 0; lead < 12; lead++) begin
+      settle();
+      base_next = stats[1];
+      tomb_errors_base = tomb_errors[1];
+      for (int i = 0; i < WAYS; i++) begin
+        arm(0, 1, new_context());
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        arm(0, 4, new_context());
+      end
+      wait_responses();
+      hold_ring = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        c[i] = new_context();
+        arm(0, i < 2 ? 1 : 4, c[i]);
+      end
+      wait_responses();
+      for (int i = 0; i < 4; i++) begin
+        expect_status(c[i], 0, 1, "held migrant");
+      end
+      // The first migrant to leave the link meets entry 1 of A
+      cancel(c[1]);
+      cancel(c[0]);
+      cancel(c[2]);
+      wait_responses();
+      wait_cycles(40);
+      open_limit = now;
+      now = now + 1;
+      release_on_cancel = 1'b1;
+      cancel(c[3]);
+      open_after_accept(0, lead);
+      settle();
+      wait_cycles(40);
+      expect_count(1, STAT_SEARCH, base_next[STAT_SEARCH], 4, "cancels ahead of held migrants");
+      expect_count(1, STAT_MISS, base_next[STAT_MISS], 0, "cancels ahead of held migrants");
+      expect_count(1, STAT_LATE, base_next[STAT_LATE], 0, "held migrants met by tombstones");
+      if (tomb_errors[1] != tomb_errors_base) begin
+        fail("tombstone full beside held migrants");
+      end
+      advance(4);
+    end
+  endtask
+
+  // Workload: both shards offered a request in most cycles, a tick due every 64 cycles, and slots that
+  // overflow into the other shard. Random arms stay out of every fourth slot, where each shard in turn
+  // overfills one slot, so that its migrants always find room and are never dropped.
+  localparam int TRAFFIC_CYCLES = 12288;
+  localparam int TICK_CYCLES = 64;
+  localparam int BURST_ARMS = WAYS + 4;
+
+  longint cancel_pool [N][$];
+  int     burst_left [N];
+  int     burst_deadline [N];
+  bit     burst_used [int];
+  int     deadline_load [int];
+  int     accepted_arms [N];
+  int     accepted_cancels [N];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < N; s++) begin
+      if (!rst && req_valid[s] && req_ready[s]) begin
+        if (req_data[s][REQ_OP]) begin
+          accepted_cancels[s]++;
+        end else begin
+          accepted_arms[s]++;
+        end
+      end
+    end
+  end
+
+  // Arms are offered only well clear of a tick falling due, so the deadline that a burst aims at is the
+  // one that the shard gives
+  task automatic offer_request(int shard, bit arms_allowed);
+    int delay;
+    longint context_bits;
+    if (cancel_pool[shard].size() > 0 && $urandom_range(5) == 0) begin
+      int pick;
+      pick = $urandom_range(cancel_pool[shard].size() - 1);
+      context_bits = cancel_pool[shard][pick];
+      cancel_pool[shard].delete(pick);
+      if (expected.exists(context_bits) && expected[context_bits] > now + 2) begin
+        cancel(context_bits);
+        return;
+      end
+    end
+    if (!arms_allowed) begin
+      return;
+    end
+    if (burst_left[shard] == 0 && $urandom_range(31) == 0) begin
+      delay = $urandom_range(200, 20);
+      delay += (4 * shard - (now + delay) % 8 + 8) % 8;
+      if (!burst_used.exists(now + delay)) begin
+        burst_used[now + delay] = 1'b1;
+        burst_deadline[shard] = now + delay;
+        burst_left[shard] = BURST_ARMS;
+      end
+    end
+    if (burst_left[shard] > 0) begin
+      delay = burst_deadline[shard] - now;
+      burst_left[shard]--;
+    end else begin
+      delay = ($urandom_range(3) == 0) ? $urandom_range(16, 1) : $urandom_range(256, 17);
+      if ((now + delay) % 4 == 0) begin
+        delay = delay == 256 ? 255 : delay + 1;
+      end
+      // Two shards hold 24 timers of one deadline between them, so a deadline past 20 arms takes none more
+      if (deadline_load.exists(now + delay) && deadline_load[now + delay] >= 20) begin
+        return;
+      end
+      deadline_load[now + delay]++;
+    end
+    context_bits = new_context();
+    arm(shard, delay, context_bits);
+    cancel_pool[shard].push_back(context_bits);
+    if (cancel_pool[shard].size() > 64) begin
+      void'(cancel_pool[shard].pop_front());
+    end
+  endtask
+
+  task automatic test_workload();
+    int start;
+    int arms_before [N];
+    int cancels_before [N];
+    int expiries_before;
+    random_ready = 1'b1;
+    start = cycle;
+    arms_before = accepted_arms;
+    cancels_before = accepted_cancels;
+    expiries_before = expiries;
+    for (int t = 0; t < TRAFFIC_CYCLES; t++) begin
+      if (t % TICK_CYCLES == TICK_CYCLES - 1) begin
+        now = now + 1;
+      end
+      for (int s = 0; s < N; s++) begin
+        if (request_queue[s].size() == 0 && $urandom_range(3) != 0) begin
+          offer_request(s, t % TICK_CYCLES >= 8 && t % TICK_CYCLES < 48);
+        end
+      end
+      @(posedge clk);
+    end
+    $display("FIGURE requests_per_kcycle %0d",
+             (accepted_arms[0] - arms_before[0] + accepted_cancels[0] - cancels_before[0]) * 1000 / (cycle - start));
+    wait_responses();
+    random_ready = 1'b0;
+    for (int s = 0; s < N; s++) begin
+      $display("shard %0d: %0d arms and %0d cancels taken, %0d migrations, %0d drops", s, accepted_arms[s],
+               accepted_cancels[s], stats[s][STAT_MIGRATION], stats[s][STAT_DROP]);
+      expect_count(s, STAT_DROP, 0, 0, "workload drops");
+    end
+  endtask
+
+  string test_name = "directed";
+
+  initial begin
+    req_valid = '0;
+    rsp_ready = '1;
+    exp_ready = '1;
+    sent = '0;
+    tick_open = 1'b0;
+    tick_value = '0;
+    rst = 1'b1;
+    void'($value$plusargs("test=%s", test_name));
+
+    // Reset and status clear
+    reset_shards();
+    advance(2);
+
+    case (test_name)
+      "directed": test_directed();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
 
     // Flush the wheel
     advance(260);
