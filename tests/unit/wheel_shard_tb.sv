@@ -1130,7 +1130,7 @@ module wheel_shard_tb;
     // tombstones in both entries for two migrants held on the ring, slot B one in entry 0, and a third
     // cancel fills entry 1 of B as the ring is let go. The tick of A opens a cycle later in each round,
     // so that the scan of A, or the first migrant's read of A, falls in the cycle of that write.
-    for (int lead = 0; lead < 12; lead++) begin
+    for (int lead = 0; lead < 14; lead++) begin
       settle();
       base_next = stats[1];
       tomb_errors_base = tomb_errors[1];
@@ -1159,6 +1159,8 @@ module wheel_shard_tb;
       open_limit = now;
       now = now + 1;
       release_on_cancel = 1'b1;
+      // The tick opens a set number of edges after the arm ahead of the cancel is taken
+      arm(0, 2, new_context());
       cancel(c[3]);
       open_after_accept(0, lead);
       settle();
