@@ -1295,6 +1295,15 @@ module wheel_shard_tb;
     rst = 1'b1;
     void'($value$plusargs("test=%s", test_name));
 
+    // Counts start from zero, since a random start state also fills the bench's own variables
+    for (int s = 0; s < N; s++) begin
+      stats[s] = '{default: 0};
+      tomb_errors[s] = 0;
+      accepted_arms[s] = 0;
+      accepted_cancels[s] = 0;
+      burst_left[s] = 0;
+    end
+
     // Reset and status clear
     reset_shards();
     advance(2);
