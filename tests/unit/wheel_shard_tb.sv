@@ -1126,6 +1126,29 @@ module wheel_shard_tb;
       expected.delete();
     end
 
+    // Beats held at shard 0's pins, one beat and then a full slot: the scan is not done, and the tick stays
+    // open, until the last beat has been taken
+    for (int count = 3; count <= WAYS; count += WAYS - 3) begin
+      settle();
+      for (int i = 0; i < count; i++) begin
+        arm(0, 2, new_context());
+      end
+      wait_responses();
+      hold_expiries[0] = 1'b1;
+      now = now + 2;
+      guard = 0;
+      while (!(is_open && opened == now) && guard < 2000) begin
+        @(posedge clk);
+        guard++;
+      end
+      wait_cycles(60);
+      if (scanned[0] || !is_open) begin
+        fail($sformatf("shard 0 reported its scan done with %0d expiries held", count));
+      end
+      hold_expiries[0] = 1'b0;
+      settle();
+    end
+
     // A tombstone write in one slot right ahead of a read of another slot's tombstones. Slot A holds
     // tombstones in both entries for two migrants held on the ring, slot B one in entry 0, and a third
     // cancel fills entry 1 of B as the ring is let go. The tick of A opens a cycle later in each round,
