@@ -1196,6 +1196,33 @@ module wheel_shard_tb;
       end
       advance(4);
     end
+
+    // A held migrant whose cancel overtook it and wrote its tombstone in the cycle before the migrant reads
+    // the slot, so the migrant must meet the tombstone on the write's bypass
+    for (int lead = 0; lead < 4; lead++) begin
+      settle();
+      base_next = stats[1];
+      for (int i = 0; i < WAYS; i++) begin
+        arm(0, 4, new_context());
+      end
+      wait_responses();
+      hold_ring = 1'b1;
+      c[0] = new_context();
+      arm(0, 4, c[0]);
+      wait_responses();
+      expect_status(c[0], 0, 1, "held migrant");
+      open_limit = now;
+      now = now + 1;
+      release_on_cancel = 1'b1;
+      arm(0, 2, new_context());
+      cancel(c[0]);
+      open_after_accept(0, lead);
+      settle();
+      wait_cycles(40);
+      expect_count(1, STAT_SEARCH, base_next[STAT_SEARCH], 1, "cancel just ahead of its migrant");
+      expect_count(1, STAT_MISS, base_next[STAT_MISS], 0, "cancel just ahead of its migrant");
+      advance(4);
+    end
   endtask
 
   // Workload: both shards offered a request in most cycles, a tick due every 64 cycles, and slots that
