@@ -106,6 +106,7 @@ module wheel_shard_tb;
   int stats [N][8];
   int tomb_errors [N];
   int expiries = 0;
+  int shard_expiries [N];
   int ring_flits = 0;
 
   always @(posedge clk) begin
@@ -185,6 +186,7 @@ module wheel_shard_tb;
             context_bits = longint'(exp_data[s][l*EVENT_BITS +: CONTEXT_BITS]);
             deadline = int'(exp_data[s][l*EVENT_BITS + CONTEXT_BITS +: TICK_BITS]);
             expiries++;
+            shard_expiries[s]++;
             if (!is_open || deadline != opened) begin
               fail($sformatf("shard %0d expiry of %h for tick %0d while tick %0d open=%0d", s, context_bits, deadline,
                              opened, is_open));
@@ -1310,7 +1312,7 @@ module wheel_shard_tb;
     start = cycle;
     arms_before = accepted_arms;
     cancels_before = accepted_cancels;
-    expiries_before = expiries;
+    expiries_before = shard_expiries[0];
     for (int t = 0; t < TRAFFIC_CYCLES; t++) begin
       if (t % TICK_CYCLES == TICK_CYCLES - 1) begin
         now = now + 1;
@@ -1324,6 +1326,7 @@ module wheel_shard_tb;
     end
     $display("FIGURE requests_per_kcycle %0d",
              (accepted_arms[0] - arms_before[0] + accepted_cancels[0] - cancels_before[0]) * 1000 / (cycle - start));
+    $display("FIGURE expiries_per_kcycle %0d", (shard_expiries[0] - expiries_before) * 1000 / (cycle - start));
     wait_responses();
     random_ready = 1'b0;
     for (int s = 0; s < N; s++) begin
@@ -1349,6 +1352,7 @@ module wheel_shard_tb;
     for (int s = 0; s < N; s++) begin
       stats[s] = '{default: 0};
       tomb_errors[s] = 0;
+      shard_expiries[s] = 0;
       accepted_arms[s] = 0;
       accepted_cancels[s] = 0;
       burst_left[s] = 0;
