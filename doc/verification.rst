@@ -40,11 +40,20 @@ Unit testbenches
 ----------------
 
 ``make unit-shard`` runs two shards in a ring with a small sequencer model
-and a scoreboard, with assertions on. ``make unit-seq`` drives the expiry
-sequencer from four behavioural shards and checks each east port against a
-scoreboard, also with assertions on. It holds one port until its queue stops
-the buses, then checks cycle by cycle that the port sends in each of the 144
-cycles that its queue and the rest of the open tick cover. It then fills every
+and a scoreboard, with assertions on. The bench stands the two shards in a
+pair as ``dut`` (``tests/unit/wheel_shard_pair.sv``), so that it can be the
+shard's own bench in the sign-off. It has two runs. ``test=directed`` steps
+through arms, cancels, migrations, tombstones, late events, owed ticks, held
+ports and resets, each with its expected counts. ``test=workload`` offers both
+shards a request in most cycles for 12,288 cycles with a tick due every 64
+cycles, overfills a slot in turn in each shard so that migrants and their
+cancels cross the ring, and then lets every timer expire.
+
+``make unit-seq`` drives the expiry sequencer from four behavioural shards and
+checks each east port against a scoreboard, also with assertions on. It holds
+one port until its queue stops the buses, then checks cycle by cycle that the
+port sends in each of the 144 cycles that its queue and the rest of the open
+tick cover. It then fills every
 queue with ticks still owed and checks that all eight ports send in each of
 the 128 cycles after the release. Both benches take ``WAYS`` from the common
 package and end in ``BENCH PASS``.
@@ -134,13 +143,15 @@ Sign-off checks and CI
 
 For each level, ``signoff run signoff/LEVEL.toml --only
 lock,design,bench,coverage,mutants`` runs the lock, design, bench, coverage and
-mutant checks of the sign-off. The partitions' design files run the twelve
-runs of the top-level testbench with the partition as the instance under test
-(``dut.u_shard0``, ``dut.u_sequencer``). The shard's own bench
-(``tests/unit/wheel_shard_tb.sv``, two shards in a ring with a model of the
-sequencer) is an extra bench of the wheel shard, so it counts for coverage and
-mutants. Note that an extra bench does not count at a release, and without it
-the shard's mutant figure is lower.
+mutant checks of the sign-off. The sequencer's design file runs the twelve
+runs of the top-level testbench with the sequencer as the instance under test
+(``dut.u_sequencer``). The shard's design file names its unit bench as the
+shard's own bench, with ``dut.u_shard0`` of the pair as the copy whose power
+counts, four directed runs with different seeds and the workload run. The
+top-level testbench is an extra bench of the shard with all twelve of its
+runs, so it counts for coverage and mutants. Note that an extra bench does not
+count at a release, so there the unit bench alone must meet the bars (run
+record *The shard's own testbench*).
 
 ``.ci/run`` installs what the checks use and runs ``make ci``, which stops at
 the first failure. Its steps, in order:
@@ -161,10 +172,10 @@ figures below come from ``signoff run signoff/LEVEL.toml --only
 lock,design,bench,coverage,mutants -j 8`` at e99974a, each with an output
 folder of its own. The whole command took 320 s at the sequencer and 559 s at
 the top, where the mutant check takes most of it. The shard's figures are
-older, from the working tree at 3854740 with the held-migrant phase of the
-late run, and were not taken again, since the shard's RTL has not changed
-since then. The times are those of the coverage check, and most of each is
-the coverage build.
+those of its own bench alone, from a copy of its configuration without the top
+bench's extra bench at d6de976 (run record *The shard's own testbench*). The
+times are those of the coverage check, and most of each is the coverage
+build.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +187,7 @@ the coverage build.
    * - ``wheel_shard``
      - 417 of 417
      - 147 of 147
-     - 135 s
+     - 38 s
    * - ``expiry_sequencer``
      - 237 of 237
      - 96 of 96
@@ -187,9 +198,10 @@ the coverage build.
      - 122 s
 
 At the shard the top-level testbench alone also reaches every line and branch.
-The last branch to be reached was a migrant that meets its own tombstone. At
-the top it needs a cancel that overtakes its timer on the ring, which the
-held-migrant phase of the late run makes.
+The last branch to be reached was a migrant that meets its own tombstone on
+the bypass of its write. At the top it needs a cancel that overtakes its timer
+on the ring, which the held-migrant phase of the late run makes, and the unit
+bench reaches it by holding its link.
 
 Mutants
 ~~~~~~~
@@ -204,7 +216,7 @@ logic, from the same runs:
      - All modules (26 needed)
      - Control logic (14 needed)
    * - ``wheel_shard``
-     - 27
+     - 29
      - 19
    * - ``expiry_sequencer``
      - 29
@@ -246,6 +258,11 @@ Five survivors remain at the top, the first three as before:
 - The reset value of ``dec_valid`` in shard 1's status pipeline, and a term of
   ``late_idle`` in shard 1's expiry stage, both in control logic. The shard's
   RTL is unchanged, and these two were not looked into.
+
+The shard's own bench leaves two survivors, a response queue popped while
+empty, which changes ``rsp_data`` only while ``rsp_valid`` is low, and SRAM
+reads in cycles where the status pipeline issues nothing, which no decision
+uses. Run record *The shard's own testbench* gives both.
 
 Scan shift
 ----------
