@@ -28,8 +28,8 @@ ferret_tmr,setup_slack_ns,0.01895
 ferret_tmr,synth_cells,20201
 ferret_tmr,timed_endpoints,27274
 ferret_tmr,wire_length_um,525209
-wheel_shard,bench_expiries_per_kcycle,8000
-wheel_shard,bench_requests_per_kcycle,1618
+wheel_shard,bench_expiries_per_kcycle,72
+wheel_shard,bench_requests_per_kcycle,351
 wheel_shard,cell_area_um2,2805.53
 wheel_shard,core_area_um2,17032.8
 wheel_shard,die_area_um2,17269.4
@@ -37,7 +37,7 @@ wheel_shard,excepted_endpoints,0
 wheel_shard,exceptions,2
 wheel_shard,hold_slack_ns,0.011217
 wheel_shard,period_ns,0.833
-wheel_shard,power_mw,54.065
+wheel_shard,power_mw,58.0383
 wheel_shard,setup_slack_ns,0.008559
 wheel_shard,synth_cells,14525
 wheel_shard,timed_endpoints,18726
