@@ -6,7 +6,14 @@ module wheel_shard_tb;
 
   logic clk = 1'b0;
   logic rst;
-  always #0.5 clk = ~clk;
+  real  period_ns = 0.833;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
 
   // Shard ports
   logic [N-1:0]            req_valid;
@@ -34,28 +41,23 @@ module wheel_shard_tb;
   logic                    link_valid;
   logic [FLIT_BITS-1:0]    link_data;
 
-  wheel_shard u_shard0 (
-    .clk(clk), .rst(rst), .scan_en(1'b0), .scan_in(1'b0), .scan_out(scan_out[0]), .shard_id(2'd0),
-    .req_valid(req_valid[0]), .req_ready(req_ready[0]), .req_data(req_data[0]), .req_port(3'd1),
-    .rsp_valid(rsp_valid[0]), .rsp_ready(rsp_ready[0]), .rsp_data(rsp_data[0]), .rsp_port(rsp_port[0]),
-    .ring_in_valid(ring_valid[1]), .ring_in_data(ring_data[1]),
-    .ring_out_valid(ring_valid[0]), .ring_out_data(ring_data[0]),
-    .tick_open(tick_open), .tick_value(tick_value), .tick_now(tick_now),
-    .exp_valid(exp_valid[0]), .exp_ready(exp_ready[0]), .exp_mask(exp_mask[0]), .exp_data(exp_data[0]),
-    .scan_done(scan_done[0]), .ring_drained(ring_drained[0]), .ready_out(ready_out[0]),
-    .stat_event(stat_event[0]), .error_event(error_event[0])
-  );
+  logic [N-1:0]            ring_in_valid;
+  logic [FLIT_BITS-1:0]    ring_in_data [N];
 
-  wheel_shard u_shard1 (
-    .clk(clk), .rst(rst), .scan_en(1'b0), .scan_in(1'b0), .scan_out(scan_out[1]), .shard_id(2'd1),
-    .req_valid(req_valid[1]), .req_ready(req_ready[1]), .req_data(req_data[1]), .req_port(3'd6),
-    .rsp_valid(rsp_valid[1]), .rsp_ready(rsp_ready[1]), .rsp_data(rsp_data[1]), .rsp_port(rsp_port[1]),
-    .ring_in_valid(link_valid), .ring_in_data(link_data),
-    .ring_out_valid(ring_valid[1]), .ring_out_data(ring_data[1]),
+  assign ring_in_valid = {link_valid, ring_valid[1]};
+  assign ring_in_data[0] = ring_data[1];
+  assign ring_in_data[1] = link_data;
+
+  wheel_shard_pair dut (
+    .clk(clk), .rst(rst),
+    .req_valid(req_valid), .req_ready(req_ready), .req_data(req_data),
+    .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_data(rsp_data), .rsp_port(rsp_port),
+    .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_valid), .ring_out_data(ring_data),
     .tick_open(tick_open), .tick_value(tick_value), .tick_now(tick_now),
-    .exp_valid(exp_valid[1]), .exp_ready(exp_ready[1]), .exp_mask(exp_mask[1]), .exp_data(exp_data[1]),
-    .scan_done(scan_done[1]), .ring_drained(ring_drained[1]), .ready_out(ready_out[1]),
-    .stat_event(stat_event[1]), .error_event(error_event[1])
+    .exp_valid(exp_valid), .exp_ready(exp_ready), .exp_mask(exp_mask), .exp_data(exp_data),
+    .scan_done(scan_done), .ring_drained(ring_drained), .ready_out(ready_out),
+    .stat_event(stat_event), .error_event(error_event), .scan_out(scan_out)
   );
 
   // Link from shard 0 to shard 1. While held it keeps migrations and markers back in order, and lets
@@ -77,6 +79,16 @@ module wheel_shard_tb;
     link_data = link_pass ? ring_data[0] : held[held_read % 32];
   end
 
+  // Let the held flits go once the next cancel has passed, so the first leaves four cycles behind it
+  bit release_on_cancel = 1'b0;
+
+  always @(posedge clk) begin
+    if (release_on_cancel && ring_valid[0] && ring_data[0][FLIT_KIND_HI:FLIT_KIND_LO] == FLIT_CANCEL) begin
+      hold_ring = 1'b0;
+      release_on_cancel = 1'b0;
+    end
+  end
+
   always @(posedge clk) begin
     if (ring_valid[0] && !link_pass) begin
       held[held_write % 32] <= ring_data[0];
@@ -94,6 +106,7 @@ module wheel_shard_tb;
   int stats [N][8];
   int tomb_errors [N];
   int expiries = 0;
+  int shard_expiries [N];
   int ring_flits = 0;
 
   always @(posedge clk) begin
@@ -173,6 +186,7 @@ module wheel_shard_tb;
             context_bits = longint'(exp_data[s][l*EVENT_BITS +: CONTEXT_BITS]);
             deadline = int'(exp_data[s][l*EVENT_BITS + CONTEXT_BITS +: TICK_BITS]);
             expiries++;
+            shard_expiries[s]++;
             if (!is_open || deadline != opened) begin
               fail($sformatf("shard %0d expiry of %h for tick %0d while tick %0d open=%0d", s, context_bits, deadline,
                              opened, is_open));
@@ -524,19 +538,7 @@ module wheel_shard_tb;
   int tomb_errors_base;
   int guard;
 
-  initial begin
-    req_valid = '0;
-    rsp_ready = '1;
-    exp_ready = '1;
-    sent = '0;
-    tick_open = 1'b0;
-    tick_value = '0;
-    rst = 1'b1;
-
-    // Reset and status clear
-    reset_shards();
-    advance(2);
-
+  task automatic test_directed();
     // Stale state for a second reset: full slots, migrations, a tombstone and beats held back by exp_ready
     for (int i = 0; i < WAYS + 4; i++) begin
       c[i] = new_context();
@@ -1053,6 +1055,318 @@ module wheel_shard_tb;
     if (first_beat_cycle - open_cycle != 6) begin
       fail($sformatf("first beat %0d cycles after the tick opened", first_beat_cycle - open_cycle));
     end
+
+    advance(260);
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d timers still due before the slot-wide cancels", expected.size()));
+      expected.delete();
+    end
+
+    // A full slot in shard 0 and its migrants in every way of the same slot in shard 1. Cancels that
+    // differ from a native in one context bit or in the lap, and direct cancels in shard 1 that name each
+    // migrated-in way with its timer's own context, must all miss.
+    base = stats[0];
+    base_next = stats[1];
+    for (int i = 0; i < 2 * WAYS; i++) begin
+      c[i] = new_context();
+      arm(0, 12, c[i]);
+    end
+    wait_responses();
+    for (int k = 0; k < WAYS; k++) begin
+      expect_status(c[k], 0, 0, "native of a full slot");
+      expect_status(c[WAYS + k], 0, 1, "migrant of a full slot");
+    end
+    wait_cycles(100);
+    expect_count(1, STAT_DROP, base_next[STAT_DROP], 0, "migrants into an empty slot");
+    for (int k = 0; k < WAYS; k++) begin
+      cancel_handle(handle_of[c[k]], c[k] ^ (64'd1 << (3 * k + 1)));
+      cancel_handle(handle_of[c[k]] ^ (1 << HANDLE_LAP_LO), c[k]);
+    end
+    for (int k = 0; k < WAYS; k++) begin
+      int native_handle;
+      native_handle = handle_of[c[WAYS + k]] & ~((1 << HANDLE_MIGRATED) | (3 << HANDLE_SHARD_LO) | 15);
+      cancel_handle(native_handle | (1 << HANDLE_SHARD_LO) | k, c[WAYS + k]);
+    end
+    wait_responses();
+    expect_count(0, STAT_MISS, base[STAT_MISS], 2 * WAYS, "cancels that differ from a native");
+    expect_count(1, STAT_MISS, base_next[STAT_MISS], WAYS, "direct cancels of migrated-in ways");
+
+    // The scan of that slot delivers every migrated-in way while the ring is held, so shard 1 cannot
+    // drain the tick. Cancels of all twelve migrants then arrive one after another and each must count a
+    // miss, without taking a tombstone.
+    advance(11);
+    base_next = stats[1];
+    tomb_errors_base = tomb_errors[1];
+    hold_ring = 1'b1;
+    now = now + 1;
+    guard = 0;
+    while (!(is_open && opened == now && scanned[1]) && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 2000) begin
+      fail("shard 1 never scanned the slot of its migrants");
+    end
+    wait_cycles(20);
+    for (int k = 0; k < WAYS; k++) begin
+      cancel_handle(handle_of[c[WAYS + k]], c[WAYS + k]);
+    end
+    wait_responses();
+    wait_cycles(40);
+    if (drained[1] || !is_open) begin
+      fail("shard 1 drained the tick with the ring held");
+    end
+    hold_ring = 1'b0;
+    settle();
+    expect_count(1, STAT_SEARCH, base_next[STAT_SEARCH], WAYS, "cancels of delivered migrants");
+    expect_count(1, STAT_MISS, base_next[STAT_MISS], WAYS, "cancels of delivered migrants");
+    if (tomb_errors[1] != tomb_errors_base) begin
+      fail("tombstone full after cancels of delivered migrants");
+    end
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d timers of the full slot never expired", expected.size()));
+      expected.delete();
+    end
+
+    // Beats held at shard 0's pins, one beat and then a full slot: the scan is not done, and the tick stays
+    // open, until the last beat has been taken
+    for (int count = 3; count <= WAYS; count += WAYS - 3) begin
+      settle();
+      for (int i = 0; i < count; i++) begin
+        arm(0, 2, new_context());
+      end
+      wait_responses();
+      hold_expiries[0] = 1'b1;
+      now = now + 2;
+      guard = 0;
+      while (!(is_open && opened == now) && guard < 2000) begin
+        @(posedge clk);
+        guard++;
+      end
+      wait_cycles(60);
+      if (scanned[0] || !is_open) begin
+        fail($sformatf("shard 0 reported its scan done with %0d expiries held", count));
+      end
+      hold_expiries[0] = 1'b0;
+      settle();
+    end
+
+    // A tombstone write in one slot right ahead of a read of another slot's tombstones. Slot A holds
+    // tombstones in both entries for two migrants held on the ring, slot B one in entry 0, and a third
+    // cancel fills entry 1 of B as the ring is let go. The tick of A opens a cycle later in each round,
+    // so that the scan of A, or the first migrant's read of A, falls in the cycle of that write.
+    for (int lead = 0; lead < 14; lead++) begin
+      settle();
+      base_next = stats[1];
+      tomb_errors_base = tomb_errors[1];
+      for (int i = 0; i < WAYS; i++) begin
+        arm(0, 1, new_context());
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        arm(0, 4, new_context());
+      end
+      wait_responses();
+      hold_ring = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        c[i] = new_context();
+        arm(0, i < 2 ? 1 : 4, c[i]);
+      end
+      wait_responses();
+      for (int i = 0; i < 4; i++) begin
+        expect_status(c[i], 0, 1, "held migrant");
+      end
+      // The first migrant to leave the link meets entry 1 of A
+      cancel(c[1]);
+      cancel(c[0]);
+      cancel(c[2]);
+      wait_responses();
+      wait_cycles(40);
+      open_limit = now;
+      now = now + 1;
+      release_on_cancel = 1'b1;
+      // The tick opens a set number of edges after the arm ahead of the cancel is taken
+      arm(0, 2, new_context());
+      cancel(c[3]);
+      open_after_accept(0, lead);
+      settle();
+      wait_cycles(40);
+      expect_count(1, STAT_SEARCH, base_next[STAT_SEARCH], 4, "cancels ahead of held migrants");
+      expect_count(1, STAT_MISS, base_next[STAT_MISS], 0, "cancels ahead of held migrants");
+      expect_count(1, STAT_LATE, base_next[STAT_LATE], 0, "held migrants met by tombstones");
+      if (tomb_errors[1] != tomb_errors_base) begin
+        fail("tombstone full beside held migrants");
+      end
+      advance(4);
+    end
+
+    // A held migrant whose cancel overtook it and wrote its tombstone in the cycle before the migrant reads
+    // the slot, so the migrant must meet the tombstone on the write's bypass
+    for (int lead = 0; lead < 4; lead++) begin
+      settle();
+      base_next = stats[1];
+      for (int i = 0; i < WAYS; i++) begin
+        arm(0, 4, new_context());
+      end
+      wait_responses();
+      hold_ring = 1'b1;
+      c[0] = new_context();
+      arm(0, 4, c[0]);
+      wait_responses();
+      expect_status(c[0], 0, 1, "held migrant");
+      open_limit = now;
+      now = now + 1;
+      release_on_cancel = 1'b1;
+      arm(0, 2, new_context());
+      cancel(c[0]);
+      open_after_accept(0, lead);
+      settle();
+      wait_cycles(40);
+      expect_count(1, STAT_SEARCH, base_next[STAT_SEARCH], 1, "cancel just ahead of its migrant");
+      expect_count(1, STAT_MISS, base_next[STAT_MISS], 0, "cancel just ahead of its migrant");
+      advance(4);
+    end
+  endtask
+
+  // Workload: both shards offered a request in most cycles, a tick due every 64 cycles, and slots that
+  // overflow into the other shard. Random arms stay out of every fourth slot, where each shard in turn
+  // overfills one slot, so that its migrants always find room and are never dropped.
+  localparam int TRAFFIC_CYCLES = 12288;
+  localparam int TICK_CYCLES = 64;
+  localparam int BURST_ARMS = WAYS + 4;
+
+  longint cancel_pool [N][$];
+  int     burst_left [N];
+  int     burst_deadline [N];
+  bit     burst_used [int];
+  int     deadline_load [int];
+  int     accepted_arms [N];
+  int     accepted_cancels [N];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < N; s++) begin
+      if (!rst && req_valid[s] && req_ready[s]) begin
+        if (req_data[s][REQ_OP]) begin
+          accepted_cancels[s]++;
+        end else begin
+          accepted_arms[s]++;
+        end
+      end
+    end
+  end
+
+  // Arms are offered only well clear of a tick falling due, so the deadline that a burst aims at is the
+  // one that the shard gives
+  task automatic offer_request(int shard, bit arms_allowed);
+    int delay;
+    longint context_bits;
+    if (cancel_pool[shard].size() > 0 && $urandom_range(5) == 0) begin
+      int pick;
+      pick = $urandom_range(cancel_pool[shard].size() - 1);
+      context_bits = cancel_pool[shard][pick];
+      cancel_pool[shard].delete(pick);
+      if (expected.exists(context_bits) && expected[context_bits] > now + 2) begin
+        cancel(context_bits);
+        return;
+      end
+    end
+    if (!arms_allowed) begin
+      return;
+    end
+    if (burst_left[shard] == 0 && $urandom_range(31) == 0) begin
+      delay = $urandom_range(200, 20);
+      delay += (4 * shard - (now + delay) % 8 + 8) % 8;
+      if (!burst_used.exists(now + delay)) begin
+        burst_used[now + delay] = 1'b1;
+        burst_deadline[shard] = now + delay;
+        burst_left[shard] = BURST_ARMS;
+      end
+    end
+    if (burst_left[shard] > 0) begin
+      delay = burst_deadline[shard] - now;
+      burst_left[shard]--;
+    end else begin
+      delay = ($urandom_range(3) == 0) ? $urandom_range(16, 1) : $urandom_range(256, 17);
+      if ((now + delay) % 4 == 0) begin
+        delay = delay == 256 ? 255 : delay + 1;
+      end
+      // Two shards hold 24 timers of one deadline between them, so a deadline past 20 arms takes none more
+      if (deadline_load.exists(now + delay) && deadline_load[now + delay] >= 20) begin
+        return;
+      end
+      deadline_load[now + delay]++;
+    end
+    context_bits = new_context();
+    arm(shard, delay, context_bits);
+    cancel_pool[shard].push_back(context_bits);
+    if (cancel_pool[shard].size() > 64) begin
+      void'(cancel_pool[shard].pop_front());
+    end
+  endtask
+
+  task automatic test_workload();
+    int start;
+    int arms_before [N];
+    int cancels_before [N];
+    int expiries_before;
+    random_ready = 1'b1;
+    start = cycle;
+    arms_before = accepted_arms;
+    cancels_before = accepted_cancels;
+    expiries_before = shard_expiries[0];
+    for (int t = 0; t < TRAFFIC_CYCLES; t++) begin
+      if (t % TICK_CYCLES == TICK_CYCLES - 1) begin
+        now = now + 1;
+      end
+      for (int s = 0; s < N; s++) begin
+        if (request_queue[s].size() == 0 && $urandom_range(3) != 0) begin
+          offer_request(s, t % TICK_CYCLES >= 8 && t % TICK_CYCLES < 48);
+        end
+      end
+      @(posedge clk);
+    end
+    $display("FIGURE requests_per_kcycle %0d",
+             (accepted_arms[0] - arms_before[0] + accepted_cancels[0] - cancels_before[0]) * 1000 / (cycle - start));
+    $display("FIGURE expiries_per_kcycle %0d", (shard_expiries[0] - expiries_before) * 1000 / (cycle - start));
+    wait_responses();
+    random_ready = 1'b0;
+    for (int s = 0; s < N; s++) begin
+      $display("shard %0d: %0d arms and %0d cancels taken, %0d migrations, %0d drops", s, accepted_arms[s],
+               accepted_cancels[s], stats[s][STAT_MIGRATION], stats[s][STAT_DROP]);
+      expect_count(s, STAT_DROP, 0, 0, "workload drops");
+    end
+  endtask
+
+  string test_name = "directed";
+
+  initial begin
+    req_valid = '0;
+    rsp_ready = '1;
+    exp_ready = '1;
+    sent = '0;
+    tick_open = 1'b0;
+    tick_value = '0;
+    rst = 1'b1;
+    void'($value$plusargs("test=%s", test_name));
+
+    // Counts start from zero, since a random start state also fills the bench's own variables
+    for (int s = 0; s < N; s++) begin
+      stats[s] = '{default: 0};
+      tomb_errors[s] = 0;
+      shard_expiries[s] = 0;
+      accepted_arms[s] = 0;
+      accepted_cancels[s] = 0;
+      burst_left[s] = 0;
+    end
+
+    // Reset and status clear
+    reset_shards();
+    advance(2);
+
+    case (test_name)
+      "directed": test_directed();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
 
     // Flush the wheel
     advance(260);
