@@ -17,6 +17,17 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
+# Mean clock arrival at the registers from the clock pin, which the top's
+# ECO aims each partition's pin by
+set total 0.0
+set pins [all_registers -clock [get_clocks clk] -clock_pins]
+foreach pin $pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set latency_file [open $out/${level}_$corner.latency w]
+puts $latency_file [format %.1f [expr {$total / [llength $pins]}]]
+close $latency_file
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }

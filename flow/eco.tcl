@@ -45,17 +45,18 @@ if {$level ne "ferret_tmr"} {
 # the same at every port, and hold repair padded it too far. Each exp_ready
 # buffer takes instead, of the buffers no wider than its place, the one that
 # keeps the larger of its worse slack, setup at the slow corner or hold at
-# the fast one, as sign-off will read them. Sign-off's own extraction read
-# every exp_ready path 8.7 ps lower in setup and 4.9 ps higher in hold than
-# this stage's (run record Top closure), since it puts more delay on the
-# top's long clock tree, from which the port budget counts, than on the short
-# branch to the sequencer. Where a window is short of setup even with the
-# fastest buffer, a later edge at the sequencer widens it: its clock pin's
+# the fast one, as sign-off will read them. With hold repaired without
+# padding, sign-off read the worst exp_ready paths 0.4 ps lower in setup and
+# 0.3 ps lower in hold than this stage (run record Hold buffers and the
+# sequencer's area), where the older layouts of run record Top closure read
+# 8.7 ps lower in setup and 4.9 ps higher in hold. Where a window is short
+# of setup even with the fastest buffer, a later edge at the sequencer widens
+# it: its clock pin's
 # own driver is sized down as far as the other paths to and from the
 # sequencer keep 20 ps of setup and its clock slew stays under 40 ps.
 if {$level eq "ferret_tmr"} {
-  set signoff_setup_gap 9.0
-  set signoff_hold_gap -5.0
+  set signoff_setup_gap 0.5
+  set signoff_hold_gap 0.5
   set ready_candidates {}
   foreach size {2 3 4 4f 5 6f} {
     foreach flavour {R L SL} {
@@ -136,39 +137,47 @@ if {$level eq "ferret_tmr"} {
     puts "eco: $name takes $master, worse slack as sign-off reads it [format %.1f $worse] ps"
   }
 
-  # Shard clock pins evened out on the extracted wires. The tree is balanced
-  # on placement estimates, which price clock wire below the trunk at M5, and
-  # a branch whose long runs the router puts on M6 and M7 comes out early: on
-  # the layout of 46394a5 the east shards' clock pins came 10 ps before the
-  # west ones'. Every shard has the same view, so each driver takes the size,
-  # no wider than its place, that brings its pin nearest the latest shard pin
-  # at the slow corner, with the pin's slew held to the 40 ps of the views.
-  set shard_clocks {}
+  # Shard clock pins aimed at the top's mean on the extracted wires. The tree
+  # is balanced on placement estimates, which price clock wire below the trunk
+  # at M5, and the router puts the shards' long branches on M6 and M7, which
+  # come out early: on the layout of 46394a5 the east shards' clock pins came
+  # 10 ps before the west ones'. Each driver takes the size, no wider than its
+  # place, that brings the shard's registers nearest the mean arrival at the
+  # top's own registers at the slow corner, from the mean latency inside the
+  # shard that its slow view's session wrote, with the pin's slew held to the
+  # 40 ps of the views.
+  set top_total 0.0
+  set top_pins [all_registers -clock [get_clocks clk] -clock_pins]
+  foreach pin $top_pins {
+    set top_total [expr {$top_total + [get_property $pin arrival_max_rise]}]
+  }
+  set top_mean [expr {$top_total / [llength $top_pins]}]
+  set latency_file [open $::env(BUILD_ROOT)/wheel_shard/abstract/wheel_shard_slow.latency]
+  set shard_latency [string trim [read $latency_file]]
+  close $latency_file
+  set target [expr {$top_mean - $shard_latency}]
+  puts "eco: top registers' mean arrival [format %.1f $top_mean] ps, shard latency $shard_latency ps"
+
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "wheel_shard"} {
       continue
     }
+    set pin [get_pins [$inst getName]/clk]
     foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        lappend shard_clocks [list [get_pins [$inst getName]/clk] [$iterm getInst]]
+        set driver [$iterm getInst]
       }
     }
-  }
-  set latest [tcl::mathfunc::max {*}[lmap entry $shard_clocks {
-    get_property [lindex $entry 0] arrival_max_rise
-  }]]
-  foreach entry $shard_clocks {
-    lassign $entry pin driver
     set placed_width [[$driver getMaster] getWidth]
     set best [[$driver getMaster] getName]
-    set best_gap [expr {$latest - [get_property $pin arrival_max_rise]}]
+    set best_gap [expr {abs($target - [get_property $pin arrival_max_rise])}]
     foreach name {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
       set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
       if {[$master getWidth] > $placed_width} {
         continue
       }
       $driver swapMaster $master
-      set gap [expr {abs($latest - [get_property $pin arrival_max_rise])}]
+      set gap [expr {abs($target - [get_property $pin arrival_max_rise])}]
       if {[get_property $pin slew_max_rise] <= 40.0 && $gap < $best_gap} {
         set best [$master getName]
         set best_gap $gap
@@ -176,7 +185,8 @@ if {$level eq "ferret_tmr"} {
     }
     $driver swapMaster [[ord::get_db] findMaster $best]
     $driver setDoNotTouch 1
-    puts "eco: [get_full_name $pin] is driven by $best, [format %.1f $best_gap] ps from the latest shard clock pin"
+    set offset [expr {[get_property $pin arrival_max_rise] - $target}]
+    puts "eco: [get_full_name $pin] is driven by $best, its registers [format %+.1f $offset] ps from the top's mean"
   }
 }
 
