@@ -13,6 +13,8 @@ FLOW_COMMON = flow/common.tcl flow/floorplan.py flow/$*/settings.py
 
 layout_netlist = $(BUILD)/$(1)/synth/synth.v
 layout_sdc = $(LAYOUT_SDC_DIR)/$(1).func.sdc
+# The mode file sources the level's common file, which the stamps count too
+layout_sdc_inputs = $(call layout_sdc,$(1)) $(LAYOUT_SDC_DIR)/$(1).common.sdc
 
 # Run a stage unless its stamp matches the content of its inputs and the
 # thread count. The stamp goes first, so that a failed run never leaves
@@ -61,7 +63,7 @@ FINAL_EXTRA_ferret_tmr = flow/strip_check.tcl $(BUILD)/ferret_tmr/floorplan/stag
 
 place-%: floorplan-%
 	$(call run_stage,$(BUILD)/$*/place/stage.hash,\
-	  $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PLACE_EXTRA_$*) $(call layout_sdc,$*) \
+	  $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PLACE_EXTRA_$*) $(call layout_sdc_inputs,$*) \
 	  $(BUILD)/$*/floorplan/stage.hash,\
 	  $(BUILD)/$*/place/placed.odb,\
 	  env LEVEL=$* $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/place FLOORPLAN_DIR=$(BUILD)/$*/floorplan \
@@ -71,7 +73,7 @@ place-%: floorplan-%
 # Clock tree and repair at both corners
 cts-%: place-%
 	$(call run_stage,$(BUILD)/$*/cts/stage.hash,\
-	  $(FLOW_COMMON) flow/cts.tcl $(call layout_sdc,$*) $(BUILD)/$*/place/stage.hash,\
+	  $(FLOW_COMMON) flow/cts.tcl $(call layout_sdc_inputs,$*) $(BUILD)/$*/place/stage.hash,\
 	  $(BUILD)/$*/cts/cts.odb,\
 	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/cts PLACE_DIR=$(BUILD)/$*/place \
 	    FLOORPLAN_DIR=$(BUILD)/$*/floorplan SDC=$(call layout_sdc,$*) \
@@ -80,7 +82,7 @@ cts-%: place-%
 # Global and detailed route, fillers
 route-%: cts-%
 	$(call run_stage,$(BUILD)/$*/route/stage.hash,\
-	  $(FLOW_COMMON) flow/route.tcl $(call layout_sdc,$*) $(BUILD)/$*/cts/stage.hash,\
+	  $(FLOW_COMMON) flow/route.tcl $(call layout_sdc_inputs,$*) $(BUILD)/$*/cts/stage.hash,\
 	  $(BUILD)/$*/route/routed.odb,\
 	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/route CTS_DIR=$(BUILD)/$*/cts \
 	    FLOORPLAN_DIR=$(BUILD)/$*/floorplan SDC=$(call layout_sdc,$*) \
@@ -89,7 +91,7 @@ route-%: cts-%
 # Last repair on extracted parasitics, rerouting what it touched
 eco-%: route-%
 	$(call run_stage,$(BUILD)/$*/eco/stage.hash,\
-	  $(FLOW_COMMON) flow/eco.tcl $(call layout_sdc,$*) $(BUILD)/$*/route/stage.hash,\
+	  $(FLOW_COMMON) flow/eco.tcl $(call layout_sdc_inputs,$*) $(BUILD)/$*/route/stage.hash,\
 	  $(BUILD)/$*/eco/routed.odb,\
 	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/eco ROUTE_DIR=$(BUILD)/$*/route \
 	    SDC=$(call layout_sdc,$*) \
@@ -98,7 +100,7 @@ eco-%: route-%
 # Extraction, timing at both corners, final DEF, netlist and SPEF
 final-%: eco-%
 	$(call run_stage,$(BUILD)/$*/final/stage.hash,\
-	  $(FLOW_COMMON) flow/final.tcl $(FINAL_EXTRA_$*) $(call layout_sdc,$*) $(BUILD)/$*/eco/stage.hash,\
+	  $(FLOW_COMMON) flow/final.tcl $(FINAL_EXTRA_$*) $(call layout_sdc_inputs,$*) $(BUILD)/$*/eco/stage.hash,\
 	  $(BUILD)/$*/final/$*.def,\
 	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/final ROUTE_DIR=$(BUILD)/$*/eco \
 	    FLOORPLAN_DIR=$(BUILD)/$*/floorplan \
@@ -145,7 +147,7 @@ check-bump-sources-case:
 # that no view takes another corner's arcs
 abstract-%: final-%
 	$(call run_stage,$(BUILD)/$*/abstract/stage.hash,\
-	  $(FLOW_COMMON) flow/abstract.tcl $(call layout_sdc,$*) $(BUILD)/$*/final/stage.hash,\
+	  $(FLOW_COMMON) flow/abstract.tcl $(call layout_sdc_inputs,$*) $(BUILD)/$*/final/stage.hash,\
 	  $(BUILD)/$*/abstract/$*.lef,\
 	  for corner in slow typical fast; do \
 	    env LEVEL=$* CORNER=$$corner $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/abstract FINAL_DIR=$(BUILD)/$*/final \
@@ -156,7 +158,7 @@ abstract-%: final-%
 # The top through global routing and its repair only, for its congestion map
 groute-ferret_tmr: cts-ferret_tmr
 	$(call run_stage,$(BUILD)/ferret_tmr/groute/stage.hash,\
-	  flow/common.tcl flow/floorplan.py flow/ferret_tmr/settings.py flow/route.tcl $(call layout_sdc,ferret_tmr) \
+	  flow/common.tcl flow/floorplan.py flow/ferret_tmr/settings.py flow/route.tcl $(call layout_sdc_inputs,ferret_tmr) \
 	  $(BUILD)/ferret_tmr/cts/stage.hash,\
 	  $(BUILD)/ferret_tmr/groute/groute.def,\
 	  env LEVEL=ferret_tmr CORNERS="slow fast" ROUTE_GLOBAL_ONLY=1 $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/ferret_tmr/groute \
@@ -232,7 +234,7 @@ check-route-case:
 # partitions' views, one session for each corner
 abstract-ferret_tmr: final-ferret_tmr
 	$(call run_stage,$(BUILD)/ferret_tmr/abstract/stage.hash,\
-	  flow/common.tcl flow/abstract_top.tcl $(call layout_sdc,ferret_tmr) $(BUILD)/ferret_tmr/final/stage.hash,\
+	  flow/common.tcl flow/abstract_top.tcl $(call layout_sdc_inputs,ferret_tmr) $(BUILD)/ferret_tmr/final/stage.hash,\
 	  $(BUILD)/ferret_tmr/abstract/ferret_tmr.lef,\
 	  for corner in slow typical fast; do \
 	    env LEVEL=ferret_tmr CORNER=$$corner $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/ferret_tmr/abstract \
