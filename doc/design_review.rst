@@ -7,8 +7,8 @@ corners, and the design's own hazards. Each row gives a case that failed on
 the plan as it then stood, its severity, the fix now in the plan and in
 *Ferret-TMR interface*, and the test or run that covers it. R1 to R11 came
 from the first reading, R12 to R17 from a second reading of the revised
-plan, and R18 to R26 from a reading of the first routed layouts, their
-reports and run records.
+plan, R18 to R26 from a reading of the first routed layouts, their
+reports and run records, and R33 to R40 from the readings of Release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +172,50 @@ reports and run records.
    * - R31
      - At a release the unit bench of the shard does not count, and the top bench alone caught 15 of the shard's 30 mutants against 26.
      - serious
-     - The top bench now checks wrong-way and wrong-context cancels, tombstone overflow and cancels delayed behind a scan, and catches 21 of 30. The other survivors change nothing at the top's ports that the bench can reach, so the release check stays open for the shard.
+     - The top bench now checks wrong-way and wrong-context cancels, tombstone overflow and cancels delayed behind a scan, and catches 21 of 30. The other survivors change nothing at the top's ports that the bench can reach. The unit bench became the shard's own bench (R35).
      - the sign-off's ``mutants`` of the shard, run record *Shard mutants by the top testbench alone*
    * - R32
      - With M7 pairs every 5.4 um the top still dropped 2.11% on ``VDD`` and 2.17% on ``VSS``. The analysis draws each shard's current where the shard's centre line crosses its M6 pin rows, and the nearest M7 vias stood 2.0 to 3.4 um of 0.288 um pin away, about 7 mV at 4 mA a row.
      - serious
      - One more M7 pair stands over each shard's centre line, a single stripe command a pair so that it keeps the regular spacing, and the north pins keep clear of it. The drop fell to 1.37% and 1.34%.
      - the sign-off's ``ir`` at the top, run record *Top IR drop*
+   * - R33
+     - The sequencer carried 4,113 hold buffers and the shard 993 while sign-off kept +11.5 and +11.2 ps of hold. Of 1,010 buffered scan hops 3 needed a buffer, of 168 register paths 13 and of the partitions' 2,222 port endpoints 569, and the buffered endpoints ended 26 to 50 ps above zero. Hold was repaired three times, first on placement estimates that read the shard's SRAM pins 16 ps low, the repair padded ends that already met its margin, and inputs from other levels had a minimum budget of 0.
+     - serious
+     - Hold is repaired at global route and after the ECO only, each time with 2 ps in hand held as extra uncertainty and the margin just under zero, so that no met end is padded. The delay cells serve hold alone. Inputs launched by another level's register have a minimum budget of 10 ps, and the sequencer's ``exp_ready`` keeps 10 ps for the top's window. Hold buffers fell to 600, 295 and 1,485.
+     - ``make hold-census``, the sign-off's ``slack`` at every level, ``make flat-timing``, run record *Hold buffers and the sequencer's area*
+   * - R34
+     - The sequencer filled 76.8% of its free area after routing against the project's 72%.
+     - minor
+     - Three attempts (R33, then the placer's buffering and the tree's leaves) brought it to 72.7% on the layouts kept (72.4% on one whose top missed setup). Its own cells take 66.5% and the port buffers and the tree 2.8%, so the item stays open in ``signoff/pending``.
+     - ``make check-utilization-expiry_sequencer``, run record *Hold buffers and the sequencer's area*
+   * - R35
+     - At a release the top bench alone caught 21 of the shard's 30 mutants against 26 (R31).
+     - serious
+     - The unit bench, two shards at their pins with a sequencer model, is the shard's own bench. Alone it catches 29 of 30 and 19 of 20 and reaches every line and branch, and its workload drives the shard harder than the top's (3,098 arms against 1,583, 141 migrations against none), so the shard's power, which the top takes from the shard's run, rose from 54.1 to 58.0 mW. The top bench stays on as an extra bench.
+     - the sign-off's ``mutants`` and ``coverage`` of the shard and ``signoff run --release``, run record *The shard's own testbench*
+   * - R36
+     - The top's 136 M9 straps and their pins ran 9 nm past the die's north and south edges, onto a neighbour's area at integration. Sign-off did not see it, since its routing check judges signal wires alone.
+     - minor
+     - The M9 straps stop at the die's edge, and ``make check-outline-LEVEL`` fails on any shape of a level's GDS outside its outline.
+     - ``make check-targets`` and its cases, run record *Shapes outside the outline*
+   * - R37
+     - A rebuild at another thread count reused stages that the router would have built otherwise, and a change to a level's common SDC, which every mode file sources, redid no layout stage.
+     - minor
+     - Stage stamps record ``THREADS`` and the common SDC of the level.
+     - ``make check-stage-hash-case`` in CI
+   * - R38
+     - Port registers stood up to 20.0 ps from the top's mean, the eastern shards earliest. The tree is balanced on estimates that price the clock wire at M5, and the router put the eastern branch on M6 and M7, 10 ps faster.
+     - minor
+     - The top's ECO sizes each shard's clock driver on the extracted wires so that the shard's registers come nearest the top's mean, from the shard's mean latency that its slow view's session writes. The port registers now lie within 15.6 ps.
+     - ``make check-port-skew``, run record *Port-register skew and hand-off pessimism*
+   * - R39
+     - The hand-off constraints' output loss against closure grew from 44.9 to 60.5 ps at the slow corner, with no change to the script.
+     - minor
+     - None needed. The loss is the common clock path that closure credits to the outputs beside the reference register, which moved with the tree. *Ferret-TMR integration notes* name the outputs that carry it.
+     - ``make handoff-view-check``, run record *Port-register skew and hand-off pessimism*
+   * - R40
+     - The top's ``exp_ready`` sizing took sign-off to read hold 4.9 ps higher than the flow, a gap of the older layouts. After R33 sign-off read it 0.3 ps lower, and the top's hold was +1.4 ps against +15.5 ps of setup on the same ports.
+     - minor
+     - The sizing takes the gaps measured after R33 (0.5 ps each way), which centres the window.
+     - the sign-off's ``slack`` at the top, ``make flat-timing``

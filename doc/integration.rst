@@ -270,8 +270,11 @@ DEF.
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the level's own registers,
-and all minimum delays are 0. At each level the inputs are driven by
+The budgets count from the mean clock arrival at the level's own registers.
+Minimum delays are 0, except at the partitions' inputs that another level's
+register launches, which arrive no earlier than 10 ps after the mean, and at
+the sequencer's ``exp_ready``, whose -10 ps keeps 10 ps of hold inside the
+sequencer for the top's window around its buffer (see below). At each level the inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and the outputs are loaded with 5 fF. Timing uses a
 derate of 0.95 early and 1.05 late, and inside the partitions the SRAM cells
 take 0.90 and 1.10 because their view is typical only.
@@ -315,6 +318,11 @@ Inside a partition every port is registered. An input budget covers the
 sender's clock to output, the top's wire and the offset of the port register
 from the top's mean arrival, and an output budget covers the wire, that
 offset and the receiver's setup (*Ferret-TMR plan*, section Port budgets).
+The 10 ps minimum of the inputs from other levels rests on the sender. A
+shard's earliest output leaves 43.6 ps after its latest reference register at
+the fast corner (its fast timing view), and the port registers of every level
+lie within 30 ps of the top's mean, which ``make check-port-skew`` holds.
+Inputs from the top's own pins, and the scan inputs, keep 0.
 
 .. table:: Partition ports (maximum delay outside the partition, all on ``clk``)
 

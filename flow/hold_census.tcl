@@ -233,6 +233,22 @@ foreach chain $chains {
 set chains $sorted
 
 # Hold slack at each class's endpoints under one setting
+# Earliest arrival at a pin, over both edges
+proc earliest {pin} {
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+
+# Delay that a chain adds ahead of one sink on the routed parasitics: from
+# the first buffer's input to the sink, less the wire the sink would keep
+proc chain_delay {inst sink} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [get_pins [list [$inst getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  return [expr {[earliest [pin_of $sink]] - [earliest $input]}]
+}
+
 proc class_slacks {chains} {
   set result {}
   foreach chain $chains {
@@ -243,6 +259,9 @@ proc class_slacks {chains} {
         dict lappend result $class [get_property $path slack]
         dict set ::endpoint_slack [join $sink /] $::setting_name [get_property $path slack]
         dict set ::endpoint_slack [join $sink /] class $class
+        if {$::setting_name eq "signoff"} {
+          dict set ::endpoint_slack [join $sink /] chain_delay [chain_delay $inst $sink]
+        }
       }
     }
   }
@@ -275,7 +294,7 @@ set no_clock_derate [class_slacks $chains]
 set_timing_derate -clock -early 0.95
 set_timing_derate -clock -late 1.05
 
-# Placement estimates, as the tree stage reads them, with and without the buffers
+# Placement estimates, as the tree stage reads them
 set_wire_estimates
 estimate_parasitics -placement
 set setting_name placement
@@ -288,19 +307,11 @@ foreach chain $chains {
 }
 close $detail
 
-set names {}
-foreach inst $holds {
-  lappend names [$inst getName]
-}
-remove_buffers {*}$names
-estimate_parasitics -placement
-set setting_name without
-set without [class_slacks $chains]
 
 # Report
 set report [open $out.txt w]
 puts $report "hold census: $::env(LEVEL), mode $mode, corner $corner, [llength $holds] hold buffers in [llength $chains] chains"
-puts $report [format "%-15s %8s %7s %10s %10s %10s %10s %10s" class buffers chains endpoints "signoff" "no_clk_drt" "placement" "pl_without"]
+puts $report [format "%-15s %8s %7s %10s %10s %10s %10s" class buffers chains endpoints "signoff" "no_clk_drt" "placement"]
 foreach class $classes {
   set count 0
   set chain_count 0
@@ -311,7 +322,7 @@ foreach class $classes {
     }
   }
   set columns {}
-  foreach setting [list $signoff $no_clock_derate $placement $without] {
+  foreach setting [list $signoff $no_clock_derate $placement] {
     set values [expr {[dict exists $setting $class] ? [dict get $setting $class] : {}}]
     lappend columns [summary $values]
   }
@@ -321,16 +332,16 @@ foreach class $classes {
     lassign $column n worst mean median
     lappend cells "$worst/$mean"
   }
-  puts $report [format "%-15s %8d %7d %10s %10s %10s %10s %10s" $class $count $chain_count $endpoint_count {*}$cells]
+  puts $report [format "%-15s %8d %7d %10s %10s %10s %10s" $class $count $chain_count $endpoint_count {*}$cells]
 }
-puts $report "columns: worst/mean hold slack in ps at the class's endpoints: sign-off setting; clock-path derate off; placement estimates; placement estimates without hold buffers"
+puts $report "columns: worst/mean hold slack in ps at the class's endpoints: sign-off setting; clock-path derate off; placement estimates"
 close $report
 
 set table [open $out.csv w]
-puts $table "sink,class,signoff,no_clock_derate,placement,without"
+puts $table "sink,class,signoff,no_clock_derate,placement,chain_delay"
 dict for {sink values} $endpoint_slack {
   set row [list $sink [dict get $values class]]
-  foreach setting {signoff no_clock_derate placement without} {
+  foreach setting {signoff no_clock_derate placement chain_delay} {
     lappend row [expr {[dict exists $values $setting] ? [format %.1f [dict get $values $setting]] : ""}]
   }
   puts $table [join $row ,]

@@ -151,6 +151,46 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0
      - 
 
+   * - Hold attempt 1: margins from the recorded gaps, 10 ps minimum budgets (*Hold buffers and the sequencer's area*)
+     - a7a51d1 with the flow change
+     - shard / sequencer / top
+     - GDS, not signed off
+     - +12.8 / +23.1 / +15.2
+     - 0 / 0 / 0
+     - +10.7 / +2.8 / -3.9
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 12,331 / 9,018 / 85,512
+   * - Hold attempt 2: no padding, delay cells for hold (*Hold buffers and the sequencer's area*)
+     - 57901af
+     - shard / sequencer / top
+     - GDS, whole sign-off of each level (PASS)
+     - +14.8 / +25.6 / +15.2 (sign-off +15.7 / +34.2 / +15.5)
+     - 0 / 0 / 0
+     - +9.1 / +2.5 / +1.8 (sign-off +7.2 / +2.7 / +1.4)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 12,293 / 8,891 / 85,303
+   * - Hold attempt 3: placer's buffering dropped, BUFx8 leaves (*Hold buffers and the sequencer's area*)
+     - 57901af with the flow change
+     - shard / sequencer / top
+     - GDS, not signed off
+     - +13.4 / +20.0 / -6.8
+     - 0 / 0 / 
+     - +6.7 / +6.0 / +5.0
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 12,267 / 8,869 / 85,332
+   * - Final layouts of Release 1.1, whole sign-off with record
+     - 54bd991
+     - shard / sequencer / top
+     - GDS, whole sign-off of each level
+     - +14.8 / +25.6 / +12.7 (sign-off +15.7 / +34.2 / +13.1)
+     - 0 / 0 / 0
+     - +9.1 / +2.5 / +5.4 (sign-off +7.2 / +2.7 / +3.1)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 12,293 / 8,891 / 85,302
 Records:
 
 - *First synthesis and the choice of WAYS*
@@ -168,6 +208,8 @@ Records:
 - *Release 1.0*
 - *Port-register skew and hand-off pessimism*
 - *Shapes outside the outline*
+- *Hold buffers and the sequencer's area*
+- *The shard's own testbench*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed

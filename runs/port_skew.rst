@@ -72,8 +72,8 @@ At the fast corner the eastern pins stand 10.2 and 10.5 ps before
 ``u_shard0``'s on the extracted layout of Release 1.0, and within 3 ps of it
 on 807a7d1.
 
-The ECO stage adds 1.5 ps to the eastern shards' lead. It sizes the driver of the sequencer's ``clk``
-pin for the ``exp_ready`` windows, and in the new tree that driver
+The ECO stage adds 1.5 ps to the eastern shards' lead. It sizes the driver
+of the sequencer's ``clk`` pin for the ``exp_ready`` windows, and in the new tree that driver
 (``clkbuf_leaf_2_clk``, BUFx12f to BUFx5) is a sibling of the eastern
 shards' leaves, so its smaller input speeds up their common parent. With the
 BUFx12f swapped back the eastern pins come 1.5 ps later at the slow corner.
@@ -94,25 +94,18 @@ The fix
 No setting of the top's grid, pins or floorplan removes the cause, which is
 that the tree is balanced on estimates and never checked against the routed
 wires. The ECO stage already sizes one clock driver on the extracted layout,
-the sequencer's. The same step can even out the shards: every shard has the
-same view, so each shard's ``clk`` driver takes the size, no wider than its
-place, that brings its pin nearest the latest shard pin at the slow corner,
-with the pin's slew at most 40 ps. This change to ``flow/eco.tcl`` is not in
-the flow yet. We ran it on a copy of the layout of 63425b6 (whose top equals
-that of 43a889f up to its route stage)::
+the sequencer's, and it now sizes the shards' too. We first tried evening the
+shards out among themselves: each shard's ``clk`` driver took the size, no
+wider than its place, that brought its pin nearest the latest shard pin at the
+slow corner, with the pin's slew at most 40 ps. On a copy of the layout of
+63425b6 (whose top equals that of 43a889f up to its route stage) that gave::
 
   make final-ferret_tmr THREADS=4
   make flat-timing check-port-skew
   signoff run signoff/ferret_tmr.toml --only parasitics,slack,clocks,electrical
 
-It gave ``u_shard1`` and ``u_shard2`` a BUFx4 (was BUFx8) and ``u_shard3`` a
-BUFx4f (was BUFx6f), and kept BUFx8 at ``u_shard0``::
-
-  eco: u_shard1/clk is driven by BUFx4_ASAP7_75t_R, 3.1 ps before the latest shard clock pin
-  eco: u_shard2/clk is driven by BUFx4_ASAP7_75t_R, 3.8 ps before the latest shard clock pin
-
 =====================================  ==============  ==============  ==============
-Figure                                 807a7d1         43a889f         ECO change
+Figure                                 807a7d1         43a889f         shards evened
 =====================================  ==============  ==============  ==============
 port registers from the mean, slow     13.5 ps         20.0 ps         10.3 ps
 port registers from the mean, fast     11.8 ps         14.6 ps         9.8 ps
@@ -122,21 +115,32 @@ flat timing: setup slow / hold fast    +24.6 / +9.8    +24.9 / +9.2    +19.5 / +
 sign-off: setup / hold (ps)            +21.4 / +9.8    +19.0 / +9.7    +18.8 / +9.7
 =====================================  ==============  ==============  ==============
 
-The port registers of every level now lie within 10.3 ps of the top's mean at
-both corners (``make check-port-skew``). The sign-off's ``parasitics``,
-``slack``, ``clocks`` and ``electrical`` checks passed on the changed layout,
-with the top's own clock skew (8.2 ps) and port-register skew (4.3 ps) as at
-Release 1.0::
+The sign-off's ``parasitics``, ``slack``, ``clocks`` and ``electrical``
+checks passed on that layout. On the layouts with hold repaired without
+padding (run record *Hold buffers and the sequencer's area*), whose top tree
+came out otherwise, the same step left every shard 12 ps early and the port
+registers within 19.4 ps: evening the shards out removes their spread, not
+their common lead. The step therefore aims each shard at the top's own mean.
+The slow view's session of each partition writes the mean latency from the
+partition's clock pin to its registers (``wheel_shard_slow.latency``, 231.1 ps
+on the final shard), and each shard's driver takes the size that brings the
+pin nearest the top's mean arrival less that latency. On the layouts of
+Release 1.1 every shard's driver came to BUFx4, the smallest that keeps the
+pin's slew within 40 ps::
 
-  PASS  slack        42 of 42 items passed, 160 s
-  PASS  clocks       16 of 16 items passed, 1347 s
-  figures: period_ns=0.833 setup_slack_ns=0.018805 hold_slack_ns=0.009718
+  eco: top registers' mean arrival 532.9 ps, shard latency 231.1 ps
+  eco: u_shard1/clk is driven by BUFx4_ASAP7_75t_R, its registers -10.5 ps from the top's mean
+  eco: u_shard2/clk is driven by BUFx4_ASAP7_75t_R, its registers -11.8 ps from the top's mean
 
-Flat setup fell to +19.5 ps on ``exp_ready[0]``, whose budget in flat timing counts from the register
-nearest the mean of every level's registers (run record *Top IR drop*).
-That mean moved 3.8 ps later with the shards' registers, and the latest
-arrival at its reference register 4.9 ps. The top's own sign-off budget
-counts from the top's own registers, which did not move.
+The estimate in the ECO uses the shard's latency from an ideal clock edge,
+where the top drives the pin with 40 ps of slew, so flat timing puts the
+shards 5 to 10 ps later than the ECO's figure. On the final layouts
+(``make flat-timing check-port-skew``) the port registers of every level lie
+within 15.6 ps of the top's mean at the slow corner and 12.4 ps at the fast,
+``u_shard0`` farthest and late, against 26.0 ps on the same layouts with the
+drivers as the tree left them. Flat setup fell to +8.9 ps on ``exp_ready[5]``,
+whose budget in flat timing counts from the register nearest the mean of
+every level's registers, which moved later with the shards.
 
 Hand-off output pessimism
 -------------------------
@@ -205,8 +209,8 @@ outputs that carry it in the integration notes.
 Not checked
 -----------
 
-The ECO change was run on the top alone. Its layout went through the final
-stage, flat timing and the sign-off's timing checks, but not through GDS, the
-whole sign-off or the hand-off, and its hand-off losses were not measured. The
-``shift`` mode gave the same port-register figures as ``func`` in each flat
-run.
+The first form of the step, which evened the shards out, went through the
+final stage, flat timing and the sign-off's timing checks on the copy of the
+release layout only. The form in the flow went through the whole sign-off and
+the hand-off of Release 1.1 (run record *Release 1.1*). The ``shift`` mode
+gave the same port-register figures as ``func`` in each flat run.

@@ -11,7 +11,7 @@ from collections import defaultdict
 
 CLASSES = ["port", "partition", "sram", "scan_hop", "register_unit", "register_cross", "unconstrained"]
 UNCERTAINTY_PS = 8.0
-SETTINGS = ("signoff", "no_clock_derate", "placement", "without")
+SETTINGS = ("signoff", "no_clock_derate", "placement", "chain_delay")
 
 
 def mean(values):
@@ -50,7 +50,7 @@ def main():
             print(f"hold census: {row['sink']} has no path in every setting")
             return 1
         values = {name: float(row[name]) for name in SETTINGS}
-        values["bought"] = values["placement"] - values["without"]
+        values["bought"] = values["chain_delay"]
         values["unbuffered"] = values["signoff"] - values["bought"]
         slacks[row["class"]].append(values)
 
@@ -75,7 +75,8 @@ def main():
               f"{bought:>7.1f} {derate:>7.1f} {estimate:>9.1f}")
     print(f"total hold buffers {total}")
     print(f"need: endpoints whose hold would fail sign-off without the buffers. with, without: sign-off's hold "
-          f"slack, the latter less the delay that the buffers add on placement estimates. derate: slack lost "
+          f"slack, the latter less the delay from the chain's input to the endpoint on the routed parasitics "
+          f"(bought). derate: slack lost "
           f"to the 5% derate on the clock paths. estimate: sign-off less placement estimates, on the same "
           f"netlist. Every slack already carries the {UNCERTAINTY_PS:.0f} ps hold uncertainty.")
     return 0
