@@ -1,44 +1,44 @@
 name,figure,value
 expiry_sequencer,bench_expiries_per_kcycle,8000
 expiry_sequencer,bench_requests_per_kcycle,1618
-expiry_sequencer,cell_area_um2,6278.28
+expiry_sequencer,cell_area_um2,5939.32
 expiry_sequencer,core_area_um2,11549.1
 expiry_sequencer,die_area_um2,11740.1
 expiry_sequencer,excepted_endpoints,0
 expiry_sequencer,exceptions,2
-expiry_sequencer,hold_slack_ns,0.011534
+expiry_sequencer,hold_slack_ns,0.002701
 expiry_sequencer,period_ns,0.833
-expiry_sequencer,power_mw,35.227
-expiry_sequencer,setup_slack_ns,0.027728
+expiry_sequencer,power_mw,35.2082
+expiry_sequencer,setup_slack_ns,0.034179
 expiry_sequencer,synth_cells,31986
 expiry_sequencer,timed_endpoints,34816
-expiry_sequencer,wire_length_um,282593
+expiry_sequencer,wire_length_um,275703
 ferret_tmr,bench_expiries_per_kcycle,8000
 ferret_tmr,bench_requests_per_kcycle,1618
-ferret_tmr,cell_area_um2,4462.44
+ferret_tmr,cell_area_um2,4355.96
 ferret_tmr,core_area_um2,107244
 ferret_tmr,die_area_um2,107462
 ferret_tmr,excepted_endpoints,264
 ferret_tmr,exceptions,8
-ferret_tmr,hold_slack_ns,0.009718
+ferret_tmr,hold_slack_ns,0.003118
 ferret_tmr,max_delays_ns,0.833
 ferret_tmr,period_ns,0.833
-ferret_tmr,power_mw,264.166
-ferret_tmr,setup_slack_ns,0.01895
+ferret_tmr,power_mw,279.938
+ferret_tmr,setup_slack_ns,0.013138
 ferret_tmr,synth_cells,20201
 ferret_tmr,timed_endpoints,27274
-ferret_tmr,wire_length_um,525209
+ferret_tmr,wire_length_um,526958
 wheel_shard,bench_expiries_per_kcycle,72
 wheel_shard,bench_requests_per_kcycle,351
-wheel_shard,cell_area_um2,2805.53
+wheel_shard,cell_area_um2,2736.64
 wheel_shard,core_area_um2,17032.8
 wheel_shard,die_area_um2,17269.4
 wheel_shard,excepted_endpoints,0
 wheel_shard,exceptions,2
-wheel_shard,hold_slack_ns,0.011217
+wheel_shard,hold_slack_ns,0.00722
 wheel_shard,period_ns,0.833
-wheel_shard,power_mw,58.0383
-wheel_shard,setup_slack_ns,0.008559
+wheel_shard,power_mw,57.9623
+wheel_shard,setup_slack_ns,0.015742
 wheel_shard,synth_cells,14525
 wheel_shard,timed_endpoints,18726
-wheel_shard,wire_length_um,220494
+wheel_shard,wire_length_um,218837
