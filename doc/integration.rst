@@ -66,8 +66,8 @@ partition on M7 only. The top's abstract blocks M1 to M8 over the whole die.
 Its only supply pins are its vertical M9 straps, and M9 is free between them.
 The M1, M2 and M8 shapes that the top's DEF also lists as supply pins are the
 ends of rails and straps at the die edge, and the abstract leaves them out.
-Note that the M9 straps, and with them the blockage, reach 9 nm past the
-north and south edges, as they do in the GDS.
+Every shape of every level's GDS lies inside its outline, which ``make
+check-outline-LEVEL`` checks (run record *Shapes outside the outline*).
 
 Timing views
 ~~~~~~~~~~~~
@@ -91,7 +91,7 @@ corner. Both are timed from the clock edge at the ``clk`` pin, with no
 driver, port delay or uncertainty and 5 fF on the outputs. A negative setup
 figure means that the data may arrive after the edge at the pin, because
 the capturing register's clock comes later through the top's tree. For
-example, ``req_valid[0]`` may arrive up to 205.6 ps after the edge at the
+example, ``req_valid[0]`` may arrive up to 162.9 ps after the edge at the
 slow corner. ``make handoff-view-check`` fails when a figure differs from
 flat timing by more than 5 ps, and ``make check-view-case`` shows it failing
 on the fast view held to the slow corner's flat figures.
@@ -101,23 +101,23 @@ on the fast view held to the slow corner's flat figures.
    ================  =====================  ==========  ======  =======  =====
    Pin               Figure                 Flat, slow  Slow    Typical  Fast
    ================  =====================  ==========  ======  =======  =====
-   ``req_valid[0]``  setup                  -168.5      0.0     0.0      0.0
-   ``req_valid[0]``  hold                   388.0       0.0     0.0      0.0
-   ``rsp_valid[0]``  clock to output, max   759.9       +0.7    +0.4     +0.7
-   ``rsp_valid[0]``  clock to output, min   651.0       -0.1    -0.3     -0.3
-   ``exp_ready[0]``  setup                  -124.5      -0.9    -1.0     -0.8
-   ``exp_ready[0]``  hold                   364.5       +1.2    +1.3     +1.2
-   ``exp_valid[0]``  clock to output, max   715.9       +2.5    +2.0     +1.7
-   ``exp_valid[0]``  clock to output, min   611.3       +0.9    +1.1     +0.8
+   ``req_valid[0]``  setup                  -162.9      0.0     0.0      0.0
+   ``req_valid[0]``  hold                   391.7       0.0     0.0      0.0
+   ``rsp_valid[0]``  clock to output, max   749.5       +0.7    +0.5     +0.5
+   ``rsp_valid[0]``  clock to output, min   651.5       -0.2    -0.3     -0.2
+   ``exp_ready[0]``  setup                  -125.8      -0.9    -1.1     -0.9
+   ``exp_ready[0]``  hold                   381.9       +1.4    +1.4     +1.3
+   ``exp_valid[0]``  clock to output, max   720.8       +2.9    +2.1     +1.9
+   ``exp_valid[0]``  clock to output, min   616.4       +1.0    +1.2     +1.1
    ================  =====================  ==========  ======  =======  =====
 
 The west pins meet the top's own registers, and the view matches flat timing
 there. The east pins stand on the sequencer's pins, so their figures pass
 through the sequencer's view inside the top's view and differ by up to
-2.5 ps. The minimum clock to output of ``exp_valid[0]`` is up to 1.1 ps later
+2.9 ps. The minimum clock to output of ``exp_valid[0]`` is up to 1.2 ps later
 in the view than in flat timing, which is that much optimistic for the
 chip's hold. The figures come from ``make handoff-view-check`` on the final
-layouts of Release 1.0 (commit 43a889f).
+layouts of Release 1.1 (commit 73da158).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -143,9 +143,9 @@ output             less the earliest        less the latest
 =================  =======================  ========================
 
 For example, in ``ferret_tmr.func.slow.sdc`` the reference register of
-``clk`` is reached at 453.5 ps earliest and 523.5 ps latest (the mean of the
-top's own registers is 488.5 ps), so the west inputs' 375 ps becomes
-``-max [expr {375 + 523.5}]`` and their minimum ``-min [expr {0 + 453.5}]``.
+``clk`` is reached at 460.4 ps earliest and 529.2 ps latest (the mean of the
+top's own registers is 494.8 ps), so the west inputs' 375 ps becomes
+``-max [expr {375 + 529.2}]`` and their minimum ``-min [expr {0 + 460.4}]``.
 Arrivals are rounded to 0.1 ps away from the optimistic side. They differ by
 corner but not by mode, since scan shift only changes the clocks' periods
 and the case analysis.
@@ -155,10 +155,10 @@ and the case analysis.
    ======================  ==============  ==============  ==============
    Level                   Slow            Typical         Fast
    ======================  ==============  ==============  ==============
-   ``wheel_shard``         210.2 to 247.1  148.4 to 173.1  113.5 to 131.9
-   ``expiry_sequencer``    225.7 to 268.7  160.3 to 188.8  123.8 to 145.2
-   ``ferret_tmr``          453.5 to 523.5  323.3 to 372.5  249.6 to 287.3
-   ``ferret_tmr``, pclk    162.4 to 186.9  114.4 to 131.5  88.0 to 101.0
+   ``wheel_shard``         210.5 to 247.2  148.2 to 173.6  113.6 to 132.1
+   ``expiry_sequencer``    225.6 to 265.6  158.6 to 188.1  122.7 to 144.6
+   ``ferret_tmr``          460.4 to 529.2  327.2 to 375.5  252.1 to 288.6
+   ``ferret_tmr``, pclk    162.2 to 186.4  114.5 to 131.4  88.0 to 101.1
    ======================  ==============  ==============  ==============
 
 ``make handoff-sdc-LEVEL`` times the final layout under the closure file and
@@ -173,19 +173,22 @@ written files are pessimistic on outputs by at most this much:
    ====================  ====  =======  ====  ===========
    Level                 Slow  Typical  Fast  Port checks
    ====================  ====  =======  ====  ===========
-   ``wheel_shard``       18.6  18.9     8.9   1,134
-   ``expiry_sequencer``  42.7  18.6     21.0  3,320
-   ``ferret_tmr``        60.5  29.3     37.4  3,176
+   ``wheel_shard``       18.6  19.5     8.9   1,134
+   ``expiry_sequencer``  26.1  29.2     21.7  3,320
+   ``ferret_tmr``        52.7  37.4     24.5  3,176
    ====================  ====  =======  ====  ===========
 
 The figures are those of ``make handoff`` on the final layouts of Release
-1.0 (commit 43a889f; the partitions' layouts equal those of 8c70102), in both
-modes alike.
+1.1 (commit 73da158), in both modes alike. At the slow corner the top's
+reference register of ``clk`` is ``g_ingress[3].u_ingress.entry_data[1][34]``,
+and the largest losses fall on ``req_ready`` (52.7 ps), the responses
+(43.8 ps), ``scan_out`` (29.1 ps), the APB outputs (24.2 ps) and the east
+outputs (21.2 ps).
 
 The loss falls on the outputs whose launching registers share most of the
 reference register's clock path, and it moves with the tree, since the
 reference is whichever register lies nearest the mean. At the slow corner of
-Release 1.0 the reference register of ``clk`` is
+Release 1.0 the reference register of ``clk`` was
 ``g_ingress[6].u_ingress.entry_data[3][58]``, and the ``req_ready`` registers
 of ingress 4 to 7 hang below the buffer just above its leaf
 (``clkbuf_8_14__f_clk``). Closure credits those four outputs 60.4 ps of
@@ -223,22 +226,22 @@ the worst at the fast corner, in flat timing with the closure constraints.
    ====================  ======================  ================================================  ======  ==========  =========
    Level                 Input                   Drives before a flop                              Budget  Setup (ps)  Hold (ps)
    ====================  ======================  ================================================  ======  ==========  =========
-   ``wheel_shard``       ``rsp_ready``           the response queue's pop, which shifts all four   450 ps  +159.5      +92.5
+   ``wheel_shard``       ``rsp_ready``           the response queue's pop, which shifts all four   450 ps  +173.0      +83.0
                                                  entries and their occupancy flags
-   ``wheel_shard``       ``exp_ready``           the load enable of the expiry output register     450 ps  +35.5       +136.7
+   ``wheel_shard``       ``exp_ready``           the load enable of the expiry output register     450 ps  +100.6      +103.4
                                                  (valid, mask, data, late flag) and the skid
                                                  register's valid flag
-   ``expiry_sequencer``  ``exp_ready[q]``        the port queue's head pop (read pointer, count),  450 ps  +24.9       +9.2
+   ``expiry_sequencer``  ``exp_ready[q]``        the port queue's head pop (read pointer, count),  450 ps  +8.9        +8.0
                                                  the east output register's choice between its
                                                  ready and stalled next state, the expiry count
-   ``expiry_sequencer``  ``shard_exp_valid[s]``  the take of a beat, which loads a beat slot       450 ps  +119.7      +102.4
+   ``expiry_sequencer``  ``shard_exp_valid[s]``  the take of a beat, which loads a beat slot       450 ps  +132.9      +100.1
                                                  (events, port decode, pending lanes) and sets
                                                  the slot choice and the next ready
-   ``wheel_shard``       ``req_valid``           the request input queue's push (count, write      450 ps  +179.7      +95.4
+   ``wheel_shard``       ``req_valid``           the request input queue's push (count, write      450 ps  +223.9      +72.5
                                                  pointer, entry enables)
-   ``wheel_shard``       ``ring_in_valid``       the ring station's input queue push, as above     450 ps  +119.0      +102.0
-   ``wheel_shard``       ``tick_now``            an incrementer into the tick scan's next time     450 ps  +117.2      +114.6
-   ``expiry_sequencer``  ``shard_exp_data``      the one-hot decode of each event's port field     450 ps  +87.9       +80.7
+   ``wheel_shard``       ``ring_in_valid``       the ring station's input queue push, as above     450 ps  +137.2      +94.0
+   ``wheel_shard``       ``tick_now``            an incrementer into the tick scan's next time     450 ps  +131.3      +90.4
+   ``expiry_sequencer``  ``shard_exp_data``      the one-hot decode of each event's port field     450 ps  +110.7      +74.4
                                                  (bits 37 to 39 of each lane) into the beat slot
    ====================  ======================  ================================================  ======  ==========  =========
 
@@ -249,12 +252,12 @@ from the crossbar's output register, a shard's ``exp_ready`` and ``tick_now``
 from registers of the sequencer, ``ring_in_valid`` from the preceding shard's
 ring output register, and ``shard_exp_valid`` and ``shard_exp_data`` from the
 shard's expiry output register. ``exp_ready[q]`` is the top's own east pin,
-so its figure includes the top's 420 ps budget. Its setup slack of 24.9 ps
-at ``exp_ready[0]`` and hold slack of 9.2 ps at ``exp_ready[4]`` are also the
-worst of flat timing as a whole (``make flat-timing``, run record *Flat
-timing on the final layouts*). The figures come from the flat part of ``make
-handoff-view-check`` on the layouts of Release 1.0 (commit 43a889f), which
-reads every level as ``make flat-timing`` does.
+so its figure includes the top's 420 ps budget. Its setup slack of 8.9 ps
+at ``exp_ready[5]`` is also the worst of flat timing as a whole (``make
+flat-timing``, run record *Flat timing on the final layouts*), and its hold
+slack is 8.0 ps at ``exp_ready[7]``. The figures come from the flat part of
+``make handoff-view-check`` on the layouts of Release 1.1 (commit 73da158),
+which reads every level as ``make flat-timing`` does.
 
 Placement of the partitions
 ---------------------------
@@ -347,10 +350,11 @@ that holds one buffer for each port, so the sequencer takes the top's 420 ps
 and adds 30 ps for the offset of its port registers from the top's mean
 arrival. That leaves nothing for the buffer itself. On ``exp_ready``, whose
 path into the sequencer is combinational, the top therefore sizes each buffer
-and the driver of the sequencer's ``clk`` pin in its ECO stage, and sign-off
-reads +13.6 ps of setup and +9.3 ps of hold on the worst of them (run record
-*Top closure*). A sequencer with its ``exp_ready`` budget raised by the
-buffer's 17 to 37 ps would give the top that much more.
+and the driver of the sequencer's ``clk`` pin in its ECO stage, and the
+sequencer keeps 10 ps of hold on its ``exp_ready`` paths by a minimum budget
+of -10 ps. Sign-off reads +13.1 ps of setup and +5.5 ps of hold on the worst
+of them at Release 1.1. A sequencer with its ``exp_ready`` budget raised by
+the buffer's 17 to 37 ps would give the top that much more.
 
 Pin orders
 ----------
@@ -443,17 +447,20 @@ for one access per cycle (*Ferret-TMR plan*, section Power).
 =====================  =========  ============  ============
 Level                  Power      Drop ``VDD``  Drop ``VSS``
 =====================  =========  ============  ============
-``wheel_shard``        54.1 mW    0.69%         0.69%
-``expiry_sequencer``   35.2 mW    0.49%         0.41%
-``ferret_tmr``         264.2 mW   1.37%         1.34%
+``wheel_shard``        58.0 mW    0.70%         0.70%
+``expiry_sequencer``   35.2 mW    0.50%         0.42%
+``ferret_tmr``         279.9 mW   1.47%         1.43%
 =====================  =========  ============  ============
 
-The figures are those of the levels' sign-off runs (run record *Top IR
-drop*). The top's worst nodes are the centres of the shards, where the
-analysis draws each shard's whole current from one point on each pin row, so
-the top has an M7 pair over each of those lines. A cell in a shard sees at
-most the sum, 1.37% + 0.69% = 2.06% on ``VDD`` and 1.34% + 0.69% = 2.03% on
-``VSS``, within the specification's 3% and within the split.
+The figures are those of the levels' sign-off runs on the layouts of
+Release 1.1. A shard's power is that of its own testbench's workload, which
+drives it harder than the top's (run record *The shard's own testbench*), and
+the top takes each shard's power from that run. The top's worst nodes are
+the centres of the shards, where the analysis draws each shard's whole
+current from one point on each pin row, so the top has an M7 pair over each
+of those lines (run record *Top IR drop*). A cell in a shard sees at most the
+sum, 1.47% + 0.70% = 2.17% on ``VDD`` and 1.43% + 0.70% = 2.13% on ``VSS``,
+within the specification's 3% and within the split.
 
 Clocking at the boundary
 ------------------------
@@ -485,12 +492,12 @@ above:
    =======  ==============  ==============
    Corner   ``clk``         ``pclk``
    =======  ==============  ==============
-   slow     413.7 to 480.8  141.8 to 149.7
-   typical  309.2 to 349.1  106.4 to 112.2
-   fast     241.3 to 274.1  84.1 to 89.1
+   slow     431.8 to 493.3  139.6 to 149.8
+   typical  323.4 to 360.0  105.3 to 112.7
+   fast     253.1 to 281.6  83.9 to 89.7
    =======  ==============  ==============
 
-These come from the top's pin tables of ``make handoff`` at commit 43a889f. The
+These come from the top's pin tables of ``make handoff`` at commit 73da158. The
 chip's own paths to the top's ports can be timed with the view, or budgeted
 against the hand-off constraints, whose numbers give the arrival at the top's
 reference registers directly.
@@ -502,10 +509,6 @@ flat-timing``) checks the 30 ps rule across both levels.
 Open items
 ----------
 
-- The sequencer fills 76.8% of its free area against the project's own 72%
-  limit (run record *Release 1.0*).
-- At a release the shard's mutants count the top testbench alone, which
-  catches 21 of 30 against 26, so the shard fails ``signoff run --release``.
-- Port registers of every level lie within 20.0 ps of the top's mean arrival
-  at both corners in flat timing (run record *Flat timing on the final
-  layouts*).
+- The sequencer fills 72.7% of its free area against the project's own 72%
+  limit, after three attempts (run record *Hold buffers and the sequencer's
+  area*).

@@ -191,6 +191,16 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 12,293 / 8,891 / 85,302
+   * - Release 1.1: make signoff from a clean checkout, then the release bars (*Release 1.1*)
+     - 73da158
+     - shard / sequencer / top
+     - GDS, whole sign-off and release bars, SIGNOFF PASS at every level in both
+     - +14.8 / +25.6 / +12.7 (sign-off +15.7 / +34.2 / +13.1, flat +8.9)
+     - 0 / 0 / 0
+     - +9.1 / +2.5 / +5.4 (sign-off +7.2 / +2.7 / +3.1, flat +4.9)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 12,293 / 8,891 / 85,302
 Records:
 
 - *First synthesis and the choice of WAYS*
@@ -210,12 +220,12 @@ Records:
 - *Shapes outside the outline*
 - *Hold buffers and the sequencer's area*
 - *The shard's own testbench*
+- *Release 1.1*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
 levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
-``ferret_tmr_routed.png``, all of the layouts of Release 1.0 (commit
-43a889f; the partitions' layouts equal those of 8c70102).
-``ferret_tmr_congestion.png`` is the top's congestion after global route at
-Release 1.0, and ``expiry_sequencer_congestion.png`` the sequencer's at
-44.010 um (commit e23768e), both drawn by ``flow/congestion_map.py``.
+``ferret_tmr_routed.png``, all of the layouts of Release 1.1 (commit
+73da158). ``ferret_tmr_congestion.png`` is the top's congestion after global
+route at Release 1.1, and ``expiry_sequencer_congestion.png`` the sequencer's
+at 44.010 um (commit e23768e), both drawn by ``flow/congestion_map.py``.

@@ -7,8 +7,8 @@ constraints at one corner and mode a session, as sign-off does. It is the one
 view that sees the partitions' clock trees and ports together, so it checks
 the budgets that each level was closed to separately.
 
-The figures come from the release run of ``make signoff`` at commit 43a889f
-(run record *Release 1.0*), which ran these two steps after the sign-off::
+The figures come from the release run of ``make signoff`` at commit 73da158
+(run record *Release 1.1*), which ran these two steps after the sign-off::
 
   make flat-timing
   make -k check-targets
@@ -19,37 +19,42 @@ Worst slack
 ======  ======  =============  =============
 Mode    Corner  Setup (ps)     Hold (ps)
 ======  ======  =============  =============
-func    slow    +24.9          +20.5
-func    fast    +198.9         +9.2
-shift   slow    +583.1         +20.5
-shift   fast    +711.8         +9.2
+func    slow    +8.9           +17.9
+func    fast    +183.1         +4.9
+shift   slow    +579.8         +17.9
+shift   fast    +711.9         +4.9
 ======  ======  =============  =============
 
-TNS is 0 in every run. The worst setup path at the slow corner and the worst
-hold path at the fast corner start at an ``exp_ready`` port and end in the
-sequencer, whose queue takes ``exp_ready`` before a flop (see *Ferret-TMR
-integration notes*). Excerpts from ``build/flat/func_slow.paths.txt`` and
-``func_fast.paths.txt``::
+TNS is 0 in every run. The worst setup path at the slow corner starts at an
+``exp_ready`` port and ends in the sequencer, whose queue takes ``exp_ready``
+before a flop (see *Ferret-TMR integration notes*). Its budget in flat timing
+counts from the register nearest the mean of every level's registers, which
+the shards' clock drivers moved later (run record *Port-register skew and
+hand-off pessimism*). The worst hold path at the fast corner lies inside the
+sequencer, where the sequencer's own sign-off reads +2.7 ps. Excerpts from
+``build/flat/func_slow.paths.txt`` and ``func_fast.paths.txt``::
 
-  Startpoint: exp_ready[0] (input port clocked by clk)
-  Endpoint: u_sequencer/g_queue[0].u_queue.exp_data[0]$_DFFE_PP_
+  Startpoint: exp_ready[5] (input port clocked by clk)
+  Endpoint: u_sequencer/g_queue[5].u_queue.exp_data[45]$_DFFE_PP_
   Path Type: max
-                        420.0  938.0 v input external delay
-                              1207.7   data arrival time
-                        -24.2 1232.7   library setup time
-                                24.9   slack (MET)
+                        420.0  952.1 ^ input external delay
+                              1226.1   data arrival time
+                        -32.5 1235.0   library setup time
+                                 8.9   slack (MET)
 
-  Startpoint: exp_ready[4] (input port clocked by clk)
-  Endpoint: u_sequencer/expired[4]$_DFF_P_
+  Startpoint: u_sequencer/u_merge_steer.select_slot[2]$_DFF_P_
+  Endpoint: u_sequencer/u_merge_steer.slot_event[2][1][3][43]$_DFFE_PP_
   Path Type: min
-                          0.0  247.7 v input external delay
-                               307.5   data arrival time
-                          4.1  298.4   library hold time
-                                 9.2   slack (MET)
+                               279.1   data arrival time
+                        -30.8  269.0   clock reconvergence pessimism
+                          5.2  274.2   library hold time
+                                 4.9   slack (MET)
 
-The worst hold path at the slow corner runs from ``req_data[664]`` to the
-port register of ingress 6 (+20.5 ps), and the worst setup path at the fast
-corner from ``exp_ready[3]`` into queue 3 (+198.9 ps).
+On Release 1.0 flat timing read +24.9 ps of setup and +9.2 ps of hold, with
+the hold limited by ``exp_ready[4]``. The sequencer's ``exp_ready`` paths now
+keep 10 ps of hold inside, and the top sizes their buffers on the gaps that
+sign-off showed after hold was repaired without padding (run record *Hold
+buffers and the sequencer's area*).
 
 Clock arrival at the port registers
 -----------------------------------
@@ -63,23 +68,20 @@ the all-register mean.
 Level            Registers  Slow mean   Slow skew     Fast mean   Fast skew
                             (ps)        (ps)          (ps)        (ps)
 ===============  =========  ==========  ============  ==========  ============
-``ferret_tmr``   985        488.6       -4.9, +4.6    268.7       -3.5, +5.0
-``u_shard0``     943        483.4       -10.4, +2.3   268.3       -4.6, +6.8
-``u_shard1``     943        473.9       -19.9, -7.2   258.5       -14.4, -3.1
-``u_shard2``     943        473.8       -20.0, -7.4   258.3       -14.6, -3.3
-``u_shard3``     943        479.5       -14.3, -1.6   266.2       -6.7, +4.6
-``u_sequencer``  3002       488.8       -6.6, +8.3    269.4       -3.6, +5.5
+``ferret_tmr``   985        494.5       -5.3, +3.8    270.2       -4.6, +2.6
+``u_shard0``     943        502.4       +2.2, +15.6   275.6       +0.9, +12.4
+``u_shard1``     943        493.9       -6.3, +7.2    271.7       -3.1, +8.5
+``u_shard2``     943        493.6       -6.6, +6.8    271.3       -3.4, +8.1
+``u_shard3``     943        500.0       -0.2, +13.3   273.2       -1.5, +10.0
+``u_sequencer``  3002       496.0       -5.3, +6.8    273.2       -1.4, +7.0
 ===============  =========  ==========  ============  ==========  ============
 
-The all-register mean is 488.5 ps at the slow corner and 268.4 ps at the
+The all-register mean is 494.8 ps at the slow corner and 270.3 ps at the
 fast. ``make check-port-skew`` holds the port registers of every level, mode
-and corner within 30 ps of the top's mean, and passes with 20.0 ps at most
-(``u_shard2``, slow), against 13.5 ps on the layout of 807a7d1. The eastern
-shards' registers now arrive earliest, because the tree built on this
-layout feeds the eastern shards through a branch that comes out faster once
-routed than its estimate (run record *Port-register skew and hand-off
-pessimism*). ``pclk`` reaches the top's 63 APB registers at 174.7 ps
-(slow) within 1.1 ps.
+and corner within 30 ps of the top's mean, and passes with 15.6 ps at most
+(``u_shard0``, slow), against 20.0 ps at Release 1.0, when the eastern shards
+came earliest. ``pclk`` reaches the top's 63 APB registers at 174.4 ps (slow)
+within 1.6 ps.
 
 Not covered
 -----------

@@ -11,68 +11,83 @@ times, and `expiry_sequencer`.
 
 ![Routed top: four shards around the band, the sequencer on the east edge](runs/ferret_tmr_small.png)
 
-**Release 1.0 is commit 43a889f.** Every level gives SIGNOFF PASS on its
-final layout, in one `make signoff` from a clean checkout of that commit
-(run record *Release 1.0*). Two items stay open. The sequencer fills 76.8% of
-its free area against the project's own 72% limit, and at a release the
-shard's mutant bar counts the top testbench alone, which catches 21 of the
-30 drawn mutants against 26, so the shard fails `signoff run --release`
-while the sequencer and the top pass it. Both stand in `signoff/pending`.
+**Release 1.1 is commit 73da158.** Every level gives SIGNOFF PASS on its
+final layout, in one `make signoff` from a clean checkout of that commit, and
+in `signoff run --release` (run record *Release 1.1*). One item stays open:
+the sequencer fills 72.7% of its free area against the project's own 72%
+limit, after three attempts (run record *Hold buffers and the sequencer's
+area*). It stands in `signoff/pending`.
 
-## Release 1.0
+## Release 1.1
 
-The release run built every level from commit 43a889f in an empty build
-folder and signed it off, alone on the machine, in 44 minutes:
+Release 1.1 repairs hold to what sign-off needs. Hold is repaired at global
+route and after the ECO only, with 2 ps in hand and no padding of ends that
+already meet it, with delay cells for hold, and inputs that another level's
+register launches have a minimum budget of 10 ps. The hold buffers fell from
+4,113 to 600 in the sequencer, from 993 to 295 in each shard and from 2,565
+to 1,485 in the top. The shard's own testbench is now its unit bench, which
+alone catches 29 of 30 mutants and brings the shard through the release
+bars. Every shape of every level lies inside its outline (the top's M9 straps
+ran 9 nm past the die), the stage stamps record the thread count and each
+level's common SDC, and the top's ECO aims each shard's clock pin at the
+top's mean, which brings the port registers within 15.6 ps.
 
-    make -j3 signoff THREADS=4 SIGNOFF_RECORD=ferret_tmr
+The release run built every level from commit 73da158 in an empty build
+folder and signed it off, alone on the machine, in 51 minutes:
 
-The partitions' figures matched `runs/signoff.csv` within the sign-off's
-record tolerance. The top's layout was new (an M7 pair over each shard's
-centre line, which took its static drop from 2.11% to 1.37%), so its run
-recorded its figures. The run exited with an error for the sequencer's
-utilization alone, which is listed open.
+    make -j3 signoff THREADS=4
+
+Every level compared its figures with `runs/signoff.csv`, which the whole
+runs on the same layouts had recorded. The run exited with an error for the
+sequencer's utilization alone, which is listed open.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `wheel_shard` | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, `mutants` by the top testbench alone (21 of 30) |
-| `expiry_sequencer` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
-| `ferret_tmr` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `wheel_shard` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, mutants by its own bench alone 29 of 30 |
+| `expiry_sequencer` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| `ferret_tmr` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 
-Closed: every sign-off check at every level, and every timing, drop,
-latency, throughput, coverage and skew target below. Open, with reasons in
-run record *Release 1.0* and in `signoff/pending`:
+| Level | Hold buffers, 1.0 to 1.1 | Cell area (um2) | Power (mW) | Setup / hold (ps) |
+|---|---|---|---|---|
+| `wheel_shard` | 993 to 295 | 2,805.5 to 2,736.6 | 54.07 to 54.04 by the top bench (57.96 by its own) | +8.6 / +11.2 to +15.7 / +7.2 |
+| `expiry_sequencer` | 4,113 to 600 | 6,278.3 to 5,939.3 | 35.23 to 35.21 | +27.7 / +11.5 to +34.2 / +2.7 |
+| `ferret_tmr` | 2,565 to 1,485 | 4,462.4 to 4,356.0 | 264.17 to 279.94 | +19.0 / +9.7 to +13.1 / +3.1 |
 
-- The sequencer's utilization, 76.8% of its free area against the project's
-  own 72%. The port queues' skid, added after RTL freeze for the expiry
-  throughput goal, brought 22% more cells, and no width that the east column
-  allows meets the limit.
-- The shard's mutants at a release, 21 of 30 by the top testbench alone
-  against 26. The nine survivors change nothing that the top's ports can
-  show (run record *Shard mutants by the top testbench alone*).
+The top's power rose because it takes each shard's power from the shard's
+own run, whose workload now drives the shard harder than the top's.
+
+## Release 1.0
+
+Release 1.0 is commit 43a889f. Every level gave SIGNOFF PASS in one `make
+signoff` from a clean checkout of it (run record *Release 1.0*). The
+sequencer's utilization (76.8%) was open, and at a release the shard's mutant
+bar counted the top testbench alone (21 of 30), so the shard failed `signoff
+run --release`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Request accepted to status update, uncontended | at most 11 cycles | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | `make latency` at 43a889f, same tables as run record *Latency measurement* |
+| Request accepted to status update, uncontended | at most 11 cycles | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | `make latency` at 73da158, same tables as run record *Latency measurement* |
 | Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | same |
-| Requests sustained | 1,000 per 1,000 cycles | 1,618 | sign-off bench (`test=workload,seed=1`) at every level, release run |
+| Requests sustained | 1,000 per 1,000 cycles | 1,618 | top's sign-off bench (`test=workload,seed=1`), release run |
 | Expiries with every queue full, over 128 cycles | 8,000 per 1,000 cycles | 8,000 | same |
-| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | sign-off: +8.6 ps shard, +27.7 ps sequencer, +19.0 ps top; flat +24.9 ps | release run; run record *Flat timing on the final layouts* |
-| Hold at the fast corner | slack at least 0 | sign-off: +11.2 ps shard, +11.5 ps sequencer, +9.7 ps top; flat +9.2 ps | same |
-| SLVT share at each level | at most 28% | 2.3% shard, 1.8% sequencer, 7.7% top, routed | release run (`check-targets`) |
-| Partition utilization after routing | at most 72% (the project's own limit) | shard 71.8%; sequencer 76.8%, **open** | same |
-| Static IR drop | 3% per rail (2% top, 1% partition) | shard 0.69% / 0.69%, sequencer 0.49% / 0.41%, top 1.37% / 1.34% (`VDD` / `VSS`) | release run; run record *Top IR drop* |
+| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | sign-off: +15.7 ps shard, +34.2 ps sequencer, +13.1 ps top; flat +8.9 ps | release run; run record *Flat timing on the final layouts* |
+| Hold at the fast corner | slack at least 0 | sign-off: +7.2 ps shard, +2.7 ps sequencer, +3.1 ps top; flat +4.9 ps | same |
+| SLVT share at each level | at most 28% | 2.2% shard, 0.9% sequencer, 6.3% top, routed | release run (`check-targets`) |
+| Partition utilization after routing | at most 72% (the project's own limit) | shard 70.1%; sequencer 72.7%, **open** | same |
+| Static IR drop | 3% per rail (2% top, 1% partition) | shard 0.70% / 0.70%, sequencer 0.50% / 0.42%, top 1.47% / 1.43% (`VDD` / `VSS`) | release run |
 | Global route | no overflow | 0 at every level | release run (route stage) |
 | Size | about 270,000 cells, 52 SRAMs | 103,388 synthesized cells (shard 12,797 each, sequencer 31,994, top 20,206), 68 SRAMs at 12 ways | `make synth`, commit 9188fd3; run record *First synthesis and the choice of WAYS* |
 | Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level | release run |
-| Mutants | 26 of 30 and 14 of 20 at each level | shard 29/30 and 19/20 (top bench alone 21/30, **open** at a release), sequencer 29/30 and 19/20, top 27/30 and 18/20 | release run; release bars |
+| Mutants | 26 of 30 and 14 of 20 at each level | shard 29/30 and 19/20 by its own bench alone, sequencer 29/30 and 19/20, top 27/30 and 18/20 | release run; release bars |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS at every level | release run; runs/signoff.csv |
-| Port registers against the top's mean arrival | within 30 ps | within 20.0 ps at every level, mode and corner | release run (`check-port-skew`) |
+| Port registers against the top's mean arrival | within 30 ps | within 15.6 ps at every level, mode and corner | release run (`check-port-skew`) |
+| Shapes inside each level's outline | every shape | every shape of every level's GDS | release run (`check-outline-LEVEL`) |
 | Scan shift through every chain | every bit right | 512 bits on each of 7 chains, final netlists | release run (`scan-shift`), and in CI |
 
-The release run is `make signoff` at commit 43a889f (run record *Release
-1.0*). What is still open stands in the sign-off's list of open items
+The release run is `make signoff` at commit 73da158 (run record *Release
+1.1*). What is still open stands in the sign-off's list of open items
 (`signoff/pending`) with its figure.
 
 ## RTL freeze
@@ -125,20 +140,20 @@ equivalence proof of every placed netlist. `make model` runs the protocol models
 (outside CI).
 
 `make layout` builds every level to GDS (four threads; runs repeat exactly
-only at a fixed thread count, and the stage stamps do not record it).
+only at a fixed thread count, which the stage stamps record, so a build at
+another count redoes every stage).
 `make signoff` builds every level from the committed files and runs the
 sign-off of the two partitions side by side and then the top's, which takes
 the partitions' power and verdicts from their runs, followed by the scan
 shift simulation and the project's own target checks (SLVT share, partition
-utilization, channel widths, port-register skew after `make flat-timing`).
+utilization, channel widths, port-register skew after `make flat-timing`,
+shapes inside each level's outline). `make hold-census` sorts each level's
+hold buffers by what they fix.
 `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_RECORD=LEVEL`
 lets a level's run record its figures in `runs/signoff.csv`. The release
-run took 44 minutes from an empty build folder on this machine (5 minutes of
-layout, 14 for the partitions side by side, 25 for the top and under one for
-the scan shift and target checks), and a
-release run (`SIGNOFF_FLAGS=--release`) fails at the shard while its mutant
-item is open. The target is expected to exit with an error while the
-sequencer's utilization stays over its limit.
+run took 51 minutes from an empty build folder on this machine (5 minutes of layout, 20 for the partitions side by side, 26 for the top and under one for the scan shift and target checks).
+The target is expected to exit with an error while the sequencer's
+utilization stays over its limit.
 
 ## Hand-off
 
@@ -146,9 +161,9 @@ sequencer's utilization stays over its limit.
 timing views of the slow, typical and fast corners, the final netlist and
 SPEF, the hand-off constraints of both modes at each corner and the pin
 tables into `build/handoff`, with a manifest of sizes and SHA-256 sums (42
-files, 442.1 MB at Release 1.0). *Ferret-TMR integration notes* say what
+files, 434.2 MB at Release 1.1). *Ferret-TMR integration notes* say what
 each file is for and what it leaves out: the SRAMs stay empty cells in the
 GDS, one SPEF serves every corner, and every figure through an SRAM's
 typical-only view is an estimate. `make handoff-view-check` compares the
-top's views with flat timing (within 2.5 ps at Release 1.0). To rebuild the
+top's views with flat timing (within 2.9 ps at Release 1.1). To rebuild the
 hand-off from a clean checkout, run `make layout handoff handoff-view-check`.
