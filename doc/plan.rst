@@ -352,9 +352,11 @@ queue a three-entry skid, which added 23% to the cell area, and at 40.014 um
 placement then filled 81.7% of the free area against the limit of 72%. So the
 sequencer is 44.010 um wide, the narrowest width that places within the limit
 with a point to spare (70.9%), and the east column keeps the other 1.998 um
-for the top's own rows. Its final utilization, 76.8%, is over the limit at
-every width that the column allows (72.3% at 45.9 um), and stands in the
-sign-off's list of open items.
+for the top's own rows. Release 1.0 ended at 76.8%, over the limit at
+every width that the column allows (72.3% at 45.9 um). With hold repaired to
+what sign-off needs, Release 1.1 ends at 72.7%, still 0.7 points over, and the
+item stands in the sign-off's list of open items (run record *Hold buffers
+and the sequencer's area*).
 
 The queues stand in two stacks at the strip's north and south ends, and the
 merge and steer logic takes the full width between them, where the four
@@ -558,6 +560,15 @@ receiver, 400 ps, which leaves 408 ps inside for the sender's 150 ps. The
 spare on each side absorbs the 5% derate and the spread of the placed links.
 The sequencer's east ports are the die's, so they take the top's 420 ps plus
 the 30 ps offset of its port registers, 450 ps in and out.
+
+The minimum delay of a partition input that another level's register
+launches is 10 ps. A shard's earliest output leaves 43.6 ps after its latest
+reference register at the fast corner, and the sender's port registers stand
+within 30 ps of the top's mean, which leaves 13.6 ps. Inputs from the top's
+own pins and the scan inputs keep 0, and the sequencer's ``exp_ready`` keeps
+10 ps of hold inside by a minimum of -10 ps, so that the top's window around
+its port buffer is not all spent on hold (*Ferret-TMR integration notes*,
+Port budgets).
 
 =====================  ==================  ======  ================
 Partition ports        SDC delay (max)     Inside  Needed inside
