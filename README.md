@@ -56,6 +56,11 @@ sequencer's utilization alone, which is listed open.
 The top's power rose because it takes each shard's power from the shard's
 own run, whose workload now drives the shard harder than the top's.
 
+Open: the sequencer's utilization, 72.7% of its free area against the
+project's own 72%, after three attempts. The sequencer's own cells take 66.5%
+of that area, and its port buffers and clock tree another 2.8%. The item
+stands in `signoff/pending` with its figure.
+
 ## Release 1.0
 
 Release 1.0 is commit 43a889f. Every level gave SIGNOFF PASS in one `make
