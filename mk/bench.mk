@@ -4,7 +4,7 @@ SIM_VERILATOR ?= $(or $(VERILATOR),verilator)
 BENCH_THREADS ?= $(or $(THREADS),4)
 CLK_PERIOD_NS ?= 0.833
 
-BENCH_RTL := rtl/ferret_pkg.sv $(filter-out rtl/ferret_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL := $(PACKAGE) $(filter-out rtl/ferret_pkg%,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := $(sort $(wildcard tb/sram/*.sv))
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) tb/ferret_tmr_tb.sv
 
@@ -25,9 +25,9 @@ $(BENCH_BIN): $(BENCH_SOURCES) mk/bench.mk
 	  -o Vferret_tmr_tb $(BENCH_SOURCES) $(ASAP7_CELL_MODEL) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
-# Every plusargs run of design.json, as the sign-off runs them
+# Every plusargs run of the top's design file, as the sign-off runs them
 bench: $(BENCH_BIN)
-	@$(PYTHON) -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	@$(PYTHON) -c 'import json; [print(r) for r in json.load(open("$(TOP_DESIGN)"))["bench"]["plusargs"]]' \
 	  > $(BENCH_DIR)/runs.txt
 	@status=0; \
 	while read -r run; do \
@@ -48,7 +48,7 @@ bench: $(BENCH_BIN)
 
 latency:
 	$(PYTHON) tests/latency/measure_latency.py --build $(BUILD)/latency --simulator "$(SIM_VERILATOR)" \
-	  --cells "$(ASAP7_CELL_MODEL)" --threads $(BENCH_THREADS)
+	  --cells "$(ASAP7_CELL_MODEL)" --threads $(BENCH_THREADS) --package $(PACKAGE)
 
 XPROP_DIR := $(BUILD)/xprop
 XPROP_SEED ?= 1

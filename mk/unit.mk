@@ -2,7 +2,7 @@
 SIM_VERILATOR ?= verilator
 UNIT_DIR := $(BUILD)/unit
 
-SHARD_RTL := rtl/ferret_pkg.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_256x34.sv rtl/sram_256x64.sv \
+SHARD_RTL := $(PACKAGE) rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_256x34.sv rtl/sram_256x64.sv \
              $(sort $(wildcard rtl/shard_*.sv)) rtl/wheel_shard.sv
 SHARD_MODELS := tb/sram/fakeram_256x64.sv tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_256x34.sv \
                 tests/unit/ICGx1_ASAP7_75t_R.sv

@@ -2,7 +2,7 @@
 SIM_VERILATOR ?= verilator
 UNIT_SEQ_DIR := $(BUILD)/unit_seq
 UNIT_SEQ_FILES := \
-  rtl/ferret_pkg.sv \
+  $(PACKAGE) \
   rtl/clock_gate.sv \
   rtl/sram_128x64.sv \
   rtl/sequencer_tick_control.sv \

@@ -24,10 +24,9 @@ KIND_TITLES = {
 LINE = re.compile(r"^LATENCY (\w+) (\d+) (\d+) (\d+|none)$")
 
 
-def sources():
-    rtl = sorted((ROOT / "rtl").glob("*.sv"))
-    package = ROOT / "rtl" / "ferret_pkg.sv"
-    rtl = [package] + [path for path in rtl if path != package]
+def sources(package):
+    rtl = sorted(path for path in (ROOT / "rtl").glob("*.sv") if not path.name.startswith("ferret_pkg"))
+    rtl = [ROOT / package] + rtl
     models = sorted((ROOT / "tb" / "sram").glob("*.sv"))
     bench = [HERE / "latency_probe_pkg.sv", HERE / "latency_probe.sv", HERE / "ferret_latency_tb.sv"]
     return rtl + models + bench
@@ -39,7 +38,7 @@ def build(args):
     command = args.simulator.split() + [
         "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--top-module", "ferret_latency_tb", "--Mdir", str(build_dir / "obj"), "-o", "Vferret_latency_tb",
-    ] + [str(path) for path in sources()] + [args.cells]
+    ] + [str(path) for path in sources(args.package)] + [args.cells]
     with open(build_dir / "build.log", "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -104,6 +103,7 @@ def print_table(kind, table, bound):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/latency")
+    parser.add_argument("--package", default="rtl/ferret_pkg.sv", help="package file of the configuration")
     parser.add_argument("--simulator", default=os.environ.get("SIM_VERILATOR", "verilator"))
     parser.add_argument("--cells", required=False, default="",
                         help="simulation model of the kit's clock gate cell")
