@@ -12,11 +12,15 @@ import argparse
 import importlib.util
 import json
 import math
+import os
 import re
 import sys
 from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
+# Empty for the released design, w8 for the 8-way derivative, whose levels
+# read the settings in flow/LEVEL_w8
+CONFIG = os.environ.get("CONFIG", "")
 
 SITE = 0.054
 ROW = 0.27
@@ -25,21 +29,6 @@ PIN_PITCH = 0.048
 # The east column starts on both the pin pitch and the site, so that the die
 # stays a whole number of sites wide
 COLUMN_GRID = 0.432
-
-# Plan figures, before snapping. The partitions were sized at RTL freeze for
-# 63% of their free area, and the outline stays as it is from then on.
-SHARD_WIDTH = 168.32
-SHARD_HEIGHT = 101.8
-BAND_HEIGHT = 60.0
-CHANNEL = 10.0
-# The east column holds the sequencer and, east of it, a strip of the top's
-# own rows for the expiry ports' buffers. The column keeps the width fixed at
-# RTL freeze, and whatever the sequencer does not take goes to the strip.
-EAST_COLUMN = 46.0
-# The sequencer's 63% width at RTL freeze was 40.0 um. The port queues' skid,
-# added after the freeze, took its cells from 4,466 to 5,467 um2, and at 40 um
-# placement then filled 82% of the free area against the limit of 72%.
-SEQUENCER_WIDTH = 44.0
 
 # Stacked SRAMs stand this far apart. Abutted, the wire to the lowest read
 # data pin of the upper macro broke the M4 spacing to the macro below it.
@@ -83,12 +72,13 @@ def chip_plan():
     north shard (R0) starts on the pitch, and a south shard (MX) flips its
     tracks, which stand a quarter pitch above its origin, back onto the top's.
     """
-    shard_w = snap(SHARD_WIDTH, SITE)
-    shard_h = rows_half_pitch_off(SHARD_HEIGHT)
-    band_h = rows_half_pitch_off(BAND_HEIGHT)
-    channel = round(snap_up(shard_w + CHANNEL, COLUMN_GRID) - shard_w, 4)
-    column_w = snap(EAST_COLUMN, SITE)
-    seq_w = snap(SEQUENCER_WIDTH, SITE)
+    figures = plan_figures()
+    shard_w = snap(figures.SHARD_WIDTH, SITE)
+    shard_h = rows_half_pitch_off(figures.SHARD_HEIGHT)
+    band_h = rows_half_pitch_off(figures.BAND_HEIGHT)
+    channel = round(snap_up(shard_w + figures.CHANNEL, COLUMN_GRID) - shard_w, 4)
+    column_w = snap(figures.EAST_COLUMN, SITE)
+    seq_w = snap(figures.SEQUENCER_WIDTH, SITE)
     if seq_w > column_w:
         raise SystemExit(f"floorplan: a sequencer of {seq_w} um does not fit the east column of {column_w} um")
     die_w = round(2 * shard_w + 2 * channel + column_w, 4)
@@ -178,12 +168,33 @@ def strip_geometry(plan, settings):
     return {"box": plan["strip"], "rows": rows, "straps": [list(s) for s in straps], "strap_width": width}
 
 
-def load_settings(level):
-    path = FLOW / level / "settings.py"
-    spec = importlib.util.spec_from_file_location(f"{level}_settings", path)
+def read_module(path, name):
+    spec = importlib.util.spec_from_file_location(name, path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
     return module
+
+
+def settings_folder(level):
+    return FLOW / (f"{level}_{CONFIG}" if CONFIG else level)
+
+
+def load_settings(level):
+    """Settings of a level in the current configuration."""
+    return read_module(settings_folder(level) / "settings.py", f"{level}_settings")
+
+
+def released_settings(level):
+    """The released settings of a level, as names and values, which a
+    derivative's settings take over and then change where they differ. Its
+    functions that read the chip plan read the derivative's."""
+    module = read_module(FLOW / level / "settings.py", f"{level}_released_settings")
+    return {name: value for name, value in vars(module).items() if not name.startswith("__")}
+
+
+def plan_figures():
+    """Outline figures of the configuration, which stand with the top's settings."""
+    return read_module(settings_folder("ferret_tmr") / "plan.py", "plan")
 
 
 def partition_core(width, height, margin):

@@ -9,7 +9,11 @@ PNR_RUN = $(PNR) -threads $(THREADS) -exit -no_init
 LAYOUT_PARTITIONS := wheel_shard expiry_sequencer
 LAYOUT_LEVELS := $(LAYOUT_PARTITIONS) ferret_tmr
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD))
-FLOW_COMMON = flow/common.tcl flow/floorplan.py flow/$*/settings.py
+# A level's settings, and for the derivative the released ones that they
+# start from, and the configuration's outline figures
+level_settings = flow/$(1)$(LEVEL_SUFFIX)/settings.py $(if $(CONFIG),flow/$(1)/settings.py) \
+  flow/ferret_tmr$(LEVEL_SUFFIX)/plan.py
+FLOW_COMMON = flow/common.tcl flow/floorplan.py $(call level_settings,$*)
 
 layout_netlist = $(BUILD)/$(1)/synth/synth.v
 layout_sdc = $(LAYOUT_SDC_DIR)/$(1).func.sdc
@@ -158,7 +162,7 @@ abstract-%: final-%
 # The top through global routing and its repair only, for its congestion map
 groute-ferret_tmr: cts-ferret_tmr
 	$(call run_stage,$(BUILD)/ferret_tmr/groute/stage.hash,\
-	  flow/common.tcl flow/floorplan.py flow/ferret_tmr/settings.py flow/route.tcl $(call layout_sdc_inputs,ferret_tmr) \
+	  flow/common.tcl flow/floorplan.py $(call level_settings,ferret_tmr) flow/route.tcl $(call layout_sdc_inputs,ferret_tmr) \
 	  $(BUILD)/ferret_tmr/cts/stage.hash,\
 	  $(BUILD)/ferret_tmr/groute/groute.def,\
 	  env LEVEL=ferret_tmr CORNERS="slow fast" ROUTE_GLOBAL_ONLY=1 $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/ferret_tmr/groute \

@@ -5,7 +5,7 @@ SYNTH_HASH = $(PYTHON) scripts/stage_hash.py --threads $(THREADS)
 
 # The top's RTL lists the partitions too, which it keeps as black boxes. SYNTH_DESIGN_level names
 # another design file for a trial.
-synth_design = $(or $(SYNTH_DESIGN_$(1)),$(if $(filter ferret_tmr,$(1)),design.json,designs/$(1).json))
+synth_design = $(or $(SYNTH_DESIGN_$(1)),$(if $(filter ferret_tmr,$(1)),$(TOP_DESIGN),designs/$(1)$(LEVEL_SUFFIX).json))
 SYNTH_BOXES_ferret_tmr := wheel_shard expiry_sequencer
 
 # Only the top's reset synchronisers have an asynchronous reset.
