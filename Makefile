@@ -21,3 +21,15 @@ endif
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
+
+# The derivative's levels by name: make place-wheel_shard_w8 is
+# make CONFIG=w8 place-wheel_shard
+ifeq ($(CONFIG),)
+DERIVATIVE_STAGES := synth floorplan place cts route eco final gds abstract picture picture-routed check-floorplan \
+  check-route signoff ci-function ci-early equiv equiv-placed equiv-final scan-shift
+DERIVATIVE_TARGETS := $(foreach stage,$(DERIVATIVE_STAGES),$(foreach level,wheel_shard expiry_sequencer ferret_tmr,\
+  $(stage)-$(level)_w8))
+.PHONY: $(DERIVATIVE_TARGETS)
+$(DERIVATIVE_TARGETS): %_w8:
+	$(MAKE) --no-print-directory CONFIG=w8 $*
+endif

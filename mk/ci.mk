@@ -1,4 +1,7 @@
-# Checks run on every landing, in order, stopping at the first failure
+# Checks run on every landing. The released configuration and the 8-way
+# derivative run side by side, each as a chain of steps in order that stops
+# at its first failure. The cases of the project's own checks run once, with
+# the released configuration.
 SIGNOFF ?= signoff
 CI_LEVELS := wheel_shard expiry_sequencer ferret_tmr
 CI_PARTITIONS := wheel_shard expiry_sequencer
@@ -11,12 +14,32 @@ CI_STEPS := model-test unit-shard unit-seq latency xprop check-slvt-cases check-
   $(addprefix check-route-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) \
   equiv-final equiv-placed-case scan-shift ci-scan-case
 
-.PHONY: ci $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
+CI_STEPS_W8 := unit-shard latency xprop $(addprefix ci-function-,$(CI_LEVELS)) \
+  synth equiv layout $(addprefix check-floorplan-,$(CI_LEVELS)) \
+  $(addprefix check-route-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) \
+  equiv-final scan-shift ci-scan-case
 
+.PHONY: ci ci-chain $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
+
+# A chain that cannot write its exit status fails too
 ci:
 	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/released.rc $(CI_OUT)/w8.rc
+	@start=$$(date +%s); \
+	( $(MAKE) --no-print-directory ci-chain CI_CHAIN="$(CI_STEPS)" > $(CI_OUT)/released.log 2>&1; \
+	  echo $$? > $(CI_OUT)/released.rc ) & \
+	( $(MAKE) --no-print-directory CONFIG=w8 ci-chain CI_CHAIN="$(CI_STEPS_W8)" > $(CI_OUT)/w8.log 2>&1; \
+	  echo $$? > $(CI_OUT)/w8.rc ) & \
+	wait; \
+	echo "Released configuration"; cat $(CI_OUT)/released.log; \
+	echo "8-way derivative"; cat $(CI_OUT)/w8.log; \
+	echo "both chains in $$(( $$(date +%s) - start )) s"; \
+	[ "$$(cat $(CI_OUT)/released.rc)" = 0 ] && [ "$$(cat $(CI_OUT)/w8.rc)" = 0 ]
+
+ci-chain:
+	@mkdir -p $(CI_OUT)
 	@passed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_CHAIN); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); \
@@ -31,11 +54,11 @@ ci:
 # Function checks of the sign-off: lock, design, bench, mutants and coverage. OPEN (misses
 # listed in signoff/pending) exits 0, FAIL does not.
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff_$*
+	$(SIGNOFF) run signoff/$*$(LEVEL_SUFFIX).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff_$*
 
 # Constraints and taps of each placed level
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: place-%
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place/placed.def --out $(CI_OUT)/signoff_$*.early
+	$(SIGNOFF) run signoff/$*$(LEVEL_SUFFIX).toml --early $(BUILD)/$*/place/placed.def --out $(CI_OUT)/signoff_$*.early
 
 # The broken-chain cases, on the placed netlists, which every level has
 ci-scan-case:

@@ -221,7 +221,7 @@ check-floorplan-case:
 
 # Router markers and final slack of each level, against the pending list (CI)
 check-route-%: final-%
-	$(PYTHON) scripts/check_route.py $* $(BUILD)/$*/eco/route_drc.rpt $(BUILD)/$*/final/final.log
+	$(PYTHON) scripts/check_route.py $*$(LEVEL_SUFFIX) $(BUILD)/$*/eco/route_drc.rpt $(BUILD)/$*/final/final.log
 
 # Each case of tests/cases/check_route must fail, and the clean pair must pass
 check-route-case:

@@ -6,7 +6,8 @@
 # takes each partition's power and verdict from that partition's run on the
 # same GDS. SIGNOFF_FLAGS goes to every run (--release for a release), and
 # the levels in SIGNOFF_RECORD write their figures into runs/signoff.csv
-# (--record) instead of comparing them.
+# (--record) instead of comparing them. With CONFIG=w8 the derivative's
+# levels run, from their own configurations, into BUILD/w8/signoff.
 SIGNOFF_PARTITIONS := wheel_shard expiry_sequencer
 SIGNOFF_LEVELS := $(SIGNOFF_PARTITIONS) ferret_tmr
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -21,7 +22,7 @@ signoff: layout
 	$(MAKE) --no-print-directory signoff-ferret_tmr || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory -k check-targets || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(addsuffix $(LEVEL_SUFFIX),$(SIGNOFF_LEVELS)); do \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
 	done; \
 	exit $$status
@@ -30,5 +31,5 @@ signoff-partitions: $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS) \
-	  $(if $(filter $*,$(SIGNOFF_RECORD)),--record) > $(SIGNOFF_OUT)/$*.log 2>&1
+	$(SIGNOFF) run signoff/$*$(LEVEL_SUFFIX).toml --out $(SIGNOFF_OUT)/$*$(LEVEL_SUFFIX) $(SIGNOFF_FLAGS) \
+	  $(if $(filter $*$(LEVEL_SUFFIX),$(SIGNOFF_RECORD)),--record) > $(SIGNOFF_OUT)/$*$(LEVEL_SUFFIX).log 2>&1
