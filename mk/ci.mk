@@ -8,7 +8,7 @@ CI_PARTITIONS := wheel_shard expiry_sequencer
 CI_OUT := $(BUILD)/ci
 
 CI_STEPS := model-test unit-shard unit-seq latency xprop check-slvt-cases check-floorplan-case check-route-case \
-  check-targets-cases check-handoff-cases check-bump-sources-case check-stage-hash-case \
+  check-targets-cases check-handoff-cases check-bump-sources-case check-stage-hash-case check-package check-package-case \
   $(addprefix ci-function-,$(CI_LEVELS)) \
   synth equiv layout $(addprefix check-floorplan-,$(CI_LEVELS)) \
   $(addprefix check-route-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) \
