@@ -25,7 +25,7 @@ pin_table_args_ferret_tmr = $(call handoff_views,ferret_tmr) \
 handoff-tables: $(HANDOFF_TABLES)
 
 $(HANDOFF_TABLES): handoff-table-%:
-	$(PYTHON) scripts/pin_tables.py $(pin_table_args_$*) --out doc/pin_tables_$*.rst --build $(BUILD)
+	$(PYTHON) scripts/pin_tables.py $(pin_table_args_$*) --out doc/pin_tables_$*$(LEVEL_SUFFIX).rst --build $(BUILD)
 
 # Hand-off constraints: each mode's SDC with its port delays as numbers from
 # the final layout at each corner. Both SDCs are timed on the layout, and no

@@ -133,7 +133,7 @@ gds-%: final-%
 # The top's IR feed points, taken from the routed layout's M9 straps, must
 # equal the rows committed in its sign-off configuration
 check-bump-sources: final-ferret_tmr
-	$(PYTHON) scripts/bump_sources.py $(BUILD)/ferret_tmr/final/ferret_tmr.def --check signoff/ferret_tmr.toml
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/ferret_tmr/final/ferret_tmr.def --check signoff/ferret_tmr$(LEVEL_SUFFIX).toml
 
 # Each case of tests/cases/bump_sources must stop the generator with its line
 check-bump-sources-case:
@@ -172,27 +172,27 @@ groute-ferret_tmr: cts-ferret_tmr
 # Congestion map of the top's global route
 congestion-map-ferret_tmr: groute-ferret_tmr
 	$(PYTHON) flow/congestion_map.py $(BUILD)/ferret_tmr/groute/groute.def $(BUILD)/ferret_tmr/groute/groute.guide \
-	  $(BUILD)/ferret_tmr/floorplan/geometry.json runs/ferret_tmr_congestion.png
+	  $(BUILD)/ferret_tmr/floorplan/geometry.json runs/ferret_tmr$(LEVEL_SUFFIX)_congestion.png
 
 # The top's routed picture is also the README's small one. The shard's cells
 # are dense enough that 900 pixels makes a picture of 400 KB.
-PICTURE_SMALL_ferret_tmr = PICTURE_SMALL=runs/ferret_tmr_small.png
+PICTURE_SMALL_ferret_tmr = $(if $(CONFIG),,PICTURE_SMALL=runs/ferret_tmr_small.png)
 PICTURE_WIDTH_wheel_shard = PICTURE_WIDTH=700
 
 picture-%: place-%
 	$(call run_stage,$(BUILD)/$*/picture/stage.hash,\
 	  flow/picture.tcl $(BUILD)/$*/place/stage.hash,\
-	  runs/$*_placed.png,\
+	  runs/$*$(LEVEL_SUFFIX)_placed.png,\
 	  mkdir -p runs && env LEVEL=$* $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/place/placed.def \
-	    PICTURE=runs/$*_placed.png $(PICTURE_WIDTH_$*) \
+	    PICTURE=runs/$*$(LEVEL_SUFFIX)_placed.png $(PICTURE_WIDTH_$*) \
 	    $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/$*/picture/picture.log flow/picture.tcl > /dev/null)
 
 picture-routed-%: final-%
 	$(call run_stage,$(BUILD)/$*/picture_routed/stage.hash,\
 	  flow/picture.tcl $(BUILD)/$*/final/stage.hash,\
-	  runs/$*_routed.png,\
+	  runs/$*$(LEVEL_SUFFIX)_routed.png,\
 	  mkdir -p runs && env LEVEL=$* $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/final/$*.def \
-	    PICTURE=runs/$*_routed.png $(PICTURE_SMALL_$*) $(PICTURE_WIDTH_$*) \
+	    PICTURE=runs/$*$(LEVEL_SUFFIX)_routed.png $(PICTURE_SMALL_$*) $(PICTURE_WIDTH_$*) \
 	    $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/$*/picture_routed/picture.log flow/picture.tcl > /dev/null)
 
 # Floorplan and scan targets of the placed design, in CI
