@@ -36,7 +36,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: layout layout-partitions check-floorplan-case check-bump-sources check-bump-sources-case \
+.PHONY: layout layout-partitions check-release-rebuild check-floorplan-case check-bump-sources check-bump-sources-case \
   check-stage-hash-case stage-hash-case-stage
 
 layout-partitions: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix gds-,$(LAYOUT_PARTITIONS)) \
@@ -281,3 +281,9 @@ check-stage-hash-case:
 	@if $(PYTHON) scripts/stage_hash.py check $(STAMP_CASE_OUT)/stage/stage.hash $(STAMP_CASE)/input.txt 2> /dev/null; then \
 	  echo "stage_hash case: a check without a thread count passed"; exit 1; fi
 	@echo "stage_hash case: stamps at 4 threads fail at 8, stamps without a count fail, as expected"
+
+# The released configuration's netlists and layouts, rebuilt, must equal
+# those of Release 1.1 byte for byte
+check-release-rebuild: gds-ferret_tmr
+	@$(if $(CONFIG),echo "check-release-rebuild: the released configuration only"; exit 1)
+	sed 's#  build/#  $(BUILD)/#' runs/release_1_1.sha256 | sha256sum --check --strict -
