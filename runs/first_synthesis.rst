@@ -64,3 +64,28 @@ shard holds 15 SRAMs (12 way banks, the status bank and two tombstone banks),
 finding on macro rows foresaw. The slack of the shard at 12 ways rests on a
 path from ``exp_ready`` into the late-event queue, which is mended in the
 RTL.
+
+The 8-way derivative
+--------------------
+
+The derivative's levels were synthesized at commit 8ba400c with
+``make CONFIG=w8 synth`` (4 threads), from their own design files, which list
+the derivative's package (``WAYS`` = 8) in place of the released one. The
+settings are those of the released levels. Cells are standard cells, SRAMs
+and partitions apart, as the SLVT check counts them.
+
+==========================  ======  =========  =====  =====================
+Level                       Cells   Registers  SRAMs  Estimated slack (ps)
+==========================  ======  =========  =====  =====================
+``wheel_shard_w8`` (each)   13,106  3,527      11     +5
+``expiry_sequencer_w8``     31,986  8,110      8      +16
+``ferret_tmr_w8`` own       20,201  5,519             +22
+total, four shards          104,611                52
+==========================  ======  =========  =====  =====================
+
+The shard has 2,174 more cells and 590 more registers than at the first
+synthesis at 8 ways above. Its RTL and the synthesis settings have changed
+since commit b2e0137, and the difference was not broken down. The sequencer's 31,986 include the port queues' skid.
+Its RTL and the top's do not depend on ``WAYS``, and their counts equal the
+released levels' (31,986 and 20,201 at Release 1.1). Every level is far below
+the 110,000 cells that one level may have.
