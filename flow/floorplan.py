@@ -232,17 +232,23 @@ def pair_groups(master, count):
 def shard_columns(settings, counts):
     """Macro columns west to east, each a list of groups from the outer row inwards.
 
-    One row holds at most WAYS_PER_ROW way banks. In one row the status and
-    tombstone groups stand between the two halves of the way banks. In two
-    rows they share one column, tombstones outside and status inside, and the
-    way pairs stack two to a column.
+    By default one row holds at most WAYS_PER_ROW way banks. In one row the
+    status and tombstone groups stand between the two halves of the way banks.
+    In two rows they share one column, tombstones outside and status inside,
+    and the way pairs stack two to a column. A level may instead name its
+    columns in MACRO_COLUMNS, by role: "ways" (a pair of way banks),
+    "tombstones" (the pair of tombstone banks) and "status".
     """
     ways = counts.get(settings.WAY_MACRO, 0)
     if ways == 0:
         raise SystemExit(f"floorplan: no {settings.WAY_MACRO} in the netlist")
     way_groups = pair_groups(settings.WAY_MACRO, ways)
-    small = pair_groups(settings.STATUS_MACRO, counts.get(settings.STATUS_MACRO, 0))
-    small += pair_groups(settings.TOMB_MACRO, counts.get(settings.TOMB_MACRO, 0))
+    status = pair_groups(settings.STATUS_MACRO, counts.get(settings.STATUS_MACRO, 0))
+    tombstones = pair_groups(settings.TOMB_MACRO, counts.get(settings.TOMB_MACRO, 0))
+    if hasattr(settings, "MACRO_COLUMNS"):
+        return named_columns(settings.MACRO_COLUMNS, {"ways": way_groups, "tombstones": tombstones,
+                                                      "status": status})
+    small = status + tombstones
     rows = math.ceil(ways / settings.WAYS_PER_ROW)
     if rows == 1:
         half = len(way_groups) // 2
@@ -252,6 +258,29 @@ def shard_columns(settings, counts):
     stacked = [way_groups[i:i + 2] for i in range(0, len(way_groups), 2)]
     half = len(stacked) // 2
     return stacked[:half] + [list(reversed(small))] + stacked[half:], 2
+
+
+def named_columns(names, pools):
+    """Columns from role names, taking each role's groups in order. Every group
+    of the netlist's macros must be used exactly once."""
+    pools = {role: list(groups) for role, groups in pools.items()}
+    columns = []
+    for column in names:
+        groups = []
+        for role in column:
+            if role not in pools:
+                raise SystemExit(f"floorplan: unknown macro role {role}, known {sorted(pools)}")
+            if not pools[role]:
+                raise SystemExit(f"floorplan: MACRO_COLUMNS asks for more {role} groups than the netlist has")
+            groups.append(pools[role].pop(0))
+        columns.append(groups)
+    left = {role: len(groups) for role, groups in pools.items() if groups}
+    if left:
+        raise SystemExit(f"floorplan: MACRO_COLUMNS leaves groups unplaced: {left}")
+    rows = max(len(column) for column in columns)
+    if rows > 2:
+        raise SystemExit(f"floorplan: MACRO_COLUMNS has {rows} rows, the shard has room for two")
+    return columns, rows
 
 
 def shard_macros(settings, core, counts):
@@ -284,13 +313,67 @@ def shard_macros(settings, core, counts):
                               round(row_y[row] + height, 4)])
             if len(group) == 2:
                 (master, orient), = group[:1]
-                slots.append({"master": master, "x": round(channel_x - MACROS[master][0], 4),
-                              "y": row_y[row], "orient": orient})
+                width = MACROS[master][0]
+                slots.append({"master": master, "x": round(channel_x - width, 4), "y": row_y[row], "orient": orient})
+                # A narrower pair in a column of wider ones leaves a gap west
+                # of it, which only a strip of rows shut in between two macros
+                # would fill. Logic placed there talked to the rest over the
+                # macros on M6 and overflowed the global route, so it is
+                # blocked as well.
+                if width < left:
+                    empty.append([round(channel_x - left, 4), row_y[row], round(channel_x - width, 4),
+                                  round(row_y[row] + height, 4)])
             master, orient = group[-1]
             slots.append({"master": master, "x": round(channel_x + channel, 4), "y": row_y[row], "orient": orient})
         pin_channels.append([channel_x, row_y[len(column) - 1], round(channel_x + channel, 4), top])
         x = channel_x + channel + right
     return slots, pin_channels, empty, channel, rows
+
+
+def pairs_clear_of_channels(pdn, core, channels):
+    """Offsets of the M5 pairs from the core's west edge: the regular pitch,
+    with every pair that would stand in a pin channel, or within the
+    clearance of its edges, moved to the nearer side of it. The channels have
+    no rows, so a pair there feeds nothing and takes the vertical tracks that
+    the macro pins turn onto. A moved pair still feeds the rows below a
+    channel of one macro row. Where a moved pair comes within half a pitch of
+    a regular one, the regular one goes."""
+    width, spacing, pitch = pdn["m5_width"], pdn["m5_spacing"], pdn["m5_pitch"]
+    clearance = pdn["m5_channel_clearance"]
+    span = spacing + 2 * width
+
+    def west_edge(offset):
+        return core[0] + offset - width / 2
+
+    def blocking(offset):
+        return [box for box in channels
+                if west_edge(offset) < box[2] + clearance and west_edge(offset) + span > box[0] - clearance]
+
+    pairs = []
+    index = 0
+    while True:
+        offset = pdn["m5_offset"] + index * pitch
+        if west_edge(offset) + span > core[2]:
+            break
+        index += 1
+        hit = blocking(offset)
+        if not hit:
+            pairs.append((offset, False))
+            continue
+        box = hit[0]
+        sides = [box[0] - clearance - span - core[0] + width / 2, box[2] + clearance - core[0] + width / 2]
+        sides = [s for s in sides if west_edge(s) >= core[0] and west_edge(s) + span <= core[2] and not blocking(s)]
+        if sides:
+            pairs.append((min(sides, key=lambda s: abs(s - offset)), True))
+
+    kept = []
+    for offset, moved in sorted(pairs):
+        if kept and offset - kept[-1][0] < pitch / 2:
+            if moved and not kept[-1][1]:
+                kept[-1] = (offset, moved)
+            continue
+        kept.append((offset, moved))
+    return [round(offset, 4) for offset, _ in kept]
 
 
 def sequencer_macros(settings, core, counts):
@@ -337,6 +420,8 @@ def geometry(level, counts):
         geo["pin_channel_width"] = channel
         geo["pin_channel_limits"] = [settings.PIN_CHANNEL_MIN, settings.PIN_CHANNEL_MAX]
         geo["macro_rows"] = rows
+        if "m5_channel_clearance" in settings.PDN:
+            geo["pdn"] = dict(settings.PDN, m5_pairs=pairs_clear_of_channels(settings.PDN, core, pin_channels))
     elif level == "expiry_sequencer":
         width, height = plan["sequencer"]
         core = partition_core(width, height, settings.CORE_MARGIN)
@@ -353,7 +438,7 @@ def geometry(level, counts):
     geo["blockages"] = pin_channels
     geo["channel_blockages"] = settings.CHANNEL_BLOCKAGES(plan) if hasattr(settings, "CHANNEL_BLOCKAGES") else []
     geo["layers"] = settings.LAYERS
-    geo["pdn"] = settings.PDN
+    geo.setdefault("pdn", settings.PDN)
     geo["place_density"] = settings.PLACE_DENSITY
     geo["utilization_max"] = settings.UTILIZATION_MAX
     geo["tap_distance"] = settings.TAP_DISTANCE

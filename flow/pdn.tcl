@@ -12,7 +12,16 @@ if {$level ne "ferret_tmr"} {
   define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
   add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing 0.072 -pitch $pdn_m5_pitch -offset $pdn_m5_offset
+  if {[info exists pdn_m5_pairs]} {
+    # One command a pair, on the regular pitch, where the geometry keeps the
+    # pairs out of the pin channels
+    foreach offset $pdn_m5_pairs {
+      add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing -pitch $pdn_m5_pitch \
+        -offset $offset -number_of_straps 1
+    }
+  } else {
+    add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing 0.072 -pitch $pdn_m5_pitch -offset $pdn_m5_offset
+  }
   add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing 0.096 -pitch $pdn_m6_pitch -offset $pdn_m6_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}

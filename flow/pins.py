@@ -91,6 +91,18 @@ def strap_keepout(layer, pdn, clearance=0.0):
     return pdn[f"{key}_offset"] + pdn[f"{key}_width"] / 2, pdn[f"{key}_pitch"], half
 
 
+def pair_keepouts(layer, pdn, core, clearance=0.0):
+    """Bands that a level's listed strap pairs block, where the geometry
+    places them one by one instead of on a regular pitch."""
+    key = layer.lower()
+    if f"{key}_pairs" not in pdn:
+        return None
+    width, spacing = pdn[f"{key}_width"], pdn[f"{key}_spacing"]
+    margin = 2 * SPACING.get(layer, 0.032) + clearance
+    return [(core[0] + offset - width / 2 - margin, core[0] + offset + spacing + 1.5 * width + margin)
+            for offset in pdn[f"{key}_pairs"]]
+
+
 def slots(edge, layers, start, end, tracks, pdn, core, stride=2, clearance=0.0, extra_straps=()):
     """Every stride-th track of each layer inside [start, end] along the edge."""
     found = []
@@ -99,7 +111,8 @@ def slots(edge, layers, start, end, tracks, pdn, core, stride=2, clearance=0.0, 
         if (axis == "y") != (layer in HORIZONTAL):
             raise SystemExit(f"pins: layer {layer} does not run across the {edge} edge")
         offset, pitch = tracks[layer][axis]
-        keepout = strap_keepout(layer, pdn, clearance)
+        pairs = pair_keepouts(layer, pdn, core, clearance) if axis == "x" else None
+        keepout = None if pairs is not None else strap_keepout(layer, pdn, clearance)
         index = max(0, int((start - offset) / pitch) + 1)
         index += -index % stride
         while True:
@@ -107,6 +120,8 @@ def slots(edge, layers, start, end, tracks, pdn, core, stride=2, clearance=0.0, 
             if position > end:
                 break
             index += stride
+            if pairs and any(low < position < high for low, high in pairs):
+                continue
             if keepout:
                 centre, strap_pitch, half = keepout
                 low = core[1] if axis == "y" else core[0]

@@ -159,15 +159,16 @@ abstract-%: final-%
 	      $(PNR_RUN) -log $(BUILD)/$*/abstract/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	  done)
 
-# The top through global routing and its repair only, for its congestion map
-groute-ferret_tmr: cts-ferret_tmr
-	$(call run_stage,$(BUILD)/ferret_tmr/groute/stage.hash,\
-	  flow/common.tcl flow/floorplan.py $(call level_settings,ferret_tmr) flow/route.tcl $(call layout_sdc_inputs,ferret_tmr) \
-	  $(BUILD)/ferret_tmr/cts/stage.hash,\
-	  $(BUILD)/ferret_tmr/groute/groute.def,\
-	  env LEVEL=ferret_tmr CORNERS="slow fast" ROUTE_GLOBAL_ONLY=1 $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/ferret_tmr/groute \
-	    CTS_DIR=$(BUILD)/ferret_tmr/cts FLOORPLAN_DIR=$(BUILD)/ferret_tmr/floorplan SDC=$(call layout_sdc,ferret_tmr) \
-	    $(PNR_RUN) -log $(BUILD)/ferret_tmr/groute/groute.log flow/route.tcl > /dev/null)
+# A level through global routing and its repair only, for its congestion map
+# and for comparing floorplans before a full route
+groute-%: cts-%
+	$(call run_stage,$(BUILD)/$*/groute/stage.hash,\
+	  flow/common.tcl flow/floorplan.py $(call level_settings,$*) flow/route.tcl $(call layout_sdc_inputs,$*) \
+	  $(BUILD)/$*/cts/stage.hash,\
+	  $(BUILD)/$*/groute/groute.def,\
+	  env LEVEL=$* CORNERS="slow fast" ROUTE_GLOBAL_ONLY=1 $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/groute \
+	    CTS_DIR=$(BUILD)/$*/cts FLOORPLAN_DIR=$(BUILD)/$*/floorplan SDC=$(call layout_sdc,$*) \
+	    $(PNR_RUN) -log $(BUILD)/$*/groute/groute.log flow/route.tcl > /dev/null)
 
 # Congestion map of the top's global route
 congestion-map-ferret_tmr: groute-ferret_tmr

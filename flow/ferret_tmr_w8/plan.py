@@ -1,7 +1,8 @@
-# Outline of the 8-way derivative, before snapping. Provisional: the shard and
-# sequencer figures come from their first floorplans at 63%.
-SHARD_WIDTH = 144.0
-SHARD_HEIGHT = 90.0
+# Outline of the 8-way derivative, before snapping. The shard gives 63% at its
+# first floorplan (2,172.1 um2 of cells over 3,447.2 um2). Provisional: the
+# sequencer figures come from its first floorplan at 63%.
+SHARD_WIDTH = 146.988
+SHARD_HEIGHT = 89.64
 BAND_HEIGHT = 60.0
 CHANNEL = 10.0
 EAST_COLUMN = 52.0
