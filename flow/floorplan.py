@@ -382,7 +382,13 @@ def sequencer_macros(settings, core, counts):
     takes the full width between them, where the expiry links enter. One
     column centred on the band left it only the strip beside the queues, which
     their own head logic needs, and at 40 um the steering then spread over
-    the whole height and overflowed the global route."""
+    the whole height and overflowed the global route.
+
+    QUEUE_ROWS gives the queues in each row of a stack, from the core's end
+    inwards. A row of several stands west to east in queue order, the last
+    flush with the east edge, and each queue west of it leaves a pin channel
+    of QUEUE_PIN_CHANNEL um that the next one's pin edge faces. The channel
+    runs from the core's end through every row that has one."""
     width, height = MACROS[settings.QUEUE_MACRO]
     count = counts.get(settings.QUEUE_MACRO, 0)
     if count == 0:
@@ -392,14 +398,45 @@ def sequencer_macros(settings, core, counts):
     pitch = height + MACRO_STACK_GAP
     top = snap_down(core[3] - height, 0.048)
     bottom = snap_up(core[1], 0.048)
+    pattern = getattr(settings, "QUEUE_ROWS", None)
+    if pattern is None:
+        slots = []
+        for index in range(count):
+            if index < north:
+                y = round(top - index * pitch, 4)
+            else:
+                y = round(bottom + (count - 1 - index) * pitch, 4)
+            slots.append({"master": settings.QUEUE_MACRO, "x": x, "y": y, "orient": "R0"})
+        return slots, []
+
+    if list(pattern) != sorted(pattern, reverse=True):
+        raise SystemExit(f"floorplan: queue rows {pattern} must not widen inwards, or a pin channel would pass a row")
+    if sum(pattern) != north or sum(pattern) != count - north:
+        raise SystemExit(f"floorplan: queue rows {pattern} do not hold {north} and {count - north} queues")
+    step = round(width + settings.QUEUE_PIN_CHANNEL, 4)
+    if x - (max(pattern) - 1) * step < core[0] + settings.MACRO_HALO[0]:
+        raise SystemExit(f"floorplan: {max(pattern)} queues side by side do not fit a core {core[2] - core[0]:.3f} um wide")
+
+    # Rows from each end inwards; the north stack is filled from its end,
+    # the south one from its inner row, so that queue order runs north to south
+    north_rows = [round(top - row * pitch, 4) for row in range(len(pattern))]
+    south_rows = [round(bottom + row * pitch, 4) for row in range(len(pattern))]
+    order = [(y, n) for y, n in zip(north_rows, pattern)] + list(reversed(list(zip(south_rows, pattern))))
     slots = []
-    for index in range(count):
-        if index < north:
-            y = round(top - index * pitch, 4)
-        else:
-            y = round(bottom + (count - 1 - index) * pitch, 4)
-        slots.append({"master": settings.QUEUE_MACRO, "x": x, "y": y, "orient": "R0"})
-    return slots, []
+    for y, n in order:
+        for column in range(n):
+            slots.append({"master": settings.QUEUE_MACRO, "x": round(x - (n - 1 - column) * step, 4),
+                          "y": y, "orient": "R0"})
+
+    channels = []
+    for column in range(1, max(pattern)):
+        left = round(x - column * step + width, 4)
+        right = round(x - (column - 1) * step, 4)
+        rows = [row for row, n in enumerate(pattern) if n > column]
+        inner = max(rows)
+        channels.append([left, north_rows[inner], right, core[3]])
+        channels.append([left, core[1], right, round(south_rows[inner] + height, 4)])
+    return slots, channels
 
 
 def keepout(slot, halo):

@@ -161,12 +161,19 @@ def place_edge(edge, spec, ports, die, tracks, pdn, core, extra_straps=()):
 
 
 def queue_groups(geo):
-    """The sequencer's exp port q runs beside queue q."""
+    """The sequencer's exp port q runs beside queue q. Queues side by side in
+    one row share its span, the first in queue order to the north."""
     groups = []
     for queue, slot in enumerate(geo["macros"]):
         height = floorplan.MACROS[slot["master"]][1]
+        row = [index for index, other in enumerate(geo["macros"]) if other["y"] == slot["y"]]
+        low, high = slot["y"] + 0.5, slot["y"] + height - 0.5
+        share = (high - low) / len(row)
+        place = row.index(queue)
+        top = high if place == 0 else high - place * share
+        bottom = low if place == len(row) - 1 else high - (place + 1) * share
         items = [("exp_valid", queue), ("exp_ready", queue), ("exp_data", 64 * queue, 64 * queue + 63)]
-        groups.append((items, slot["y"] + 0.5, slot["y"] + height - 0.5))
+        groups.append((items, bottom, top))
     return groups
 
 

@@ -175,6 +175,11 @@ congestion-map-ferret_tmr: groute-ferret_tmr
 	$(PYTHON) flow/congestion_map.py $(BUILD)/ferret_tmr/groute/groute.def $(BUILD)/ferret_tmr/groute/groute.guide \
 	  $(BUILD)/ferret_tmr/floorplan/geometry.json runs/ferret_tmr$(LEVEL_SUFFIX)_congestion.png
 
+# Congestion map of a partition's global route
+congestion-map-%: groute-%
+	$(PYTHON) flow/congestion_map.py $(BUILD)/$*/cts/cts.def $(BUILD)/$*/groute/groute.guide \
+	  $(BUILD)/$*/floorplan/geometry.json runs/$*$(LEVEL_SUFFIX)_congestion.png --scale 2
+
 # The top's routed picture is also the README's small one. The shard's cells
 # are dense enough that 900 pixels makes a picture of 400 KB.
 PICTURE_SMALL_ferret_tmr = $(if $(CONFIG),,PICTURE_SMALL=runs/ferret_tmr_small.png)

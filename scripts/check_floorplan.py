@@ -19,6 +19,11 @@ import pins  # noqa: E402
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 TOLERANCE = 0.002
+# A pin edge that faces open core needs no pin channel: no macro or channel
+# within OPEN_REACH, which is wider than any pin channel, so that a channel
+# left unblocked still fails, and at least OPEN_MIN of core before the edge
+OPEN_REACH = 10.0
+OPEN_MIN = 6.0
 
 
 def read_lef_sizes(paths):
@@ -157,14 +162,23 @@ def check_macros(check, design, geo, sizes, west_pins):
             if comp["orient"] != DEF_ORIENT[slot["orient"]]:
                 check.fail(f"macros: {name} is {comp['orient']}, planned {DEF_ORIENT[slot['orient']]} ({slot['orient']})")
                 continue
-            # the pin edge must face a pin channel that runs the macro's full height
+            # the pin edge must face a pin channel that runs the macro's full height,
+            # or open core with no macro or channel within OPEN_REACH
             if west_pins.get(master) and geo["blockages"]:
                 edge_x = box[0] if comp["orient"] == "N" else box[2]
-                facing = [b for b in geo["blockages"] if abs(b[2] - edge_x) < 0.1 or abs(b[0] - edge_x) < 0.1]
-                if not facing:
-                    check.fail(f"macros: pin edge of {name} at x={edge_x:.3f} faces no pin channel")
-                elif not any(b[1] <= box[1] + 0.1 and b[3] >= box[3] - 0.1 for b in facing):
+                facing = [b for b in geo["blockages"] if (abs(b[2] - edge_x) < 0.1 or abs(b[0] - edge_x) < 0.1)
+                          and min(b[3], box[3]) > max(b[1], box[1])]
+                front = [edge_x - OPEN_REACH, box[1], edge_x, box[3]] if comp["orient"] == "N" \
+                    else [edge_x, box[1], edge_x + OPEN_REACH, box[3]]
+                front = floorplan.clip(front, geo["core"])
+                others = [[s["x"], s["y"], s["x"] + floorplan.MACROS[s["master"]][0],
+                           s["y"] + floorplan.MACROS[s["master"]][1]] for s in geo["macros"] if s is not slot]
+                open_core = front is not None and front[2] - front[0] >= OPEN_MIN \
+                    and not any(overlap(front, k) for k in others + geo["blockages"])
+                if facing and not any(b[1] <= box[1] + 0.1 and b[3] >= box[3] - 0.1 for b in facing):
                     check.fail(f"macros: pin channel beside {name} does not run its full height")
+                elif not facing and not open_core:
+                    check.fail(f"macros: pin edge of {name} at x={edge_x:.3f} faces no pin channel")
     core = geo["core"]
     for index, (name, box) in enumerate(placed):
         if box[0] < core[0] - TOLERANCE or box[1] < core[1] - TOLERANCE or box[2] > core[2] + TOLERANCE \
