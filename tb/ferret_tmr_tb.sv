@@ -1833,26 +1833,32 @@ module ferret_tmr_tb;
     held_queue_depth();
   endtask
 
-  // A held port takes exactly 129 events, 128 in its queue and one at its pins. Ticks first to first+2 bring
-  // that many to port 0, and the one event of tick first+3, from shard 0, must then wait in the merge stage
-  // with its tick open, while tick first+4 falls due with another.
+  // A held port takes exactly 129 events, 128 in its queue and one at its pins. A tick holds at most
+  // SHARDS * WAYS timers for one port, so the 129 fill whole ticks from first on and the rest go into the
+  // last tick (48, 48 and 33 at 12 ways, four of 32 and one at 8). The one event of the tick after them, from
+  // shard 0, must then wait in the merge stage with its tick open, while the next tick falls due with another.
   task automatic held_queue_depth();
-    int counts[3] = '{SHARDS * WAYS, SHARDS * WAYS, QUEUE_EVENTS + 1 - 2 * SHARDS * WAYS};
+    int per_tick = SHARDS * WAYS;
+    int events = QUEUE_EVENTS + 1;
+    int fill_ticks = (events + per_tick - 1) / per_tick;
     int first;
     int held;
+    int sent_before;
     bit [31:0] tick;
     bit [31:0] owed;
     bit [31:0] status;
 
+    sent_before = port_events[0];
     exp_mode[0] = 1;
     first = now_high(cycle + 64) + 4;
-    held = first + 3;
-    for (int d = 0; d < 5; d++) begin
-      for (int i = 0; i < ((d < 3) ? counts[d] : 1); i++) begin
+    held = first + fill_ticks;
+    for (int d = 0; d < fill_ticks + 2; d++) begin
+      int count = (d < fill_ticks) ? min2(per_tick, events - d * per_tick) : 1;
+      for (int i = 0; i < count; i++) begin
         int delay;
         wait_clear_of_ticks(32);
         delay = first + d - now_low(cycle);
-        send(i % PORTS, make_arm(i % PORTS, (d < 3) ? i % SHARDS : 0, delay, new_context(0), 1'b0));
+        send(i % PORTS, make_arm(i % PORTS, (d < fill_ticks) ? i % SHARDS : 0, delay, new_context(0), 1'b0));
         @(negedge clk);
       end
     end
@@ -1875,6 +1881,12 @@ module ferret_tmr_tb;
     exp_mode[0] = 0;
     wheel_prompt = 1'b1;
     settle(held + 1);
+    $display("cycle %0d: port 0 held with %0d events in ticks %0d..%0d, tick %0d open with OWED %0d, %0d events sent",
+             cycle, events, first, held - 1, held, owed, port_events[0] - sent_before);
+    if (port_events[0] - sent_before != events + 2) begin
+      fail($sformatf("port 0 sent %0d events of ticks %0d..%0d, expected %0d", port_events[0] - sent_before, first,
+                     held + 1, events + 2));
+    end
     check_counters();
   endtask
 
@@ -2441,6 +2453,9 @@ module ferret_tmr_tb;
   // third tick's events in each round, so that new events meet the last reads out of the queue SRAM
   task automatic test_queues();
     int rounds = 40;
+    // Each port takes at most an even share of a tick's slots, so no timer migrates (four to six a port at 12
+    // ways, two to four at 8)
+    int per_port = SHARDS * WAYS / PORTS - 2;
     int first;
     int tick;
 
@@ -2455,7 +2470,7 @@ module ferret_tmr_tb;
         for (int r = 0; r < rounds; r++) begin
           for (int d = 0; d < 3; d++) begin
             for (int p = 0; p < PORTS; p++) begin
-              for (int i = 0; i < 4 + (p + r + d) % 3; i++) begin
+              for (int i = 0; i < per_port + (p + r + d) % 3; i++) begin
                 int delay;
                 wait_clear_of_ticks(24);
                 delay = first + 3 * r + d - now_low(cycle);

@@ -1225,6 +1225,26 @@ module wheel_shard_tb;
       expect_count(1, STAT_MISS, base_next[STAT_MISS], 0, "cancel just ahead of its migrant");
       advance(4);
     end
+
+    // Reset in a stream of migrations. Shard 0 sends a flit every fourth edge, and the registered reset
+    // reaches its ring output on the edge of the next send, which must not leave.
+    settle();
+    for (int i = 0; i < WAYS + 12; i++) begin
+      arm(0, 5, new_context());
+    end
+    for (int flits = 0; flits < 3; flits++) begin
+      guard = 0;
+      do begin
+        @(negedge clk);
+        guard++;
+      end while (!ring_valid[0] && guard < 2000);
+    end
+    if (guard >= 2000) begin
+      fail("no migrations on the ring before the reset");
+    end
+    @(negedge clk);
+    reset_shards();
+    advance(2);
   endtask
 
   // Workload: both shards offered a request in most cycles, a tick due every 64 cycles, and slots that
@@ -1289,8 +1309,9 @@ module wheel_shard_tb;
       if ((now + delay) % 4 == 0) begin
         delay = delay == 256 ? 255 : delay + 1;
       end
-      // Two shards hold 24 timers of one deadline between them, so a deadline past 20 arms takes none more
-      if (deadline_load.exists(now + delay) && deadline_load[now + delay] >= 20) begin
+      // Two shards hold 2 * WAYS timers of one deadline between them, so a deadline takes none more past
+      // 2 * WAYS - 4 arms (20 at 12 ways, 12 at 8)
+      if (deadline_load.exists(now + delay) && deadline_load[now + delay] >= 2 * WAYS - 4) begin
         return;
       end
       deadline_load[now + delay]++;
