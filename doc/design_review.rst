@@ -9,6 +9,8 @@ the plan as it then stood, its severity, the fix now in the plan and in
 from the first reading, R12 to R17 from a second reading of the revised
 plan, R18 to R26 from a reading of the first routed layouts, their
 reports and run records, and R33 to R40 from the readings of Release 1.0.
+D1 to D4 come from the reading of the plan's section on the 8-way
+derivative against the requirements and the released design.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +221,23 @@ reports and run records, and R33 to R40 from the readings of Release 1.0.
      - minor
      - The sizing takes the gaps measured after R33 (0.5 ps each way), which centres the window.
      - the sign-off's ``slack`` at the top, ``make flat-timing``
+   * - D1
+     - The top testbench's held-queue case armed S x W, S x W and 129 - 2 x S x W events for port 0 over three ticks, which at 8 ways is 32, 32 and 65. A tick holds at most 32 timers for one port, so 33 arms migrated into full slots and were dropped, port 0 got 97 events, its queue never filled and the tick that had to stay open closed. The same bench is the sequencer's and the top's, so both derivative levels failed ``bench`` and ``mutants``.
+     - serious
+     - The case fills as many ticks as the slot capacity needs, whole ticks first and the rest in the last (48, 48 and 33 at 12 ways as before, four ticks of 32 and one of 1 at 8), and checks that port 0 sends all 131 of its events. The port queue case and the shard's unit workload size their timers a tick from ``WAYS``. Every count at 12 ways is unchanged.
+     - ``owed`` at 8 and 12 ways (``make bench``, ``make CONFIG=w8 bench``), run record *The 8-way derivative's first full pass*
+   * - D2
+     - Eleven macros in one row with 8 um pin channels make a row of 208 um. At 63% the shard is about 208 x 60 um and the die about 502 x 182 um (2.8:1), and a 1.5:1 die would leave the shards near 12%.
+     - serious
+     - Two macro rows. Six way banks and the status bank stand in the outer row, the last way pair and the tombstones in a second row at the west end, and the logic takes the quarter beside the band and the east edge. The shard is 146.988 x 89.640 um at 63% and the die 367.794 x 245.160 um (1.50:1).
+     - Eight arrangements placed and globally routed, ``make CONFIG=w8 check-floorplan-wheel_shard`` and ``check-channels``, run record *The 8-way derivative's first full pass*
+   * - D3
+     - The sequencer's 27,537 cells do not shrink with the ways. In a 242 um strip at 63% it is about 50 um wide, its two stacks of four queues take about 180 um of height, and the merge and steer logic is left about 3,060 um2, against 3,760 um2 in the release, where that gap already reached 116% of its tracks.
+     - serious
+     - At each end two queues stand side by side over two stacked ones, the west queue of each pair facing an 8 um pin channel. The merge logic has 5,547 um2 at the derivative's 63% width of 51.300 um.
+     - The sequencer's global route (0 overflow, highest use 114% against 116% with stacks of four) and its routed utilization, run record *The 8-way derivative's first full pass*
+   * - D4
+     - At Release 1.1 CI ran 26 minutes for three levels. Three more levels in every function, mutant, synthesis, equivalence, placement and early step would take it to about 45 to 50 minutes in sequence.
+     - serious
+     - CI runs the two configurations as two chains side by side, and the derivative's chain leaves out the cases of the project's own checks, which do not depend on the configuration.
+     - The CI time of the landing commit, run record *The 8-way derivative's first full pass*
