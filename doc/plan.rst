@@ -646,13 +646,155 @@ and one pipeline. Each partition is sized from 63% utilization at RTL freeze,
 and the outline never grows (see Floorplan, Partition sizes). Synthesis uses
 RVT first, and SLVT stays at or below 28% of the cells at each level.
 
+The 8-way derivative
+--------------------
+
+The derivative is the design at ``WAYS`` = 8, the value that the
+requirements planned. A shard has eight way banks and 11 SRAMs, the design
+52 SRAMs, and a tick expires up to 8 timers a shard and 32 in all. Function,
+clocks, modes, port budgets, latency and throughput targets, layers and
+supply shares are those of the released design, and only ``WAYS`` and the
+outline change. Its levels are ``wheel_shard_w8``, ``expiry_sequencer_w8``
+and ``ferret_tmr_w8``, and their modules, instances, ports and clocks keep
+the released names.
+
+``WAYS`` comes from the package. ``rtl/ferret_pkg_w8.sv`` is the released
+package with ``WAYS`` = 8, and only the derivative's design files
+(``designs/LEVEL_w8.json``) list it, so no hardened instance takes a
+parameter override. ``make CONFIG=w8 TARGET`` builds the derivative under
+``build/w8`` and signs it off from ``signoff/LEVEL_w8.toml``, so a
+derivative run never writes a released level's netlist, layout or sign-off
+folder. Flow, constraints and scripts are shared. The outline figures stand
+in ``flow/ferret_tmr/plan.py`` and ``flow/ferret_tmr_w8/plan.py``, and each
+level's layout settings in ``flow/LEVEL/settings.py``. The derivative's
+settings (``flow/LEVEL_w8/settings.py``) start from the released ones and
+change only macro columns, pins, grid and queue rows.
+
+First synthesis at 8 ways (``make CONFIG=w8 synth-LEVEL``, registers kept,
+as released):
+
+=========================  =======  =========  =====
+Level                      Cells    Registers  SRAMs
+=========================  =======  =========  =====
+``wheel_shard_w8``         13,106   3,527      11
+``expiry_sequencer_w8``    31,986   8,110      8
+``ferret_tmr_w8`` own      20,201   5,519
+total                      104,611             52
+=========================  =======  =========  =====
+
+The total counts four shards. The sequencer and the top's own logic do not
+depend on ``WAYS``, so their counts are the released ones.
+
+Partition sizes of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition is sized at its first floorplan for 63% of its free area, by
+the rule of *Partition sizes* above, and the outline was frozen before the
+full layout. It never grows. The figures come from ``make CONFIG=w8
+floorplan-LEVEL`` (``build/w8/LEVEL/floorplan/utilization.txt``) at commit
+e0dfecb.
+
+=======================  ======  =========  =========  ===========  =================
+Level                    Cells   Cell area  Free area  Utilization  Outline (um)
+                                 (um2)      (um2)
+=======================  ======  =========  =========  ===========  =================
+``wheel_shard_w8``       13,106  2,172.1    3,447.2    63.0%        146.988 x 89.640
+``expiry_sequencer_w8``  31,986  5,473.1    8,692.5    63.0%        51.300 x 245.160
+``ferret_tmr_w8`` own    20,201  3,520.0    23,135.3   15.2%        367.794 x 245.160
+=======================  ======  =========  =========  ===========  =================
+
+==========  =================  ==========================================================
+Region      Size (um)          Derivation
+==========  =================  ==========================================================
+shard       146.988 x 89.640   Two macro rows (below). The height is a whole number of
+                               rows half a pin pitch off the pitch, chosen for a die
+                               nearest 1.5:1, and the width gives 63%.
+band        304.236 x 65.880   The released band's links and cells over 304 um instead
+                               of 347. At the released 61.56 um the top's global route
+                               overflowed on 9 edges at the mouth of the channel between
+                               the north shards, and at 65.88 um on none.
+channels    10.260 wide        Between the west and east shards, and before the
+                               sequencer, on the released 0.432 um grid.
+sequencer   51.300 x 245.160   Queues in rows of two, one and one at each end (below),
+                               63% at the die's height. The east column adds the
+                               released 1.998 um strip for the port buffers.
+die         367.794 x 245.160  146.988 + 10.260 + 146.988 + 10.260 + 53.298 by 89.640 +
+                               65.880 + 89.640, which is 1.50:1 and 90,168 um2.
+==========  =================  ==========================================================
+
+**Shard.** Eleven macros in one row with 8 um pin channels make a row of
+about 208 um, and a shard at 63% would then be about 208 x 60 um, with a
+die near 2.8:1. The shard therefore keeps the released rule of at most six
+way banks a row and takes two rows::
+
+   +-------------------------------------------------------------+
+   | way0 : way1 | way4 : way5 | way6 : way7 | : status |        |
+   |      :      |      :      +------:------+-:--------+        |
+   | way2 : way3 |xx|t0 : t1|                                    | expiry
+   |      :      |xx|   :   |       logic                        | pins
+   +-------------------------------------------------------------+
+      band edge: requests, responses, clk, ring, scan, tick
+
+Here ``:`` marks a pin channel, ``xx`` a blocked place and ``t0``, ``t1``
+the tombstone banks. Six way banks and the status bank stand in the outer
+row. The second row holds the last way pair and the tombstone pair at the
+west end, and the logic takes the south-east quarter, where the band and east
+edges meet. The scan reads all eleven SRAMs into the compare, and every bank's
+read data reaches it within about 60 um. The ring, status and tick pins stand
+on the band edge under the logic, requests and responses just west of them,
+and the expiry bus leaves on the east edge 2 to 30 um from the band. The
+7.8 um gap west of the tombstones is blocked, because cells placed there
+talked to the logic over the tombstones on M6 and overflowed the global
+route. The M5 pairs keep the released pitch, but a pair that would stand in a
+pin channel moves beside it over the macro, since a channel has no rows to
+feed and its vertical tracks take the pins. Eight arrangements were placed
+and globally routed before this one was chosen (run record *The 8-way
+derivative's first full pass*).
+
+**Sequencer.** Two stacks of four queues in the shorter strip would leave the
+merge and steer logic 63.8 um of height, 3,189 um2 against 3,757 um2 in the
+release, where that gap already ran hottest. Each end row therefore holds a
+pair of queues, the west queue's pins facing the logic and the east queue's
+facing an 8 um pin channel, and the other two queues of each end stack on the
+east edge as released. The merge logic then has 108.1 um of height and
+5,547 um2. The two ports of a pair row share its span of the east edge, so
+the ports still run 0 to 7 from north to south.
+
+**Top.** The north pins are laid out again over the narrower shards, with
+each chain's pins above the shard's scan pins and the clock pins above the
+shard's ``clk`` pin, as released. The APB outputs move west of the first
+chain's scan enable, because between the clock pins and the chains the
+narrower shard leaves too few M7 tracks for them.
+
+Latency and throughput at 8 ways
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipelines do not change with ``WAYS``, so the budgets under *Latency
+budgets* hold. A full slot's scan takes two beats instead of three, and the
+last event of a full slot reaches the east pins two cycles earlier. The
+latencies come from ``make CONFIG=w8 latency`` and the throughput from the
+workload run of the sequencer's sign-off, both at commit 65c732a (run
+record *Latency measurement*).
+
+===============================================  ======  =====
+Figure                                           8 ways  Bound
+===============================================  ======  =====
+request to status update, direct (cycles)        7       11
+request to status update, migrated cancel        9       11
+slot read to the first event on the east pins    8       14
+slot read to the last event of a full slot       9       14
+``requests_per_kcycle``                          1,605   1,000
+``expiries_per_kcycle``                          8,000   8,000
+===============================================  ======  =====
+
 Fixed names
 -----------
 
 ================  =============================================================
 Item              Names
 ================  =============================================================
-levels            ``ferret_tmr``, ``wheel_shard``, ``expiry_sequencer``
+levels            ``ferret_tmr``, ``wheel_shard``, ``expiry_sequencer``, and at 8 ways
+                  ``ferret_tmr_w8``, ``wheel_shard_w8``, ``expiry_sequencer_w8``
 instances         ``u_shard0`` to ``u_shard3`` in ring order, ``u_sequencer``
 clocks and modes  ``clk``, ``pclk``, ``func``, ``shift``
 port prefixes     ``req_``, ``rsp_``, ``exp_``, ``apb_``, ``scan_``
