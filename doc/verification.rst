@@ -56,7 +56,13 @@ port sends in each of the 144 cycles that its queue and the rest of the open
 tick cover. It then fills every
 queue with ticks still owed and checks that all eight ports send in each of
 the 128 cycles after the release. Both benches take ``WAYS`` from the common
-package and end in ``BENCH PASS``.
+package and end in ``BENCH PASS``. The shard's workload gives one deadline at
+most 2 x ``WAYS`` - 4 random arms, which two shards always hold, and the
+directed run resets the shard in a stream of migrations, timed so that the
+registered reset reaches the ring output on the edge of its next send.
+
+``make CONFIG=w8 bench`` (and ``unit-shard``, ``unit-seq``, ``latency``) runs
+the same benches at ``WAYS`` = 8 from the derivative's package.
 
 Top-level testbench
 -------------------
@@ -77,7 +83,7 @@ under 40 s together, and ``make bench`` runs them as the sign-off does.
    * - ``test=workload,seed=1``
      - All eight ports offer a request every cycle for 4,096 cycles. Then every port is held while ticks bring four events per port each, until every queue is full and ticks are owed, and all eight ports must send in each of the 128 cycles after the release. Prints both workload figures and gives the activity for power.
    * - ``test=owed``
-     - A held port keeps a tick open while later ticks fall due, cancels of timers in owed ticks, arms while ticks are owed (newest tick or retry), the released port sending in each of 144 cycles while the rest of its open tick waits (R11), owed ticks opened back to back (R2, R13), then a held port taking exactly 129 events while the next tick's event keeps its tick open
+     - A held port keeps a tick open while later ticks fall due, cancels of timers in owed ticks, arms while ticks are owed (newest tick or retry), the released port sending in each of 144 cycles while the rest of its open tick waits (R11), owed ticks opened back to back (R2, R13), then a held port taking exactly 129 events while the next tick's event keeps its tick open. The 129 events fill as many ticks as the slot capacity needs, whole ticks first (48, 48 and 33 at 12 ways, four ticks of 32 and one of 1 at 8), and the port must send all 131 events of those ticks after its release
    * - ``test=migration``
      - A full slot, sixteen migrants and a refusal (R15), a migration number equal to the slot (R14), both tombstone entries in use and a third cancel, one slot full in every shard (R4), one of several migrants cancelled (R6), cancels just before their tick (R3)
    * - ``test=laps``
@@ -96,8 +102,8 @@ under 40 s together, and ``make bench`` runs them as the sign-off does.
      - First, migrants of one tick held in shard 2 behind a stream of forwarded cancels, one of them overtaken by its own cancel, with ``TICK`` and ``OWED`` read to show that the tick stays open after the next one falls due. Then full slots in two home shards and arms of delay 1 sent just before their tick is due, so that they migrate and reach the next shard after its scan, with random contexts and one port held across the tick; every late event once, on its port, with its deadline, and ``LATE`` above zero
 
 The workload run at ``WAYS`` = 12 prints ``requests_per_kcycle`` 1,618 and
-``expiries_per_kcycle`` 8,000 (``make bench`` at 9188fd3), and both meet their
-goals. The expiry figure is taken over the window that *Ferret-TMR plan*,
+``expiries_per_kcycle`` 8,000 (``make bench`` at 9188fd3), and at ``WAYS`` = 8
+1,605 and 8,000 (the sequencer's sign-off at 65c732a). Both meet their goals. The expiry figure is taken over the window that *Ferret-TMR plan*,
 section Operation (Throughput), defines. Before it opens, the bench reads
 ``TICK``, ``OWED`` and ``STATUS`` to check that tick 33 of the backlog is
 open with ticks owed, which shows that every queue holds the 128 events of
