@@ -13,6 +13,20 @@ expiry_sequencer,setup_slack_ns,0.034179
 expiry_sequencer,synth_cells,31986
 expiry_sequencer,timed_endpoints,34816
 expiry_sequencer,wire_length_um,275703
+expiry_sequencer_w8,bench_expiries_per_kcycle,8000
+expiry_sequencer_w8,bench_requests_per_kcycle,1605
+expiry_sequencer_w8,cell_area_um2,5968.21
+expiry_sequencer_w8,core_area_um2,12389.5
+expiry_sequencer_w8,die_area_um2,12576.7
+expiry_sequencer_w8,excepted_endpoints,0
+expiry_sequencer_w8,exceptions,2
+expiry_sequencer_w8,hold_slack_ns,0.003576
+expiry_sequencer_w8,period_ns,0.833
+expiry_sequencer_w8,power_mw,35.1166
+expiry_sequencer_w8,setup_slack_ns,0.026564
+expiry_sequencer_w8,synth_cells,31986
+expiry_sequencer_w8,timed_endpoints,34816
+expiry_sequencer_w8,wire_length_um,293997
 ferret_tmr,bench_expiries_per_kcycle,8000
 ferret_tmr,bench_requests_per_kcycle,1618
 ferret_tmr,cell_area_um2,4355.96
@@ -28,6 +42,21 @@ ferret_tmr,setup_slack_ns,0.013138
 ferret_tmr,synth_cells,20201
 ferret_tmr,timed_endpoints,27274
 ferret_tmr,wire_length_um,526958
+ferret_tmr_w8,bench_expiries_per_kcycle,8000
+ferret_tmr_w8,bench_requests_per_kcycle,1605
+ferret_tmr_w8,cell_area_um2,4287.45
+ferret_tmr_w8,core_area_um2,89969.8
+ferret_tmr_w8,die_area_um2,90168.4
+ferret_tmr_w8,excepted_endpoints,264
+ferret_tmr_w8,exceptions,8
+ferret_tmr_w8,hold_slack_ns,0.001137
+ferret_tmr_w8,max_delays_ns,0.833
+ferret_tmr_w8,period_ns,0.833
+ferret_tmr_w8,power_mw,219.596
+ferret_tmr_w8,setup_slack_ns,0.007146
+ferret_tmr_w8,synth_cells,20201
+ferret_tmr_w8,timed_endpoints,27274
+ferret_tmr_w8,wire_length_um,513712
 wheel_shard,bench_expiries_per_kcycle,72
 wheel_shard,bench_requests_per_kcycle,351
 wheel_shard,cell_area_um2,2736.64
@@ -42,3 +71,17 @@ wheel_shard,setup_slack_ns,0.015742
 wheel_shard,synth_cells,14525
 wheel_shard,timed_endpoints,18726
 wheel_shard,wire_length_um,218837
+wheel_shard_w8,bench_expiries_per_kcycle,45
+wheel_shard_w8,bench_requests_per_kcycle,288
+wheel_shard_w8,cell_area_um2,2381.93
+wheel_shard_w8,core_area_um2,12969.4
+wheel_shard_w8,die_area_um2,13176
+wheel_shard_w8,excepted_endpoints,0
+wheel_shard_w8,exceptions,2
+wheel_shard_w8,hold_slack_ns,0.002886
+wheel_shard_w8,period_ns,0.833
+wheel_shard_w8,power_mw,42.9763
+wheel_shard_w8,setup_slack_ns,0.039734
+wheel_shard_w8,synth_cells,13106
+wheel_shard_w8,timed_endpoints,16302
+wheel_shard_w8,wire_length_um,147631
