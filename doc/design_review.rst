@@ -235,7 +235,7 @@ derivative against the requirements and the released design.
      - The sequencer's 27,537 cells do not shrink with the ways. In a 242 um strip at 63% it is about 50 um wide, its two stacks of four queues take about 180 um of height, and the merge and steer logic is left about 3,060 um2, against 3,760 um2 in the release, where that gap already reached 116% of its tracks.
      - serious
      - At each end two queues stand side by side over two stacked ones, the west queue of each pair facing an 8 um pin channel. The merge logic has 5,547 um2 at the derivative's 63% width of 51.300 um.
-     - The sequencer's global route (0 overflow, highest use 114% against 116% with stacks of four) and its routed utilization, run record *The 8-way derivative's first full pass*
+     - The sequencer's global route (0 overflow, highest use 109% of the tracks at the frozen outline and 114% in its trial, against 116% with stacks of four) and its routed utilization (68.7%), run record *The 8-way derivative's first full pass*
    * - D4
      - At Release 1.1 CI ran 26 minutes for three levels. Three more levels in every function, mutant, synthesis, equivalence, placement and early step would take it to about 45 to 50 minutes in sequence.
      - serious

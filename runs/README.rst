@@ -201,6 +201,47 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 12,293 / 8,891 / 85,302
+   * - 8-way shard arrangements (*The 8-way derivative's first full pass*)
+     - 836341c
+     - shard, eight arrangements
+     - global route
+     - +44.3 to +66.2 (placed)
+     - 0
+     - not run
+     - 0 to 19 (chosen 0)
+     - not run
+     - 13,176 (die)
+   * - 8-way sequencer arrangements (*The 8-way derivative's first full pass*)
+     - 1b97830
+     - sequencer, four arrangements
+     - global route, final for three
+     - +19.0 / +38.0 / +50.7 (final), chosen +50.7
+     - 0
+     - +7.2 / +3.9 / +2.0
+     - 0 or 3 (chosen 0)
+     - 0
+     - 12,577 (die)
+   * - 8-way first full pass (*The 8-way derivative's first full pass*)
+     - 65c732a
+     - shard / sequencer / top at 8 ways
+     - GDS, whole sign-off, target checks
+     - +34.0 / +19.8 / +8.4 (sign-off +39.7 / +26.6 / +7.1, flat +10.7)
+     - 0 / 0 / 0
+     - +3.2 / +3.4 / +3.0 (sign-off +2.9 / +3.6 / +1.1, flat +1.3)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 13,176 / 12,577 / 90,168 (die)
+   * - Released rebuild after the derivative (*The 8-way derivative's first full pass*)
+     - e0dfecb
+     - shard / sequencer / top at 12 ways
+     - GDS, whole sign-off
+     - sign-off +15.7 / +34.2 / +13.1
+     - 0 / 0 / 0
+     - sign-off +7.2 / +2.7 / +3.1
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 12 files as Release 1.1, byte for byte
+
 Records:
 
 - *First synthesis and the choice of WAYS*
@@ -221,6 +262,7 @@ Records:
 - *Hold buffers and the sequencer's area*
 - *The shard's own testbench*
 - *Release 1.1*
+- *The 8-way derivative's first full pass*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
@@ -229,3 +271,11 @@ levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
 73da158). ``ferret_tmr_congestion.png`` is the top's congestion after global
 route at Release 1.1, and ``expiry_sequencer_congestion.png`` the sequencer's
 at 44.010 um (commit e23768e), both drawn by ``flow/congestion_map.py``.
+
+The derivative's pictures carry its level names: ``wheel_shard_w8_placed.png``,
+``expiry_sequencer_w8_placed.png`` and ``ferret_tmr_w8_placed.png``,
+``wheel_shard_w8_routed.png``, ``expiry_sequencer_w8_routed.png`` and
+``ferret_tmr_w8_routed.png``, and the congestion maps
+``ferret_tmr_w8_congestion.png``, ``expiry_sequencer_w8_congestion.png`` and
+``wheel_shard_w8_congestion.png``, all of the first full pass (the layouts
+of commit bd56b02, drawn at 65c732a).

@@ -18,6 +18,45 @@ the sequencer fills 72.7% of its free area against the project's own 72%
 limit, after three attempts (run record *Hold buffers and the sequencer's
 area*). It stands in `signoff/pending`.
 
+The 8-way derivative, which the requirements planned, has had its first full
+pass: its outline is frozen and every level has a whole sign-off run (below).
+It is not yet released.
+
+## The 8-way derivative
+
+The derivative is the same design at `WAYS` = 8, the value that the
+requirements planned: eight way banks and 11 SRAMs a shard, 52 SRAMs in all
+and up to 32 expiries a tick. Its levels are `wheel_shard_w8`,
+`expiry_sequencer_w8` and `ferret_tmr_w8`. `make CONFIG=w8 TARGET` builds
+it under `build/w8` from its own package (`rtl/ferret_pkg_w8.sv`), design
+files and sign-off configurations, with the shared flow and constraints and
+its own layout settings, and leaves the released configuration as it is.
+Its outline is frozen at 367.794 x 245.160 um (1.50:1, 90,168 um2), derived
+in *Ferret-TMR plan*, The 8-way derivative. The figures below are from its
+first full pass at commit 65c732a (run record *The 8-way derivative's first
+full pass*).
+
+| Level | Cells, synthesized | SRAMs | Setup / hold at sign-off | Utilization, routed | `signoff run` |
+|---|---|---|---|---|---|
+| `wheel_shard_w8` | 13,106 | 11 | +39.7 / +2.9 ps | 69.1% | SIGNOFF PASS, 27 checks |
+| `expiry_sequencer_w8` | 31,986 | 8 | +26.6 / +3.6 ps | 68.7% | SIGNOFF PASS, 27 checks |
+| `ferret_tmr_w8` | 20,201 own, 104,611 in all | 52 | +7.1 / +1.1 ps | | SIGNOFF PASS, 29 checks |
+
+Closed: the outline, layout to GDS at every level with no global-route
+overflow and no router markers, a whole sign-off with SIGNOFF PASS at every level, flat timing
+(+10.7 ps setup, +1.3 ps hold), the SLVT share, partition utilization,
+channel widths (10.260 um), port-register skew (within 16.0 ps), the outline
+and scan shift checks, the latency bounds (7 and 9 cycles to the status
+update, 8 and 9 to the east pins) and the throughput (1,605 requests and
+8,000 expiries per 1,000 cycles). The released levels still rebuild byte
+for byte and sign off with their recorded figures.
+
+Open: the derivative is not released. Release 1.2 signs off both
+configurations from one clean checkout with the release bars, and locks the
+testbench again. The derivative's limits carry no goal on the die area yet.
+The shard's mutant 109 (the ring output's gap counter loses its reset)
+survives, because the status clear after every reset hides it at the pins.
+
 ## Release 1.1
 
 Release 1.1 repairs hold to what sign-off needs. Hold is repaired at global
@@ -120,8 +159,8 @@ test.
 | `tb/`, `tests/` | top-level testbench, SRAM models, unit benches, latency and four-state checks, test inputs in `tests/cases/` |
 | `model/`, `murphi/` | transaction-level reference model, protocol models |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, route, ECO, extraction, GDS and flat timing stages |
-| `signoff/` | sign-off configuration and locked limits of each level, open items |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, route, ECO, extraction, GDS and flat timing stages; outline and layout settings of each level in `flow/LEVEL/` (the derivative's in `flow/LEVEL_w8/`) |
+| `signoff/` | sign-off configuration and locked limits of each level of both configurations, open items |
 | `doc/` | *Ferret-TMR plan*, *Ferret-TMR interface*, *Ferret-TMR verification*, *Protocol models*, *Ferret-TMR design review*, *Ferret-TMR integration notes* (budgets, pin orders, hand-off views) |
 | `runs/` | run records, layout pictures |
 | `tools/` | tool commands and scripts, with their versions and the step each one runs |
@@ -138,10 +177,12 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the unit benches, the latency and four-state checks, the
-sign-off checks `lock`, `design`, `bench` and `mutants` at every level, synthesis
-and its equivalence proof, the layout to placement and the top's global route,
-the floorplan checks, the early sign-off of every placed level, and the
-equivalence proof of every placed netlist. `make model` runs the protocol models
+sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` at every
+level, synthesis and its equivalence proof, the layout through detailed routing,
+the floorplan and router checks, the early sign-off of every placed level, the
+equivalence proof of every final netlist and the scan shift. The released
+configuration and the 8-way derivative (`CONFIG=w8`) run as two chains side by
+side, and the cases of the project's own checks run once, in the released chain. `make model` runs the protocol models
 (outside CI).
 
 `make layout` builds every level to GDS (four threads; runs repeat exactly
