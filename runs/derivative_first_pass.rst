@@ -297,7 +297,15 @@ configurations, and every scan case fails as expected in both chains.
 The released chain passed all 33 steps in that run, the derivative's first
 20 of 21.
 
-CI_SECOND
+``.ci/run`` on a fresh clone of commit 2c1b5d3, which differs from the
+landing commit only in this paragraph, then passed in 1,219 s (20.3
+minutes), both chains in 1,216 s::
+
+  Released configuration: 33 passed, 0 failed
+  8-way derivative: 21 passed, 0 failed
+  both chains in 1216 s
+
+The time of the landing commit's own CI run is the one that CI reports.
 
 What failed or was not run
 --------------------------
