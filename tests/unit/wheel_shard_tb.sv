@@ -230,6 +230,25 @@ module wheel_shard_tb;
     end
   end
 
+  // Outputs quiet in reset
+  // The shard registers rst once more inside, so every valid, ready and pulse output must be low from the
+  // second edge that samples rst high until the second edge that samples it low.
+  logic [1:0] rst_history = '0;
+
+  always @(posedge clk) begin
+    if (rst_history[1]) begin
+      for (int s = 0; s < N; s++) begin
+        if (req_ready[s] || rsp_valid[s] || ring_valid[s] || exp_valid[s] || scan_done[s] || ring_drained[s]
+            || error_event[s] || stat_event[s] != '0) begin
+          fail($sformatf("shard %0d active in reset: ready %b rsp %b ring %b exp %b scan %b drained %b error %b stat %h",
+                         s, req_ready[s], rsp_valid[s], ring_valid[s], exp_valid[s], scan_done[s], ring_drained[s],
+                         error_event[s], stat_event[s]));
+        end
+      end
+    end
+    rst_history <= {rst_history[0], rst};
+  end
+
   // Request drivers: a queue per shard, one request offered at a time
   typedef struct {
     logic [REQ_BITS-1:0] data;
@@ -1226,25 +1245,42 @@ module wheel_shard_tb;
       advance(4);
     end
 
-    // Reset in a stream of migrations. Shard 0 sends a flit every fourth edge, and the registered reset
-    // reaches its ring output on the edge of the next send, which must not leave.
-    settle();
-    for (int i = 0; i < WAYS + 12; i++) begin
-      arm(0, 5, new_context());
+    // Reset in a stream of ring sends, at each offset to a send. Shard 0 sends a flit every fourth edge, a
+    // migration from its injection queue or a cancel forwarded from its input register, and at offset 1 the
+    // registered reset reaches the ring output on the edge of the next send, which must not leave.
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        settle();
+        if (kind == 0) begin
+          for (int i = 0; i < WAYS + 12; i++) begin
+            arm(0, 5, new_context());
+          end
+        end else begin
+          for (int i = 0; i < WAYS + 8; i++) begin
+            c[i] = new_context();
+            arm(0, 40, c[i]);
+          end
+          wait_responses();
+          wait_cycles(40);
+          for (int i = WAYS; i < WAYS + 8; i++) begin
+            cancel(c[i]);
+          end
+        end
+        for (int flits = 0; flits < 3; flits++) begin
+          guard = 0;
+          do begin
+            @(negedge clk);
+            guard++;
+          end while (!ring_valid[0] && guard < 2000);
+        end
+        if (guard >= 2000) begin
+          fail($sformatf("no flits on the ring before the reset (stream %0d, offset %0d)", kind, offset));
+        end
+        repeat (offset) @(negedge clk);
+        reset_shards();
+        advance(2);
+      end
     end
-    for (int flits = 0; flits < 3; flits++) begin
-      guard = 0;
-      do begin
-        @(negedge clk);
-        guard++;
-      end while (!ring_valid[0] && guard < 2000);
-    end
-    if (guard >= 2000) begin
-      fail("no migrations on the ring before the reset");
-    end
-    @(negedge clk);
-    reset_shards();
-    advance(2);
   endtask
 
   // Workload: both shards offered a request in most cycles, a tick due every 64 cycles, and slots that
