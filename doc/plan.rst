@@ -195,6 +195,11 @@ Every partition port except ``clk`` and the scan ports is registered inside.
 ``rst`` is active high and synchronous, and is registered once more inside
 before its fanout tree. Pulses are one cycle wide.
 
+A shard's outputs therefore follow ``rst`` two edges late. Every valid, ready
+and pulse output of the shard is low from the second edge that samples
+``rst`` high until the second edge that samples it low, so a flit that was
+about to leave on the ring when the reset arrived never leaves.
+
 ============================================  ========  ==========  ==========================================
 ``wheel_shard`` ports                         Dir       Width       Function
 ============================================  ========  ==========  ==========================================
