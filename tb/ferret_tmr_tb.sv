@@ -375,6 +375,7 @@ module ferret_tmr_tb;
   int late_high;
   int error_drop_low;
   int error_drop_high;
+  int lost_events;
   int tomb_full_low;
   int tomb_full_high;
   int accepted_requests;
@@ -453,6 +454,7 @@ module ferret_tmr_tb;
     late_high = 0;
     error_drop_low = 0;
     error_drop_high = 0;
+    lost_events = 0;
     tomb_full_low = 0;
     tomb_full_high = 0;
     highest_event_deadline = 0;
@@ -1370,6 +1372,9 @@ module ferret_tmr_tb;
           fail($sformatf("timer %05h (deadline %0d, port %0d, context %010h) never expired",
                          h, t.deadline, t.port, t.user_context));
         end
+        if (t.state == LIVE) begin
+          lost_events++;
+        end
         if (t.state == LIVE && t.may_drop) begin
           dropped.push_back(h);
         end
@@ -1433,6 +1438,46 @@ module ferret_tmr_tb;
       fail("ERROR.OWED_SAT set");
     end
   endtask
+
+  // Drops at the end of a run, once every timer armed is due. The bench's own count, DROPS and the events
+  // that never left must equal what the scoreboard expects: the timers it put at risk that never left, zero if
+  // it put none at risk. A timer at risk that was then cancelled may or may not have been dropped, and no pin
+  // tells which, so each of those widens the figure that DROPS may read by one. The plusarg expected_drops
+  // replaces the expected figure, to show that a wrong one fails.
+  task automatic check_drops();
+    bit [31:0] drops;
+    int expected;
+    int unsure = 0;
+    settle();
+    foreach (timers[h]) begin
+      if (timers[h].may_drop && timers[h].state != LIVE) begin
+        unsure++;
+      end
+    end
+    expected = (drop_high == 0) ? 0 : drop_low;
+    void'($value$plusargs("expected_drops=%d", expected));
+    apb_read(REG_DROPS, drops);
+    $display("cycle %0d: %0d migrants at risk, %0d of them cancelled, %0d dropped in the bench", cycle, drop_high,
+             unsure, drop_low);
+    $display("cycle %0d: DROPS %0d, %0d events never left, %0d expected", cycle, drops, lost_events, expected);
+    if (drop_low != expected) begin
+      fail($sformatf("the bench counted %0d dropped timers, the scoreboard expects %0d", drop_low, expected));
+    end
+    if (int'(drops) < expected || int'(drops) > expected + unsure) begin
+      fail($sformatf("DROPS reads %0d, the scoreboard expects %0d%s", drops, expected,
+                     unsure > 0 ? $sformatf(" to %0d", expected + unsure) : ""));
+    end
+    if (lost_events != expected) begin
+      fail($sformatf("%0d events never left, the scoreboard expects %0d", lost_events, expected));
+    end
+  endtask
+
+  // A case sized from the slot capacity checks that its load still fits WAYS
+  function automatic void check_fit(string load, int count, int room);
+    if (count > room) begin
+      fail($sformatf("bench: %s come to %0d, but only %0d fit at WAYS = %0d", load, count, room, WAYS));
+    end
+  endfunction
 
   task automatic clear_errors();
     apb_write(REG_ERROR, 32'h7);
@@ -1618,6 +1663,7 @@ module ferret_tmr_tb;
     end
     clear_errors();
     check_counters();
+    check_drops();
   endtask
 
   // Workload: every port offers a request in every cycle, then the queues are filled and released
@@ -1661,6 +1707,7 @@ module ferret_tmr_tb;
 
     // Backlog: four timers per port in every tick, with every port held. Ticks first to first+31 bring 128
     // events to each port, and one event of tick first+32 fills its queue behind the output register.
+    check_fit("the backlog's timers of one tick in one shard", (per_tick * PORTS + SHARDS - 1) / SHARDS, WAYS);
     for (int q = 0; q < PORTS; q++) begin
       exp_mode[q] = 1;
     end
@@ -1755,6 +1802,13 @@ module ferret_tmr_tb;
 
     // Full slots in every shard for port 0, with port 0 held. Ticks first to first+closed-1 fit into its
     // queue, and two more ticks of timers stand behind them.
+    check_fit("port 0's events of the ticks that must close", closed * SHARDS * WAYS, QUEUE_EVENTS + 1);
+    if (closed < 1 || (closed + 1) * SHARDS * WAYS <= QUEUE_EVENTS + 1) begin
+      fail($sformatf("bench: at WAYS = %0d tick %0d of the held port would close, and no tick stays open",
+                     WAYS, closed + 1));
+    end
+    // An owed tick holds one timer a shard, and the arms while owed add at most two
+    check_fit("timers of one owed tick in one shard", 1 + (PORTS - 1 + SHARDS - 1) / SHARDS, WAYS);
     exp_mode[0] = 1;
     first = now_high(cycle + 64) + 4;
     for (int d = 0; d < closed + 2; d++) begin
@@ -2249,6 +2303,7 @@ module ferret_tmr_tb;
       wait_requests_idle();
       check_counters();
     end
+    check_drops();
   endtask
 
   // Fairness: seven ports send to one shard while the eighth stays idle, and round-robin keeps their counts
@@ -2333,6 +2388,7 @@ module ferret_tmr_tb;
     wait_requests_idle();
 
     // Three migrants of tick T and then the cancels, all from port 0, so that shard 2 takes them in this order
+    check_fit("migrants of the held tick in shard 3", 3, WAYS);
     while (cycle < start_low(target) - 40) begin
       @(negedge clk);
     end
@@ -2394,6 +2450,8 @@ module ferret_tmr_tb;
     bring_up(64, SHARDS - 1);
     held_migrants();
 
+    // Three natives in each next shard leave room for the migrants that arrive before its scan
+    check_fit("natives beside the late migrants in one shard", 3, WAYS - 1);
     for (int r = 0; r < rounds; r++) begin
       homes[0] = r % 2;
       homes[1] = r % 2 + 2;
@@ -2511,6 +2569,7 @@ module ferret_tmr_tb;
     wheel_prompt = 1'b1;
     settle();
     check_counters();
+    check_drops();
   endtask
 
   // Main reset in mid-traffic and from a random start
@@ -2573,6 +2632,7 @@ module ferret_tmr_tb;
     wait_requests_idle();
     settle(now_high(cycle) + 16);
     check_counters();
+    check_drops();
   endtask
 
   // APB reset alone, in mid-traffic and in the middle of an access
@@ -2609,6 +2669,7 @@ module ferret_tmr_tb;
     wait_requests_idle();
     settle(now_high(cycle) + 16);
     check_counters();
+    check_drops();
   endtask
 
   // Resets at their minimum length, alone and together, at every offset of an APB access
@@ -2668,6 +2729,7 @@ module ferret_tmr_tb;
     end
     settle();
     check_counters();
+    check_drops();
   endtask
 
   function automatic void finish_run();
