@@ -17,7 +17,7 @@ VERILATOR_BENCH_FLAGS := --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-l
 BENCH_DIR := $(BUILD)/bench
 BENCH_BIN := $(BENCH_DIR)/obj/Vferret_tmr_tb
 
-.PHONY: bench latency xprop
+.PHONY: bench workload-seeds workload-seeds-case latency xprop
 
 $(BENCH_BIN): $(BENCH_SOURCES) mk/bench.mk
 	mkdir -p $(BENCH_DIR)
@@ -45,6 +45,23 @@ bench: $(BENCH_BIN)
 	  grep "^FIGURE" $(BENCH_DIR)/$$name.log || true; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$status
+
+# The workload run at the seeds after the sign-off's own (seed 1), each with its result and both figures
+WORKLOAD_SEEDS ?= 2 3 4 5 6
+
+workload-seeds: $(BENCH_BIN)
+	@for seed in $(WORKLOAD_SEEDS); do \
+	  $(BENCH_BIN) +test=workload +seed=$$seed +period_ns=$(CLK_PERIOD_NS) > $(BENCH_DIR)/workload_seed_$$seed.log 2>&1; \
+	done; \
+	$(PYTHON) scripts/workload_seeds.py $(foreach seed,$(WORKLOAD_SEEDS),$(BENCH_DIR)/workload_seed_$(seed).log)
+
+# A log that passes but prints no expiry figure must be rejected
+workload-seeds-case:
+	@if $(PYTHON) scripts/workload_seeds.py tests/cases/workload_seed_no_figure.txt; then \
+	  echo "workload-seeds-case: a log without a figure passed"; exit 1; \
+	else \
+	  echo "workload-seeds-case: rejected as it must be"; \
+	fi
 
 latency:
 	$(PYTHON) tests/latency/measure_latency.py --build $(BUILD)/latency --simulator "$(SIM_VERILATOR)" \
