@@ -57,9 +57,18 @@ tick cover. It then fills every
 queue with ticks still owed and checks that all eight ports send in each of
 the 128 cycles after the release. Both benches take ``WAYS`` from the common
 package and end in ``BENCH PASS``. The shard's workload gives one deadline at
-most 2 x ``WAYS`` - 4 random arms, which two shards always hold, and the
-directed run resets the shard in a stream of migrations, timed so that the
-registered reset reaches the ring output on the edge of its next send.
+most 2 x ``WAYS`` - 4 random arms, which two shards always hold.
+
+The shard bench checks on every edge that each shard keeps its valid, ready
+and pulse outputs low under its registered reset (*Ferret-TMR plan*,
+Partition ports). The directed run ends by resetting the shards eight times
+while shard 0 sends a flit every fourth edge, at each of the four offsets to
+a send, first in a stream of migrations from its injection queue and then in
+a stream of cancels forwarded from its input register. At offset 1 the
+registered reset reaches the ring output on the edge of the next send. A copy
+of the ring station whose ``if (rst)`` around ``gap`` and ``ring_out_valid``
+reads ``if (1'b0)`` fails all four directed runs at 8 and at 12 ways, with
+the flit seen on ``ring_out_valid``.
 
 ``make CONFIG=w8 bench`` (and ``unit-shard``, ``unit-seq``, ``latency``) runs
 the same benches at ``WAYS`` = 8 from the derivative's package.
@@ -121,6 +130,96 @@ one that needs ``apb_psel`` low between transfers, one that holds
 ``apb_pready`` for a second cycle, and one that starts a second access from
 the access phase. The last two also fail ``test=reset_main``. The bridge
 itself needed no change.
+
+Drops and slot capacity
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=smoke``, ``test=laps``, ``test=queues`` and the three reset runs end
+with a drop check. Once every timer armed has fallen due, the bench's own
+count of dropped timers, ``DROPS`` and the number of events that never left
+must each equal what the scoreboard expects. That is zero when the scoreboard
+put no migrant at risk of a full slot, and otherwise the number of migrants at
+risk that never left. A migrant at risk that was then cancelled may or may not
+have been dropped, and nothing at the pins tells which, so each of those lets
+``DROPS`` read one more. ``+expected_drops=N`` replaces the expected figure,
+and a wrong one fails the run (for example ``+expected_drops=205`` in
+``test=queues,seed=2`` at 8 ways fails all three comparisons). The runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 12 ways: at risk, dropped, ``DROPS``
+     - 8 ways: at risk, dropped, ``DROPS``
+   * - ``test=smoke``
+     - 1, 0, 0
+     - 53, 47, 47
+   * - ``test=laps``
+     - 0, 0, 0
+     - 17, 11, 11
+   * - ``test=queues,seed=2``
+     - 228, 222, 222
+     - 214, 206, 206
+   * - ``test=reset_main,seed=3``
+     - 0, 0, 0
+     - 0, 0, 0
+   * - ``test=reset_apb,seed=4``
+     - 258 (3 cancelled), 132, 132
+     - 802 (42 cancelled), 522, 535
+   * - ``test=reset_min``, seeds 5 and 6
+     - 0, 0, 0
+     - 0, 0, 0
+
+Note that the dropped timers are never checked for their events. At 8 ways
+``test=smoke`` and ``test=laps`` drop timers where they drop none at 12 ways,
+and ``test=reset_apb`` drops four times as many. ``test=queues`` sizes its
+ticks so that no timer should migrate, yet drops over 200 timers at both
+widths. Which arms overfill these slots has not been traced. A main reset
+clears ``DROPS`` and the scoreboard, so ``test=reset_main`` and
+``test=reset_min`` check the drops since their last main reset only.
+
+The cases that fill slots to the capacity check their load against
+``WAYS`` before they arm, and fail with a message that names it. The
+workload's backlog puts 8 timers of a tick in each shard. In the owed run the
+closed ticks must fit the 129 events that a held port takes while the next
+tick does not, and an owed tick takes at most three timers a shard. The late
+run checks that its three natives leave room for a migrant in the next shard
+and that the three migrants of its held tick fit. Built with a scratch
+package, the workload fails at ``WAYS`` = 4 with ``bench: the backlog's
+timers of one tick in one shard come to 8, but only 4 fit at WAYS = 4``, and
+the owed run at ``WAYS`` = 2 with ``bench: timers of one owed tick in one
+shard come to 3, but only 2 fit at WAYS = 2``. The late run's checks and the
+owed run's check of its closed ticks were not seen to fail, because at 4 and
+2 ways the late run stops earlier on a calibration arm and the closed ticks
+still fit.
+
+``make workload-seeds`` runs the workload at seeds 2 to 6 (seed 1 is the
+sign-off's), prints each run's result and both figures, and fails if a run
+fails or prints no figure. ``make workload-seeds-case`` feeds it
+``tests/cases/workload_seed_no_figure.txt``, a passing log without the expiry
+figure, which it must reject. Every seed passes at both widths (71c78f8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 12 ways: ``requests_per_kcycle``, ``expiries_per_kcycle``
+     - 8 ways: ``requests_per_kcycle``, ``expiries_per_kcycle``
+   * - 2
+     - 1,583 and 8,000
+     - 1,582 and 8,000
+   * - 3
+     - 1,575 and 8,000
+     - 1,601 and 8,000
+   * - 4
+     - 1,600 and 8,000
+     - 1,588 and 8,000
+   * - 5
+     - 1,612 and 8,000
+     - 1,604 and 8,000
+   * - 6
+     - 1,614 and 8,000
+     - 1,609 and 8,000
 
 Latency and four-state check
 ----------------------------
@@ -269,6 +368,13 @@ The shard's own bench leaves two survivors, a response queue popped while
 empty, which changes ``rsp_data`` only while ``rsp_valid`` is low, and SRAM
 reads in cycles where the status pipeline issues nothing, which no decision
 uses. Run record *The shard's own testbench* gives both.
+
+At 8 ways the shard's own bench also leaves mutant 109, which takes the reset
+away from the ring output's ``gap`` counter alone. No pin can show it, because
+every reset is followed by the 256-cycle status clear, in which no flit
+leaves and ``gap`` counts down to zero. A copy of the ring station with only
+that reset removed passes every run of the unit bench at 8 and at 12 ways,
+before and after the reset checks above were added.
 
 Scan shift
 ----------
