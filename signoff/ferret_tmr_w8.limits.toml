@@ -74,3 +74,8 @@ min = 1000
 [[goal]]
 figure = "bench_expiries_per_kcycle"
 min = 8000
+
+# The die outline of the 8-way derivative, frozen before its full layout at 367.794 x 245.160 um: the outline never grows
+[[goal]]
+figure = "die_area_um2"
+max = 90169
