@@ -506,6 +506,92 @@ The sign-off checks the skew of the port registers at each level. Flat timing
 of the top with every partition's netlist and parasitics (``make
 flat-timing``) checks the 30 ps rule across both levels.
 
+The 8-way derivative
+--------------------
+
+The derivative is the same block at ``WAYS`` = 8 (*Ferret-TMR plan*, section
+The 8-way derivative). Its ports, their formats and order, its registers,
+resets, clocks, modes, budgets and supply scheme are those of the 12-way
+release, so a chip that takes either block connects the same pins. What
+differs is the outline, the shards inside it, and the figures read from its
+own layout:
+
+- The die is 367.794 x 245.160 um (90,168 um2), against 402.840 x 266.760 um.
+  The west edge carries the request ports over a shorter span and the east
+  edge the expiry ports level with the derivative's sequencer (see its pin
+  tables below).
+- A shard holds 11 SRAMs (eight way banks, the status bank and two tombstone
+  banks) in two rows, and is 146.988 x 89.640 um. The sequencer is
+  51.300 x 245.160 um, with its queues in pairs at both ends.
+- A tick delivers at most 32 expiries, eight a shard in two beats, and the
+  wheel holds 8,192 timers.
+
+It is built and handed off like the released block, into ``build/w8``::
+
+   make CONFIG=w8 handoff handoff-view-check
+
+The hand-off holds the same 42 files with their manifest, named by module as
+in the release (``wheel_shard.gds`` and so on), 414.2 MB in all. A chip that
+takes the derivative must take all three levels' files from the one folder,
+because the derivative's partitions keep the released module names. Every
+file leaves out what the table under Hand-off says.
+
+.. table:: The derivative's top views against flat timing (ps, view less flat)
+
+   ================  =====================  ==========  ======  =======  =====
+   Pin               Figure                 Flat, slow  Slow    Typical  Fast
+   ================  =====================  ==========  ======  =======  =====
+   ``req_valid[0]``  setup                  -150.4      0.0     0.0      0.0
+   ``req_valid[0]``  hold                   363.8       0.0     0.0      0.0
+   ``rsp_valid[0]``  clock to output, max   770.6       +0.6    +0.4     +0.4
+   ``rsp_valid[0]``  clock to output, min   660.6       -0.2    -0.2     -0.1
+   ``exp_ready[0]``  setup                  -83.6       -0.5    -0.5     -0.4
+   ``exp_ready[0]``  hold                   361.2       +0.8    +0.9     +0.7
+   ``exp_valid[0]``  clock to output, max   747.6       +2.6    +2.5     +1.8
+   ``exp_valid[0]``  clock to output, min   624.0       +1.0    +1.0     +0.8
+   ================  =====================  ==========  ======  =======  =====
+
+.. table:: The derivative's reference registers and output loss of the hand-off constraints (ps)
+
+   ======================  ==============  ==============  ==============  ==================
+   Level                   Slow            Typical         Fast            Largest loss, slow
+                                                                           / typical / fast
+   ======================  ==============  ==============  ==============  ==================
+   ``wheel_shard``         201.4 to 237.0  141.2 to 165.7  108.2 to 125.7  20.4 / 13.8 / 17.5
+   ``expiry_sequencer``    224.9 to 265.4  157.9 to 185.0  121.0 to 140.9  23.8 / 21.7 / 15.9
+   ``ferret_tmr``          430.1 to 494.1  305.8 to 350.4  235.3 to 268.9  55.0 / 38.6 / 29.2
+   ``ferret_tmr``, pclk    159.9 to 184.3  113.3 to 130.3  87.3 to 100.2
+   ======================  ==============  ==============  ==============  ==================
+
+The top's largest loss falls on the responses (``rsp_data``), whose
+launching registers share most of the reference register's clock path.
+
+.. table:: The derivative's top clock insertion at a 40 ps clock transition (ps, earliest to latest)
+
+   =======  ==============  ==============
+   Corner   ``clk``         ``pclk``
+   =======  ==============  ==============
+   slow     398.8 to 454.1  143.0 to 150.2
+   typical  298.3 to 332.5  106.9 to 112.5
+   fast     231.7 to 266.8  84.7 to 89.3
+   =======  ==============  ==============
+
+The sign-off of the derivative's first full pass gave 43.0 mW for a shard,
+35.1 mW for the sequencer and 219.6 mW for the top, with a static drop of
+0.62% and 0.68% in a shard, 0.33% and 0.36% in the sequencer and 1.44% and
+1.36% in the top (``VDD`` and ``VSS``). The top is fed from 45 ``VDD`` and
+40 ``VSS`` bumps on the same 43.2 um pitch as the release.
+
+The figures in this section come from ``make CONFIG=w8 handoff
+handoff-view-check`` and the sign-off on the derivative's layouts of commit
+65c732a, which the release run rebuilds (run record *Release 1.2*).
+
+.. include:: pin_tables_wheel_shard_w8.rst
+
+.. include:: pin_tables_expiry_sequencer_w8.rst
+
+.. include:: pin_tables_ferret_tmr_w8.rst
+
 Open items
 ----------
 

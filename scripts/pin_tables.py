@@ -336,7 +336,7 @@ def table(caption, header, rows):
 def source_name(path, build):
     path = Path(path).resolve()
     try:
-        return "build/" + str(path.relative_to(Path(build).resolve()))
+        return str(Path(build) / path.relative_to(Path(build).resolve()))
     except ValueError:
         return str(path)
 
