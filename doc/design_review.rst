@@ -10,7 +10,9 @@ from the first reading, R12 to R17 from a second reading of the revised
 plan, R18 to R26 from a reading of the first routed layouts, their
 reports and run records, and R33 to R40 from the readings of Release 1.0.
 D1 to D4 come from the reading of the plan's section on the 8-way
-derivative against the requirements and the released design.
+derivative against the requirements and the released design, and D5 to D9
+from a reading of its first full pass. The checks at 12 ways were kept as
+they stood, and D5 to D8 only add checks to them.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,28 @@ derivative against the requirements and the released design.
      - serious
      - CI runs the two configurations as two chains side by side, and the derivative's chain leaves out the cases of the project's own checks, which do not depend on the configuration.
      - The CI time of the landing commit, run record *The 8-way derivative's first full pass*
+   * - D5
+     - Shard mutant 109 (the ring output's ``gap`` counter loses its reset) survived the shard's own bench at 8 ways, while the bench reset the shard only once in a stream of migrations.
+     - minor
+     - The shard bench checks on every edge that the shard's valid, ready and pulse outputs are low under its registered reset (now stated in *Ferret-TMR plan*, Partition ports), and resets it at each of the four offsets to a ring send, in migrations and in forwarded cancels. A ring station that loses the reset of both ``gap`` and ``ring_out_valid`` fails every directed run at 8 and 12 ways. Mutant 109 itself stays a survivor, since every reset is followed by the 256-cycle status clear, in which ``gap`` counts down to zero before any flit can leave, so no pin shows it. The design and the draw were not changed.
+     - ``make unit-shard`` at 8 and 12 ways, the shard's ``mutants`` at the release bars, run record *Release 1.2*
+   * - D6
+     - The queues, smoke, laps and reset runs tolerated dropped timers, and checked ``DROPS`` only against a range. At 8 ways smoke and laps drop timers where they drop none at 12 ways, so a dropped timer could have passed unseen.
+     - minor
+     - Each of those runs ends, once every timer has fallen due, by holding its own count of dropped timers, ``DROPS`` and the events that never left to the scoreboard's figure, zero where no migrant was at risk. Which arms overfill the slots of the queues run, over 200 drops at both widths, has not been traced.
+     - ``make bench`` and ``make CONFIG=w8 bench``, *Ferret-TMR verification*, Drops and slot capacity
+   * - D7
+     - The late and workload cases fill a slot exactly at 8 ways, and the owed case leaves 3 timers to spare, so a smaller ``WAYS`` would drop timers and the runs would measure something else without failing.
+     - minor
+     - The cases check their load against ``WAYS`` before they arm, and fail with a message that names it. The workload and owed checks were seen to fail with a scratch package at 4 and 2 ways, the late run's were not.
+     - ``make bench`` and ``make CONFIG=w8 bench``
+   * - D8
+     - The throughput figures rested on one seed of the workload at each configuration.
+     - minor
+     - ``make workload-seeds`` runs seeds 2 to 6 with each run's result and figures. Every seed passes at both configurations, with 1,575 to 1,614 requests and 8,000 expiries per 1,000 cycles.
+     - ``make workload-seeds`` and ``make CONFIG=w8 workload-seeds``, *Ferret-TMR verification*
+   * - D9
+     - The derivative's hold at sign-off (+1.1 ps at the top, +1.3 ps flat) rested on repair margins taken from the release's flow-to-sign-off gaps, never measured for the derivative.
+     - minor
+     - Its gaps are 0.3, -0.2 and 1.9 ps at the shard, sequencer and top, all within the 2 ps kept in hand, so the derivative keeps the release's margins and nothing is padded. Both figures fall on one west input register, whose clock arrives 37 ps after the reference register's.
+     - Run record *Hold margins of the derivative*
