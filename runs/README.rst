@@ -241,6 +241,26 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 12 files as Release 1.1, byte for byte
+   * - Release 1.2, 12 ways (*Release 1.2*)
+     - 4d0716b
+     - shard / sequencer / top at 12 ways
+     - GDS, whole sign-off at the release bars, target checks, hand-off
+     - sign-off +15.7 / +34.2 / +13.1, flat +8.9
+     - 0 / 0 / 0
+     - sign-off +7.2 / +2.7 / +3.1, flat +4.9
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 12 files as Release 1.1, byte for byte
+   * - Release 1.2, 8 ways (*Release 1.2*)
+     - 4d0716b
+     - shard / sequencer / top at 8 ways
+     - GDS, whole sign-off at the release bars, target checks, hand-off
+     - sign-off +39.7 / +26.6 / +7.1, flat +10.7
+     - 0 / 0 / 0
+     - sign-off +2.9 / +3.6 / +1.1, flat +1.3
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 13,176 / 12,577 / 90,168 (die)
 
 Records:
 
@@ -263,6 +283,8 @@ Records:
 - *The shard's own testbench*
 - *Release 1.1*
 - *The 8-way derivative's first full pass*
+- *Hold margins of the derivative*
+- *Release 1.2*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed

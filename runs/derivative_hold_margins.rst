@@ -8,23 +8,24 @@ hold slack and the sign-off's (run record *Hold buffers and the sequencer's
 area*). The derivative uses the same repair. Here we measure its own gaps on
 the layouts of its first full pass (built at bd56b02, signed off at 65c732a,
 run record *The 8-way derivative's first full pass*) and compare them with
-the 12-way layouts of Release 1.1, rebuilt byte for byte at e0dfecb.
+the 12-way layouts of Release 1.1, rebuilt byte for byte at e0dfecb. The
+release run of Release 1.2 rebuilt both configurations and read the same
+sign-off figures (run record *Release 1.2*).
 
 The flow's figure is the worst hold slack over both corners in the final
 stage's report (``final.log``), which times the routed database after the ECO
 on the stage's own extraction. The sign-off's is its ``hold/func/FF`` item.
 
-=====================  =====================  =====================  ============
-Level                  Flow after the ECO     Sign-off, fast         Gap (ps)
-                       (ps)                   (ps)
-=====================  =====================  =====================  ============
-``wheel_shard_w8``     +3.2                   +2.9                   0.3
-``expiry_sequencer_w8``  +3.4                 +3.6                   -0.2
-``ferret_tmr_w8``      +3.0                   +1.1                   1.9
-``wheel_shard``        +9.1                   +7.2                   1.9
-``expiry_sequencer``   +2.5                   +2.7                   -0.2
-``ferret_tmr``         +5.4                   +3.1                   2.3
-=====================  =====================  =====================  ============
+=======================  =======================  ===================  ========
+Level                    Flow after the ECO (ps)  Sign-off, fast (ps)  Gap (ps)
+=======================  =======================  ===================  ========
+``wheel_shard_w8``       +3.2                     +2.9                 0.3
+``expiry_sequencer_w8``  +3.4                     +3.6                 -0.2
+``ferret_tmr_w8``        +3.0                     +1.1                 1.9
+``wheel_shard``          +9.1                     +7.2                 1.9
+``expiry_sequencer``     +2.5                     +2.7                 -0.2
+``ferret_tmr``           +5.4                     +3.1                 2.3
+=======================  =======================  ===================  ========
 
 A gap is the flow's figure less the sign-off's, so a positive gap is what
 the flow must keep in hand. Every gap of the derivative is at most the 2 ps

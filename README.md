@@ -11,16 +11,99 @@ times, and `expiry_sequencer`.
 
 ![Routed top: four shards around the band, the sequencer on the east edge](runs/ferret_tmr_small.png)
 
-**Release 1.1 is commit 73da158.** Every level gives SIGNOFF PASS on its
-final layout, in one `make signoff` from a clean checkout of that commit, and
-in `signoff run --release` (run record *Release 1.1*). One item stays open:
-the sequencer fills 72.7% of its free area against the project's own 72%
-limit, after three attempts (run record *Hold buffers and the sequencer's
-area*). It stands in `signoff/pending`.
+**Release 1.2 is commit 4d0716b.** It releases the 12-way design and the
+8-way derivative together. Every level of both configurations gives SIGNOFF
+PASS in `signoff run --release`, in one `make signoff` per configuration from
+one clean checkout of that commit (run record *Release 1.2*). One item stays
+open: the 12-way sequencer fills 72.7% of its free area against the project's
+own 72% limit, after three attempts (run record *Hold buffers and the
+sequencer's area*). It stands in `signoff/pending`. The derivative has no
+open sign-off item.
 
-The 8-way derivative, which the requirements planned, has had its first full
-pass: its outline is frozen and every level has a whole sign-off run (below).
-It is not yet released.
+From Release 1.2 on, the testbenches and SRAM models of commit 4d0716b are
+locked for the work that follows: `tb/ferret_tmr_tb.sv`, `tb/sram/`, the unit
+benches in `tests/unit/` and the bench entries of `design.json` and
+`designs/*.json`.
+
+## Targets and results
+
+Both configurations have the same targets. The 8-way derivative's own die
+area is a goal of its locked limits.
+
+| Target | Specification | 12 ways (`ferret_tmr`) | 8 ways (`ferret_tmr_w8`) | Run |
+|---|---|---|---|---|
+| Request accepted to status update, uncontended | at most 11 cycles | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | `make latency` at 73da158 (run record *Latency measurement*); `make CONFIG=w8 latency` at 65c732a (run record *Latency measurement*, At 8 ways) |
+| Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | 8 first event, 9 last event of a full slot | same |
+| Requests sustained | 1,000 per 1,000 cycles | 1,618 | 1,605 | top's sign-off bench (`test=workload,seed=1`), Release 1.2 run |
+| Expiries with every queue full, over 128 cycles | 8,000 per 1,000 cycles | 8,000 | 8,000 | same |
+| Workload at seeds 2 to 6 | as above | 1,575 to 1,614 requests, 8,000 expiries, every seed passes | 1,582 to 1,609 requests, 8,000 expiries, every seed passes | `make workload-seeds` at 71c78f8 (*Ferret-TMR verification*) |
+| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | sign-off: +15.7 ps shard, +34.2 ps sequencer, +13.1 ps top; flat +8.9 ps | sign-off: +39.7 ps shard, +26.6 ps sequencer, +7.1 ps top; flat +10.7 ps | Release 1.2 run |
+| Hold at the fast corner | slack at least 0 | sign-off: +7.2 ps shard, +2.7 ps sequencer, +3.1 ps top; flat +4.9 ps | sign-off: +2.9 ps shard, +3.6 ps sequencer, +1.1 ps top; flat +1.3 ps | same; run record *Hold margins of the derivative* |
+| SLVT share at each level | at most 28% | 2.2% shard, 0.9% sequencer, 6.3% top | 1.0% shard, 0.2% sequencer, 4.6% top | Release 1.2 run (`check-targets`) |
+| Partition utilization after routing | at most 72% (the project's own limit) | shard 70.1%; sequencer 72.7%, **open** | shard 69.1%, sequencer 68.7% | same |
+| Die area | the outline frozen before the full layout | 107,462 um2 (402.840 x 266.760 um) | 90,168 um2 (367.794 x 245.160 um), goal at most 90,169 | Release 1.2 run (`goals`) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | shard 0.70% / 0.70%, sequencer 0.50% / 0.42%, top 1.47% / 1.43% (`VDD` / `VSS`) | shard 0.62% / 0.68%, sequencer 0.33% / 0.36%, top 1.44% / 1.36% | Release 1.2 run |
+| Global route | no overflow | 0 at every level | 0 at every level | Release 1.2 run (route stage) |
+| Size | about 270,000 cells, 52 SRAMs | 114,360 synthesized cells (shard 14,540 each, sequencer 31,994, top 20,206), 68 SRAMs | 104,668 synthesized cells (shard 13,117 each, sequencer 31,994, top 20,206), 52 SRAMs | Release 1.2 run (synthesis) |
+| Coverage of all runs | 90% of lines and branches at each level | 100% at every level | 100% at every level | Release 1.2 run |
+| Mutants | 26 of 30 and 14 of 20 at each level | shard 29/30 and 19/20 by its own bench alone, sequencer 29/30 and 19/20, top 27/30 and 18/20 | shard 29/30 and 18/20 by its own bench alone, sequencer 29/30 and 19/20, top 27/30 and 18/20 | Release 1.2 run, at the release bars |
+| Sign-off (`signoff run --release`) | SIGNOFF PASS at every level | SIGNOFF PASS at every level | SIGNOFF PASS at every level | Release 1.2 run; runs/signoff.csv |
+| Port registers against the top's mean arrival | within 30 ps | within 15.6 ps | within 16.0 ps | Release 1.2 run (`check-port-skew`) |
+| Plain channels | at most 12 um | 10.098 um | 10.260 um | Release 1.2 run (`check-channels`) |
+| Shapes inside each level's outline | every shape | every shape of every level's GDS | every shape of every level's GDS | Release 1.2 run (`check-outline-LEVEL`) |
+| Scan shift through every chain | every bit right | 512 bits on each of 7 chains, final netlists | 512 bits on each of 7 chains, final netlists | Release 1.2 run (`scan-shift`), and in CI |
+
+What is still open stands in the sign-off's list of open items
+(`signoff/pending`) with its figure.
+
+## Release 1.2
+
+Release 1.2 adds the 8-way derivative to the released design. The 12-way
+design files, constraints and layout settings are those of Release 1.1, and
+its layouts rebuild byte for byte (`make check-release-rebuild`). Since
+Release 1.1 the derivative's frozen outline became a die-area goal of its
+top's limits, the testbenches gained a reset check in the shard's bench, a
+drop check in every top run that tolerates drops, slot-capacity checks from
+`WAYS` and five more workload seeds (*Ferret-TMR design review*, D5 to D8),
+the derivative's hold margins were measured (run record *Hold margins of the
+derivative*), and the integration notes gained the derivative's hand-off.
+
+The release run built and signed off both configurations from a fresh clone
+of commit 4d0716b with an empty build folder, alone on the machine:
+
+    make -j3 signoff THREADS=4 SIGNOFF_FLAGS=--release
+    make check-release-rebuild
+    make hold-census
+    make handoff handoff-view-check
+    make CONFIG=w8 -j3 signoff THREADS=4 SIGNOFF_FLAGS=--release
+    make CONFIG=w8 hold-census
+    make CONFIG=w8 handoff handoff-view-check
+
+It took 107 minutes of wall time: 54.5 for the 12-way `make signoff`, 47.7
+for the derivative's, and 2.4 after each for the rest.
+
+| Level | `signoff run --release` | Setup / hold (ps) | Hold buffers |
+|---|---|---|---|
+| `wheel_shard` | SIGNOFF PASS, 28 checks | +15.7 / +7.2 | 295 |
+| `expiry_sequencer` | SIGNOFF PASS, 28 checks | +34.2 / +2.7 | 600 |
+| `ferret_tmr` | SIGNOFF PASS, 30 checks | +13.1 / +3.1 | 1,485 |
+| `wheel_shard_w8` | SIGNOFF PASS, 28 checks | +39.7 / +2.9 | 264 |
+| `expiry_sequencer_w8` | SIGNOFF PASS, 28 checks | +26.6 / +3.6 | 527 |
+| `ferret_tmr_w8` | SIGNOFF PASS, 30 checks | +7.1 / +1.1 | 1,150 |
+
+Every level compared its figures with `runs/signoff.csv` and passed
+`record`. The 12-way `make signoff` exited with an error for the sequencer's
+utilization alone. The hand-off holds 42 files of 434.2 MB at 12 ways and
+414.2 MB at 8 ways, and the top's views agree with flat timing within 2.9 ps
+and 2.6 ps.
+
+Closed: the release bars at every level of both configurations, the
+derivative's die-area goal, its hold margins, its hand-off and integration
+notes, and the testbench checks of D5 to D8. Open: the 12-way sequencer's
+utilization; shard mutant 109, which survives at 8 ways because the status
+clear after every reset hides it from every pin; the drop checks' expected
+figure, which only `DROPS` checks independently, and the queues run's drops,
+not yet traced (*Ferret-TMR verification*, Drops and slot capacity).
 
 ## The 8-way derivative
 
@@ -32,30 +115,9 @@ it under `build/w8` from its own package (`rtl/ferret_pkg_w8.sv`), design
 files and sign-off configurations, with the shared flow and constraints and
 its own layout settings, and leaves the released configuration as it is.
 Its outline is frozen at 367.794 x 245.160 um (1.50:1, 90,168 um2), derived
-in *Ferret-TMR plan*, The 8-way derivative. The figures below are from its
-first full pass at commit 65c732a (run record *The 8-way derivative's first
-full pass*).
-
-| Level | Cells, synthesized | SRAMs | Setup / hold at sign-off | Utilization, routed | `signoff run` |
-|---|---|---|---|---|---|
-| `wheel_shard_w8` | 13,106 | 11 | +39.7 / +2.9 ps | 69.1% | SIGNOFF PASS, 27 checks |
-| `expiry_sequencer_w8` | 31,986 | 8 | +26.6 / +3.6 ps | 68.7% | SIGNOFF PASS, 27 checks |
-| `ferret_tmr_w8` | 20,201 own, 104,611 in all | 52 | +7.1 / +1.1 ps | | SIGNOFF PASS, 29 checks |
-
-Closed: the outline, layout to GDS at every level with no global-route
-overflow and no router markers, a whole sign-off with SIGNOFF PASS at every level, flat timing
-(+10.7 ps setup, +1.3 ps hold), the SLVT share, partition utilization,
-channel widths (10.260 um), port-register skew (within 16.0 ps), the outline
-and scan shift checks, the latency bounds (7 and 9 cycles to the status
-update, 8 and 9 to the east pins) and the throughput (1,605 requests and
-8,000 expiries per 1,000 cycles). The released levels still rebuild byte
-for byte and sign off with their recorded figures.
-
-Open: the derivative is not released. Release 1.2 signs off both
-configurations from one clean checkout with the release bars, and locks the
-testbench again. The derivative's limits carry no goal on the die area yet.
-The shard's mutant 109 (the ring output's gap counter loses its reset)
-survives, because the status clear after every reset hides it at the pins.
+in *Ferret-TMR plan*, The 8-way derivative. Its layouts are those of its
+first full pass (run record *The 8-way derivative's first full pass*), and
+Release 1.2 is its first release.
 
 ## Release 1.1
 
@@ -108,32 +170,6 @@ sequencer's utilization (76.8%) was open, and at a release the shard's mutant
 bar counted the top testbench alone (21 of 30), so the shard failed `signoff
 run --release`.
 
-## Targets and results
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Request accepted to status update, uncontended | at most 11 cycles | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | `make latency` at 73da158, same tables as run record *Latency measurement* |
-| Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | same |
-| Requests sustained | 1,000 per 1,000 cycles | 1,618 | top's sign-off bench (`test=workload,seed=1`), release run |
-| Expiries with every queue full, over 128 cycles | 8,000 per 1,000 cycles | 8,000 | same |
-| Main clock, slow corner, 5% OCV | 0.833 ns, slack at least 0 | sign-off: +15.7 ps shard, +34.2 ps sequencer, +13.1 ps top; flat +8.9 ps | release run; run record *Flat timing on the final layouts* |
-| Hold at the fast corner | slack at least 0 | sign-off: +7.2 ps shard, +2.7 ps sequencer, +3.1 ps top; flat +4.9 ps | same |
-| SLVT share at each level | at most 28% | 2.2% shard, 0.9% sequencer, 6.3% top, routed | release run (`check-targets`) |
-| Partition utilization after routing | at most 72% (the project's own limit) | shard 70.1%; sequencer 72.7%, **open** | same |
-| Static IR drop | 3% per rail (2% top, 1% partition) | shard 0.70% / 0.70%, sequencer 0.50% / 0.42%, top 1.47% / 1.43% (`VDD` / `VSS`) | release run |
-| Global route | no overflow | 0 at every level | release run (route stage) |
-| Size | about 270,000 cells, 52 SRAMs | 103,388 synthesized cells (shard 12,797 each, sequencer 31,994, top 20,206), 68 SRAMs at 12 ways | `make synth`, commit 9188fd3; run record *First synthesis and the choice of WAYS* |
-| Coverage of all runs | 90% of lines and branches at each level | 100% of lines and branches at every level | release run |
-| Mutants | 26 of 30 and 14 of 20 at each level | shard 29/30 and 19/20 by its own bench alone, sequencer 29/30 and 19/20, top 27/30 and 18/20 | release run; release bars |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS at every level | release run; runs/signoff.csv |
-| Port registers against the top's mean arrival | within 30 ps | within 15.6 ps at every level, mode and corner | release run (`check-port-skew`) |
-| Shapes inside each level's outline | every shape | every shape of every level's GDS | release run (`check-outline-LEVEL`) |
-| Scan shift through every chain | every bit right | 512 bits on each of 7 chains, final netlists | release run (`scan-shift`), and in CI |
-
-The release run is `make signoff` at commit 73da158 (run record *Release
-1.1*). What is still open stands in the sign-off's list of open items
-(`signoff/pending`) with its figure.
-
 ## RTL freeze
 
 The RTL was frozen at commit 15e4113, with `WAYS` = 12. The partitions are
@@ -185,7 +221,8 @@ configuration and the 8-way derivative (`CONFIG=w8`) run as two chains side by
 side, and the cases of the project's own checks run once, in the released chain, but for the broken-chain scan cases, which run in both.
 `.ci/run` took 1,219 s on a fresh clone of commit 2c1b5d3 (run record *The
 8-way derivative's first full pass*). `make model` runs the protocol models
-(outside CI).
+(outside CI), and `make workload-seeds` runs the top testbench's workload at
+five more seeds (outside CI).
 
 `make layout` builds every level to GDS (four threads; runs repeat exactly
 only at a fixed thread count, which the stage stamps record, so a build at
@@ -198,10 +235,14 @@ utilization, channel widths, port-register skew after `make flat-timing`,
 shapes inside each level's outline). `make hold-census` sorts each level's
 hold buffers by what they fix.
 `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_RECORD=LEVEL`
-lets a level's run record its figures in `runs/signoff.csv`. The release
-run took 51 minutes from an empty build folder on this machine (5 minutes of layout, 20 for the partitions side by side, 26 for the top and under one for the scan shift and target checks).
-The target is expected to exit with an error while the sequencer's
-utilization stays over its limit.
+lets a level's run record its figures in `runs/signoff.csv`. With `CONFIG=w8`
+each of these targets builds and checks the derivative. At Release 1.2,
+from an empty build folder on this machine, `make -j3 signoff` took 54.5
+minutes at 12 ways (4 of layout, 18 for the partitions side by side, 32 for
+the top and under one for the scan shift and target checks) and 47.7 at 8
+ways.
+The released configuration's target is expected to exit with an error while
+the sequencer's utilization stays over its limit.
 
 ## Hand-off
 
@@ -209,9 +250,11 @@ utilization stays over its limit.
 timing views of the slow, typical and fast corners, the final netlist and
 SPEF, the hand-off constraints of both modes at each corner and the pin
 tables into `build/handoff`, with a manifest of sizes and SHA-256 sums (42
-files, 434.2 MB at Release 1.1). *Ferret-TMR integration notes* say what
+files, 434.2 MB at Release 1.2), and `make CONFIG=w8 handoff` gathers the
+derivative's into `build/w8/handoff` (42 files, 414.2 MB). *Ferret-TMR integration notes* say what
 each file is for and what it leaves out: the SRAMs stay empty cells in the
 GDS, one SPEF serves every corner, and every figure through an SRAM's
 typical-only view is an estimate. `make handoff-view-check` compares the
-top's views with flat timing (within 2.9 ps at Release 1.1). To rebuild the
-hand-off from a clean checkout, run `make layout handoff handoff-view-check`.
+top's views with flat timing (within 2.9 ps at 12 ways and 2.6 ps at 8 ways
+at Release 1.2). To rebuild the hand-off from a clean checkout, run `make
+layout handoff handoff-view-check`, with `CONFIG=w8` for the derivative.
