@@ -388,6 +388,16 @@ be traced, fails. ``make scan-shift-case`` breaks chains in five ways (a scan
 input tied, two swapped, a scan enable tied low in the shard and at the top)
 and passes only if every case fails. Both run in CI.
 
+Locked benches
+--------------
+
+From Release 1.2 (commit 4d0716b) on, the benches and SRAM models stand as
+they were released, so that a design changed for speed, power or area passes
+the same checks: ``tb/ferret_tmr_tb.sv``, the four models in ``tb/sram/``,
+the unit benches and the clock gate model in ``tests/unit/``, and the bench
+entries of ``design.json`` and ``designs/*.json``. A change to any of them
+needs a failing case that the released bench gets wrong.
+
 Not yet done
 ------------
 
@@ -397,3 +407,8 @@ Not yet done
   watchdog soon after the first calibration, with the port queue as it is and
   as it was before reads took precedence, so the cause lies elsewhere and has
   not been looked into. The other runs tried there pass.
+- The drop checks take their expected figure from the migrants that the
+  scoreboard put at risk, so only ``DROPS`` is compared independently, and
+  why ``test=queues`` drops over 200 timers at both widths has not been
+  traced (see Drops and slot capacity).
+- Shard mutant 109 survives at 8 ways (see Mutants).
