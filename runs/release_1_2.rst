@@ -173,6 +173,14 @@ Open:
 - Figures that pass through an SRAM rest on its typical-only view and are
   estimates.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of 4d0716b, on this machine after the release
+run: the released chain's 33 steps and the derivative's 21 passed, side by
+side, in 1,490 s. The commits after the release change documents and
+records only.
+
 The testbench lock
 ------------------
 

@@ -219,8 +219,9 @@ the floorplan and router checks, the early sign-off of every placed level, the
 equivalence proof of every final netlist and the scan shift. The released
 configuration and the 8-way derivative (`CONFIG=w8`) run as two chains side by
 side, and the cases of the project's own checks run once, in the released chain, but for the broken-chain scan cases, which run in both.
-`.ci/run` took 1,219 s on a fresh clone of commit 2c1b5d3 (run record *The
-8-way derivative's first full pass*). `make model` runs the protocol models
+`.ci/run` took 1,490 s on a fresh clone of commit 4d0716b, the release
+commit (33 steps in the released chain and 21 in the derivative's, side by
+side). `make model` runs the protocol models
 (outside CI), and `make workload-seeds` runs the top testbench's workload at
 five more seeds (outside CI).
 
