@@ -3,13 +3,15 @@
 BUILD ?= build
 PYTHON ?= python3
 
-# Configuration: empty for the released design, w8 for the 8-way derivative.
-# The derivative reads its own design files, package, settings and sign-off
-# configurations, and builds under BUILD/w8, so that its runs never write a
-# released level's folders. The scripts read CONFIG from the environment.
+# Configuration: empty for the released design, w8 for the 8-way derivative,
+# w8_1400 for the derivative's 1.4 GHz speed grade. Each configuration but
+# the released one reads its own design files, package, settings and sign-off
+# configurations, and builds under BUILD/CONFIG, so that its runs never write
+# another configuration's folders. The scripts and constraints read CONFIG
+# from the environment.
 CONFIG ?=
-ifneq ($(filter-out w8,$(CONFIG)),)
-$(error CONFIG must be empty or w8, not $(CONFIG))
+ifneq ($(filter-out w8 w8_1400,$(CONFIG)),)
+$(error CONFIG must be empty, w8 or w8_1400, not $(CONFIG))
 endif
 export CONFIG
 LEVEL_SUFFIX := $(if $(CONFIG),_$(CONFIG))
@@ -22,8 +24,9 @@ endif
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
-# The derivative's levels by name: make place-wheel_shard_w8 is
-# make CONFIG=w8 place-wheel_shard
+# The other configurations' levels by name: make place-wheel_shard_w8 is
+# make CONFIG=w8 place-wheel_shard, and place-wheel_shard_w8_1400 is
+# make CONFIG=w8_1400 place-wheel_shard
 ifeq ($(CONFIG),)
 DERIVATIVE_STAGES := synth floorplan place cts route eco final gds abstract picture picture-routed check-floorplan \
   check-route signoff ci-function ci-early equiv equiv-placed equiv-final scan-shift
@@ -32,4 +35,8 @@ DERIVATIVE_TARGETS := $(foreach stage,$(DERIVATIVE_STAGES),$(foreach level,wheel
 .PHONY: $(DERIVATIVE_TARGETS)
 $(DERIVATIVE_TARGETS): %_w8:
 	$(MAKE) --no-print-directory CONFIG=w8 $*
+GRADE_TARGETS := $(addsuffix _1400,$(DERIVATIVE_TARGETS))
+.PHONY: $(GRADE_TARGETS)
+$(GRADE_TARGETS): %_w8_1400:
+	$(MAKE) --no-print-directory CONFIG=w8_1400 $*
 endif

@@ -12,8 +12,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # Every port is registered inside the sequencer. The input budget covers the sender's clock-to-output and
 # the top's wire, and the output budget the top's wire and the receiver's setup.
 set main [at_mean_arrival clk]
-set input_budget 450
-set output_budget 400
+set input_budget $partition_input_budget
+set output_budget $partition_output_budget
 
 # Inputs that another level's register launches arrive no earlier than 10 ps
 # after the mean. A shard's earliest output leaves 43.6 ps after its latest
@@ -47,7 +47,7 @@ set_output_delay {*}$main -min 0 $control_outputs
 # They lie on the die's east edge, so the top's 420 ps budget gains only the short stub to the die pin
 # and the 30 ps by which the sequencer's port registers may stand from the top's mean clock arrival.
 # exp_ready keeps 10 ps of hold inside, which the top's sizing of its exp_ready buffers works within.
-set east_budget 450
+set east_budget $sequencer_east_budget
 set_input_delay {*}$main -max $east_budget [get_ports {exp_ready*}]
 set_input_delay {*}$main -min -10 [get_ports {exp_ready*}]
 set_output_delay {*}$main -max $east_budget [get_ports {exp_valid* exp_data*}]

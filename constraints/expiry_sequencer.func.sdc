@@ -1,8 +1,9 @@
 # Expiry sequencer partition, functional mode
 source /opt/signoff/sdc.tcl
+source constraints/clock_figures.tcl
 
 # Clock
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -51,14 +51,14 @@ set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 # Asynchronous resets
 # rst_n and presetn are asynchronous at the pins and reach only their two-stage reset synchronisers.
 # The bound keeps each pin's wire within one main-clock period, and hold is not checked on them.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB bridge crossings
 # Request, acknowledge and the bridge's copy of the main reset cross by two-stage synchronisers, and the
 # access fields and read data stay still while they cross. A bound of one main-clock period keeps the
 # skew between these bits under one sampling edge, and hold between the asynchronous clocks means nothing.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

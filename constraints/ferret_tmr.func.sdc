@@ -1,8 +1,9 @@
 # Ferret-TMR top, functional mode
 source /opt/signoff/sdc.tcl
+source constraints/clock_figures.tcl
 
 # Clocks
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]

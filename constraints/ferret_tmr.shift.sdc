@@ -1,5 +1,6 @@
 # Ferret-TMR top, scan shift mode
 source /opt/signoff/sdc.tcl
+source constraints/clock_figures.tcl
 
 # Clocks, both at 100 MHz from their own pins
 create_clock -name clk -period 10000 [get_ports clk]

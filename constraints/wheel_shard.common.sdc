@@ -12,8 +12,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # Every port is registered inside the shard. The input budget covers the sender's clock-to-output and
 # the top's wire, and the output budget the top's wire and the receiver's setup.
 set main [at_mean_arrival clk]
-set input_budget 450
-set output_budget 400
+set input_budget $partition_input_budget
+set output_budget $partition_output_budget
 
 # Inputs that another level's register launches arrive no earlier than 10 ps
 # after the mean. A shard's earliest output leaves 43.6 ps after its latest

@@ -1,5 +1,6 @@
 # Wheel shard partition, scan shift mode
 source /opt/signoff/sdc.tcl
+source constraints/clock_figures.tcl
 
 # Clock, 100 MHz in shift
 create_clock -name clk -period 10000 [get_ports clk]

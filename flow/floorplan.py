@@ -18,8 +18,8 @@ import sys
 from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
-# Empty for the released design, w8 for the 8-way derivative, whose levels
-# read the settings in flow/LEVEL_w8
+# Empty for the released design, w8 for the 8-way derivative and w8_1400 for
+# its 1.4 GHz grade, whose levels read the settings in flow/LEVEL_CONFIG
 CONFIG = os.environ.get("CONFIG", "")
 
 SITE = 0.054
@@ -189,6 +189,14 @@ def released_settings(level):
     derivative's settings take over and then change where they differ. Its
     functions that read the chip plan read the derivative's."""
     module = read_module(FLOW / level / "settings.py", f"{level}_released_settings")
+    return {name: value for name, value in vars(module).items() if not name.startswith("__")}
+
+
+def configuration_settings(level, config):
+    """The settings of a level in another configuration, as names and
+    values, which the 1.4 GHz grade takes over from the 8-way derivative.
+    Their functions that read the chip plan read the current configuration's."""
+    module = read_module(FLOW / f"{level}_{config}" / "settings.py", f"{level}_{config}_settings")
     return {name: value for name, value in vars(module).items() if not name.startswith("__")}
 
 

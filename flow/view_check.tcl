@@ -31,7 +31,8 @@ if {$role eq "model"} {
 
   # The view's arcs count from the registers' own clock, which its clock tree
   # arcs reach only when the clock is propagated
-  create_clock -name clk -period 833 [get_ports clk]
+  source constraints/clock_figures.tcl
+  create_clock -name clk -period $clk_period [get_ports clk]
   set_propagated_clock [all_clocks]
 
   # The view's delay arcs are nominal and its checks already hold the
@@ -126,10 +127,10 @@ if {$role ne "flat"} {
       }
       set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
       if {$direction eq "input"} {
-        set figure [expr {$check eq "max" ? 833 - $slack : -$slack}]
+        set figure [expr {$check eq "max" ? $clk_period - $slack : -$slack}]
         set kind [expr {$check eq "max" ? "setup" : "hold"}]
       } else {
-        set figure [expr {$check eq "max" ? 833 - $slack : $slack}]
+        set figure [expr {$check eq "max" ? $clk_period - $slack : $slack}]
         set kind [expr {$check eq "max" ? "clock_to_output_max" : "clock_to_output_min"}]
       }
       lappend lines [join [list figure $name $kind $figure] \t]

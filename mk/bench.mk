@@ -2,7 +2,7 @@
 
 SIM_VERILATOR ?= $(or $(VERILATOR),verilator)
 BENCH_THREADS ?= $(or $(THREADS),4)
-CLK_PERIOD_NS ?= 0.833
+CLK_PERIOD_NS ?= $(if $(filter w8_1400,$(CONFIG)),0.714,0.833)
 
 BENCH_RTL := $(PACKAGE) $(filter-out rtl/ferret_pkg%,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := $(sort $(wildcard tb/sram/*.sv))

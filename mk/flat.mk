@@ -20,7 +20,7 @@ flat-timing: $(FLAT_RUNS:%=$(FLAT_OUT)/%.json)
 	@for run in $(FLAT_RUNS); do sed -n '/^check/,/^hold/p' $(FLAT_OUT)/$$run.txt | sed "s/^/$$run: /"; done
 
 # One session for each mode and corner, as sign-off times them
-$(FLAT_OUT)/%.json: flow/flat_timing.tcl $(wildcard constraints/ferret_tmr.*.sdc) $(FLAT_INPUTS)
+$(FLAT_OUT)/%.json: flow/flat_timing.tcl $(wildcard constraints/ferret_tmr.*.sdc) constraints/clock_figures.tcl $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_OUT)
 	env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_OUT)/$* \
 	  SDC=constraints/ferret_tmr.$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) $(FLAT_ENV) \

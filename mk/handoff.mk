@@ -32,7 +32,7 @@ $(HANDOFF_TABLES): handoff-table-%:
 # port may have more slack under the written one than at closure.
 $(addprefix handoff-sdc-,$(HANDOFF_LEVELS)): handoff-sdc-%: final-%
 	$(call run_stage,$(BUILD)/$*/handoff_sdc/stage.hash,\
-	  flow/common.tcl flow/port_timing.tcl scripts/handoff_constraints.py $(wildcard constraints/$*.*.sdc) \
+	  flow/common.tcl flow/port_timing.tcl scripts/handoff_constraints.py $(wildcard constraints/$*.*.sdc) constraints/clock_figures.tcl \
 	  $(BUILD)/$*/final/stage.hash,\
 	  $(BUILD)/$*/handoff_sdc/$*.$(lastword $(HANDOFF_MODES)).$(lastword $(HANDOFF_CORNERS)).sdc,\
 	  rm -f $(BUILD)/$*/handoff_sdc/*.sdc $(BUILD)/$*/handoff_sdc/*.tsv && \

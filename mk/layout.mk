@@ -12,13 +12,15 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD))
 # A level's settings, and for the derivative the released ones that they
 # start from, and the configuration's outline figures
 level_settings = flow/$(1)$(LEVEL_SUFFIX)/settings.py $(if $(CONFIG),flow/$(1)/settings.py) \
+  $(if $(filter w8_1400,$(CONFIG)),flow/$(1)_w8/settings.py flow/ferret_tmr_w8/plan.py) \
   flow/ferret_tmr$(LEVEL_SUFFIX)/plan.py
 FLOW_COMMON = flow/common.tcl flow/floorplan.py $(call level_settings,$*)
 
 layout_netlist = $(BUILD)/$(1)/synth/synth.v
 layout_sdc = $(LAYOUT_SDC_DIR)/$(1).func.sdc
-# The mode file sources the level's common file, which the stamps count too
-layout_sdc_inputs = $(call layout_sdc,$(1)) $(LAYOUT_SDC_DIR)/$(1).common.sdc
+# The mode file sources the level's common file and the clock figures, which
+# the stamps count too
+layout_sdc_inputs = $(call layout_sdc,$(1)) $(LAYOUT_SDC_DIR)/$(1).common.sdc $(LAYOUT_SDC_DIR)/clock_figures.tcl
 
 # Run a stage unless its stamp matches the content of its inputs and the
 # thread count. The stamp goes first, so that a failed run never leaves
@@ -36,7 +38,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: layout layout-partitions check-release-rebuild check-floorplan-case check-bump-sources check-bump-sources-case \
+.PHONY: layout layout-partitions check-release-rebuild release-hashes check-floorplan-case check-bump-sources check-bump-sources-case \
   check-stage-hash-case stage-hash-case-stage
 
 layout-partitions: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix gds-,$(LAYOUT_PARTITIONS)) \
@@ -288,8 +290,25 @@ check-stage-hash-case:
 	  echo "stage_hash case: a check without a thread count passed"; exit 1; fi
 	@echo "stage_hash case: stamps at 4 threads fail at 8, stamps without a count fail, as expected"
 
-# The released configuration's netlists and layouts, rebuilt, must equal
-# those of Release 1.1 byte for byte
+# Both released configurations' netlists and layouts, rebuilt, must equal
+# those of their releases byte for byte: the 12-way design's those of
+# Release 1.1 and the 8-way derivative's those of Release 1.2
 check-release-rebuild: gds-ferret_tmr
-	@$(if $(CONFIG),echo "check-release-rebuild: the released configuration only"; exit 1)
+	@$(if $(CONFIG),echo "check-release-rebuild: run it without CONFIG, it covers both configurations"; exit 1)
+	$(MAKE) --no-print-directory CONFIG=w8 gds-ferret_tmr
 	sed 's#  build/#  $(BUILD)/#' runs/release_1_1.sha256 | sha256sum --check --strict -
+	sed 's#  build/#  $(BUILD)/#' runs/release_1_2_w8.sha256 | sha256sum --check --strict -
+
+# The hashes that check-release-rebuild compares, written from a release
+# build of one configuration, for example
+# make CONFIG=w8 release-hashes BUILD=RELEASE_BUILD RELEASE=1.2 COMMIT=4d0716b
+RELEASE_HASH_FILES = $(foreach level,$(LAYOUT_LEVELS),$(level)/synth/synth.v $(level)/final/$(level).v \
+  $(level)/final/$(level).def $(level)/final/$(level).gds)
+RELEASE_HASHES = runs/release_$(subst .,_,$(RELEASE))$(LEVEL_SUFFIX).sha256
+
+release-hashes:
+	@test -n "$(RELEASE)" -a -n "$(COMMIT)" || { echo "release-hashes: set RELEASE and COMMIT"; exit 1; }
+	{ echo "# SHA-256 of the layouts and netlists of Release $(RELEASE) (commit $(COMMIT)), $(if $(CONFIG),configuration $(CONFIG), the released configuration),"; \
+	  echo "# written by make release-hashes from its release build; make check-release-rebuild compares a rebuild with them"; \
+	  cd $(BUILD) && sha256sum $(RELEASE_HASH_FILES) | sed 's#  #  build/$(if $(CONFIG),$(CONFIG)/)#'; } > $(RELEASE_HASHES).tmp
+	mv $(RELEASE_HASHES).tmp $(RELEASE_HASHES)

@@ -1,9 +1,11 @@
-# The derivative's package against the released one
+# The derivative's package against the released one, and the 1.4 GHz grade's
+# against the derivative's
 
 .PHONY: check-package check-package-case
 
 check-package:
 	$(PYTHON) scripts/check_package.py rtl/ferret_pkg.sv rtl/ferret_pkg_w8.sv
+	$(PYTHON) scripts/check_package.py rtl/ferret_pkg_w8.sv rtl/ferret_pkg_w8_1400.sv
 
 # A copy of the released package with WAYS = 8 and the tombstone count
 # changed, made here, must fail with its line

@@ -26,7 +26,7 @@ $(addprefix synth-,$(SYNTH_LEVELS)): synth-%:
 	@mkdir -p $(BUILD)/$*/synth
 	@$(PYTHON) scripts/design_files.py $(call synth_design,$*) > $(BUILD)/$*/synth/files.txt
 	@out=$(BUILD)/$*/synth; \
-	inputs="$$(cat $$out/files.txt) $(call synth_design,$*) $(wildcard constraints/$*.*.sdc) tools/synth.tcl"; \
+	inputs="$$(cat $$out/files.txt) $(call synth_design,$*) $(wildcard constraints/$*.*.sdc) constraints/clock_figures.tcl tools/synth.tcl"; \
 	if [ -f $$out/synth.v ] && $(SYNTH_HASH) check $$out/stage.hash --value '$(call synth_settings,$*)' $$inputs; then \
 	  echo "synth-$*: inputs unchanged"; \
 	else \

@@ -3,7 +3,9 @@
 
 import argparse
 import math
+import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -71,6 +73,23 @@ def read_report(path):
 ASSIGN = re.compile(r"^\s*set\s+(\w+)\s+\[\s*at_mean_arrival\s+(\w+)\s*\]\s*$")
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*)$")
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
+# The clock figures depend on the configuration that the build exports, so
+# the hand-off takes their values, not the file
+CLOCK_FIGURES = "constraints/clock_figures.tcl"
+
+
+def clock_figures(path):
+    """The variables that the clock figures file sets, as set commands."""
+    script = (f"proc figures {{}} {{\n  set before [info globals]\n  uplevel #0 [list source {{{path}}}]\n"
+              "  foreach name [lsort [info globals]] {\n"
+              "    if {[lsearch -exact $before $name] < 0} {\n"
+              "      puts [list set $name [set ::$name]]\n    }\n  }\n}\nfigures\n")
+    run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if run.returncode != 0 or not run.stdout.strip():
+        raise Unresolved(f"{path}: the clock figures did not resolve: {run.stderr.strip()}")
+    configuration = os.environ.get("CONFIG", "")
+    title = f"configuration {configuration}" if configuration else "the 12-way configuration"
+    return [f"# Clock figures of {title}"] + run.stdout.strip().splitlines()
 
 
 def number(value):
@@ -124,6 +143,11 @@ def rewrite(path, arrivals, root, seen=None):
             inner = root / target
             if target.startswith(("/", "$", "[")) or not inner.is_file():
                 raise Unresolved(f"{where}: sources {target}, which is not a file of this repository")
+            if target == CLOCK_FIGURES:
+                out.append(f"# From {target}")
+                out.extend(clock_figures(inner))
+                sources.append(str(inner))
+                continue
             body, inner_sources = rewrite(inner, arrivals, root, seen)
             out.append(f"# From {target}")
             out.extend(body)
