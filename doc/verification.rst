@@ -172,11 +172,74 @@ and a wrong one fails the run (for example ``+expected_drops=205`` in
 
 Note that the dropped timers are never checked for their events. At 8 ways
 ``test=smoke`` and ``test=laps`` drop timers where they drop none at 12 ways,
-and ``test=reset_apb`` drops four times as many. ``test=queues`` sizes its
-ticks so that no timer should migrate, yet drops over 200 timers at both
-widths. Which arms overfill these slots has not been traced. A main reset
-clears ``DROPS`` and the scoreboard, so ``test=reset_main`` and
-``test=reset_min`` check the drops since their last main reset only.
+and ``test=reset_apb`` drops four times as many. A main reset clears
+``DROPS`` and the scoreboard, so ``test=reset_main`` and ``test=reset_min``
+check the drops since their last main reset only.
+
+``test=queues`` plans 9 to 11 arms for each shard and tick at 12 ways (5 to 7
+at 8 ways), so no timer should migrate, yet it drops over 200 timers at both
+widths. The cause lies in the bench. The run works out each arm's delay from
+the tick in progress when it puts the arm in its own port queue, and keeps
+clear of a tick boundary only at that moment. Nothing paces the run but the
+depth of port 0's queue, so each arm then waits behind up to 23 earlier arms
+of its port and reaches the west pin up to 106 cycles later, while a tick
+lasts 64 cycles. The design adds the delay to the tick in which the arm is
+accepted, as *Ferret-TMR interface* (Time and deadlines) specifies, so most
+arms fall due one or two ticks after the tick that the run planned. In 106 of
+the 120 planned ticks at 12 ways (100 at 8 ways) the arms are split over two
+or three deadlines, and one slot can get the arms of two planned ticks. Each
+planned tick is spread evenly over the four shards, so the next shard's slot
+is about as full as the home slot and nearly every migrant is dropped. The
+first planned tick (tick 10) also meets the eight probes of delay 8 that the
+calibration sends to shard 3, which gives that slot 18 arms at 12 ways and
+accounts for 3 of the drops at each width.
+
+We traced it in a scratch copy of the bench outside the repository, which
+also logs each arm as it is queued and each shard's arm decisions, ring
+drops and scans, and gives the same drops as the bench (``make bench`` and
+``make CONFIG=w8 bench`` at 5d17ab0, run ``test=queues,seed=2``). The counts
+per shard and deadline include the 118 calibration probes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12 ways
+     - 8 ways
+   * - arms of the run
+     - 4,800
+     - 2,880
+   * - cycles from the bench's queue to the west pin, median and most
+     - 55 and 106
+     - 36 and 100
+   * - deadline as planned, one tick later, two ticks later
+     - 1,234, 3,329, 237
+     - 1,522, 1,350, 8
+   * - most arms planned for one shard and tick
+     - 11
+     - 7
+   * - most arms in one shard and deadline
+     - 19
+     - 14
+   * - shard and deadline pairs above ``WAYS``, arms above ``WAYS``
+     - 69 and 227
+     - 91 and 211
+   * - migrations and ``DROPS``
+     - 228 and 222
+     - 214 and 206
+
+The same logs clear the design. Every arm migrated only from a full slot,
+every drop was an insert into a full slot, no slot held more than ``WAYS``
+timers, every scan found as many valid ways as had been stored, and every
+handle named the shard of its flow hash (which the bench checks). So the
+routing, the way choice, the scan and the ring are not the cause. The run
+still passes, because its drop check expects the migrants that the
+scoreboard put at risk, but it no longer tests a wheel that holds every timer,
+and 222 of its timers (206 at 8 ways) are never checked for their events. The
+bench is locked, so this stays as a known weakness of the run. A run that
+takes each delay as its arm is presented at the pin, clear of the next tick by
+more than the wait on ``req_ready``, and starts after the probes have expired
+would keep every timer in the tick that it planned.
 
 The cases that fill slots to the capacity check their load against
 ``WAYS`` before they arm, and fail with a message that names it. The
@@ -408,7 +471,9 @@ Not yet done
   as it was before reads took precedence, so the cause lies elsewhere and has
   not been looked into. The other runs tried there pass.
 - The drop checks take their expected figure from the migrants that the
-  scoreboard put at risk, so only ``DROPS`` is compared independently, and
-  why ``test=queues`` drops over 200 timers at both widths has not been
-  traced (see Drops and slot capacity).
+  scoreboard put at risk, so only ``DROPS`` is compared independently.
+- ``test=queues`` drops 222 timers at 12 ways and 206 at 8 ways because the
+  locked bench sets each delay before the arm waits in its port queue (see
+  Drops and slot capacity). The run cannot be changed while the bench is
+  locked, so its dropped timers go unchecked.
 - Shard mutant 109 survives at 8 ways (see Mutants).
