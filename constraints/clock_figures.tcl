@@ -11,17 +11,32 @@ switch -- $configuration {
     set partition_input_budget 450
     set partition_output_budget 400
     set sequencer_east_budget 450
+    set sequencer_ready_budget 450
+    set scan_func_budget 375
   }
   w8_1400 {
     set clk_period 714
     set partition_input_budget 450
     set partition_output_budget 400
     set sequencer_east_budget 450
+    set sequencer_ready_budget 480
+    set scan_func_budget 0
   }
   default {
     error "no clock figures for configuration '$configuration'"
   }
 }
+
+# At the 1.4 GHz grade the top's stub on exp_ready (its pin buffer and wire,
+# about 32 ps) and the sequencer's port registers, up to 18 ps early of the
+# top's mean in flat timing, take 50 ps beyond the 420 ps at the pin. A later
+# clock at the sequencer only moves slack from its east outputs to exp_ready,
+# and the two together came out 5 ps short at the top, so exp_ready takes
+# 10 ps more, 480 ps. The outputs keep 450 ps, which their register and
+# buffer already use to within a few ps. In
+# functional mode the scan ports carry no data: at 0.714 ns they are timed to
+# reach the pin within the cycle, with no time taken outside, and they keep
+# 375 ps while they shift.
 
 # Resets and the APB crossings are bounded by one main-clock period
 set crossing_bound $clk_period

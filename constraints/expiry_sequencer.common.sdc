@@ -48,7 +48,7 @@ set_output_delay {*}$main -min 0 $control_outputs
 # and the 30 ps by which the sequencer's port registers may stand from the top's mean clock arrival.
 # exp_ready keeps 10 ps of hold inside, which the top's sizing of its exp_ready buffers works within.
 set east_budget $sequencer_east_budget
-set_input_delay {*}$main -max $east_budget [get_ports {exp_ready*}]
+set_input_delay {*}$main -max $sequencer_ready_budget [get_ports {exp_ready*}]
 set_input_delay {*}$main -min -10 [get_ports {exp_ready*}]
 set_output_delay {*}$main -max $east_budget [get_ports {exp_valid* exp_data*}]
 set_output_delay {*}$main -min 0 [get_ports {exp_valid* exp_data*}]

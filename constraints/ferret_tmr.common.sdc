@@ -33,13 +33,13 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # North edge: scan, with chain 6 on the pclk registers
 set scan_main [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set scan_main_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay {*}$main -max 375 $scan_main
+set_input_delay {*}$main -max $scan_port_budget $scan_main
 set_input_delay {*}$main -min 0 $scan_main
-set_output_delay {*}$main -max 375 $scan_main_out
+set_output_delay {*}$main -max $scan_port_budget $scan_main_out
 set_output_delay {*}$main -min 0 $scan_main_out
-set_input_delay {*}$apb -max 375 [get_ports {scan_in[6]}]
+set_input_delay {*}$apb -max $scan_port_budget [get_ports {scan_in[6]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[6]}]
-set_output_delay {*}$apb -max 375 [get_ports {scan_out[6]}]
+set_output_delay {*}$apb -max $scan_port_budget [get_ports {scan_out[6]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[6]}]
 
 # scan_en reaches both domains. It has delays for the layout, which times it free.

@@ -16,4 +16,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The scan ports' budget of this mode
+set scan_port_budget $scan_func_budget
+
 source constraints/ferret_tmr.common.sdc

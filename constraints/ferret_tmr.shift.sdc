@@ -16,4 +16,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The scan ports keep the west edge's budget while they shift
+set scan_port_budget 375
+
 source constraints/ferret_tmr.common.sdc

@@ -43,10 +43,11 @@ load_ff = 5
 name = "scan_*"
 input_ns = [0.0, 0.450]
 
-# East ports: the top's 420 ps budget plus the stub to the die pin and the port registers' offset
+# East ports: the top's 420 ps budget plus the stub to the die pin and the port registers' offset,
+# and 10 ps more on exp_ready (the clock figures of the 1.4 GHz grade)
 [[timing.port]]
 name = "exp_*"
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.450]
 
 # Scan
