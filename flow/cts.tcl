@@ -71,12 +71,17 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+keep_port_cells_rvt
+
 # Setup and slew repair at both corners. Hold waits for the global route:
 # on placement estimates the shard's SRAM pins read 16 ps and its register
 # paths 12 ps lower than sign-off, and a repair here bought buffers that the
 # routed layout never needed (run record Hold buffers and the sequencer's area).
+# A level's settings can ask for a smaller margin (timing_cts_setup_margin)
+set cts_setup_margin [expr {[info exists timing_cts_setup_margin] ? $timing_cts_setup_margin : 10}]
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $cts_setup_margin
+keep_registers_rvt
 detailed_placement
 check_placement
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set out $::env(STAGE_DIR)
+source $::env(FLOORPLAN_DIR)/geometry.tcl
 
 read_db $::env(ROUTE_DIR)/routed.odb
 set ::clock_tree_built 1
@@ -28,6 +29,7 @@ report_tns -digits 1
 # detailed route of the new cells took up to 10 ps back.
 remove_fillers
 global_route -start_incremental
+keep_port_cells_rvt
 
 # Slew on the extracted wires, with scan_en free: under its case analysis
 # the scan enable tree is constant and goes unchecked, and sign-off read 335
@@ -53,7 +55,11 @@ if {$level ne "ferret_tmr"} {
 # of setup even with the fastest buffer, a later edge at the sequencer widens
 # it: its clock pin's
 # own driver is sized down as far as the other paths to and from the
-# sequencer keep 20 ps of setup and its clock slew stays under 40 ps.
+# sequencer keep 20 ps of setup and its clock slew stays under 40 ps. At
+# 0.714 ns no size leaves those paths 20 ps, and a later edge only moves
+# slack from the east outputs to exp_ready, so where the settings ask for it
+# (timing_sequencer_clock_balance) the driver takes the size that keeps the
+# larger of the two, the window and the other paths' setup.
 if {$level eq "ferret_tmr"} {
   set signoff_setup_gap 0.5
   set signoff_hold_gap 0.5
@@ -112,7 +118,8 @@ if {$level eq "ferret_tmr"} {
                           [get_property [find_timing_paths -from [get_cells u_sequencer] -to [all_registers] -path_delay max -corner slow] slack],
                           [get_property [find_timing_paths -from [all_registers] -to $sequencer_pins -path_delay max -corner slow] slack])}]
     set slew [get_property [get_pins u_sequencer/clk] slew_max_rise]
-    if {$others < 20.0 || $slew > 40.0} {
+    set balance [expr {[info exists timing_sequencer_clock_balance] && $timing_sequencer_clock_balance}]
+    if {$slew > 40.0 || (!$balance && $others < 20.0)} {
       continue
     }
     set window ""
@@ -122,6 +129,9 @@ if {$level eq "ferret_tmr"} {
       if {$window eq "" || $worse < $window} {
         set window $worse
       }
+    }
+    if {$balance} {
+      set window [expr {min($window, $others - $signoff_setup_gap)}]
     }
     if {$best_window eq "" || $window > $best_window} {
       set best_clock [$master getName]
@@ -209,6 +219,7 @@ if {$level eq "ferret_tmr"} {
 set setup_margin [dict get {wheel_shard 12 expiry_sequencer 20 ferret_tmr 20} $level]
 repair_hold 2
 repair_timing -setup -setup_margin $setup_margin
+keep_registers_rvt
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 

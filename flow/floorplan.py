@@ -488,6 +488,8 @@ def geometry(level, counts):
     geo["utilization_max"] = settings.UTILIZATION_MAX
     geo["tap_distance"] = settings.TAP_DISTANCE
     geo["scan"] = settings.SCAN
+    if hasattr(settings, "TIMING"):
+        geo["timing"] = settings.TIMING
     if level == "ferret_tmr":
         geo["partitions"] = plan["partitions"]
         geo["partition_halo"] = settings.PARTITION_HALO
@@ -576,6 +578,8 @@ def write_tcl(geo, path):
     lines.append(f"set scan_sync_first_stage {{{scan['sync_first_stage']}}}")
     lines.append(f"set scan_column_width {scan['column_width']}")
     lines.append("set scan_keep_plain {" + " ".join(scan.get("keep_plain", [])) + "}")
+    for key, value in geo.get("timing", {}).items():
+        lines.append(f"set timing_{key} {value}")
     pdn = geo["pdn"]
     for key, value in pdn.items():
         if isinstance(value, (list, tuple)):

@@ -9,8 +9,18 @@ read_sdc $::env(SDC)
 set_wire_estimates
 set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
 
-# First global placement, flops where their logic pulls them
-global_placement -timing_driven -routability_driven -density $fp_place_density -pad_left 1 -pad_right 1
+keep_registers_rvt
+
+# First global placement, flops where their logic pulls them. A level's
+# settings can lower the routing demand that the placer aims at
+# (timing_routability_target).
+set routability [expr {[info exists timing_routability_target] ?
+  [list -routability_target_rc_metric $timing_routability_target] : {}}]
+global_placement -timing_driven -routability_driven -density $fp_place_density -pad_left 1 -pad_right 1 \
+  {*}$routability
+if {[info exists timing_west_registers_at_pins] && $timing_west_registers_at_pins} {
+  source $flow_dir/west_registers.tcl
+}
 
 # Chains by location, then the scan_en and scan_out nets get their buffers
 source $flow_dir/scan_stitch.tcl
@@ -29,10 +39,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+keep_port_cells_rvt
 
 # Setup repair with ideal clocks
 estimate_parasitics -placement
 repair_timing -setup
+keep_registers_rvt
 detailed_placement
 check_placement
 

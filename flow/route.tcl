@@ -16,7 +16,9 @@ set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
 # nets from the logic east of the macro block reach them on M6 over the
 # macros. Keeping back a fifth of M2 to M5 overflowed one to 18 edges along
 # that block's east side, however little of M6 was kept.
-set_global_routing_layer_adjustment $fp_signal_layers 0.10
+# A level's settings can keep less in reserve (timing_route_adjustment)
+set route_adjustment [expr {[info exists timing_route_adjustment] ? $timing_route_adjustment : 0.10}]
+set_global_routing_layer_adjustment $fp_signal_layers $route_adjustment
 file delete -force $out/congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 write_guides $out/groute.guide
@@ -54,11 +56,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+keep_port_cells_rvt
 repair_timing -setup -setup_margin 5
 
 # Hold, with 2 ps in hand. The ECO mends what the detailed route takes back
 # (1.4 ps in the sequencer, 2.5 ps in the shard, 3.2 ps at the top).
 repair_hold 2
+keep_registers_rvt
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
 

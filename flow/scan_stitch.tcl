@@ -162,16 +162,18 @@ foreach chain $scan_chains {
   set pin_x [[[$block findBTerm $scan_in] getBBox] xMin]
   set order [serpentine [dict get $domains $target] $scan_column_width $pin_x]
 
-  # Move a synchroniser's first stage off the chain's end
+  # The chain's last flop that is no synchroniser's first stage moves to the
+  # end. Where the first stages at the end are several, moving one back at a
+  # time only swapped them over.
   if {$scan_sync_first_stage ne ""} {
-    set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match $scan_sync_first_stage [[lindex $order end] getName]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-      incr last -1
-      if {$last == 0} {
-        error "scan: chain $scan_in holds synchroniser first stages only"
-      }
+    set index [expr {[llength $order] - 1}]
+    while {$index >= 0 && [string match $scan_sync_first_stage [[lindex $order $index] getName]]} {
+      incr index -1
     }
+    if {$index < 0} {
+      error "scan: chain $scan_in holds synchroniser first stages only"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   }
 
   set previous $in_net

@@ -62,9 +62,10 @@ floorplan-%: synth-%
 	  env LEVEL=$* $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/floorplan NETLIST=$(call layout_netlist,$*) \
 	    $(PNR_RUN) -log $(BUILD)/$*/floorplan/floorplan.log flow/floorplan.tcl > /dev/null)
 
-# The top places its expiry and scan port buffers by script, and checks the
+# The top places its expiry and scan port buffers by script, at the 1.4 GHz
+# grade its west output registers too, and checks the
 # east strip after placement and at the end
-PLACE_EXTRA_ferret_tmr = flow/port_buffers.tcl flow/strip_check.tcl
+PLACE_EXTRA_ferret_tmr = flow/port_buffers.tcl flow/strip_check.tcl flow/west_registers.tcl
 FINAL_EXTRA_ferret_tmr = flow/strip_check.tcl $(BUILD)/ferret_tmr/floorplan/stage.hash
 
 place-%: floorplan-%
@@ -100,7 +101,7 @@ eco-%: route-%
 	  $(FLOW_COMMON) flow/eco.tcl $(call layout_sdc_inputs,$*) $(BUILD)/$*/route/stage.hash,\
 	  $(BUILD)/$*/eco/routed.odb,\
 	  env LEVEL=$* CORNERS="slow fast" $(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$*/eco ROUTE_DIR=$(BUILD)/$*/route \
-	    SDC=$(call layout_sdc,$*) \
+	    FLOORPLAN_DIR=$(BUILD)/$*/floorplan SDC=$(call layout_sdc,$*) \
 	    $(PNR_RUN) -log $(BUILD)/$*/eco/eco.log flow/eco.tcl > /dev/null)
 
 # Extraction, timing at both corners, final DEF, netlist and SPEF
@@ -294,7 +295,7 @@ check-stage-hash-case:
 # those of their releases byte for byte: the 12-way design's those of
 # Release 1.1 and the 8-way derivative's those of Release 1.2
 check-release-rebuild: gds-ferret_tmr
-	@$(if $(CONFIG),echo "check-release-rebuild: run it without CONFIG, it covers both configurations"; exit 1)
+	@$(if $(CONFIG),echo "check-release-rebuild covers both configurations: run it without CONFIG"; exit 1)
 	$(MAKE) --no-print-directory CONFIG=w8 gds-ferret_tmr
 	sed 's#  build/#  $(BUILD)/#' runs/release_1_1.sha256 | sha256sum --check --strict -
 	sed 's#  build/#  $(BUILD)/#' runs/release_1_2_w8.sha256 | sha256sum --check --strict -
