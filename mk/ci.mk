@@ -1,7 +1,7 @@
-# Checks run on every landing. The released configuration and the 8-way
-# derivative run side by side, each as a chain of steps in order that stops
-# at its first failure. The cases of the project's own checks run once, with
-# the released configuration.
+# Checks run on every landing. The released configuration, the 8-way
+# derivative and its 1.4 GHz grade run side by side, each as a chain of steps
+# in order that stops at its first failure. The cases of the project's own
+# checks run once, with the released configuration.
 SIGNOFF ?= signoff
 CI_LEVELS := wheel_shard expiry_sequencer ferret_tmr
 CI_PARTITIONS := wheel_shard expiry_sequencer
@@ -19,22 +19,28 @@ CI_STEPS_W8 := unit-shard latency xprop $(addprefix ci-function-,$(CI_LEVELS)) \
   $(addprefix check-route-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) \
   equiv-final scan-shift ci-scan-case
 
+CI_STEPS_W8_1400 := $(CI_STEPS_W8)
+
 .PHONY: ci ci-chain $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
 
 # A chain that cannot write its exit status fails too
 ci:
 	@mkdir -p $(CI_OUT)
-	@rm -f $(CI_OUT)/released.rc $(CI_OUT)/w8.rc
+	@rm -f $(CI_OUT)/released.rc $(CI_OUT)/w8.rc $(CI_OUT)/w8_1400.rc
 	@start=$$(date +%s); \
 	( $(MAKE) --no-print-directory ci-chain CI_CHAIN="$(CI_STEPS)" > $(CI_OUT)/released.log 2>&1; \
 	  echo $$? > $(CI_OUT)/released.rc ) & \
 	( $(MAKE) --no-print-directory CONFIG=w8 ci-chain CI_CHAIN="$(CI_STEPS_W8)" > $(CI_OUT)/w8.log 2>&1; \
 	  echo $$? > $(CI_OUT)/w8.rc ) & \
+	( $(MAKE) --no-print-directory CONFIG=w8_1400 ci-chain CI_CHAIN="$(CI_STEPS_W8_1400)" > $(CI_OUT)/w8_1400.log 2>&1; \
+	  echo $$? > $(CI_OUT)/w8_1400.rc ) & \
 	wait; \
 	echo "Released configuration"; cat $(CI_OUT)/released.log; \
 	echo "8-way derivative"; cat $(CI_OUT)/w8.log; \
-	echo "both chains in $$(( $$(date +%s) - start )) s"; \
-	[ "$$(cat $(CI_OUT)/released.rc)" = 0 ] && [ "$$(cat $(CI_OUT)/w8.rc)" = 0 ]
+	echo "1.4 GHz grade of the 8-way design"; cat $(CI_OUT)/w8_1400.log; \
+	echo "all three chains in $$(( $$(date +%s) - start )) s"; \
+	[ "$$(cat $(CI_OUT)/released.rc)" = 0 ] && [ "$$(cat $(CI_OUT)/w8.rc)" = 0 ] && \
+	  [ "$$(cat $(CI_OUT)/w8_1400.rc)" = 0 ]
 
 ci-chain:
 	@mkdir -p $(CI_OUT)
