@@ -1,13 +1,15 @@
-# West output registers at their pins, where the top's settings ask for it
+# Response registers at their pins, where the top's settings ask for it
 # (timing_west_registers_at_pins).
 #
-# The response return and the ingress registers that drive the west outputs
-# are placed where their fan-in pulls them, which for a response is the
-# middle of the band, up to 165 um from its pin. At 0.714 ns the wire and its
-# repeaters then take more than the 375 ps budget leaves. Each register goes
-# to the west edge level with its pin, so the long wire lies between the
-# shards and the register, inside the cycle, and legalisation spreads the
-# registers in rows along the edge.
+# The response return's registers are placed where their fan-in pulls them,
+# the middle of the band, up to 165 um from their pins. At 0.714 ns the wire
+# and its repeaters then take more than the 375 ps budget leaves. Each
+# register goes to the west edge level with its pin, with the inverters and
+# buffers between them, so the long wire lies between the shards and the
+# register, inside the cycle, and legalisation spreads the registers in rows
+# along the edge. req_ready stays where it is: its register sits between
+# req_valid and req_ready of the same port, and moved to the edge it missed
+# on the req_valid side.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -43,7 +45,7 @@ proc driving_path {net} {
 
 set moved 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(req_ready|rsp_valid|rsp_data)} [$bterm getName]]} {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(rsp_valid|rsp_data)} [$bterm getName]]} {
     continue
   }
   set path [driving_path [$bterm getNet]]

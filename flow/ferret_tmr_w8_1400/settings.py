@@ -14,7 +14,7 @@ TIMING = {"rvt_port_cells": 1}
 # them delay cells where the fast corner needs them
 TIMING["fast_ports"] = "exp_ready*"
 
-# The registers of the west outputs stand at the west edge, level with their
+# The response registers stand at the west edge, level with their
 # pins (flow/west_registers.tcl)
 TIMING["west_registers_at_pins"] = 1
 
