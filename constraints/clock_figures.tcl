@@ -20,7 +20,7 @@ switch -- $configuration {
     set partition_output_budget 400
     set sequencer_east_budget 450
     set sequencer_ready_budget 480
-    set scan_func_budget 0
+    set scan_func_budget 320
   }
   default {
     error "no clock figures for configuration '$configuration'"
@@ -33,10 +33,10 @@ switch -- $configuration {
 # clock at the sequencer only moves slack from its east outputs to exp_ready,
 # and the two together came out 5 ps short at the top, so exp_ready takes
 # 10 ps more, 480 ps. The outputs keep 450 ps, which their register and
-# buffer already use to within a few ps. In
-# functional mode the scan ports carry no data: at 0.714 ns they are timed to
-# reach the pin within the cycle, with no time taken outside, and they keep
-# 375 ps while they shift.
+# buffer already use to within a few ps. In functional mode the scan ports
+# carry no data, and a south shard's scan_out crosses the band and a north
+# shard to the north edge: they keep the release's share of the period, 375
+# of 833 ps, which is 320 ps at 0.714 ns, and 375 ps while they shift.
 
 # Resets and the APB crossings are bounded by one main-clock period
 set crossing_bound $clk_period

@@ -27,6 +27,20 @@ expiry_sequencer_w8,setup_slack_ns,0.026564
 expiry_sequencer_w8,synth_cells,31986
 expiry_sequencer_w8,timed_endpoints,34816
 expiry_sequencer_w8,wire_length_um,293997
+expiry_sequencer_w8_1400,bench_expiries_per_kcycle,8000
+expiry_sequencer_w8_1400,bench_requests_per_kcycle,1621
+expiry_sequencer_w8_1400,cell_area_um2,6154.29
+expiry_sequencer_w8_1400,core_area_um2,12389.5
+expiry_sequencer_w8_1400,die_area_um2,12576.7
+expiry_sequencer_w8_1400,excepted_endpoints,0
+expiry_sequencer_w8_1400,exceptions,2
+expiry_sequencer_w8_1400,hold_slack_ns,0.005978
+expiry_sequencer_w8_1400,period_ns,0.714
+expiry_sequencer_w8_1400,power_mw,41.0689
+expiry_sequencer_w8_1400,setup_slack_ns,0.002854
+expiry_sequencer_w8_1400,synth_cells,31836
+expiry_sequencer_w8_1400,timed_endpoints,34816
+expiry_sequencer_w8_1400,wire_length_um,295376
 ferret_tmr,bench_expiries_per_kcycle,8000
 ferret_tmr,bench_requests_per_kcycle,1618
 ferret_tmr,cell_area_um2,4355.96
@@ -85,3 +99,17 @@ wheel_shard_w8,setup_slack_ns,0.039734
 wheel_shard_w8,synth_cells,13106
 wheel_shard_w8,timed_endpoints,16302
 wheel_shard_w8,wire_length_um,147631
+wheel_shard_w8_1400,bench_expiries_per_kcycle,45
+wheel_shard_w8_1400,bench_requests_per_kcycle,288
+wheel_shard_w8_1400,cell_area_um2,2432.15
+wheel_shard_w8_1400,core_area_um2,12969.4
+wheel_shard_w8_1400,die_area_um2,13176
+wheel_shard_w8_1400,excepted_endpoints,0
+wheel_shard_w8_1400,exceptions,2
+wheel_shard_w8_1400,hold_slack_ns,0.001712
+wheel_shard_w8_1400,period_ns,0.714
+wheel_shard_w8_1400,power_mw,50.0128
+wheel_shard_w8_1400,setup_slack_ns,0.008789
+wheel_shard_w8_1400,synth_cells,13310
+wheel_shard_w8_1400,timed_endpoints,16302
+wheel_shard_w8_1400,wire_length_um,150962
