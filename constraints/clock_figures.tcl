@@ -20,7 +20,7 @@ switch -- $configuration {
     set partition_output_budget 400
     set sequencer_east_budget 450
     set sequencer_ready_budget 480
-    set scan_func_budget 320
+    set scan_func_budget 200
   }
   default {
     error "no clock figures for configuration '$configuration'"
@@ -35,8 +35,10 @@ switch -- $configuration {
 # 10 ps more, 480 ps. The outputs keep 450 ps, which their register and
 # buffer already use to within a few ps. In functional mode the scan ports
 # carry no data, and a south shard's scan_out crosses the band and a north
-# shard to the north edge: they keep the release's share of the period, 375
-# of 833 ps, which is 320 ps at 0.714 ns, and 375 ps while they shift.
+# shard to the north edge. At 375 ps, or at the release's share of the
+# period (320 ps), their paths drew repair buffers into the band, whose first
+# global route then overflowed, so in func they take 200 ps outside, which
+# leaves their routes out of the repair. They keep 375 ps while they shift.
 
 # Resets and the APB crossings are bounded by one main-clock period
 set crossing_bound $clk_period
