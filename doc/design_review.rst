@@ -12,7 +12,9 @@ reports and run records, and R33 to R40 from the readings of Release 1.0.
 D1 to D4 come from the reading of the plan's section on the 8-way
 derivative against the requirements and the released design, and D5 to D9
 from a reading of its first full pass. The checks at 12 ways were kept as
-they stood, and D5 to D8 only add checks to them.
+they stood, and D5 to D8 only add checks to them. S1 to S5 come from the
+reading of the plan's section on the 1.4 GHz grade against the requirements,
+the locked limits and benches and the 8-way layouts' reports.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +253,7 @@ they stood, and D5 to D8 only add checks to them.
    * - D6
      - The queues, smoke, laps and reset runs tolerated dropped timers, and checked ``DROPS`` only against a range. At 8 ways smoke and laps drop timers where they drop none at 12 ways, so a dropped timer could have passed unseen.
      - minor
-     - Each of those runs ends, once every timer has fallen due, by holding its own count of dropped timers, ``DROPS`` and the events that never left to the scoreboard's figure, zero where no migrant was at risk. Which arms overfill the slots of the queues run, over 200 drops at both widths, has not been traced.
+     - Each of those runs ends, once every timer has fallen due, by holding its own count of dropped timers, ``DROPS`` and the events that never left to the scoreboard's figure, zero where no migrant was at risk. The queues run's drops, over 200 at both widths, were traced to the bench: it takes each arm's delay when it queues the arm, up to 106 cycles before the arm reaches its pin, so most arms fall due a tick or two later than planned and overfill the slots of the next ticks. The bench is locked, so this stays a known weakness of the run (*Ferret-TMR verification*, Drops and slot capacity).
      - ``make bench`` and ``make CONFIG=w8 bench``, *Ferret-TMR verification*, Drops and slot capacity
    * - D7
      - The late and workload cases fill a slot exactly at 8 ways, and the owed case leaves 3 timers to spare, so a smaller ``WAYS`` would drop timers and the runs would measure something else without failing.
@@ -268,3 +270,28 @@ they stood, and D5 to D8 only add checks to them.
      - minor
      - Its gaps are 0.3, -0.2 and 1.9 ps at the shard, sequencer and top, all within the 2 ps kept in hand, so the derivative keeps the release's margins and nothing is padded. Both figures fall on one west input register, whose clock arrives 37 ps after the reference register's.
      - Run record *Hold margins of the derivative*
+   * - S1
+     - The locked unit benches fix the partitions' cycle counts (the shard's first expiry beat six cycles after ``tick_open``, its cancel-against-scan races, the sequencer's east latency of six), so spare latency cannot be spent inside a partition, and the shard's worst path, the tick arithmetic of the read-phase decision, missed 0.714 ns by 85 ps where a stage would reopen R1.
+     - serious
+     - Changes inside a partition keep its pin timing cycle for cycle, and any added cycle goes into the top. None was needed: the tick arithmetic closed within its cycle with LVT and SLVT cells, and the grade's RTL is the derivative's.
+     - The locked benches in the grade's sign-off (``bench``, ``mutants``, ``coverage`` at every level), ``make CONFIG=w8_1400 latency``, run record *The 1.4 GHz grade*
+   * - S2
+     - ``exp_ready`` already only selects between the output register's two next states, and its 275 ps inside the sequencer had about 165 ps left at 0.714 ns. A skid entry would hold a 130th event.
+     - serious
+     - The path is budgeted cell by cell: the pin buffer and the fanout buffers in SLVT cells, the port's registers SLVT, hold delay only where the fast corner needs it (one buffer of 19 ps at the pin), and a budget of 480 ps derived from the top's stub and the sequencer's register offset. The sequencer's clock driver at the top is sized for ``exp_ready`` and the east outputs together. No skid entry was used, so the queue's full point is unchanged.
+     - The placed sequencer timed at 0.714 ns (run record *The 1.4 GHz grade*), the sequencer's and the top's sign-off, flat timing at both corners
+   * - S3
+     - The partitions' 450 and 400 ps budgets, the 833 ps period and the 833 ps bounds on the resets and APB crossings were literals in the shared constraint files, and at 0.714 ns a shard input and a sequencer input missed by about 85 and 95 ps.
+     - serious
+     - The period, the budgets and the bounds are figures of each configuration (``constraints/clock_figures.tcl``), with the released values for the 12-way design and the derivative. The budgets were derived again from the 8-way flat timing's link delays (*Ferret-TMR plan*, The 1.4 GHz speed grade).
+     - ``make CONFIG=w8_1400 grade-baseline`` (every class of failing end at 0.714 ns before any change), ``make check-release-rebuild`` on both released configurations
+   * - S4
+     - LVT or SLVT port registers and buffers would take several ps off a shard's earliest output at the fast corner, on which the partitions' 10 ps minimum input budget rests, with the 8-way flat hold at +1.3 ps.
+     - serious
+     - Registers and port buffers stay RVT at every level, chosen by query in every stage. The die's east ports, whose senders and receivers lie outside the block, are the one exception, with hold repaired by delay cells.
+     - Flat hold at the fast corner in every whole run of the grade, the hold census, run record *The 1.4 GHz grade*
+   * - S5
+     - The fixed, full die left the shard about 100 um2 and the sequencer about 290 um2 under the 72% ceiling, which more hold repair, upsizing or a skid would take.
+     - serious
+     - The threshold-voltage swap, which keeps each footprint, was the first lever, and each partition was placed and globally routed at 0.714 ns before the full layout to give its area budget. No outline moved.
+     - The trials' utilization, slack and overflow, and ``check-utilization`` after routing, run record *The 1.4 GHz grade*

@@ -592,6 +592,46 @@ handoff-view-check`` and the sign-off on the derivative's layouts of commit
 
 .. include:: pin_tables_ferret_tmr_w8.rst
 
+The 1.4 GHz grade
+-----------------
+
+The grade is the 8-way block clocked at 1.4 GHz (0.714 ns) at the slow
+corner (*Ferret-TMR plan*, section The 1.4 GHz speed grade). Its ports, their
+formats and order, registers, resets, modes, budgets at the pins and supply
+scheme are those of the 8-way derivative, and so are its outline and its pin
+and supply positions: a chip that takes the derivative connects the grade at
+the same pins. It is built into ``build/w8_1400`` with ``make
+CONFIG=w8_1400``.
+
+Time at the grade
+~~~~~~~~~~~~~~~~~
+
+The prescaler keeps its range of 64 to 4,096 cycles of ``clk`` a tick, so the
+tick and the wheel's window shrink with the period. Firmware that keeps
+longer timers in DRAM must hand them over by this window.
+
+=====================  =================  =================
+Figure                 1.2 GHz            1.4 GHz
+=====================  =================  =================
+shortest tick          53.3 ns            45.7 ns
+longest tick           3.41 us            2.93 us
+256-tick window        874 us             749 us
+=====================  =================  =================
+
+What differs at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The registers of the east ports are SLVT, and their buffers are whatever
+  the repair chose (the top's ``exp_ready`` buffers are SLVT), where the
+  derivative's are mostly RVT, so their minimum delays at the fast corner
+  are shorter. Every other port's register and buffer is RVT at every level.
+- In ``func`` the scan ports keep 200 ps outside at the grade, against 375 ps
+  in the release. They carry no data in functional mode. In ``shift`` they
+  keep 375 ps, as released.
+- The grade's hand-off views, constraints and pin tables have not been built
+  or checked yet (``make CONFIG=w8_1400 handoff handoff-view-check`` was not
+  run).
+
 Open items
 ----------
 

@@ -792,14 +792,143 @@ slot read to the last event of a full slot       9       14
 ``expiries_per_kcycle``                          8,000   8,000
 ===============================================  ======  =====
 
+The 1.4 GHz speed grade
+-----------------------
+
+The grade is the 8-way design with the main clock at 1.4 GHz (0.714 ns) at
+the slow corner, hold at the fast corner. Everything else is the
+specification's and stays: the uncertainties, ``pclk`` and scan shift at
+100 MHz, both modes, full scan and clock gating, the port budgets in
+picoseconds (375 ps west, 420 ps east and on ``exp_ready``, 4 ns APB), the
+latency bounds in cycles and the throughput per cycle, SLVT at most 28% a
+level, the drop shares, the layers and the 8-way outline, 367.794 x
+245.160 um, which never grows. The levels are ``wheel_shard_w8_1400``,
+``expiry_sequencer_w8_1400`` and ``ferret_tmr_w8_1400``, and ``make
+CONFIG=w8_1400 TARGET`` builds them under ``build/w8_1400``.
+
+The grade has its own package (``rtl/ferret_pkg_w8_1400.sv``, the
+derivative's, which ``make check-package`` compares with it), design files,
+sign-off configurations and layout settings. Its RTL is the derivative's:
+no path needed a change of logic. Its layout settings take over the
+derivative's (``flow/LEVEL_w8_1400/settings.py``) and add a ``TIMING``
+table of its own, described below, which the released configurations do not
+have, so their layouts rebuild byte for byte (``make check-release-rebuild``).
+
+Clock figures
+~~~~~~~~~~~~~
+
+The period, the partitions' port budgets and the bounds on the resets and the
+APB crossings are figures of each configuration in
+``constraints/clock_figures.tcl``, which every mode file sources. The build
+exports ``CONFIG`` and the grade's sign-off configurations set it.
+
+=================================  ==============  ========
+Figure                             12 and 8 ways   Grade
+=================================  ==============  ========
+main clock period                  833 ps          714 ps
+partition inputs                   450 ps          450 ps
+partition outputs                  400 ps          400 ps
+sequencer east outputs             450 ps          450 ps
+sequencer ``exp_ready``            450 ps          480 ps
+top scan ports in ``func``         375 ps          200 ps
+reset and APB crossing bounds      833 ps          714 ps
+=================================  ==============  ========
+
+Budgets between levels at 0.714 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between two partitions runs from the sender's register through its
+port buffer, the top's wire and repeaters, and the receiver's input logic to
+its register. We measured its three parts in flat timing of the 8-way layouts
+at 0.714 ns, from the mean clock arrival at the top's registers (``make
+CONFIG=w8_1400 grade-baseline`` at commit dc9c3fd, run record *The 1.4 GHz
+grade*). *Arrival* is the sender's share and the wire, up to the receiver's
+first cell, and *outside* is the wire and the receiver's share with setup.
+
+===============================================  ========  ===========  ========
+Link                                             Sender    Arrival      Outside
+                                                 (most)    (most)       (most)
+===============================================  ========  ===========  ========
+crossbar to shard inputs                         422 ps    424 ps       354 ps
+shard outputs to the crossbar and responses      321 ps    331 ps       368 ps
+ring from shard to shard                         247 ps    414 ps       468 ps
+expiry bus and tick reports to the sequencer     271 ps    481 ps       439 ps
+tick broadcast to the shards                     270 ps    461 ps       512 ps
+``shard_exp_ready`` back to the shards           342 ps    426 ps       383 ps
+===============================================  ========  ===========  ========
+
+An input budget of 450 ps covers every measured arrival but the two longest
+links, the western expiry buses and the tick broadcast, whose senders the
+grade's faster cells bring down, and leaves 714 - 450 - 25 = 239 ps inside
+for the receiver's input logic and setup. An output budget of 400 ps leaves
+289 ps to the sender, above every sender's share but the crossbar's, which
+is the top's own. So the budgets stay at 450 ps and 400 ps. Lowering the
+input budget would give the receivers time that the links' wire needs: the
+ring and the expiry buses have up to 200 to 250 ps of wire. The grade's own
+flat timing confirms the split: every link keeps at least 56.3 ps, with
+arrivals of at most 431 ps and partition senders of at most 258 ps.
+
+The sequencer's east ports are the die's. The top adds its stub on
+``exp_ready`` (its pin buffer and wire, about 32 ps), and the sequencer's
+port registers stood up to 18 ps early of the top's mean in flat timing, so
+``exp_ready`` needs 50 ps beyond the top's 420 ps. A later clock at the
+sequencer only moves slack between ``exp_ready`` and the east outputs, and at
+470 ps the two together came out 5 ps short at the top, so ``exp_ready``
+takes 480 ps and the outputs keep 450 ps, which leaves ``exp_ready`` 209 ps
+inside. In the grade's layout the path from the pin is a hold buffer that the
+fast corner needs (19 ps), the pin buffer, an OAI21 gate, two buffers of the
+fanout to the port's 70 registers and the select, 130 ps, into an SLVT output
+register.
+
+In ``func`` the scan ports carry no data. At 0.714 ns a south shard's
+``scan_out`` crosses the band and a north shard on M7 to the north edge, and
+the 375 ps that the release gave the scan ports in both modes no longer
+fits. At the release's share of the period, 320 ps, the repair put buffers
+for these paths into the band, whose first global route then overflowed, so
+the grade gives them 200 ps outside in ``func``, which keeps their routes out
+of the repair, and keeps 375 ps in ``shift``.
+
+The 10 ps minimum of partition inputs rests on RVT senders, so every
+register and port buffer stays RVT (review S4), chosen by query in each
+stage of the layout (``keep_registers_rvt`` and ``keep_port_cells_rvt`` in
+``flow/common.tcl``). The die's east ports are the exception: their senders
+and receivers lie outside the block, so their buffers keep what the repair
+chose and their registers are SLVT, and hold repair gives them delay cells
+where the fast corner needs them.
+
+Closure
+~~~~~~~
+
+The Release 1.2 layouts missed 0.714 ns by 85 ps in the shard, 99 ps in the
+sequencer and 111 ps at the top, in nearly every class of end. The
+threshold-voltage mix closed the partitions: the flow's repair swaps cells
+to LVT and SLVT within their footprints, and the shard ends with 8.2% LVT
+and 13.7% SLVT cells, the sequencer with 11.0% and 10.2%. The top needed
+its response registers at their west pins, the sequencer's ``exp_ready``
+budget above, the clock driver of the sequencer sized for ``exp_ready``
+and the east outputs together, and 5% of routing reserve instead of 10%. The tick arithmetic of the status pipeline
+closed in its cycle with faster cells, so its RTL and every partition's pin
+timing are those of the derivative, and no cycle was added. The trees were
+not rebuilt: a partition's insertion (about 220 to 230 ps) plus the trunk
+from the north pin set the top's registers at about 440 to 475 ps, and a
+shallower top tree could not take them below about 400 ps. The run record
+*The 1.4 GHz grade* gives the paths, the changes and the figures before and
+after.
+
+Each partition was placed and globally routed at 0.714 ns before its full
+layout, which gave its area budget under the 72% ceiling (the same run
+record).
+
 Fixed names
 -----------
 
 ================  =============================================================
 Item              Names
 ================  =============================================================
-levels            ``ferret_tmr``, ``wheel_shard``, ``expiry_sequencer``, and at 8 ways
-                  ``ferret_tmr_w8``, ``wheel_shard_w8``, ``expiry_sequencer_w8``
+levels            ``ferret_tmr``, ``wheel_shard``, ``expiry_sequencer``, at 8 ways
+                  ``ferret_tmr_w8``, ``wheel_shard_w8``, ``expiry_sequencer_w8``, and at
+                  1.4 GHz ``ferret_tmr_w8_1400``, ``wheel_shard_w8_1400``,
+                  ``expiry_sequencer_w8_1400``
 instances         ``u_shard0`` to ``u_shard3`` in ring order, ``u_sequencer``
 clocks and modes  ``clk``, ``pclk``, ``func``, ``shift``
 port prefixes     ``req_``, ``rsp_``, ``exp_``, ``apb_``, ``scan_``

@@ -461,6 +461,22 @@ the unit benches and the clock gate model in ``tests/unit/``, and the bench
 entries of ``design.json`` and ``designs/*.json``. A change to any of them
 needs a failing case that the released bench gets wrong.
 
+The 1.4 GHz grade
+-----------------
+
+The grade's levels run the locked benches with ``+period_ns=0.714`` on
+every run, so that the workload that gives the power activity runs at the
+grade's clock, and the top bench's ``pclk`` stays at 10 ns. The shard and
+the sequencer pass ``bench``, ``mutants``, ``coverage`` and ``gatesim`` in
+their sign-off. The top passes ``bench`` and ``coverage``, and its workload
+gives 1,621 requests and 8,000 expiries per 1,000 cycles. Its ``test=owed``
+fails on the synthesized and final netlists and on the mutant flow's model
+of the RTL, where each APB transfer after the first takes one ``pclk`` cycle
+more than on the RTL in the bench, which moves the run's ticks by 70 cycles,
+and port 0 then misses 3 of the 160 consecutive sends that the run expects
+after its release (run record *The 1.4 GHz grade*). The derivative's model
+fails it alike at 0.714 ns.
+
 Not yet done
 ------------
 
@@ -477,3 +493,7 @@ Not yet done
   Drops and slot capacity). The run cannot be changed while the bench is
   locked, so its dropped timers go unchecked.
 - Shard mutant 109 survives at 8 ways (see Mutants).
+- At the 1.4 GHz grade ``test=owed`` fails on the top's netlists and its
+  mutant model, so no mutant of the top is judged there (see The 1.4 GHz
+  grade). Whether the design's drain of a released port or the bench's
+  timing of that case is at fault has not been established.

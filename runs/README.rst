@@ -261,6 +261,36 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 13,176 / 12,577 / 90,168 (die)
+   * - 1.4 GHz grade, before any change (*The 1.4 GHz grade*)
+     - dc9c3fd
+     - Release 1.2 8-way layouts at 0.714 ns
+     - timing only
+     - -85.0 / -98.8 / -110.9, flat -108.3
+     - -41,304 / -132,237 / -38,486
+     - +3.3 / +3.6 / +3.0, flat +1.3
+     - 
+     - 
+     - 
+   * - 1.4 GHz grade, trial (*The 1.4 GHz grade*)
+     - 5d17ab0
+     - shard / sequencer
+     - clock tree, global route (shard), GDS (sequencer)
+     - +26.1 / +5.0 (flow)
+     - 0 / 0
+     - not run
+     - 1 / 0
+     - not run
+     - 69.4% / 69.3% utilization after the tree
+   * - 1.4 GHz grade, sign-off (*The 1.4 GHz grade*)
+     - f859fe2, b14973e
+     - shard / sequencer / top at 0.714 ns
+     - GDS, whole sign-off, target checks
+     - sign-off +8.8 / +2.9 / +11.4, flat +14.3
+     - 0 / 0 / 0
+     - sign-off +1.7 / +6.0 / +7.0, flat +6.6
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 13,176 / 12,577 / 90,168 (die)
 
 Records:
 
@@ -285,6 +315,7 @@ Records:
 - *The 8-way derivative's first full pass*
 - *Hold margins of the derivative*
 - *Release 1.2*
+- *The 1.4 GHz grade*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
@@ -301,3 +332,12 @@ The derivative's pictures carry its level names: ``wheel_shard_w8_placed.png``,
 ``ferret_tmr_w8_congestion.png``, ``expiry_sequencer_w8_congestion.png`` and
 ``wheel_shard_w8_congestion.png``, all of the first full pass (the layouts
 of commit bd56b02, drawn at 65c732a).
+
+The grade's pictures carry its level names: ``wheel_shard_w8_1400_placed.png``,
+``expiry_sequencer_w8_1400_placed.png`` and ``ferret_tmr_w8_1400_placed.png``,
+``wheel_shard_w8_1400_routed.png``, ``expiry_sequencer_w8_1400_routed.png``
+and ``ferret_tmr_w8_1400_routed.png``, and the congestion maps
+``ferret_tmr_w8_1400_congestion.png``, ``expiry_sequencer_w8_1400_congestion.png``
+and ``wheel_shard_w8_1400_congestion.png``. The placed pictures and the
+congestion maps were drawn at f859fe2 from layouts whose top placement
+b14973e changed; the routed pictures are of b14973e.

@@ -71,6 +71,21 @@ ferret_tmr_w8,setup_slack_ns,0.007146
 ferret_tmr_w8,synth_cells,20201
 ferret_tmr_w8,timed_endpoints,27274
 ferret_tmr_w8,wire_length_um,513712
+ferret_tmr_w8_1400,bench_expiries_per_kcycle,8000
+ferret_tmr_w8_1400,bench_requests_per_kcycle,1621
+ferret_tmr_w8_1400,cell_area_um2,4444.82
+ferret_tmr_w8_1400,core_area_um2,89969.8
+ferret_tmr_w8_1400,die_area_um2,90168.4
+ferret_tmr_w8_1400,excepted_endpoints,264
+ferret_tmr_w8_1400,exceptions,8
+ferret_tmr_w8_1400,hold_slack_ns,0.007019
+ferret_tmr_w8_1400,max_delays_ns,0.714
+ferret_tmr_w8_1400,period_ns,0.714
+ferret_tmr_w8_1400,power_mw,256.181
+ferret_tmr_w8_1400,setup_slack_ns,0.011435
+ferret_tmr_w8_1400,synth_cells,21036
+ferret_tmr_w8_1400,timed_endpoints,27274
+ferret_tmr_w8_1400,wire_length_um,567847
 wheel_shard,bench_expiries_per_kcycle,72
 wheel_shard,bench_requests_per_kcycle,351
 wheel_shard,cell_area_um2,2736.64

@@ -20,6 +20,11 @@ own 72% limit, after three attempts (run record *Hold buffers and the
 sequencer's area*). It stands in `signoff/pending`. The derivative has no
 open sign-off item.
 
+The 8-way design's 1.4 GHz grade (section below) meets timing at 0.714 ns
+at every level. Its shard and sequencer give SIGNOFF PASS; its top gives
+SIGNOFF OPEN, because one run of the locked top testbench fails on the
+top's netlists, and is not signed off.
+
 From Release 1.2 on, the testbenches and SRAM models of commit 4d0716b are
 locked for the work that follows: `tb/ferret_tmr_tb.sv`, `tb/sram/`, the unit
 benches in `tests/unit/` and the bench entries of `design.json` and
@@ -55,6 +60,51 @@ area is a goal of its locked limits.
 
 What is still open stands in the sign-off's list of open items
 (`signoff/pending`) with its figure.
+
+## The 1.4 GHz grade
+
+The grade runs the 8-way design at 1.4 GHz (0.714 ns) at the slow corner,
+with the specification's other targets unchanged, the derivative's outline
+and the testbenches of Release 1.2. Its levels are `wheel_shard_w8_1400`,
+`expiry_sequencer_w8_1400` and `ferret_tmr_w8_1400`; `make CONFIG=w8_1400
+TARGET` builds them under `build/w8_1400` from their own package, design
+files, layout settings and sign-off configurations. The clock period, the
+partitions' budgets and the crossing bounds of every configuration stand in
+`constraints/clock_figures.tcl`, and both released configurations still
+rebuild byte for byte (`make check-release-rebuild`). The RTL is the
+derivative's, and the latency is unchanged: 7 and 9 cycles to the status
+update, 8 and 9 to the east pins (`make CONFIG=w8_1400 latency`).
+
+The three levels were closed at 0.714 ns without a change of logic
+(*Ferret-TMR plan*, The 1.4 GHz speed grade, and run record *The 1.4 GHz
+grade*). The flow's repair swaps cells to LVT and SLVT within their
+footprints, registers and port buffers stay RVT by query (the die's east
+ports excepted), the top's response registers stand at their west pins, the
+sequencer's `exp_ready` budget is 480 ps, and the top keeps less routing
+reserve. The figures come from the layouts of commit b14973e:
+
+| Level | `signoff run` | Setup / hold (ps) | RVT / LVT / SLVT | Utilization | Power (mW) | Drop `VDD` / `VSS` |
+|---|---|---|---|---|---|---|
+| `wheel_shard_w8_1400` | SIGNOFF PASS, 27 checks | +8.8 / +1.7 | 78.1 / 8.2 / 13.7% | 70.6% | 50.01 (42.98 at 1.2 GHz) | 0.66 / 0.71% |
+| `expiry_sequencer_w8_1400` | SIGNOFF PASS, 27 checks | +2.9 / +6.0 | 78.8 / 11.0 / 10.2% | 70.8% | 41.07 (35.12) | 0.41 / 0.39% |
+| `ferret_tmr_w8_1400` | SIGNOFF OPEN, 27 checks pass; `mutants` and `gatesim` open | +11.4 / +7.0 | 78.2 / 9.9 / 12.0% | | 256.18 (219.60) | 1.68 / 1.59% |
+
+Flat timing across the grade's levels reads +14.3 ps setup at the slow
+corner and +6.6 ps hold at the fast one (+11.8 ps hold at the slow), port
+registers lie within 23.2 ps of the top's mean, and the scan shift passes
+through all 7 chains (`make CONFIG=w8_1400 flat-timing check-targets
+scan-shift`). The workload at 0.714 ns gives 1,621 requests and 8,000
+expiries per 1,000 cycles.
+
+Open: the top testbench's `test=owed` fails at 0.714 ns on the top's
+netlists and on the RTL as the sign-off's mutant flow reads it (3 of the 160
+consecutive sends after a port's release come late), though it passes on
+the RTL as written, so the top's `gatesim` has 2 failing runs and no mutant
+of the top is judged. The derivative's mutant model fails it alike at
+0.714 ns. It stands in `signoff/pending`, so the top is not signed off; the
+cause, design or locked bench, is not yet established (*Ferret-TMR
+verification*, The 1.4 GHz grade). The grade's hand-off views have not been
+built.
 
 ## Release 1.2
 
@@ -194,9 +244,9 @@ test.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level testbench, SRAM models, unit benches, latency and four-state checks, test inputs in `tests/cases/` |
 | `model/`, `murphi/` | transaction-level reference model, protocol models |
-| `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, route, ECO, extraction, GDS and flat timing stages; outline and layout settings of each level in `flow/LEVEL/` (the derivative's in `flow/LEVEL_w8/`) |
-| `signoff/` | sign-off configuration and locked limits of each level of both configurations, open items |
+| `constraints/` | SDC of each level by mode (`func`, `shift`), and the clock figures of each configuration |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, route, ECO, extraction, GDS and flat timing stages; outline and layout settings of each level in `flow/LEVEL/` (the derivative's in `flow/LEVEL_w8/`, the grade's in `flow/LEVEL_w8_1400/`) |
+| `signoff/` | sign-off configuration and locked limits of each level of every configuration, open items |
 | `doc/` | *Ferret-TMR plan*, *Ferret-TMR interface*, *Ferret-TMR verification*, *Protocol models*, *Ferret-TMR design review*, *Ferret-TMR integration notes* (budgets, pin orders, hand-off views) |
 | `runs/` | run records, layout pictures |
 | `tools/` | tool commands and scripts, with their versions and the step each one runs |
@@ -217,11 +267,12 @@ sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` at every
 level, synthesis and its equivalence proof, the layout through detailed routing,
 the floorplan and router checks, the early sign-off of every placed level, the
 equivalence proof of every final netlist and the scan shift. The released
-configuration and the 8-way derivative (`CONFIG=w8`) run as two chains side by
-side, and the cases of the project's own checks run once, in the released chain, but for the broken-chain scan cases, which run in both.
-`.ci/run` took 1,490 s on a fresh clone of commit 4d0716b, the release
-commit (33 steps in the released chain and 21 in the derivative's, side by
-side). `make model` runs the protocol models
+configuration, the 8-way derivative (`CONFIG=w8`) and its 1.4 GHz grade
+(`CONFIG=w8_1400`) run as three chains side by side, and the cases of the
+project's own checks run once, in the released chain, but for the
+broken-chain scan cases, which run in every chain. `.ci/run` took 2,022 s (about 34 minutes, against the aim of 30) on a fresh
+clone of commit b14973e, with 33 steps in the released chain and 21 in each
+of the others, while a sign-off run of the top shared the machine. `make model` runs the protocol models
 (outside CI), and `make workload-seeds` runs the top testbench's workload at
 five more seeds (outside CI).
 
