@@ -338,6 +338,5 @@ The grade's pictures carry its level names: ``wheel_shard_w8_1400_placed.png``,
 ``wheel_shard_w8_1400_routed.png``, ``expiry_sequencer_w8_1400_routed.png``
 and ``ferret_tmr_w8_1400_routed.png``, and the congestion maps
 ``ferret_tmr_w8_1400_congestion.png``, ``expiry_sequencer_w8_1400_congestion.png``
-and ``wheel_shard_w8_1400_congestion.png``. The placed pictures and the
-congestion maps were drawn at f859fe2 from layouts whose top placement
-b14973e changed; the routed pictures are of b14973e.
+and ``wheel_shard_w8_1400_congestion.png``, all of the layouts of commit
+b14973e.
