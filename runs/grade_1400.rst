@@ -18,14 +18,14 @@ released 450 ps in and 400 ps out. Each level is read with its own
 parasitics, one session a corner, the top with its partitions' timing
 views, and flat timing reads all three levels' netlists and parasitics.
 
-===================  ============  ===========  ============  ==========
-Run                  Setup (ps)    TNS (ps)     Failing ends  Hold (ps)
-===================  ============  ===========  ============  ==========
-``wheel_shard``      -85.0         -41,304      1,321         +3.3
-``expiry_sequencer`` -98.8         -132,237     3,807         +3.6
-``ferret_tmr``       -110.9        -38,486      1,575         +3.0
-flat, three levels   -108.3        -179,257     5,904         +1.3
-===================  ============  ===========  ============  ==========
+====================  ============  ===========  ============  ==========
+Run                   Setup (ps)    TNS (ps)     Failing ends  Hold (ps)
+====================  ============  ===========  ============  ==========
+``wheel_shard``       -85.0         -41,304      1,321         +3.3
+``expiry_sequencer``  -98.8         -132,237     3,807         +3.6
+``ferret_tmr``        -110.9        -38,486      1,575         +3.0
+flat, three levels    -108.3        -179,257     5,904         +1.3
+====================  ============  ===========  ============  ==========
 
 The classes of failing ends, by start and end point (worst slack, ends):
 
@@ -298,10 +298,13 @@ Hold gaps between the flow and sign-off
 =============================  =======================  ===================  ========
 Level                          Flow after the ECO (ps)  Sign-off, fast (ps)  Gap (ps)
 =============================  =======================  ===================  ========
-``wheel_shard_w8_1400``        +2.4              +1.7                 0.7
-``expiry_sequencer_w8_1400``   +5.4                +6.0                 -0.6
-``ferret_tmr_w8_1400``         +7.5                +11.4 / +7.0H              0.5
+``wheel_shard_w8_1400``        +2.4                     +1.7                 0.7
+``expiry_sequencer_w8_1400``   +5.4                     +6.0                 -0.6
+``ferret_tmr_w8_1400``         +7.5                     +7.0                 0.5
 =============================  =======================  ===================  ========
+
+Every gap is within the 2 ps kept in hand, so the grade keeps the release's
+hold margins.
 
 The flow's figure is the worst hold over both corners in ``final.log``.
 
