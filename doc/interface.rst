@@ -182,7 +182,7 @@ A request is an arm or a cancel, chosen by bit 95.
      - reserved, ignored
    * - 39:0
      - ``context``
-     - must equal the arm's context
+     - the arm's context; a cancel with any other finds no timer
 
 The home shard of an arm is the XOR of the sixteen 2-bit pairs of ``flow``
 (``flow[1:0] ^ flow[3:2] ^ ... ^ flow[31:30]``). A cancel goes to the shard
@@ -231,8 +231,9 @@ Handle and response
 
 Every arm gets exactly one response on the port that it came in on.
 Responses of one port can come back in another order than their arms, so the
-tag matches them. A cancel gets no response; its outcome shows only in the
-counters and in whether the timer's event is delivered.
+tag matches them. The time to a response is not bounded. A cancel gets no
+response; its outcome shows only in the counters and in whether the timer's
+event is delivered.
 
 Expiry events
 -------------
@@ -283,7 +284,7 @@ An arm with delay *d* gets deadline *now* + *d*, with *now* as the home shard
 sees it when the arm reads its slot's status. If *now* minus the last tick
 that the home shard has started to scan, plus *d*, passes 256, the arm is
 answered with status retry and nothing is stored, because its slot would
-alias a slot not yet scanned. The shard's view lags the registers by a few
+alias a slot not yet scanned. The shard's view lags the registers by up to 8
 cycles, so within 8 cycles of a tick falling due or opening the outcome of an
 arm at exactly that limit is free. Software may retry it once the wheel has
 caught up.
@@ -294,8 +295,8 @@ is cancelled first, and at most once. Events of one port leave in order of
 deadline. Within one tick their order is free. Tick 0 counts as opened and
 closed at the end of a reset, so the first tick to fall due is tick 1. Ticks
 can fall due during the status clear after a reset, and are opened once it
-has finished. When ``OWED`` has saturated at 65,535, ticks that fall due are
-lost (*now* stops advancing) and ``ERROR.OWED_SAT`` is set.
+has finished. A tick that falls due while ``OWED`` stands at 65,535 is lost
+(*now* stops advancing) and sets ``ERROR.OWED_SAT``.
 
 Storage and migration
 ---------------------
@@ -330,9 +331,10 @@ A cancel of a migrated timer is forwarded from the home shard's input register
 onto the ring, ahead of any of the home shard's own migrations that are still
 waiting for the ring. The next shard reads the whole slot. If it holds a live
 migrated timer with the cancel's number, lap and context, that timer is
-cleared. If not, and the next shard has not yet drained the ring for the
-timer's deadline (see Time and deadlines), the cancel is kept there as a
-tombstone (two entries per slot), because the timer can still be on the ring
+cleared. If not, a cancel whose timer that shard's scan has already delivered
+counts a miss. Otherwise, while the next shard has not yet drained the ring
+for the timer's deadline (see Time and deadlines), the cancel is kept there as
+a tombstone (two entries per slot), because the timer can still be on the ring
 behind it. A timer that arrives and matches a tombstone is cancelled, also
 when its slot is full, and the entry is freed. A tombstone is void once the
 ring has drained for its tick, and counts nothing. A cancel that finds
@@ -351,7 +353,10 @@ A cancel accepted at a west pin at least 11 cycles before the home shard's
 status pipeline takes the scan of its slot, without contention, takes effect
 before that scan. For a migrated timer the same holds with the next shard's
 scan. After that the outcome is free: the timer is cancelled or delivered,
-never both, and a miss is counted when it is delivered.
+never both, and a miss is counted when it is delivered. Without contention
+means that no other request is ahead of the cancel at its port or in the
+shards that it reaches, and no ring flit or scan enters their status pipelines
+until it takes effect.
 
 Where requests meet
 -------------------
@@ -364,6 +369,8 @@ Where requests meet
    * - Arms from several ports to one shard in one cycle
      - Served in round-robin order, one per shard every two cycles or more.
        Which takes which way is free, and each gets a distinct handle.
+   * - Requests of one port to one shard
+     - Take effect in the order taken.
    * - Arm and cancel on one slot in one cycle from two ports
      - Order free. The cancel succeeds only if its own timer was armed
        earlier.
@@ -395,15 +402,17 @@ Where requests meet
        deadlines.
    * - APB access during a main reset
      - Completed with ``apb_pslverr`` high, read data zero, no effect.
-   * - ``PRESCALE`` write while ticking
-     - The count in progress finishes at the old value; the new one applies
-       from the next tick.
+   * - ``PRESCALE`` write
+     - Each count takes ``PRESCALE`` in its first cycle with ``TICK_EN`` set,
+       so a count in progress, running or held, finishes at the old value,
+       and one not yet begun takes the new value.
    * - ``TICK_EN`` cleared
      - No tick falls due while it is low, and the count in progress is held.
        Owed ticks are still opened and delivered.
    * - ``REQ_EN`` cleared
-     - ``req_ready`` falls on every port within 4 cycles of the APB write
-       completing. Requests already taken are completed.
+     - ``req_ready`` is low on every port from the fourth rising edge of
+       ``clk`` after the write's ``apb_pready``. Requests already taken are
+       completed.
 
 Registers
 ---------
@@ -411,8 +420,8 @@ Registers
 Registers are 32 bits at word addresses. Unused bits read zero and ignore
 writes, and writes to read-only registers are ignored without an error. An
 access to an address not listed or not word aligned, or a write of
-``PRESCALE`` outside 64 to 4,096, completes with ``apb_pslverr`` and has no
-effect. Counters count
+``PRESCALE`` whose bits 12:0 lie outside 64 to 4,096, completes with
+``apb_pslverr`` and has no effect. Counters count
 events since the last main reset and wrap at 2^32.
 
 .. list-table::
@@ -500,8 +509,8 @@ events since the last main reset and wrap at 2^32.
      - 0
      - arms answered retry or full
 
-Each counter is the sum over the four shards, and may lag the ports by up
-to 8 cycles. ``CANCELS`` counts at the west pins, ``EXPIRIES`` at the east
+Each counter is the sum over the four shards. Each counter and each
+``ERROR`` bit may lag the ports by up to 8 cycles. ``CANCELS`` counts at the west pins, ``EXPIRIES`` at the east
 pins, and ``LATE`` when the late event is made.
 
 APB
@@ -547,12 +556,15 @@ synchroniser, so either may be asserted and released at any time.
      - every main-domain register, the tick, owed ticks, counters, errors,
        the enables, the prescale value, the queues; then each shard writes
        all 256 status words to zero (256 cycles)
-     - ``req_ready``, ``rsp_valid``, ``exp_valid`` low; APB accesses end
-       with ``apb_pslverr``
+     - ``req_ready`` low; ``rsp_valid`` low from the third rising edge of
+       ``clk`` after ``rst_n`` falls and ``exp_valid`` from the fourth, and a
+       response or event taken before then is valid; APB accesses end with
+       ``apb_pslverr``
    * - ``presetn``
      - 40 ns
      - the APB side of the bridge; an access in progress is abandoned
-     - ``apb_pready`` low
+     - ``apb_pready`` low from the third rising edge of ``pclk`` after
+       ``presetn`` falls
    * - both
      - 40 ns
      - all of the above

@@ -55,9 +55,11 @@ cancel's lap and context. A migrated timer's cancel leaves the home shard
 straight from its input register onto the ring, ahead of that shard's waiting
 migrations. The next station reads the status word, all way banks and both
 tombstone entries in one access. It clears a live migrated-in way with the same
-number, lap and context. Failing that, it writes a tombstone if it has not yet
-drained the ring for that deadline, since the cancel may have overtaken its
-timer, and otherwise counts a miss. A ring insert that meets its tombstone is
+number, lap and context. Failing that, a cancel whose timer the station's
+scan has already delivered counts a miss. Otherwise the station writes a
+tombstone while it has not yet drained the ring for that deadline, since the
+cancel may have overtaken its timer, and after the drain it counts a miss. A
+ring insert that meets its tombstone is
 dropped. A tombstone is void once its station has drained the ring for its
 tick, because a migrated timer can still be on the ring behind the next
 shard's scan. Tombstones and slot searches
@@ -505,6 +507,13 @@ migrated cancel that finds both tombstone entries in use. Every access reads
 all the SRAMs it needs with the status word, so the third cancel needs no
 second read. A request that finds a scan and a ring flit ahead of it issues up
 to two cycles later, which the uncontended bound leaves out.
+
+The bound covers each request's status update in the shard that it is routed
+to, and for a forwarded cancel in the next shard. A migrated arm updates its
+home shard's status at cycle 7 and then takes the ring, so by the same stages
+the next shard stores the timer 12 cycles after its arm is taken (``make
+latency`` does not measure this). A cancel that overtakes the timer waits
+there as a tombstone, so those 12 cycles cost no cancel.
 
 Expiries count from the edge at which a shard's SRAMs take the slot address.
 

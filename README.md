@@ -37,7 +37,7 @@ area is a goal of its locked limits.
 
 | Target | Specification | 12 ways (`ferret_tmr`) | 8 ways (`ferret_tmr_w8`) | Run |
 |---|---|---|---|---|
-| Request accepted to status update, uncontended | at most 11 cycles | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | `make latency` at 73da158 (run record *Latency measurement*); `make CONFIG=w8 latency` at 65c732a (run record *Latency measurement*, At 8 ways) |
+| Request accepted to status update, uncontended, in the shard that it is routed to, and for a forwarded cancel in the next shard (the next shard stores a migrated timer 12 cycles after its arm is taken, *Ferret-TMR plan*, Latency budgets) | at most 11 cycles | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | 7 direct arm and cancel, 9 migrated cancel, 9 third migrated cancel | `make latency` at 73da158 (run record *Latency measurement*); `make CONFIG=w8 latency` at 65c732a (run record *Latency measurement*, At 8 ways) |
 | Slot read to expiry on the east pins | at most 14 cycles | 8 first event, 11 last event of a full slot | 8 first event, 9 last event of a full slot | same |
 | Requests sustained | 1,000 per 1,000 cycles | 1,618 | 1,605 | top's sign-off bench (`test=workload,seed=1`), Release 1.2 run |
 | Expiries with every queue full, over 128 cycles | 8,000 per 1,000 cycles | 8,000 | 8,000 | same |
