@@ -15,10 +15,11 @@ set main [at_mean_arrival clk]
 set input_budget $partition_input_budget
 set output_budget $partition_output_budget
 
-# Inputs that another level's register launches arrive no earlier than 10 ps
-# after the mean. A shard's earliest output leaves 43.6 ps after its latest
-# reference register at the fast corner (its fast timing view), and flat
-# timing holds every level's port registers within 30 ps of the top's mean.
+# Inputs that another level's register launches take a minimum of 10 ps, a
+# budget for this level's own hold repair. With the port registers of the
+# sender and the receiver on opposite sides of the top's mean, they can
+# arrive earlier, so the top's timing through this level's views and flat
+# timing check those paths with the real clock offsets.
 # Inputs straight from the top's pins keep 0.
 set launched_min 10
 

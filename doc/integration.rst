@@ -275,9 +275,9 @@ Port budgets
 
 The budgets count from the mean clock arrival at the level's own registers.
 Minimum delays are 0, except at the partitions' inputs that another level's
-register launches, which arrive no earlier than 10 ps after the mean, and at
-the sequencer's ``exp_ready``, whose -10 ps keeps 10 ps of hold inside the
-sequencer for the top's window around its buffer (see below). At each level the inputs are driven by
+register launches, which take 10 ps as a budget for the partition's own hold
+repair, and at the sequencer's ``exp_ready``, whose -10 ps keeps 10 ps of hold
+inside the sequencer for the top's window around its buffer (see below). At each level the inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and the outputs are loaded with 5 fF. Timing uses a
 derate of 0.95 early and 1.05 late, and inside the partitions the SRAM cells
 take 0.90 and 1.10 because their view is typical only.
@@ -321,11 +321,13 @@ Inside a partition every port is registered. An input budget covers the
 sender's clock to output, the top's wire and the offset of the port register
 from the top's mean arrival, and an output budget covers the wire, that
 offset and the receiver's setup (*Ferret-TMR plan*, section Port budgets).
-The 10 ps minimum of the inputs from other levels rests on the sender. A
-shard's earliest output leaves 43.6 ps after its latest reference register at
-the fast corner (its fast timing view), and the port registers of every level
-lie within 30 ps of the top's mean, which ``make check-port-skew`` holds.
-Inputs from the top's own pins, and the scan inputs, keep 0.
+The 10 ps minimum of the inputs from other levels is a budget for each
+partition's own hold repair. Such an input can arrive earlier, since the
+sender's and the receiver's port registers may each lie 30 ps from the top's
+mean (*Ferret-TMR plan*, section Port budgets), so these paths are judged at
+the top, by its sign-off through the partitions' timing views and by flat
+timing, which fails on negative hold (``make check-flat-slack``). Inputs from
+the top's own pins, and the scan inputs, keep 0.
 
 .. table:: Partition ports (maximum delay outside the partition, all on ``clk``)
 

@@ -575,14 +575,21 @@ spare on each side absorbs the 5% derate and the spread of the placed links.
 The sequencer's east ports are the die's, so they take the top's 420 ps plus
 the 30 ps offset of its port registers, 450 ps in and out.
 
-The minimum delay of a partition input that another level's register
-launches is 10 ps. A shard's earliest output leaves 43.6 ps after its latest
-reference register at the fast corner, and the sender's port registers stand
-within 30 ps of the top's mean, which leaves 13.6 ps. Inputs from the top's
-own pins and the scan inputs keep 0, and the sequencer's ``exp_ready`` keeps
-10 ps of hold inside by a minimum of -10 ps, so that the top's window around
-its port buffer is not all spent on hold (*Ferret-TMR integration notes*,
-Port budgets).
+A partition input that another level's register launches takes a minimum
+delay of 10 ps in the partition's SDC. That figure is a budget for the
+partition's own hold repair, not a bound on the arrival. A shard's earliest
+output leaves 43.6 ps after its latest reference register at the fast corner,
+and the port registers of the sender and of the receiver may each stand 30 ps
+from the top's mean, on opposite sides, so such an input can arrive 43.6 - 60
+= -16.4 ps from the receiver's reference. Those paths are timed with their
+real clock offsets at the top, by the top's sign-off through the partitions'
+timing views and by flat timing across the levels, and flat timing fails on
+negative setup or hold in any mode and corner (``make flat-timing``,
+``check-flat-slack``). Inputs from the top's own pins and the scan inputs
+keep a minimum of 0, and the sequencer's ``exp_ready`` keeps 10 ps of hold
+inside by a minimum of -10 ps, so that the top's window around its port
+buffer is not all spent on hold (*Ferret-TMR integration notes*, Port
+budgets).
 
 =====================  ==================  ======  ================
 Partition ports        SDC delay (max)     Inside  Needed inside
@@ -593,7 +600,7 @@ sequencer ``exp_*``    450 ps, in and out  358 ps  100 ps or 150 ps
 =====================  ==================  ======  ================
 
 The partition SDCs set these delays for both modes, from the mean arrival of
-``clk`` (``at_mean_arrival``) and with a minimum of 0. The scan ports take the
+``clk`` (``at_mean_arrival``), with the minimums above. The scan ports take the
 same budgets, and ``scan_en`` is held by case analysis (low in ``func``, high
 in ``shift``). The top's SDC sets the outside figures of the first table, the
 APB ports from the mean arrival of ``pclk``.

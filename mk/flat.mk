@@ -16,8 +16,10 @@ FLAT_ENV = $(foreach level,$(FLAT_LEVELS),NETLIST_$(level)=$(call flat_netlist,$
 
 .PHONY: flat-timing
 
+# Setup and hold across the levels must meet in every mode and corner
 flat-timing: $(FLAT_RUNS:%=$(FLAT_OUT)/%.json)
 	@for run in $(FLAT_RUNS); do sed -n '/^check/,/^hold/p' $(FLAT_OUT)/$$run.txt | sed "s/^/$$run: /"; done
+	@$(PYTHON) scripts/flat_slack.py $(FLAT_RUNS:%=$(FLAT_OUT)/%.json)
 
 # One session for each mode and corner, as sign-off times them
 $(FLAT_OUT)/%.json: flow/flat_timing.tcl $(wildcard constraints/ferret_tmr.*.sdc) constraints/clock_figures.tcl $(FLAT_INPUTS)

@@ -13,16 +13,16 @@ target_inputs = $(if $(FINAL_STAGE),$(FINAL_STAGE)-$(1),$(call final_def,$(1)))
 target_views = $(if $(FINAL_STAGE),$(addprefix abstract-,$(TARGET_PARTITIONS)))
 target_gds = $(if $(FINAL_STAGE),gds-$(1),$(call final_gds,$(1)))
 
-.PHONY: check-targets check-targets-cases check-flat-timing-case check-slvt-final-case check-utilization-case check-channels \
-  check-channels-case check-port-skew check-port-skew-case check-outline-case \
+.PHONY: check-targets check-targets-cases check-flat-timing-case check-flat-slack check-flat-slack-case \
+  check-slvt-final-case check-utilization-case check-channels check-channels-case check-port-skew check-port-skew-case check-outline-case \
   $(addprefix check-slvt-final-,$(TARGET_LEVELS)) $(addprefix check-utilization-,$(TARGET_PARTITIONS)) \
   $(addprefix check-outline-,$(TARGET_LEVELS))
 
 check-targets: $(addprefix check-slvt-final-,$(TARGET_LEVELS)) $(addprefix check-utilization-,$(TARGET_PARTITIONS)) \
-  check-channels check-port-skew $(addprefix check-outline-,$(TARGET_LEVELS))
+  check-channels check-flat-slack check-port-skew $(addprefix check-outline-,$(TARGET_LEVELS))
 
-check-targets-cases: check-flat-timing-case check-slvt-final-case check-utilization-case check-channels-case check-port-skew-case \
-  check-outline-case
+check-targets-cases: check-flat-timing-case check-flat-slack-case check-slvt-final-case check-utilization-case \
+  check-channels-case check-port-skew-case check-outline-case
 
 # Run a check, keep its report and show it. $(1) report, $(2) command
 define keep_report
@@ -55,6 +55,9 @@ $(addprefix check-outline-,$(TARGET_LEVELS)): check-outline-%:
 check-channels: $(call target_inputs,ferret_tmr) $(target_views)
 	$(call keep_report,channels.txt,$(PYTHON) scripts/channel_widths.py $(call final_def,ferret_tmr) \
 	  $(BUILD)/ferret_tmr/floorplan/geometry.json $(foreach part,$(TARGET_PARTITIONS),--lef $(call partition_lef,$(part))))
+
+check-flat-slack: $(FLAT_RUNS:%=$(FLAT_OUT)/%.json)
+	$(call keep_report,flat_slack.txt,$(PYTHON) scripts/flat_slack.py $(FLAT_RUNS:%=$(FLAT_OUT)/%.json))
 
 check-port-skew: $(FLAT_RUNS:%=$(FLAT_OUT)/%.json)
 	$(call keep_report,port_skew.txt,$(PYTHON) scripts/port_skew.py $(FLAT_RUNS:%=$(FLAT_OUT)/%.json))
@@ -92,6 +95,10 @@ check-channels-case:
 	$(call expect_failure,channel_widths/wide_channel,$(PYTHON) scripts/channel_widths.py \
 	  tests/cases/channel_widths/wide_channel.def tests/cases/channel_widths/geometry.json \
 	  --lef tests/cases/channel_widths/partitions.lef)
+
+check-flat-slack-case:
+	$(call expect_failure,flat_slack/negative,$(PYTHON) scripts/flat_slack.py \
+	  $(addprefix tests/cases/flat_slack/,$(FLAT_RUNS:%=%.json)))
 
 check-port-skew-case:
 	$(call expect_failure,port_skew/late_shard,$(PYTHON) scripts/port_skew.py \
