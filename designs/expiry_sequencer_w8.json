@@ -72,7 +72,8 @@
       "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=fairness",
       "+test=queues +seed=2",
-      "+test=late +seed=7"
+      "+test=late +seed=7",
+      "+test=reset_ready +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

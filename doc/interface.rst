@@ -556,10 +556,10 @@ synchroniser, so either may be asserted and released at any time.
      - every main-domain register, the tick, owed ticks, counters, errors,
        the enables, the prescale value, the queues; then each shard writes
        all 256 status words to zero (256 cycles)
-     - ``req_ready`` low; ``rsp_valid`` low from the third rising edge of
-       ``clk`` after ``rst_n`` falls and ``exp_valid`` from the fourth, and a
-       response or event taken before then is valid; APB accesses end with
-       ``apb_pslverr``
+     - ``req_ready`` low from the second rising edge of ``clk`` after
+       ``rst_n`` falls, ``rsp_valid`` low from the third and ``exp_valid``
+       from the fourth, and a response or event taken before then is valid;
+       APB accesses end with ``apb_pslverr``
    * - ``presetn``
      - 40 ns
      - the APB side of the bridge; an access in progress is abandoned

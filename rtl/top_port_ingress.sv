@@ -1,7 +1,8 @@
 // Port ingress: pin register, route to a shard, four-entry skid queue and a registered req_ready.
 // A request taken at the pin edge (cycle 0) sits in the pin register, is routed by flow hash or by the
 // handle's shard field and enters the skid queue at cycle 1. The crossbar pops the queue head. Because
-// req_ready comes from a flop, it is dropped early enough that everything in flight still fits the queue.
+// req_ready comes from a flop, gated only by the top's reset register, it is dropped early enough that
+// everything in flight still fits the queue.
 module top_port_ingress
   import ferret_pkg::*;
 (
@@ -30,6 +31,7 @@ module top_port_ingress
   logic [SHARDS-1:0]   entry_shard [DEPTH];
   logic [2:0]          count;
   logic [2:0]          in_flight;
+  logic                ready_q;
 
   // Cycle 0: pin register
   assign taken = req_valid & req_ready;
@@ -98,10 +100,14 @@ module top_port_ingress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      req_ready <= enable & (in_flight < 3'(DEPTH));
+      ready_q <= enable & (in_flight < 3'(DEPTH));
     end
   end
+
+  // The flop still loads a ready at the edge where rst rises, and the logic behind the port is in reset
+  // from that edge on, so rst drops req_ready itself and no request is taken at the next edge.
+  assign req_ready = ready_q & ~rst;
 
 endmodule

@@ -129,4 +129,5 @@ plusargs = [
   "+test=fairness",
   "+test=queues +seed=2",
   "+test=late +seed=7",
+  "+test=reset_ready +seed=8",
 ]

@@ -132,4 +132,5 @@ plusargs = [
   "+test=fairness +period_ns=0.714",
   "+test=queues +seed=2 +period_ns=0.714",
   "+test=late +seed=7 +period_ns=0.714",
+  "+test=reset_ready +seed=8 +period_ns=0.714",
 ]

@@ -399,6 +399,12 @@ module ferret_tmr_tb;
   int apb_start_cycle;
   int apb_done_cycle;
 
+  // Requests taken after rst_n falls, counted by clk edge
+  bit offer_in_reset = 1'b0;
+  int reset_edge = 0;
+  int taken_first_edge = 0;
+  int taken_later_edge = 0;
+
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -979,6 +985,17 @@ module ferret_tmr_tb;
       end
       next_valid[p] = presenting[p];
       next_data[REQ_BITS*p +: REQ_BITS] = presenting[p] ? presented[p].data : '0;
+
+      // Offers kept up through a main reset, with a new one after every transfer
+      if (offer_in_reset && !rst_n) begin
+        next_valid[p] = 1'b1;
+        next_data[REQ_BITS*p +: REQ_BITS] = req_data[REQ_BITS*p +: REQ_BITS];
+        if (req_valid[p] && req_ready[p]) begin
+          automatic request_t r = make_arm(p, rand_range(0, SHARDS - 1), rand_range(1, 256),
+                                           new_context(rand_range(0, PORTS - 1)), 1'b0);
+          next_data[REQ_BITS*p +: REQ_BITS] = r.data;
+        end
+      end
     end
     req_valid <= next_valid;
     req_data <= next_data;
@@ -1001,6 +1018,29 @@ module ferret_tmr_tb;
           if (pending_arm[p][t].busy && pending_arm[p][t].accepted && cycle - pending_arm[p][t].accept_cycle > 600) begin
             fail($sformatf("port %0d tag %0d: no response 600 cycles after the arm was taken", p, t));
             pending_arm[p][t].busy = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Ports closed in reset. rst rises at E1, the first clk edge after rst_n falls, so a request taken at E1
+  // is in flight and lost with the reset, and one taken at E2 or later reached logic that was in reset.
+  always @(negedge rst_n) begin
+    reset_edge = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edge++;
+      for (int p = 0; p < PORTS; p++) begin
+        if (judging && req_valid[p] && req_ready[p]) begin
+          if (reset_edge == 1) begin
+            taken_first_edge++;
+          end else begin
+            taken_later_edge++;
+            fail($sformatf("port %0d took a request at E%0d after rst_n fell, with its logic in reset since E1",
+                           p, reset_edge));
           end
         end
       end
@@ -2732,6 +2772,48 @@ module ferret_tmr_tb;
     check_drops();
   endtask
 
+  // Main resets at random points of the clk cycle while every port offers a request
+  task automatic test_reset_ready();
+    int resets = 12;
+
+    power_on();
+    bring_up(64);
+    contention_slack = 96;
+    prompt_check = 1'b0;
+    traffic_cancel_percent = 30;
+    traffic_short_percent = 80;
+    offer_in_reset = 1'b1;
+    for (int round = 0; round < resets; round++) begin
+      traffic_on = 1'b1;
+      wait_cycles(rand_range(100, 300));
+
+      // rst_n falls between two edges of clk
+      @(posedge clk);
+      #(clk_period_ns * rand_range(1, 99) / 100.0);
+      main_reset(40.0 + rand_range(0, 20));
+
+      // The bridge learns that the main domain has left reset through a pclk synchroniser. Wait for it so
+      // that the status polls of the bring-up end without pslverr.
+      repeat (3) @(posedge pclk);
+      bring_up(64);
+    end
+    offer_in_reset = 1'b0;
+
+    // Traffic after the last reset
+    traffic_on = 1'b1;
+    wait_cycles(rand_range(100, 300));
+    traffic_on = 1'b0;
+    wait_requests_idle();
+    $display("- %0d main resets, %0d requests taken outside them, %0d taken at E1, %0d at E2 or later", resets,
+             accepted_requests, taken_first_edge, taken_later_edge);
+    if (taken_first_edge + taken_later_edge == 0) begin
+      fail("bench: no port was ready when rst_n fell, so the resets tested nothing");
+    end
+    settle(now_high(cycle) + 16);
+    check_counters();
+    check_drops();
+  endtask
+
   function automatic void finish_run();
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2773,6 +2855,7 @@ module ferret_tmr_tb;
       "reset_main": test_reset_main();
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
+      "reset_ready": test_reset_ready();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
