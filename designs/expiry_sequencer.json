@@ -69,11 +69,10 @@
       "+test=reset_main +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_apb +seed=4",
       "+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6 +then=reset_ready +then_seed=8",
       "+test=fairness",
       "+test=queues +seed=2",
-      "+test=late +seed=7",
-      "+test=reset_ready +seed=8"
+      "+test=late +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

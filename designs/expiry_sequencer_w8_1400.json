@@ -69,11 +69,10 @@
       "+test=reset_main +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +period_ns=0.714",
       "+test=reset_apb +seed=4 +period_ns=0.714",
       "+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +period_ns=0.714",
-      "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6 +period_ns=0.714",
+      "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6 +then=reset_ready +then_seed=8 +period_ns=0.714",
       "+test=fairness +period_ns=0.714",
       "+test=queues +seed=2 +period_ns=0.714",
-      "+test=late +seed=7 +period_ns=0.714",
-      "+test=reset_ready +seed=8 +period_ns=0.714"
+      "+test=late +seed=7 +period_ns=0.714"
     ]
   },
   "spec": "doc/interface.rst",

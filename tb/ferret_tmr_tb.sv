@@ -1550,6 +1550,8 @@ module ferret_tmr_tb;
   endtask
 
   task automatic power_on();
+    judging = 1'b0;
+    apb_judging = 1'b0;
     rst_n = 1'b0;
     presetn = 1'b0;
     in_main_reset = 1'b1;
@@ -2833,17 +2835,8 @@ module ferret_tmr_tb;
     $finish;
   end
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    verbose = $test$plusargs("verbose");
-    rng_state = 32'h9e37_79b9 ^ (seed * 32'h0100_0193);
-    context_state = context_state ^ (64'(seed) << 32);
-    for (int q = 0; q < PORTS; q++) begin
-      exp_mode[q] = 0;
-    end
-    clear_state();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "smoke": test_smoke();
       "workload": test_workload();
       "owed": test_owed();
@@ -2856,8 +2849,39 @@ module ferret_tmr_tb;
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "reset_ready": test_reset_ready();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  function automatic void seed_run(int unsigned run_seed);
+    rng_state = 32'h9e37_79b9 ^ (run_seed * 32'h0100_0193);
+    context_state = 64'h2545_f491_4f6c_dd1d ^ (64'(run_seed) << 32);
+    contexts_used.delete();
+    for (int q = 0; q < PORTS; q++) begin
+      exp_mode[q] = 0;
+    end
+  endfunction
+
+  initial begin
+    string next_test;
+    int unsigned next_seed;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    seed_run(seed);
+    clear_state();
+    run_test(test_name);
+
+    // A second test in the same run, from its own seed and a power-on of its own, because the sign-off
+    // takes at most 12 runs from a design file
+    if ($value$plusargs("then=%s", next_test)) begin
+      next_seed = seed;
+      void'($value$plusargs("then_seed=%d", next_seed));
+      test_name = next_test;
+      seed_run(next_seed);
+      run_test(next_test);
+    end
     finish_run();
   end
 
