@@ -91,7 +91,7 @@ corner. Both are timed from the clock edge at the ``clk`` pin, with no
 driver, port delay or uncertainty and 5 fF on the outputs. A negative setup
 figure means that the data may arrive after the edge at the pin, because
 the capturing register's clock comes later through the top's tree. For
-example, ``req_valid[0]`` may arrive up to 162.9 ps after the edge at the
+example, ``req_valid[0]`` may arrive up to 162.5 ps after the edge at the
 slow corner. ``make handoff-view-check`` fails when a figure differs from
 flat timing by more than 5 ps, and ``make check-view-case`` shows it failing
 on the fast view held to the slow corner's flat figures.
@@ -101,14 +101,14 @@ on the fast view held to the slow corner's flat figures.
    ================  =====================  ==========  ======  =======  =====
    Pin               Figure                 Flat, slow  Slow    Typical  Fast
    ================  =====================  ==========  ======  =======  =====
-   ``req_valid[0]``  setup                  -162.9      0.0     0.0      0.0
-   ``req_valid[0]``  hold                   391.7       0.0     0.0      0.0
-   ``rsp_valid[0]``  clock to output, max   749.5       +0.7    +0.5     +0.5
-   ``rsp_valid[0]``  clock to output, min   651.5       -0.2    -0.3     -0.2
-   ``exp_ready[0]``  setup                  -125.8      -0.9    -1.1     -0.9
-   ``exp_ready[0]``  hold                   381.9       +1.4    +1.4     +1.3
-   ``exp_valid[0]``  clock to output, max   720.8       +2.9    +2.1     +1.9
-   ``exp_valid[0]``  clock to output, min   616.4       +1.0    +1.2     +1.1
+   ``req_valid[0]``  setup                  -162.4      0.0     0.0      0.0
+   ``req_valid[0]``  hold                   390.8       0.0     0.0      0.0
+   ``rsp_valid[0]``  clock to output, max   781.1       +0.7    +0.2     +0.4
+   ``rsp_valid[0]``  clock to output, min   671.1       -0.3    -0.3     -0.2
+   ``exp_ready[0]``  setup                  -131.0      -0.9    -1.1     -0.9
+   ``exp_ready[0]``  hold                   387.7       +1.4    +1.4     +1.3
+   ``exp_valid[0]``  clock to output, max   726.6       +2.9    +2.1     +1.9
+   ``exp_valid[0]``  clock to output, min   621.5       +1.0    +1.2     +1.1
    ================  =====================  ==========  ======  =======  =====
 
 The west pins meet the top's own registers, and the view matches flat timing
@@ -117,7 +117,7 @@ through the sequencer's view inside the top's view and differ by up to
 2.9 ps. The minimum clock to output of ``exp_valid[0]`` is up to 1.2 ps later
 in the view than in flat timing, which is that much optimistic for the
 chip's hold. The figures come from ``make handoff-view-check`` on the final
-layouts of Release 1.1 (commit 73da158).
+layouts of commit aae9ce9, whose partitions are those of Release 1.1.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -143,9 +143,9 @@ output             less the earliest        less the latest
 =================  =======================  ========================
 
 For example, in ``ferret_tmr.func.slow.sdc`` the reference register of
-``clk`` is reached at 460.4 ps earliest and 529.2 ps latest (the mean of the
-top's own registers is 494.8 ps), so the west inputs' 375 ps becomes
-``-max [expr {375 + 529.2}]`` and their minimum ``-min [expr {0 + 460.4}]``.
+``clk`` is reached at 466.9 ps earliest and 537.1 ps latest (the mean of the
+top's own registers is 502.0 ps), so the west inputs' 375 ps becomes
+``-max [expr {375 + 537.1}]`` and their minimum ``-min [expr {0 + 466.9}]``.
 Arrivals are rounded to 0.1 ps away from the optimistic side. They differ by
 corner but not by mode, since scan shift only changes the clocks' periods
 and the case analysis.
@@ -157,8 +157,8 @@ and the case analysis.
    ======================  ==============  ==============  ==============
    ``wheel_shard``         210.5 to 247.2  148.2 to 173.6  113.6 to 132.1
    ``expiry_sequencer``    225.6 to 265.6  158.6 to 188.1  122.7 to 144.6
-   ``ferret_tmr``          460.4 to 529.2  327.2 to 375.5  252.1 to 288.6
-   ``ferret_tmr``, pclk    162.2 to 186.4  114.5 to 131.4  88.0 to 101.1
+   ``ferret_tmr``          466.9 to 537.1  333.2 to 382.7  257.8 to 295.1
+   ``ferret_tmr``, pclk    163.9 to 188.5  115.8 to 133.0  89.3 to 102.3
    ======================  ==============  ==============  ==============
 
 ``make handoff-sdc-LEVEL`` times the final layout under the closure file and
@@ -175,15 +175,15 @@ written files are pessimistic on outputs by at most this much:
    ====================  ====  =======  ====  ===========
    ``wheel_shard``       18.6  19.5     8.9   1,134
    ``expiry_sequencer``  26.1  29.2     21.7  3,320
-   ``ferret_tmr``        52.7  37.4     24.5  3,176
+   ``ferret_tmr``        54.6  43.2     33.1  3,176
    ====================  ====  =======  ====  ===========
 
-The figures are those of ``make handoff`` on the final layouts of Release
-1.1 (commit 73da158), in both modes alike. At the slow corner the top's
-reference register of ``clk`` is ``g_ingress[3].u_ingress.entry_data[1][34]``,
-and the largest losses fall on ``req_ready`` (52.7 ps), the responses
-(43.8 ps), ``scan_out`` (29.1 ps), the APB outputs (24.2 ps) and the east
-outputs (21.2 ps).
+The figures are those of ``make handoff`` on the final layouts of commit
+aae9ce9, whose partitions are those of Release 1.1, in both modes alike. At
+the slow corner the top's reference register of ``clk`` is
+``g_ingress[5].u_ingress.entry_data[2][80]``, and the largest losses fall on
+``req_ready`` (54.6 ps), the responses (44.4 ps), ``scan_out`` (29.6 ps), the
+APB outputs (24.7 ps) and the east outputs (21.7 ps).
 
 The loss falls on the outputs whose launching registers share most of the
 reference register's clock path, and it moves with the tree, since the
@@ -494,12 +494,12 @@ above:
    =======  ==============  ==============
    Corner   ``clk``         ``pclk``
    =======  ==============  ==============
-   slow     431.8 to 493.3  139.6 to 149.8
-   typical  323.4 to 360.0  105.3 to 112.7
-   fast     253.1 to 281.6  83.9 to 89.7
+   slow     434.0 to 502.4  142.8 to 151.3
+   typical  325.2 to 368.3  107.6 to 113.8
+   fast     255.6 to 289.2  85.4 to 90.5
    =======  ==============  ==============
 
-These come from the top's pin tables of ``make handoff`` at commit 73da158. The
+These come from the top's pin tables of ``make handoff`` at commit aae9ce9. The
 chip's own paths to the top's ports can be timed with the view, or budgeted
 against the hand-off constraints, whose numbers give the arrival at the top's
 reference registers directly.
@@ -533,7 +533,7 @@ It is built and handed off like the released block, into ``build/w8``::
    make CONFIG=w8 handoff handoff-view-check
 
 The hand-off holds the same 42 files with their manifest, named by module as
-in the release (``wheel_shard.gds`` and so on), 414.2 MB in all. A chip that
+in the release (``wheel_shard.gds`` and so on), 415.1 MB in all. A chip that
 takes the derivative must take all three levels' files from the one folder,
 because the derivative's partitions keep the released module names. Every
 file leaves out what the table under Hand-off says.
@@ -543,14 +543,14 @@ file leaves out what the table under Hand-off says.
    ================  =====================  ==========  ======  =======  =====
    Pin               Figure                 Flat, slow  Slow    Typical  Fast
    ================  =====================  ==========  ======  =======  =====
-   ``req_valid[0]``  setup                  -150.4      0.0     0.0      0.0
-   ``req_valid[0]``  hold                   363.8       0.0     0.0      0.0
-   ``rsp_valid[0]``  clock to output, max   770.6       +0.6    +0.4     +0.4
-   ``rsp_valid[0]``  clock to output, min   660.6       -0.2    -0.2     -0.1
-   ``exp_ready[0]``  setup                  -83.6       -0.5    -0.5     -0.4
-   ``exp_ready[0]``  hold                   361.2       +0.8    +0.9     +0.7
-   ``exp_valid[0]``  clock to output, max   747.6       +2.6    +2.5     +1.8
-   ``exp_valid[0]``  clock to output, min   624.0       +1.0    +1.0     +0.8
+   ``req_valid[0]``  setup                  -116.1      0.0     0.0      0.0
+   ``req_valid[0]``  hold                   338.9       0.0     0.0      0.0
+   ``rsp_valid[0]``  clock to output, max   702.6       +0.6    +0.7     +0.5
+   ``rsp_valid[0]``  clock to output, min   610.2       -0.1    -0.4     -0.2
+   ``exp_ready[0]``  setup                  -83.2       -0.2    -0.3     -0.1
+   ``exp_ready[0]``  hold                   359.9       +0.6    +0.7     +0.5
+   ``exp_valid[0]``  clock to output, max   744.3       +2.6    +2.5     +1.8
+   ``exp_valid[0]``  clock to output, min   621.5       +1.0    +1.0     +0.8
    ================  =====================  ==========  ======  =======  =====
 
 .. table:: The derivative's reference registers and output loss of the hand-off constraints (ps)
@@ -561,21 +561,22 @@ file leaves out what the table under Hand-off says.
    ======================  ==============  ==============  ==============  ==================
    ``wheel_shard``         201.4 to 237.0  141.2 to 165.7  108.2 to 125.7  20.4 / 13.8 / 17.5
    ``expiry_sequencer``    224.9 to 265.4  157.9 to 185.0  121.0 to 140.9  23.8 / 21.7 / 15.9
-   ``ferret_tmr``          430.1 to 494.1  305.8 to 350.4  235.3 to 268.9  55.0 / 38.6 / 29.2
-   ``ferret_tmr``, pclk    159.9 to 184.3  113.3 to 130.3  87.3 to 100.2
+   ``ferret_tmr``          426.7 to 489.8  301.9 to 346.7  231.6 to 265.6  46.5 / 28.8 / 22.1
+   ``ferret_tmr``, pclk    159.3 to 183.5  112.6 to 129.6  86.8 to 99.6
    ======================  ==============  ==============  ==============  ==================
 
-The top's largest loss falls on the responses (``rsp_data``), whose
-launching registers share most of the reference register's clock path.
+The top's largest loss falls on ``req_ready`` (46.5 ps at the slow corner),
+whose launching registers share most of the reference register's clock
+path, and the next on ``scan_out`` (41.2 ps) and the responses (30.6 ps).
 
 .. table:: The derivative's top clock insertion at a 40 ps clock transition (ps, earliest to latest)
 
    =======  ==============  ==============
    Corner   ``clk``         ``pclk``
    =======  ==============  ==============
-   slow     398.8 to 454.1  143.0 to 150.2
-   typical  298.3 to 332.5  106.9 to 112.5
-   fast     231.7 to 266.8  84.7 to 89.3
+   slow     396.0 to 459.0  141.3 to 149.5
+   typical  295.1 to 331.4  105.5 to 112.2
+   fast     229.2 to 265.1  83.3 to 89.1
    =======  ==============  ==============
 
 The sign-off of the derivative's first full pass gave 43.0 mW for a shard,

@@ -78,7 +78,7 @@ Top-level testbench
 
 ``tb/ferret_tmr_tb.sv`` drives the pins only and never reaches inside the
 design. It is built with Verilator (``--binary --timing``), and every run has a
-watchdog and ends in ``BENCH PASS``. The twelve runs of ``design.json`` take
+watchdog and ends in ``BENCH PASS``. The thirteen runs of ``design.json`` take
 under 40 s together, and ``make bench`` runs them as the sign-off does.
 
 .. list-table::
@@ -109,6 +109,8 @@ under 40 s together, and ``make bench`` runs them as the sign-off does.
      - Every port held through two ticks, then released at a different offset in each round with a slow ready, so that queue writes and reads meet
    * - ``test=late,seed=7``
      - First, migrants of one tick held in shard 2 behind a stream of forwarded cancels, one of them overtaken by its own cancel, with ``TICK`` and ``OWED`` read to show that the tick stays open after the next one falls due. Then full slots in two home shards and arms of delay 1 sent just before their tick is due, so that they migrate and reach the next shard after its scan, with random contexts and one port held across the tick; every late event once, on its port, with its deadline, and ``LATE`` above zero
+   * - ``test=reset_ready,seed=8``
+     - Every port keeps offering arms through 12 main resets, whose ``rst_n`` falls at a random point of the ``clk`` cycle, and no request may be taken from the second edge after the fall. The run counts the requests taken at the first edge, which are in flight and lost with the reset, and fails if none was, since then the resets tested nothing
 
 The workload run at ``WAYS`` = 12 prints ``requests_per_kcycle`` 1,618 and
 ``expiries_per_kcycle`` 8,000 (``make bench`` at 9188fd3), and at ``WAYS`` = 8
@@ -130,6 +132,26 @@ one that needs ``apb_psel`` low between transfers, one that holds
 ``apb_pready`` for a second cycle, and one that starts a second access from
 the access phase. The last two also fail ``test=reset_main``. The bridge
 itself needed no change.
+
+A monitor counts the ``clk`` edges after ``rst_n`` falls and fails every run
+in which a port takes a request at the second edge or later while ``rst_n``
+is low. Only ``test=reset_ready`` keeps ``req_valid`` high through a reset,
+because ``main_reset`` drops it from the first edge in the other runs. On the
+RTL before ``req_ready`` was gated by the top's reset register the run fails
+at its first reset, and with errors allowed to go on it counts 15 to 22
+requests at the second edge in 12 resets, at 12 and 8 ways and at 0.833 and
+0.714 ns (seeds 1 to 5 and 8, Verilator, in a scratch build outside the
+repository). Note what the bench does not check. It ignores ``rsp_valid``,
+``exp_valid`` and ``apb_pready`` for the first 8 cycles of a main reset
+(``RESET_GRACE``) and for two ``pclk`` edges of an APB reset, so the edges
+from which the reset table has them low are not judged. A scratch copy of
+the bench saw ``rsp_valid`` high at the first two edges only and expiry
+transfers at the first three only, which agrees with the table. With
+``+verilator+rand+reset+2 +verilator+seed+9`` every run fails in its
+power-on with "apb_pready high during the APB reset", because ``presetn``
+starts low, the simulation has no falling edge, and the synchroniser asserts
+only at the first ``pclk`` edge, one edge after the bench's grace. The
+design files use other seeds, which pass.
 
 Drops and slot capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,12 +333,12 @@ Sign-off checks and CI
 
 For each level, ``signoff run signoff/LEVEL.toml --only
 lock,design,bench,coverage,mutants`` runs the lock, design, bench, coverage and
-mutant checks of the sign-off. The sequencer's design file runs the twelve
+mutant checks of the sign-off. The sequencer's design file runs the thirteen
 runs of the top-level testbench with the sequencer as the instance under test
 (``dut.u_sequencer``). The shard's design file names its unit bench as the
 shard's own bench, with ``dut.u_shard0`` of the pair as the copy whose power
 counts, four directed runs with different seeds and the workload run. The
-top-level testbench is an extra bench of the shard with all twelve of its
+top-level testbench is an extra bench of the shard with all thirteen of its
 runs, so it counts for coverage and mutants. Note that an extra bench does not
 count at a release, so there the unit bench alone must meet the bars (run
 record *The shard's own testbench*).
