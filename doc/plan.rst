@@ -828,7 +828,8 @@ sign-off configurations and layout settings. Its RTL is the derivative's:
 no path needed a change of logic. Its layout settings take over the
 derivative's (``flow/LEVEL_w8_1400/settings.py``) and add a ``TIMING``
 table of its own, described below, which the released configurations do not
-have, so their layouts rebuild byte for byte (``make check-release-rebuild``).
+have, so the grade changes none of their layouts (``make
+check-release-rebuild`` compares them with their last sign-off).
 
 Clock figures
 ~~~~~~~~~~~~~

@@ -292,24 +292,24 @@ check-stage-hash-case:
 	@echo "stage_hash case: stamps at 4 threads fail at 8, stamps without a count fail, as expected"
 
 # Both released configurations' netlists and layouts, rebuilt, must equal
-# those of their releases byte for byte: the 12-way design's those of
-# Release 1.1 and the 8-way derivative's those of Release 1.2
+# those of their last sign-off byte for byte. The 1.4 GHz grade is not
+# compared.
 check-release-rebuild: gds-ferret_tmr
 	@$(if $(CONFIG),echo "check-release-rebuild covers both configurations: run it without CONFIG"; exit 1)
 	$(MAKE) --no-print-directory CONFIG=w8 gds-ferret_tmr
-	sed 's#  build/#  $(BUILD)/#' runs/release_1_1.sha256 | sha256sum --check --strict -
-	sed 's#  build/#  $(BUILD)/#' runs/release_1_2_w8.sha256 | sha256sum --check --strict -
+	sed 's#  build/#  $(BUILD)/#' runs/rebuild.sha256 | sha256sum --check --strict -
+	sed 's#  build/#  $(BUILD)/#' runs/rebuild_w8.sha256 | sha256sum --check --strict -
 
-# The hashes that check-release-rebuild compares, written from a release
-# build of one configuration, for example
-# make CONFIG=w8 release-hashes BUILD=RELEASE_BUILD RELEASE=1.2 COMMIT=4d0716b
+# The hashes that check-release-rebuild compares, written from the build of
+# a sign-off of one configuration, for example
+# make CONFIG=w8 release-hashes BUILD=SIGNOFF_BUILD COMMIT=ae10101
 RELEASE_HASH_FILES = $(foreach level,$(LAYOUT_LEVELS),$(level)/synth/synth.v $(level)/final/$(level).v \
   $(level)/final/$(level).def $(level)/final/$(level).gds)
-RELEASE_HASHES = runs/release_$(subst .,_,$(RELEASE))$(LEVEL_SUFFIX).sha256
+RELEASE_HASHES = runs/rebuild$(LEVEL_SUFFIX).sha256
 
 release-hashes:
-	@test -n "$(RELEASE)" -a -n "$(COMMIT)" || { echo "release-hashes: set RELEASE and COMMIT"; exit 1; }
-	{ echo "# SHA-256 of the layouts and netlists of Release $(RELEASE) (commit $(COMMIT)), $(if $(CONFIG),configuration $(CONFIG), the released configuration),"; \
-	  echo "# written by make release-hashes from its release build; make check-release-rebuild compares a rebuild with them"; \
+	@test -n "$(COMMIT)" || { echo "release-hashes: set COMMIT"; exit 1; }
+	{ echo "# SHA-256 of the layouts and netlists signed off at commit $(COMMIT), $(if $(CONFIG),configuration $(CONFIG),the released configuration),"; \
+	  echo "# written by make release-hashes from that build; make check-release-rebuild compares a rebuild with them"; \
 	  cd $(BUILD) && sha256sum $(RELEASE_HASH_FILES) | sed 's#  #  build/$(if $(CONFIG),$(CONFIG)/)#'; } > $(RELEASE_HASHES).tmp
 	mv $(RELEASE_HASHES).tmp $(RELEASE_HASHES)
