@@ -451,11 +451,11 @@ Level                  Power      Drop ``VDD``  Drop ``VSS``
 =====================  =========  ============  ============
 ``wheel_shard``        58.0 mW    0.70%         0.70%
 ``expiry_sequencer``   35.2 mW    0.50%         0.42%
-``ferret_tmr``         279.9 mW   1.47%         1.43%
+``ferret_tmr``         279.7 mW   1.47%         1.43%
 =====================  =========  ============  ============
 
-The figures are those of the levels' sign-off runs on the layouts of
-Release 1.1. A shard's power is that of its own testbench's workload, which
+The figures are those of the levels' sign-off runs at commit aae9ce9, whose
+partitions are the layouts of Release 1.1. A shard's power is that of its own testbench's workload, which
 drives it harder than the top's (run record *The shard's own testbench*), and
 the top takes each shard's power from that run. The top's worst nodes are
 the centres of the shards, where the analysis draws each shard's whole
@@ -579,15 +579,15 @@ path, and the next on ``scan_out`` (41.2 ps) and the responses (30.6 ps).
    fast     229.2 to 265.1  83.3 to 89.1
    =======  ==============  ==============
 
-The sign-off of the derivative's first full pass gave 43.0 mW for a shard,
-35.1 mW for the sequencer and 219.6 mW for the top, with a static drop of
-0.62% and 0.68% in a shard, 0.33% and 0.36% in the sequencer and 1.44% and
-1.36% in the top (``VDD`` and ``VSS``). The top is fed from 45 ``VDD`` and
+The sign-off at commit aae9ce9 gave 43.0 mW for a shard, 35.1 mW for the
+sequencer and 219.80 mW for the top, with a static drop of 0.62% and 0.68%
+in a shard, 0.33% and 0.36% in the sequencer and 1.44% and 1.36% in the top
+(``VDD`` and ``VSS``). The top is fed from 45 ``VDD`` and
 40 ``VSS`` bumps on the same 43.2 um pitch as the release.
 
 The figures in this section come from ``make CONFIG=w8 handoff
 handoff-view-check`` and the sign-off on the derivative's layouts of commit
-65c732a, which the release run rebuilds (run record *Release 1.2*).
+aae9ce9, whose partitions are those of the first full pass (commit 65c732a).
 
 .. include:: pin_tables_wheel_shard_w8.rst
 

@@ -291,6 +291,26 @@ the placer reports, SRAMs included; at the top it includes the partitions.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 13,176 / 12,577 / 90,168 (die)
+   * - Main reset at the request ports, 12 ways (*Main reset at the request ports*)
+     - aae9ce9
+     - shard / sequencer / top at 12 ways
+     - GDS, sign-off (partitions at the release bars, top recording its figures), target checks, hand-off
+     - sign-off +15.7 / +34.2 / +6.8, flat +8.6
+     - 0 / 0 / 0
+     - sign-off +7.2 / +2.7 / +6.5, flat +4.9
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - partitions as Release 1.1, byte for byte; 107,462 (die)
+   * - Main reset at the request ports, 8 ways (*Main reset at the request ports*)
+     - aae9ce9
+     - shard / sequencer / top at 8 ways
+     - GDS, sign-off (partitions at the release bars, top recording its figures), target checks, hand-off
+     - sign-off +39.7 / +26.6 / +10.0, flat +8.6
+     - 0 / 0 / 0
+     - sign-off +2.9 / +3.6 / +4.2, flat +4.6
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - partitions as Release 1.2, byte for byte; 90,168 (die)
 
 Records:
 
@@ -316,14 +336,16 @@ Records:
 - *Hold margins of the derivative*
 - *Release 1.2*
 - *The 1.4 GHz grade*
+- *Main reset at the request ports*
 
 Pictures of the placed levels are ``wheel_shard_placed.png``,
 ``expiry_sequencer_placed.png`` and ``ferret_tmr_placed.png``, of the routed
 levels ``wheel_shard_routed.png``, ``expiry_sequencer_routed.png`` and
-``ferret_tmr_routed.png``, all of the layouts of Release 1.1 (commit
-73da158). ``ferret_tmr_congestion.png`` is the top's congestion after global
-route at Release 1.1, and ``expiry_sequencer_congestion.png`` the sequencer's
-at 44.010 um (commit e23768e), both drawn by ``flow/congestion_map.py``.
+``ferret_tmr_routed.png``, the partitions' of the layouts of Release 1.1
+(commit 73da158) and the top's of commit aae9ce9, whose partitions are the
+same. ``ferret_tmr_congestion.png`` is the top's congestion after global
+route at aae9ce9, and ``expiry_sequencer_congestion.png`` the sequencer's at
+44.010 um (commit e23768e), both drawn by ``flow/congestion_map.py``.
 
 The derivative's pictures carry its level names: ``wheel_shard_w8_placed.png``,
 ``expiry_sequencer_w8_placed.png`` and ``ferret_tmr_w8_placed.png``,
@@ -331,7 +353,8 @@ The derivative's pictures carry its level names: ``wheel_shard_w8_placed.png``,
 ``ferret_tmr_w8_routed.png``, and the congestion maps
 ``ferret_tmr_w8_congestion.png``, ``expiry_sequencer_w8_congestion.png`` and
 ``wheel_shard_w8_congestion.png``, all of the first full pass (the layouts
-of commit bd56b02, drawn at 65c732a).
+of commit bd56b02, drawn at 65c732a) but for the top's routed picture and
+congestion map, which are of commit aae9ce9.
 
 The grade's pictures carry its level names: ``wheel_shard_w8_1400_placed.png``,
 ``expiry_sequencer_w8_1400_placed.png`` and ``ferret_tmr_w8_1400_placed.png``,

@@ -43,34 +43,34 @@ expiry_sequencer_w8_1400,timed_endpoints,34816
 expiry_sequencer_w8_1400,wire_length_um,295376
 ferret_tmr,bench_expiries_per_kcycle,8000
 ferret_tmr,bench_requests_per_kcycle,1618
-ferret_tmr,cell_area_um2,4355.96
+ferret_tmr,cell_area_um2,4240.23
 ferret_tmr,core_area_um2,107244
 ferret_tmr,die_area_um2,107462
 ferret_tmr,excepted_endpoints,264
 ferret_tmr,exceptions,8
-ferret_tmr,hold_slack_ns,0.003118
+ferret_tmr,hold_slack_ns,0.006547
 ferret_tmr,max_delays_ns,0.833
 ferret_tmr,period_ns,0.833
-ferret_tmr,power_mw,279.938
-ferret_tmr,setup_slack_ns,0.013138
-ferret_tmr,synth_cells,20201
+ferret_tmr,power_mw,279.725
+ferret_tmr,setup_slack_ns,0.006801
+ferret_tmr,synth_cells,20396
 ferret_tmr,timed_endpoints,27274
-ferret_tmr,wire_length_um,526958
+ferret_tmr,wire_length_um,536059
 ferret_tmr_w8,bench_expiries_per_kcycle,8000
 ferret_tmr_w8,bench_requests_per_kcycle,1605
-ferret_tmr_w8,cell_area_um2,4287.45
+ferret_tmr_w8,cell_area_um2,4491.16
 ferret_tmr_w8,core_area_um2,89969.8
 ferret_tmr_w8,die_area_um2,90168.4
 ferret_tmr_w8,excepted_endpoints,264
 ferret_tmr_w8,exceptions,8
-ferret_tmr_w8,hold_slack_ns,0.001137
+ferret_tmr_w8,hold_slack_ns,0.004243
 ferret_tmr_w8,max_delays_ns,0.833
 ferret_tmr_w8,period_ns,0.833
-ferret_tmr_w8,power_mw,219.596
-ferret_tmr_w8,setup_slack_ns,0.007146
-ferret_tmr_w8,synth_cells,20201
+ferret_tmr_w8,power_mw,219.802
+ferret_tmr_w8,setup_slack_ns,0.009965
+ferret_tmr_w8,synth_cells,20396
 ferret_tmr_w8,timed_endpoints,27274
-ferret_tmr_w8,wire_length_um,513712
+ferret_tmr_w8,wire_length_um,515311
 ferret_tmr_w8_1400,bench_expiries_per_kcycle,8000
 ferret_tmr_w8_1400,bench_requests_per_kcycle,1621
 ferret_tmr_w8_1400,cell_area_um2,4444.82
