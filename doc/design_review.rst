@@ -83,7 +83,7 @@ the locked limits and benches and the 8-way layouts' reports.
    * - R12
      - A migrated cancel reached the next shard after the scan had expired its timer and still wrote a tombstone. A timer of the next lap with the same home slot and number was then dropped at its insert, although it was not cancelled.
      - serious
-     - Superseded by the rule of *Ferret-TMR plan*, Operation (Cancels). The station reads the whole slot with the status and clears a live migrated-in way with the same number, lap and context. A cancel whose timer the station's scan has already delivered counts a miss, and a tombstone is kept only for a timer neither found nor delivered, until the station has drained the ring for its tick.
+     - Superseded by the rule of *Ferret-TMR plan*, Operation (Cancels). The station reads the whole slot with the status and clears a live migrated-in way with the same number, lap and context. A cancel whose timer the station's scan has already delivered counts a miss, and a tombstone is kept only for a timer neither found nor delivered by the scan, until the station has drained the ring for its tick.
      - ``migration``
    * - R13
      - With tick 100 held open by a full queue and 50 ticks owed, an arm with delay 10 took deadline 110 from the shard's copy and expired a few hundred cycles later instead of about 40,960.

@@ -332,11 +332,13 @@ onto the ring, ahead of any of the home shard's own migrations that are still
 waiting for the ring. The next shard reads the whole slot. If it holds a live
 migrated timer with the cancel's number, lap and context, that timer is
 cleared. If not, a cancel whose timer that shard's scan has already delivered
-counts a miss. Otherwise, while the next shard has not yet drained the ring
-for the timer's deadline (see Time and deadlines), the cancel is kept there as
-a tombstone (two entries per slot), because the timer can still be on the ring
-behind it. A timer that arrives and matches a tombstone is cancelled, also
-when its slot is full, and the entry is freed. A tombstone is void once the
+counts a miss. Otherwise, also when the timer has already left as a late
+event, while the next shard has not yet drained the ring for the timer's
+deadline (see Time and deadlines), the cancel is kept there as a tombstone (two
+entries per slot), because the timer can still be on the ring behind it and
+the shard keeps no record of the late events that it has sent. A timer that
+arrives and matches a tombstone is cancelled, also when its slot is full, and
+the entry is freed. A tombstone is void once the
 ring has drained for its tick, and counts nothing. A cancel that finds
 neither the timer nor a free tombstone entry counts a miss and sets
 ``ERROR.TOMB_FULL``. A cancel that arrives after the ring has drained for its
@@ -353,7 +355,9 @@ A cancel accepted at a west pin at least 11 cycles before the home shard's
 status pipeline takes the scan of its slot, without contention, takes effect
 before that scan. For a migrated timer the same holds with the next shard's
 scan. After that the outcome is free: the timer is cancelled or delivered,
-never both, and a miss is counted when it is delivered. Without contention
+never both, and a miss is counted when it is delivered, except that a cancel
+which reaches the next shard between its timer's late event and the drain
+counts nothing (see Cancels). Without contention
 means that no other request is ahead of the cancel at its port or in the
 shards that it reaches, and no ring flit or scan enters their status pipelines
 until it takes effect.
@@ -381,7 +385,8 @@ Where requests meet
        its deadline, so every armed timer is delivered.
    * - A migrated timer and its cancel
      - The cancel follows the timer to the next shard and clears it there, or
-       waits there as a tombstone if it overtook the timer.
+       waits there as a tombstone until the ring has drained if it finds the
+       timer neither there nor delivered by the scan (see Cancels).
    * - Two migrations into one full slot
      - Distinct numbers, both answered armed; both stored if the next slot has
        room, else the one that finds it full is dropped.
@@ -482,7 +487,7 @@ events since the last main reset and wrap at 2^32.
      - ``MISSES``
      - RO
      - 0
-     - cancels that found no timer
+     - cancels that count a miss (see Cancels)
    * - 0x030
      - ``DROPS``
      - RO

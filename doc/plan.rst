@@ -56,9 +56,11 @@ straight from its input register onto the ring, ahead of that shard's waiting
 migrations. The next station reads the status word, all way banks and both
 tombstone entries in one access. It clears a live migrated-in way with the same
 number, lap and context. Failing that, a cancel whose timer the station's
-scan has already delivered counts a miss. Otherwise the station writes a
-tombstone while it has not yet drained the ring for that deadline, since the
-cancel may have overtaken its timer, and after the drain it counts a miss. A
+scan has already delivered counts a miss. Otherwise, also when the timer has
+already left the station as a late event, the station writes a tombstone while
+it has not yet drained the ring for that deadline, since the cancel may have
+overtaken its timer and the station keeps no record of its late events, and
+after the drain it counts a miss. A
 ring insert that meets its tombstone is
 dropped. A tombstone is void once its station has drained the ring for its
 tick, because a migrated timer can still be on the ring behind the next
